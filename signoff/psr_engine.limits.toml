@@ -1,0 +1,84 @@
+# PSR frame engine: targets of the specification
+
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 180000
+
+# Functional clocks
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 10.526
+uncertainty_ns = [0.05, 0.316]
+
+[[timing.clock]]
+name = "clk_axi"
+modes = ["func"]
+period_ns = 21.052
+uncertainty_ns = [0.05, 0.632]
+
+[[timing.clock]]
+name = "clk_panel"
+modes = ["func"]
+period_ns = 30.03
+uncertainty_ns = [0.05, 0.901]
+
+# Scan shift, every clock port at 20 MHz
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 1.5]
+
+# Capture stream and update rectangles
+[[timing.port]]
+name = ["cap_*", "dsc_*"]
+modes = ["func"]
+input_ns = [0.0, 5.8]
+output_ns = [0.0, 5.8]
+
+# AXI4-Lite and interrupt
+[[timing.port]]
+name = ["s_axi_*", "irq"]
+modes = ["func"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+# Scanout bus
+[[timing.port]]
+name = ["so_*"]
+modes = ["func"]
+output_pct = [0.0, 40.0]
+
+# Tester in scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Drivers and loads at every port
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[goal]]
+figure = "die_area_um2"
+max = 7000000
+
+[[goal]]
+figure = "merge_slice_cycles"
+value = "bench_merge_line_cycles * bench_slices"
+max = 2520
+
+[[goal]]
+figure = "bench_scanout_latency_cycles"
+max = 8
