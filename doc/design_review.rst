@@ -1,0 +1,126 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it and reported faults with their failing cases. A second reading of
+the plan added the last two rows of the first table. The plan was fixed as
+the table says, and each row names the test or run that covers it. The bench
+runs are described in the verification plan (doc/verification.rst).
+
+.. list-table:: Findings on the plan
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - One chain per slice row needs at least one segment per slice and line,
+       1,920 segments for a blank frame at four slices against 1,792, so even
+       a blank frame fails at line 448.
+     - high
+     - A line is one head segment shared by the slices plus one overflow chain
+       per slice. A flat line takes one segment, a blank line none.
+     - bench run ``blank`` (blank frame, full-screen flat update,
+       ``FREE_COUNT`` = 1,312); segment protocol model
+   * - The allocator, link table and AXI logic in the north-east reach the
+       central band only through about 175 tracks against 300 to 470 wires.
+     - high
+     - East column rearranged: bank6 at the top with the AXI logic in its pin
+       channel, link table and directory facing each other across an
+       allocator channel that opens west.
+     - placement and global route of the first trial, congestion map in runs/
+   * - 1.65 mm2 of cells at 64% holds at 90,000 cells only below about 12%
+       flip-flops.
+     - medium
+     - Flip-flop budget of about 10,000, checked at the first synthesis.
+       ``SLICES`` is chosen only while the placed area fits.
+     - first synthesis and every placement, recorded in runs/
+   * - Old and new copies of a line coexist until commit and retired lines
+       wait for scanout, so a full-screen scroll can fail although the final
+       frame fits.
+     - medium
+     - The specification states the reserve, the no-error rule and the
+       certain-failure bound, and ``FAIL_LINE`` records the first and last
+       failed line.
+     - bench runs ``reserve`` and ``scroll``
+   * - Stretching or cutting vertical blanking locks almost two frames after
+       PSR exit in the worst phase.
+     - medium
+     - A new frame starts at the first synchronized source vertical sync, in
+       any phase, and the rest of the interrupted frame is not shown.
+     - bench run ``psr`` (vertical sync in the active area, in blanking and at
+       frame start)
+   * - An asynchronous clear of AXI flip-flops lands anywhere in the core
+       cycle, across paths timed as synchronous.
+     - medium
+     - Every reset is asserted and released through its synchronizer and
+       clears flip-flops synchronously. ``test_mode`` bypasses the
+       synchronizers.
+     - sign-off timing of the reset paths in ``func``; bench run ``resets``
+   * - Writing each component with its own bit mask needs 2,700 writes a line
+       on the scanout buffer's single write port.
+     - low
+     - Only each slice's first component is written alone, and the rest are
+       packed into whole words.
+     - bench run ``fill`` (scanout with a merge running, no underrun)
+   * - Counted from the clock pin, the ready outputs miss the first ECO's
+       budget by 0.21 ns.
+     - none as stated
+     - No change: budgets count from the mean clock arrival at the port
+       registers. The base layout is also timed at 6.85 ns before the tree
+       is frozen.
+     - timing of the base layout with the first ECO's budget, in runs/
+   * - Giving the block the whole 3% IR-drop budget leaves nothing for the
+       top level.
+     - none
+     - No change: 3% per rail is the block's own share, fed at the top
+       level's TopMetal2 crossings, which the integration notes state.
+     - sign-off IR drop with those feed points as sources
+   * - The two synchronous clock pins are almost 1 mm apart and their skew is
+       not budgeted. With ``clk_axi`` 0.3 ns late, a core-to-AXI path closed
+       at zero hold slack fails by 0.25 ns, and neither block nor top-level
+       timing sees it.
+     - high
+     - The top level must deliver the two clock pins within 0.15 ns of each
+       other. That skew is added to the setup and hold uncertainty between
+       the two clocks in both directions, and the integration notes state
+       the limit.
+     - sign-off timing in ``func`` with the inter-clock uncertainty
+   * - The no-error condition looked only at the final frame size. Moving
+       complex content up the screen over an old frame of equal size (1,200
+       segments each) runs out after 147 lines, although the reserve was met.
+     - medium
+     - The no-error rule is stated for every intermediate frame: merged new
+       lines, plus old lines still stored, plus the new line and two retired
+       lines. The reference model uses the same rule.
+     - bench run ``scroll``
+
+.. list-table:: Decisions taken while writing the specification
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Case
+     - Severity
+     - Decision
+     - Covered by
+   * - A toggle handshake for line requests loses its phase when one side is
+       reset alone, and the other side then sees a request or an
+       acknowledge that was never sent.
+     - medium
+     - The line request uses a four-phase handshake, which returns to idle
+       by itself after a reset of either side.
+     - bench run ``resets`` (reset at each phase of the handshake)
+   * - Freeing a chain by splicing it into the free list needs its tail, which
+       a decoder that skips a covered slice never learns.
+     - low
+     - A freed line is walked segment by segment through the link table,
+       which also counts its segments for ``FREE_COUNT``. Every chain ends in
+       a link entry of none.
+     - bench runs ``blank``, ``reserve`` and ``scroll`` (free count)
+   * - A one-cycle ``cap_vsync`` pulse is shorter than a panel clock period.
+     - low
+     - The core stretches it to eight core cycles before the panel domain
+       synchronizes it, so a core reset alone cannot create a false edge.
+     - bench runs ``psr`` and ``resets``

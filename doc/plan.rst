@@ -1,0 +1,489 @@
+PSR frame engine specification
+==============================
+
+The PSR frame engine (``psr_engine``) is the frame store of an eDP timing
+controller that drives one 800 x 480 RGB666 panel. Every frame that the panel
+shows is read out of a compressed store. The source updates the store with
+selective-update rectangles, line by line, and the engine merges each
+rectangle line into the stored line by decoding the old line, substituting the
+new columns and encoding the line again. While the source is in panel self
+refresh (PSR) the engine refreshes the panel on its own.
+
+The block is one hardened level in IHP SG13G2 with 13 SRAM macros. Ports and
+registers are specified in the interface specification (doc/interface.rst).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Relation
+   * - ``clk_core``
+     - 95 MHz
+     - 10.526 ns
+     - main clock
+   * - ``clk_axi``
+     - 47.5 MHz
+     - 21.052 ns
+     - the core clock divided by two outside the block, rising edges aligned
+       with every second core edge, so paths between the two are timed as
+       synchronous
+   * - ``clk_panel``
+     - 33.3 MHz
+     - 30.03 ns
+     - asynchronous to both
+
+Each clock domain has its own active-low reset port (``rst_core_n``,
+``rst_axi_n``, ``rst_panel_n``). In functional operation a two-stage
+synchronizer samples the port, and its output resets the domain's flip-flops
+synchronously, so both assertion and release are timed like data. A domain is
+in reset from the second rising edge of its clock after the port falls until
+the second rising edge after the port rises. In ``test_mode`` the port drives
+the domain's reset directly.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_core_n``
+     - 8 core cycles
+     - Every rectangle, line and pixel in the block is dropped, and the store
+       is emptied: after release the engine clears the line directory (512
+       cycles, ``STATUS.INIT_BUSY``), after which every line is blank and all
+       1,792 segments are free. ``cap_ready`` and ``dsc_ready`` are low from
+       the second cycle of reset until the directory is clear. A line request
+       from the panel side is answered once the directory is clear. The AXI
+       registers keep their values, and events that were being passed to
+       them may be lost.
+   * - ``rst_axi_n``
+     - 8 AXI cycles
+     - Every register returns to its reset value, so scanout is disabled and
+       ``irq`` is low. A transaction in flight is dropped, and the ready
+       outputs are low during reset. Merging continues.
+   * - ``rst_panel_n``
+     - 8 panel cycles
+     - The timing generator stops with every ``so_*`` output low. After
+       release it starts a new frame, as on enable. A line fill that the core
+       had started completes, and the handshake returns to idle by itself.
+
+The minimum lengths cover the two synchronizer stages and the clearing edge,
+with margin. A domain's outputs may change during the first two cycles after
+its port falls, and a transfer accepted in those two cycles is dropped.
+
+Modes are ``func`` and ``shift``. In ``func`` the inputs ``scan_en`` and
+``test_mode`` are held low. In ``shift`` both are high and every clock runs at
+20 MHz. The 16 scan chains are described under Test.
+
+Pixels, lines and slices
+------------------------
+
+A pixel is 18 bits: red in bits 17:12, green in 11:6 and blue in 5:0. Its
+three 6-bit values are its components. The panel has 800 columns and 480
+lines. Each line is split into ``SLICES`` vertical slices of equal width
+(``SLICES`` is 4, so a slice is 200 columns), and slice ``s`` holds columns
+``200 s`` to ``200 s + 199``. Each slice row (one slice of one line) is coded
+and decoded on its own.
+
+Updates
+-------
+
+A rectangle is sent as one 64-bit descriptor on the ``dsc_`` channel, and its
+pixels follow on the ``cap_`` stream.
+
+.. list-table:: Descriptor
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 9:0
+     - ``x0``
+     - left column
+   * - 25:16
+     - ``x1``
+     - right column plus one
+   * - 40:32
+     - ``y0``
+     - top line
+   * - 56:48
+     - ``y1``
+     - bottom line plus one
+   * - others
+     - reserved
+     - ignored
+
+A descriptor is valid when ``x0`` and ``x1`` are even, ``x0 < x1 <= 800`` and
+``y0 < y1 <= 480``. An invalid descriptor is discarded and sets
+``STATUS.DSC_ERR``, and no pixels may be sent for it.
+
+For each valid descriptor the stream carries ``(x1 - x0) / 2`` beats for each
+line from ``y0`` to ``y1 - 1``, in raster order. A beat carries two pixels,
+the left one in ``cap_data[17:0]``. The stream belongs to the oldest
+descriptor whose pixels are not complete, and ``cap_ready`` stays low while
+there is none. Up to four descriptors are held. The capture stream is
+accepted at up to eight beats in nine cycles, because each 36-bit beat is
+packed into 32-bit words of a capture buffer.
+
+Rectangles are applied in the order of their descriptors, and their lines top
+to bottom. A later rectangle that covers the same pixels wins. ``cap_vsync``
+and ``cap_psr`` are sampled in every cycle, whatever ``cap_valid`` is.
+
+Code format
+-----------
+
+Each slice row is coded as one bit stream of codes, one for each component
+or one for a run of pixels. Components are taken in the order R, G, B of each
+pixel, from the slice's left column.
+
+Prediction
+   The prediction of a component is the same component of the pixel to its
+   left. The first pixel of a slice row predicts 0 for each component.
+
+Residual
+   With value ``x`` and prediction ``p``, ``e = (x - p) mod 64``. ``e`` is
+   read as a signed value ``d`` from -32 to 31 and mapped to
+   ``m = 2d`` for ``d >= 0`` and ``m = -2d - 1`` otherwise, so ``m`` is 0 to
+   63.
+
+Rice parameter
+   Each component (R, G and B) has an 8-bit accumulator ``A``, zero at the
+   start of the slice row. A code uses ``k = 0`` for ``A < 8``, 1 for
+   ``A < 16``, 2 for ``A < 32``, 3 for ``A < 64`` and 4 otherwise. After each
+   component of that colour, ``A`` becomes ``A - floor(A / 4) + m``, where a
+   component inside a run counts as ``m = 0``. ``A`` never exceeds 255.
+
+Codes
+   With ``q = m >> k`` and ``r`` the low ``k`` bits of ``m``:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Position
+        - Kind
+        - Bits
+        - Length
+      * - R, G, B
+        - Rice, for ``q < 4``
+        - ``q`` ones, a zero, ``r`` in ``k`` bits
+        - ``q + 1 + k``
+      * - R
+        - run of ``n`` pixels, 1 to 256
+        - ``11110``, then ``n - 1`` in 8 bits
+        - 13
+      * - R
+        - escape
+        - ``11111``, then ``m`` in 6 bits
+        - 11
+      * - G, B
+        - escape
+        - ``1111``, then ``m`` in 6 bits
+        - 10
+
+   Fields are sent most significant bit first. The code at the R position of
+   a pixel is its head code. A run at pixel ``j`` states that pixels ``j`` to
+   ``j + n - 1`` all equal pixel ``j - 1`` (black for ``j = 0``), and it never
+   passes the end of the slice row. The code after a run is the head code of
+   the next pixel.
+
+Encoder choice
+   At the head of pixel ``j``, if the pixel equals its left neighbour (black
+   for ``j = 0``), the encoder codes a run of every following pixel that
+   equals it, up to 256 pixels and the end of the slice row. Otherwise it
+   codes R, G and B, each with a Rice code when ``q < 4`` and with an escape
+   otherwise. The stream is therefore fixed by the pixels, and the reference
+   model gives its exact length.
+
+Bounds
+   The longest code is 13 bits. A pixel costs at most 31 bits (11 + 10 +
+   10), so a slice row codes into at most 6,200 bits at four slices.
+
+Parse loop
+   The decoder parses one code per cycle: a funnel shift selects the 13-bit
+   window at the bit pointer, a leading-ones count finds the prefix, the
+   code's length follows from the prefix, the position and ``k``, and the
+   pointer adds the length. The kind of the next code depends on the current
+   code only through its position and its kind (a run), never through the
+   reconstructed value. The ``k`` of a code comes from the same colour's
+   accumulator, which was last updated three components earlier, so the
+   accumulator update has three cycles.
+
+Segment store
+-------------
+
+The store has 1,792 segments of 512 bits (eight 64-bit words), 917,504 bits,
+in seven banks of 2048 x 64. Segment ``s`` lies in bank ``s mod 7`` at words
+``8 (s div 7)`` to ``8 (s div 7) + 7``. A segment number has 11 bits, and
+``0x7FF`` means none.
+
+A stored line is one head segment, shared by the slices, and one overflow
+chain per slice. Slice ``s`` owns head words ``2 s`` and ``2 s + 1`` (128
+bits) and continues in its own chain of whole segments only when its stream
+is longer. Stream bit ``i`` of a slice lies in word ``i div 64`` of its space
+(its head words, then its overflow segments in chain order) at bit
+``63 - (i mod 64)``. Bits after the last code are zero up to the end of that
+word. Later words of the last segment are never read and may hold anything.
+
+.. list-table:: Line directory entry (512 x 64, one word per line)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 10:0
+     - head segment
+   * - 21:11, 32:22, 43:33, 54:44
+     - first overflow segment of slices 0 to 3, or none
+   * - 55
+     - stored: 0 for a blank line, which has no segments and shows black
+   * - 63:56
+     - zero
+
+The link table (1024 x 32) holds one 16-bit entry per segment, segment ``s``
+in word ``s div 2``, bits 15:0 for even ``s`` and 31:16 for odd ``s``,
+written by bit mask. Bits 10:0 name the next segment of the chain, or none at
+the end of a chain. The same entries chain the free segments.
+
+A segment is owned by exactly one of: the free list, a line being built, a
+stored line, or a retired line waiting for scanout. Segments are taken from
+the free list, and after reset, when the list is empty, in increasing order
+from those never used. Freeing a line walks its chains and returns each
+segment to the free list. ``FREE_COUNT`` gives the free segments, so it reads
+1,792 after reset and 1,312 after a full-screen update of flat content.
+
+Sizes
+   A slice row of ``b`` bits takes ``max(0, ceil((b - 128) / 512))`` overflow
+   segments. A stored line takes one head segment plus those of its four
+   slice rows, so a flat line takes one segment, a blank frame none and a
+   frame of flat lines 480. The largest line is
+   ``1 + 4 ceil((6200 - 128) / 512) = 49`` segments.
+
+Merge
+-----
+
+The merge of line ``y`` reads the line's directory entry, allocates a new head
+segment, and starts every slice. Each slice decodes its old slice row (a
+blank line decodes as black), replaces the columns from ``x0`` to ``x1 - 1``
+with the captured pixels, and encodes the result into the new head segment
+and, as its stream grows, into new overflow segments. When every slice is
+done, the new entry is written to the directory (commit), and the old line
+is retired. A line takes 600 cycles of decoding and encoding at four slices,
+and lines follow each other with a few cycles between them, so a full-screen
+update merges a line in at most 630 cycles. Capture fills one buffer while
+the merge reads the other.
+
+The next line's directory read can be issued before the current line's commit.
+When both name the same line, the read waits until after the commit.
+
+Retired lines and scanout
+   A retired line waits in a queue of two entries until scanout is not
+   decoding that line, and is then freed. While the queue is full, the next
+   commit waits. A scanout that read the directory before a commit therefore
+   reads the whole old line, and one that read it after the commit reads the
+   whole new line. When a commit and a scanout directory read fall in the same
+   cycle, the scanout read goes first.
+
+Storage error
+   An allocation that finds no free segment, while no retired line is being
+   freed, fails the line. Its new segments are freed at once, the directory
+   keeps the old line, ``STATUS.STORE_ERR`` is set, ``FAIL_LINE`` records
+   the line, and ``irq`` rises if enabled. The rest of the rectangle and
+   later rectangles continue.
+
+No-error rule
+   Let ``U`` be the segments in use as the merge of a line starts. This
+   counts every stored line, including the old copy of the line being merged,
+   and every retired line. The merge succeeds when ``U + N + 98 <= 1792``,
+   where ``N`` is the size of the new line and 98 covers two retired lines of
+   at most 49 segments. It fails when ``U + N > 1792``. In between the
+   outcome depends on where scanout is.
+
+   For a top-down update of a whole frame from old line sizes ``old(i)`` to
+   new sizes ``new(i)``, line ``k`` is stored without error when
+   ``sum(new(i), i < k) + sum(old(i), i >= k) + new(k) + 98 <= 1792``. The
+   frame is stored without error only when this holds at every line. The
+   final size is not enough: a frame of 1,200 segments that moves complex
+   content up the screen over an old frame of 1,200 segments fails at the
+   first line where the sum exceeds 1,792. A source that does not know
+   ``new(k)`` can use the worst case of 49, which gives a reserve of
+   147 segments.
+
+Scanout
+-------
+
+The timing generator asks for line ``y + 1`` at the start of line ``y`` while
+it shows line ``y`` from the other scanout buffer (line ``y`` is in buffer
+``y mod 2``), and asks for line 0 at the start of the last line of vertical
+blanking. The request crosses to the core with a four-phase handshake: the
+panel side raises a request with the line number held stable, the core fills
+the buffer and raises its acknowledge, the panel side drops the request, and
+the core drops the acknowledge. The handshake recovers by itself from a reset
+of either side.
+
+The core reads the line's directory entry and starts the scanout decoder of
+every slice on it. The decoders write the line into the scanout buffer, which
+holds pixel ``c`` at bits ``18 c`` to ``18 c + 17`` of the line, bit ``i`` in
+word ``i div 32`` at bit ``i mod 32``. Each slice's first component is written
+alone with its bit mask, and later ones are packed into 32-bit words, with bit
+masks where a word is shared with the neighbouring slice. Without contention
+the first write reaches the buffer 8 core cycles after the synchronized
+request is registered:
+
+.. list-table:: Scanout latency
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - synchronized request registered, directory address driven
+   * - 1
+     - directory samples the address
+   * - 2
+     - directory data registered in the scanout decoders' bank-request
+       registers
+   * - 3
+     - bank samples the address
+   * - 4
+     - bank read data registered at the bank
+   * - 5
+     - read data registered at the decoder's port
+   * - 6
+     - first code parsed
+   * - 7
+     - first component reconstructed and driven, with its bit mask, to the
+       scanout buffer
+   * - 8
+     - scanout buffer samples the write
+
+``SO_LATENCY`` gives this figure for the most recent request. All slices
+start on the line's head segment, in one bank, so only the first slice served
+meets it.
+
+If a line is not filled when its display starts, the line is shown black and
+``STATUS.UNDERRUN`` is set.
+
+Panel timing and realignment
+----------------------------
+
+The timing generator counts ``h`` from 0 to ``H_TOTAL - 1`` and ``v`` from 0
+to ``V_TOTAL - 1``. Pixels are active for ``h < 800`` and ``v < 480``, where
+``so_de`` is high and ``so_data`` carries pixel ``h`` of line ``v``.
+``so_hsync`` is high for ``H_SYNC_START <= h < H_SYNC_END`` and ``so_vsync``
+for ``V_SYNC_START <= v < V_SYNC_END``. The four outputs are registered and
+aligned with each other. The reset values give 1056 x 525 at 33.3 MHz, a line
+of 31.7 us (3,012 core cycles) and 60.06 frames a second.
+
+A new frame starts at ``h = 0`` and ``v = V_TOTAL - 1`` (the line in which
+line 0 is fetched). It starts when ``CTRL.SO_EN`` rises, after a panel reset
+with ``SO_EN`` set, and at every synchronized ``cap_vsync`` while ``cap_psr``
+is low, at once and in any phase. The rest of an interrupted frame is not
+shown. After PSR exit the panel frame therefore locks to the source's first
+vertical sync, within one frame. While ``cap_psr`` is high, ``cap_vsync`` is
+ignored and the panel runs on its own timing. While ``SO_EN`` is low, every
+``so_*`` output is low.
+
+Bank read path
+--------------
+
+A bank's read data arrives 9.0 ns after its clock at the slow corner, 9.5 ns
+with the 5% late derate. With 0.316 ns of uncertainty and about 0.3 ns of
+flip-flop setup, about 0.4 ns remains for wire and clock skew. Every SRAM's
+read data is therefore captured by a register row along its pin edge, with
+nothing between pin and flip-flop, and the SRAM's clock must not arrive later
+than the clock of those flip-flops.
+
+Sizes and budgets
+-----------------
+
+Cells
+   About 90,000 cells at four slices, with about 10,000 flip-flops.
+
+Store
+   917,504 bits against 6,912,000 for a raw frame (13%). A flat frame uses
+   480 segments, leaving 1,312 for detail.
+
+Throughput
+   A line time is 3,012 core cycles. A four-slice merge takes about 630
+   cycles, so a full-screen update takes about 300,000 cycles (3.2 ms), a
+   fifth of a frame.
+
+Ports
+   Capture and descriptor ports are registered at the pin, with no logic
+   between the pin and its flip-flop, and the ready outputs come from
+   flip-flops. With a budget of 5.8 ns outside, 4.4 ns is left inside the
+   block for the pin, the wire and setup, and 3.4 ns at the 6.85 ns budget
+   of the first ECO. Budgets count from the mean clock arrival at the port
+   registers, so insertion delay cancels except for a register's distance
+   from the mean.
+
+Utilization
+   The die is 3,260 x 2,145 um (6.99 mm2) with a 20 um core inset. The
+   macros take 4.19 mm2, so standard cells have 2.59 mm2, and 64% allows
+   1.65 mm2 of cells after scan, clock tree and repair (18.4 um2 a cell at
+   90,000 cells). Utilization is standard-cell area over core area less
+   macro area.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+     - Position (um, die origin)
+   * - North row
+     - bank0, bank1, bank2, R0, pins facing south
+     - y 1498 to 2125, x from 20, 20 um gaps
+   * - South row
+     - bank3, bank4, bank5, MX, pins facing north
+     - y 20 to 647, same x
+   * - Central band
+     - capture at the west end, slices and crossbar in the middle, scanout
+       decoders at the east end
+     - y 647 to 1498, x 20 to 2433
+   * - Capture
+     - capture buffer 0 (MX) and 1 (R0), pins facing each other
+     - x 20 to 437, y 797 to 1348
+   * - North-east
+     - bank6 R270, pins facing west into its channel, which holds bank6's
+       select logic and the AXI logic
+     - bank6 x 2613 to 3240, y 1340 to 2125; channel x 2433 to 2613
+   * - East, middle
+     - link table (R0, pins down) facing the directory (MX, pins up) across
+       the allocator channel
+     - link table x 2823 to 3240, y 964 to 1300; directory x 2450 to 3234,
+       y 650 to 841
+   * - South-east
+     - scanout buffer 0 (MX) and 1 (R0) facing each other across the
+       timing-generator channel
+     - x 2554 to 3240, y 20 to 610
+
+Pins are on the west edge for capture, descriptors and scan, on the north edge
+above bank6's channel for AXI, ``irq``, ``clk_axi`` and ``rst_axi_n``, on the
+north edge between bank1 and bank2 for ``clk_core`` and ``rst_core_n``, and on
+the south edge between bank5 and scanout buffer 0 for the scanout bus,
+``clk_panel`` and ``rst_panel_n``. The east edge is kept free for the second
+ECO. Signals route on Metal1 to Metal5. The power grid is on Metal5 and
+TopMetal1, and TopMetal2 belongs to the top level.
+
+Test
+----
+
+The block has full scan with 16 chains: 14 in the core domain, one in the AXI
+domain and one in the panel domain, so no chain crosses a clock. No chain ends
+on a synchronizer's first stage. Every slice has a clock gate whose test
+enable is ``scan_en``. In ``test_mode`` every reset synchronizer passes its
+port straight through.
+
+ECOs
+----
+
+Both ECOs start from the routed base database and keep the clock tree, the
+SRAMs, the outline and every other pin. The first raises the capture and
+descriptor budget to 6.85 ns in and out. The second moves the scanout bus to
+the east edge, beside the timing-generator channel.
