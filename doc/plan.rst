@@ -287,6 +287,17 @@ Retired lines and scanout
    whole new line. When a commit and a scanout directory read fall in the same
    cycle, the scanout read goes first.
 
+Directory and queue order
+   The directory port serves, in this order, the clearing after reset, a
+   scanout read, a commit write and a merge read. A commit waits for a free
+   queue entry only when the old line was stored, so a failed line or a blank
+   old line never waits. The queue frees its oldest entry first, one entry at
+   a time. The allocator hands out one segment a cycle, and an allocation
+   sees the free list as it stood at the start of that cycle. These rules
+   were checked with the segment protocol models (doc/segment_protocol.rst),
+   which also show that the scanout guard on freeing and the interlock on the
+   directory read are both needed.
+
 Storage error
    An allocation that finds no free segment, while no retired line is being
    freed, fails the line. Its new segments are freed at once, the directory
