@@ -1,0 +1,176 @@
+// Segment writer and chain builder
+
+module slice_writer
+  import psr_pkg::*;
+#(
+  parameter int INDEX = 0
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        begin_line,
+  input  logic [10:0] head_seg,
+  output logic        busy,
+
+  input  logic        word_valid,
+  input  logic [63:0] word_data,
+  input  logic        word_head,
+  input  logic [2:0]  word_position,
+  input  logic        allocate,
+  input  logic        finish,
+  output logic        space,
+
+  output logic        ew_req,
+  output logic [10:0] ew_seg,
+  output logic [2:0]  ew_word,
+  output logic [63:0] ew_wdata,
+  input  logic        ew_gnt,
+
+  output logic        el_req,
+  output logic [10:0] el_seg,
+  output logic [10:0] el_next,
+  input  logic        el_gnt,
+
+  output logic        alloc_req,
+  input  logic        alloc_gnt,
+  input  logic [10:0] alloc_seg,
+  input  logic        alloc_fail,
+
+  output logic        done_valid,
+  output logic [10:0] done_overflow,
+  output logic        done_fail
+);
+
+  localparam logic [2:0] HEAD_BASE = 3'(HEAD_WORDS * INDEX);
+
+  logic        queue_valid;
+  logic [63:0] queue_data;
+  logic        queue_head;
+  logic [2:0]  queue_position;
+  logic        pop;
+
+  logic [10:0] write_seg;
+  logic        alloc_wanted;
+  logic        has_overflow;
+  logic [10:0] first_seg;
+  logic [10:0] latest_seg;
+  logic        failed;
+  logic        finishing;
+  logic        final_sent;
+
+  logic        segment_start;
+  logic        resolved;
+  logic        port_free;
+  logic        move;
+  logic        drop;
+  logic        closing;
+
+  // resolve the segment of the queued word
+  assign segment_start = ~queue_head & (queue_position == 3'd0);
+  assign resolved = ~segment_start | (~alloc_wanted & ~alloc_req);
+  assign port_free = ~ew_req | ew_gnt;
+  assign move = queue_valid & ~failed & resolved & port_free;
+  assign drop = queue_valid & failed;
+  assign pop = move | drop;
+
+  // accept a word when the queue is empty or certain to empty now
+  assign space = ~queue_valid | failed | (~ew_req & resolved);
+
+  // queue one word and hold the write request
+  always_ff @(posedge clk) begin
+    if (rst || begin_line) begin
+      queue_valid <= 1'b0;
+      ew_req <= 1'b0;
+    end else begin
+      if (word_valid) begin
+        queue_data <= word_data;
+        queue_head <= word_head;
+        queue_position <= word_position;
+      end
+      queue_valid <= (queue_valid & ~pop) | word_valid;
+      if (move) begin
+        ew_req <= 1'b1;
+        ew_wdata <= queue_data;
+        ew_word <= queue_head ? HEAD_BASE + queue_position : queue_position;
+        if (queue_head) begin
+          ew_seg <= head_seg;
+        end else if (segment_start) begin
+          ew_seg <= latest_seg;
+          write_seg <= latest_seg;
+        end else begin
+          ew_seg <= write_seg;
+        end
+      end else if (ew_gnt) begin
+        ew_req <= 1'b0;
+      end
+    end
+  end
+
+  // allocate overflow segments and chain them
+  always_ff @(posedge clk) begin
+    if (rst || begin_line) begin
+      alloc_wanted <= 1'b0;
+      alloc_req <= 1'b0;
+      has_overflow <= 1'b0;
+      failed <= 1'b0;
+      el_req <= 1'b0;
+      final_sent <= 1'b0;
+    end else begin
+      if (el_req && el_gnt) begin
+        el_req <= 1'b0;
+      end
+      if (alloc_req && alloc_gnt) begin
+        alloc_req <= 1'b0;
+        alloc_wanted <= 1'b0;
+        if (alloc_fail) begin
+          failed <= 1'b1;
+        end else begin
+          latest_seg <= alloc_seg;
+          if (has_overflow) begin
+            el_req <= 1'b1;
+            el_seg <= latest_seg;
+            el_next <= alloc_seg;
+          end else begin
+            first_seg <= alloc_seg;
+            has_overflow <= 1'b1;
+          end
+        end
+      end else if (!alloc_req && alloc_wanted && !el_req) begin
+        alloc_req <= 1'b1;
+      end
+      if (allocate && !failed) begin
+        alloc_wanted <= 1'b1;
+      end
+      if (closing && has_overflow && !final_sent) begin
+        el_req <= 1'b1;
+        el_seg <= latest_seg;
+        el_next <= SEG_NONE;
+        final_sent <= 1'b1;
+      end
+    end
+  end
+
+  // terminate the chain and report the row
+  assign closing = finishing & ~alloc_wanted & ~alloc_req & (~el_req | el_gnt);
+
+  always_ff @(posedge clk) begin
+    if (rst || begin_line) begin
+      finishing <= 1'b0;
+      done_valid <= 1'b0;
+    end else begin
+      done_valid <= 1'b0;
+      if (finish) begin
+        finishing <= 1'b1;
+      end
+      if (closing && (final_sent || !has_overflow) && !queue_valid && !word_valid && (!ew_req || ew_gnt)) begin
+        finishing <= 1'b0;
+        done_valid <= 1'b1;
+        done_overflow <= has_overflow ? first_seg : SEG_NONE;
+        done_fail <= failed;
+      end
+    end
+  end
+
+  assign busy = queue_valid | ew_req | el_req | alloc_req | alloc_wanted | finishing;
+
+endmodule
