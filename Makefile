@@ -1,0 +1,119 @@
+# PSR frame engine
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+
+DESIGN := psr_engine
+NUM_THREADS ?= 8
+BUILD_DIR := build/$(DESIGN)
+
+include tools/tools.mk
+
+# Kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS := RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
+          RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
+          RM_IHPSG13_2P_512x32_c2_bm_bist
+kit_view = $(firstword $(wildcard $(SRAM_DIR)/$(1)/$(2) $(PLATFORM_DIR)/$(1)/$(2)))
+
+export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+export CELL_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export CELL_FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export MACRO_LEFS := $(foreach m,$(MACROS),$(call kit_view,lef,$(m).lef))
+export MACRO_GDS := $(foreach m,$(MACROS),$(call kit_view,gds,$(m).gds))
+export MACRO_SLOW_LIBS := $(foreach m,$(MACROS),$(call kit_view,lib,$(m)_slow_1p08V_125C.lib))
+export MACRO_FAST_LIBS := $(foreach m,$(MACROS),$(call kit_view,lib,$(m)_fast_1p32V_m55C.lib))
+export RC_SETTINGS := $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+export LAYER_MAP := $(PLATFORM_DIR)/sg13g2.lyt
+
+# Design
+export DESIGN NUM_THREADS BUILD_DIR
+RTL_DIR ?= rtl
+export RTL_FILES := $(RTL_DIR)/psr_pkg.sv $(filter-out $(RTL_DIR)/psr_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+export SDC_FILE := constraints/psr_engine.sdc
+export SHIFT_SDC_FILE := constraints/psr_engine_shift.sdc
+
+.PHONY: synth floorplan place cts route final timing checks check-utilization check-floorplan check-clocks \
+        check-cases clean-flow
+
+synth: $(BUILD_DIR)/synth.v
+floorplan: $(BUILD_DIR)/floorplan.odb
+place: $(BUILD_DIR)/place.odb
+cts: $(BUILD_DIR)/cts.odb
+route: $(BUILD_DIR)/route.odb
+final: $(BUILD_DIR)/final.gds
+
+$(BUILD_DIR):
+	mkdir -p $@
+
+$(BUILD_DIR)/synth.v: $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) | $(BUILD_DIR)
+	$(SYNTH_RUN) > $(BUILD_DIR)/synth.log 2>&1 || (tail -20 $(BUILD_DIR)/synth.log; exit 1)
+	@grep -E "FLOW-040|PROOF-001" $(BUILD_DIR)/synth.log || true
+
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(SDC_FILE)
+	$(PNR_RUN) -log $(BUILD_DIR)/floorplan.log flow/floorplan.tcl > /dev/null
+
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl
+	$(PNR_RUN) -log $(BUILD_DIR)/place.log flow/place.tcl > /dev/null
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl $(PNR_HOOKS)
+	$(PNR_RUN) -log $(BUILD_DIR)/cts.log flow/cts.tcl > /dev/null
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl
+	$(PNR_RUN) -log $(BUILD_DIR)/route.log flow/route.tcl > /dev/null
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/route.odb flow/final.tcl flow/merge_gds.py flow/picture.tcl
+	$(PNR_RUN) -log $(BUILD_DIR)/final.log flow/final.tcl > /dev/null
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd in_def=$(BUILD_DIR)/final.def -rd out_gds=$@ -rd tech_file=$(LAYER_MAP) \
+	  -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd gds_files="$(CELL_GDS) $(MACRO_GDS)" \
+	  > $(BUILD_DIR)/merge.log 2>&1 || (tail $(BUILD_DIR)/merge.log; exit 1)
+	$(VIEWER_RUN) -log $(BUILD_DIR)/picture.log flow/picture.tcl > /dev/null
+
+# Timing of a stage, such as the ECO 1 trial: make timing STAGE=route CAPTURE_BUDGET_NS=6.85
+STAGE ?= route
+timing:
+	STAGE=$(STAGE) $(if $(CAPTURE_BUDGET_NS),CAPTURE_BUDGET_NS=$(CAPTURE_BUDGET_NS)) \
+	  $(PNR_RUN) -log $(BUILD_DIR)/timing_$(STAGE).log flow/timing.tcl | grep -E '^(timing:|worst|tns)|slack'
+
+# Own checks of the layout, on the stages as built; a missing stage fails its check
+CHECK_PLACED ?= $(BUILD_DIR)/place.odb
+CHECK_CLOCKS ?= $(BUILD_DIR)/cts.odb
+CHECK_SPEF ?=
+
+checks: check-utilization check-floorplan check-clocks
+
+check-utilization:
+	LAYOUT=$(CHECK_PLACED) $(PNR_RUN) scripts/utilization.tcl | grep -E '^check:|^Error'
+
+check-floorplan:
+	LAYOUT=$(CHECK_PLACED) $(PNR_RUN) scripts/check_floorplan.tcl | grep -E '^check:|^Error'
+
+check-clocks:
+	CORNER=slow LAYOUT=$(CHECK_CLOCKS) SPEF=$(CHECK_SPEF) $(PNR_RUN) scripts/clock_report.tcl | grep -E '^check:|^Error'
+	CORNER=fast LAYOUT=$(CHECK_CLOCKS) SPEF=$(CHECK_SPEF) $(PNR_RUN) scripts/clock_report.tcl | grep -E '^check:|^Error'
+
+# Each check must fail on its bad input in tests/cases, with the expected report line
+define expect_failure
+	@echo "check-cases: $(1)"
+	@if $(3) > $(BUILD_DIR)/check_case.log 2>&1; then grep '^check:' $(BUILD_DIR)/check_case.log; \
+	  echo "check-cases: the check passed its bad input"; exit 1; fi
+	@grep '^check:' $(BUILD_DIR)/check_case.log
+	@grep -q '$(2)' $(BUILD_DIR)/check_case.log || (echo "check-cases: no '$(2)' in the report"; exit 1)
+endef
+
+check-cases: | $(BUILD_DIR)
+	$(call expect_failure,utilization of an overfull row,FAIL utilization,\
+	  LAYOUT=tests/cases/utilization_full.def $(PNR_RUN) scripts/utilization.tcl)
+	$(call expect_failure,floorplan with bank6 upright and a scanout pin on the east edge,is turned R0,\
+	  LAYOUT=tests/cases/floorplan_turned.def $(PNR_RUN) scripts/check_floorplan.tcl)
+	$(call expect_failure,clock tree behind eight delay cells,FAIL clk_core,\
+	  DESIGN=clock_late SDC_FILE=tests/cases/clock_late.sdc CORNER=slow LAYOUT=tests/cases/clock_late.v \
+	  $(PNR_RUN) scripts/clock_report.tcl)
+	@echo "check-cases: each check failed on its bad input"
+
+clean-flow:
+	rm -rf $(BUILD_DIR)

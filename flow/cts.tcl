@@ -1,0 +1,121 @@
+# Clock tree
+
+source flow/setup.tcl
+load_design place
+read_constraints
+set_dont_use $dont_use
+
+# Build the trees
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
+  {*}$clock_tree_options
+set_propagated_clock [all_clocks]
+
+# Count port budgets from the built tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# Delay the root of the AXI tree, buffer by buffer near its pin, until its mean latency
+# meets the core tree's, so that the synchronous paths between the two need no hold chains
+set core_latency [mean_clock_arrival clk_core slow]
+lassign [[[ord::get_db_block] findBTerm clk_axi] getFirstPinLocation] found pin_x pin_y
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+for {set stage 1} {$stage <= 40} {incr stage} {
+  set axi_latency [mean_clock_arrival clk_axi slow]
+  if {$axi_latency >= $core_latency - 0.05} break
+  insert_buffer -net clk_axi -buffer_cell sg13g2_buf_4 -buffer_name clk_axi_delay -net_name clk_axi_delay \
+    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu - 15.0 - 4.0 * $stage}]]
+  estimate_parasitics -placement
+}
+puts [format "clock: clk_core mean %.3f ns, clk_axi mean %.3f ns after %d root buffers" \
+        $core_latency [mean_clock_arrival clk_axi slow] [expr {$stage - 1}]]
+read_constraints
+estimate_parasitics -placement
+
+# Registers whose D pins a net reaches through buffers and inverters
+proc read_registers {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst getFirstOutput] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "D"} {
+        lappend found [$inst getName]
+      }
+    }
+  }
+  return $found
+}
+
+# Earliest early and late clock arrival over a list of pins
+proc earliest {pins} {
+  set early [lmap pin $pins { get_property [get_pins $pin] arrival_min_rise }]
+  set late [lmap pin $pins { get_property [get_pins $pin] arrival_max_rise }]
+  list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::min {*}$late]
+}
+
+# Move each SRAM clock pin up the tree, a level at a time, until it comes no later than the
+# registers that take its read data, at both ends of the corners. The read data leaves a
+# bank 9.0 ns after its clock, so a late SRAM clock costs that path directly.
+set block [ord::get_db_block]
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+foreach macro $macros {
+  foreach port {A B} {
+    set clock_term [$macro findITerm ${port}_CLK]
+    if {$clock_term eq "NULL" || [$clock_term getNet] eq "NULL"} continue
+    set readers {}
+    foreach iterm [$macro getITerms] {
+      if {[string match ${port}_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend readers {*}[lmap name [read_registers [$iterm getNet]] { string cat $name /CLK }]
+      }
+    }
+    if {![llength $readers]} continue
+    lassign [earliest $readers] readers_early readers_late
+    for {set level 0} {$level < 3} {incr level} {
+      lassign [earliest [list "[$macro getName]/${port}_CLK"]] early late
+      if {$early <= $readers_early && $late <= $readers_late} break
+      set leaf [$clock_term getNet]
+      set driver ""
+      foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+      set parent [[$driver getFirstInput] getNet]
+      if {[llength [$parent getITerms]] > 8} break
+      $clock_term disconnect
+      $clock_term connect $parent
+      if {[llength [$leaf getITerms]] == 1} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $leaf
+      }
+      estimate_parasitics -placement
+      puts "clock: [$macro getName]/${port}_CLK moved up to [$parent getName]"
+    }
+  }
+}
+
+# Repair the timing behind the tree; SRAM inputs get 0.1 ns of hold margin
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+
+# Put back the input buffers that timing repair took out, since every input must meet a
+# buffer before its logic
+buffer_ports -inputs
+detailed_placement
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+save_design cts

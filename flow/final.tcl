@@ -1,0 +1,25 @@
+# Final views
+
+source flow/setup.tcl
+load_design route
+set ::clock_tree_built 1
+read_constraints
+
+# Write the layout, its netlist and the constraints as read
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+write_sdc $build/final.sdc
+
+# Report the routed design on extracted wires, read for each corner, since the parasitics
+# of one extraction reach only one corner of the session
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build/final.spef
+read_spef -corner slow $build/final.spef
+read_spef -corner fast $build/final.spef
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,0 +1,92 @@
+Runs
+====
+
+Each row is one run of the flow that decided something, named by its record (Flow bring-up
+on the placeholder top, First layouts of the engine). Slacks are the flow's own on
+extracted wires at both corners, or on estimated wires where the run stopped before
+routing. Utilization is standard-cell area over the core less the macros. Overflow counts
+gcell edges over the adjusted capacity after global routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Design
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+     - Utilization
+   * - Placeholder bring-up (core Metal5 straps)
+     - placeholder, 1,422 cells
+     - floorplan, stopped in the grid
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+   * - Placeholder bring-up
+     - placeholder, 1,422 cells
+     - GDS
+     - +0.18
+     - 0
+     - +0.01
+     - 0
+     - 0
+     - 0.103
+     - 4.0 %
+   * - First layouts (root buffers misplaced)
+     - engine, 64,832 cells
+     - clock tree
+     - +0.48
+     - 0
+     - +0.10
+     - .
+     - .
+     - 1.191
+     - 46.0 %
+   * - First layouts (ties behind buffers)
+     - engine, 64,832 cells
+     - GDS
+     - +0.38
+     - 0
+     - +0.07
+     - .
+     - 0
+     - 1.193
+     - 46.1 %
+   * - First layouts (ties split, SRAM clock)
+     - engine, 64,832 cells
+     - GDS
+     - +0.41
+     - 0
+     - +0.08
+     - .
+     - 0
+     - 1.195
+     - 46.2 %
+   * - First layouts (input buffers restored)
+     - engine, 64,832 cells
+     - GDS
+     - +0.40
+     - 0
+     - +0.08
+     - 26
+     - 0
+     - 1.195
+     - 46.2 %
+   * - First layouts (clean build)
+     - engine, 64,543 cells
+     - GDS
+     - +0.39
+     - 0
+     - +0.08
+     - 44
+     - 0
+     - 1.181
+     - 45.6 %

@@ -1,0 +1,94 @@
+# Helpers of the layout checks
+
+# Read a database, a DEF or a netlist named by LAYOUT
+proc open_layout {} {
+  set layout $::env(LAYOUT)
+  if {![file exists $layout]} {
+    error "no layout at $layout"
+  }
+  puts "check: reading $layout"
+  switch -glob -- $layout {
+    *.odb {
+      read_db $layout
+    }
+    *.def {
+      read_lef $::env(TECH_LEF)
+      read_lef $::env(CELL_LEF)
+      foreach lef $::env(MACRO_LEFS) {
+        read_lef $lef
+      }
+      read_def $layout
+    }
+    *.v {
+      read_lef $::env(TECH_LEF)
+      read_lef $::env(CELL_LEF)
+      foreach lef $::env(MACRO_LEFS) {
+        read_lef $lef
+      }
+      read_verilog $layout
+      link_design $::env(DESIGN)
+    }
+    default {
+      error "a layout is an .odb, .def or .v file: $layout"
+    }
+  }
+  return [ord::get_db_block]
+}
+
+proc um {value} {
+  expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}
+}
+
+# Count the failures, then end with the verdict
+set failures 0
+proc fail {text} {
+  incr ::failures
+  puts "check: FAIL $text"
+}
+proc pass {text} {
+  puts "check: pass $text"
+}
+proc verdict {name} {
+  if {$::failures} {
+    puts "check: $name FAILED, $::failures failures"
+    exit 1
+  }
+  puts "check: $name passed"
+  exit 0
+}
+
+# Cells by kind
+proc is_scan_flop {inst} {
+  string match sg13g2_sdfrbp* [[$inst getMaster] getName]
+}
+proc is_buffer {inst} {
+  regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]
+}
+
+# Port at the root of a clock or reset net, back through buffers and clock gates
+proc source_port {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match sg13g2_*gcp_* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[is_buffer $driver]} {
+      set net [[$driver getFirstInput] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
