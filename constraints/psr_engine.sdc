@@ -16,6 +16,15 @@ set_clock_uncertainty -setup 0.632 [get_clocks clk_axi]
 set_clock_uncertainty -setup 0.901 [get_clocks clk_panel]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_axi clk_panel}]
 
+# Skew between the synchronous clock pins
+# The top level delivers clk_core and clk_axi within 0.15 ns of each other. Add that skew to
+# the uncertainty between the two clocks, both ways, since timing here sees them aligned.
+set pin_skew 0.15
+set_clock_uncertainty -setup [expr {0.632 + $pin_skew}] -from [get_clocks clk_core] -to [get_clocks clk_axi]
+set_clock_uncertainty -setup [expr {0.316 + $pin_skew}] -from [get_clocks clk_axi] -to [get_clocks clk_core]
+set_clock_uncertainty -hold [expr {0.05 + $pin_skew}] -from [get_clocks clk_core] -to [get_clocks clk_axi]
+set_clock_uncertainty -hold [expr {0.05 + $pin_skew}] -from [get_clocks clk_axi] -to [get_clocks clk_core]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
