@@ -117,3 +117,62 @@ check-cases: | $(BUILD_DIR)
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
+
+# Segment protocol models, outside CI
+.PHONY: model bench early layout-signoff xcheck xcheck-bad signoff ci
+
+model:
+	$(MAKE) -C model
+
+# Sign-off groups while working; each run has its own folder
+SIGNOFF := signoff
+SIGNOFF_CONFIG := signoff/psr_engine.toml
+SIGNOFF_CORES ?= 8
+FUNCTION_CHECKS ?= lock,design,bench
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out build/signoff/function
+
+early: $(BUILD_DIR)/place.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD_DIR)/place.def --out build/signoff/early
+
+layout-signoff: $(BUILD_DIR)/final.gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) \
+	  --only placement,macros,grid,routing,antenna,timing --out build/signoff/layout
+
+# Four-state simulation of the synthesized netlist: no control output unknown after reset
+SRAM_MODELS := $(foreach m,$(MACROS),$(SRAM_DIR)/verilog/$(m).v) \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+XCHECK_FILES := $(BUILD_DIR)/synth.v $(CELL_MODELS) $(SRAM_MODELS) tests/xcheck/psr_engine_xcheck_tb.sv
+
+xcheck: $(BUILD_DIR)/synth.v
+	$(SIM_FOUR_STATE) --top psr_engine_xcheck_tb $(XCHECK_FILES) > $(BUILD_DIR)/xcheck.log 2>&1 || \
+	  (tail -20 $(BUILD_DIR)/xcheck.log; exit 1)
+	@grep '^XCHECK' $(BUILD_DIR)/xcheck.log
+	@grep -q '^XCHECK PASS' $(BUILD_DIR)/xcheck.log
+
+xcheck-bad: $(BUILD_DIR)/synth.v
+	@echo "xcheck-bad: panel reset left unknown, the check must fail"
+	@if $(SIM_FOUR_STATE) -DXCHECK_BAD_RESET --top psr_engine_xcheck_tb $(XCHECK_FILES) \
+	  > $(BUILD_DIR)/xcheck_bad.log 2>&1; then echo "xcheck-bad: the check passed its bad input"; exit 1; fi
+	@grep -m 3 '^XCHECK' $(BUILD_DIR)/xcheck_bad.log
+	@grep -q 'XCHECK FAIL' $(BUILD_DIR)/xcheck_bad.log && echo "xcheck-bad: failed as expected"
+
+# Landing checks: the flow at full size, own checks and the sign-off groups that CI runs
+CI_STEPS ?= final checks check-cases xcheck xcheck-bad ci-function early layout-signoff
+
+ci-function:
+	$(MAKE) bench FUNCTION_CHECKS=lock,design,bench
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
