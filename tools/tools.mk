@@ -18,3 +18,6 @@ EQUIV := eqcheck
 VIEWER := openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit -threads $(NUM_THREADS)
 KLAYOUT := klayout
+
+# Four-state check of the control outputs after reset
+SIM_FOUR_STATE = $(SIM) sim -DFUNCTIONAL -nospecify --seed 1
