@@ -52,3 +52,30 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 # Decks
 [decks]
 extra_rules = false
+
+# Reserved and ignored inputs
+[[allow]]
+what = "unread_input"
+names = ["dsc_data[10]", "dsc_data[11]", "dsc_data[12]", "dsc_data[13]", "dsc_data[14]", "dsc_data[15]",
+         "dsc_data[26]", "dsc_data[27]", "dsc_data[28]", "dsc_data[29]", "dsc_data[30]", "dsc_data[31]",
+         "dsc_data[41]", "dsc_data[42]", "dsc_data[43]", "dsc_data[44]", "dsc_data[45]", "dsc_data[46]",
+         "dsc_data[47]", "dsc_data[57]", "dsc_data[58]", "dsc_data[59]", "dsc_data[60]", "dsc_data[61]",
+         "dsc_data[62]", "dsc_data[63]"]
+reason = "reserved descriptor bits, ignored as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+         "s_axi_awprot", "s_axi_arprot"]
+reason = "registers are word-aligned and the protection bits are ignored, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]",
+         "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no writable register field uses these bits"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI4-Lite response is OKAY"
