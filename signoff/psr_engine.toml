@@ -3,6 +3,9 @@
 include = "signoff/psr_engine.limits.toml"
 design = "design.json"
 
+# clk_axi is clk_core divided by two outside the block, with aligned edges
+related_clocks = [["clk_axi", "clk_core"]]
+
 [files]
 synth = "build/psr_engine/synth.v"
 def = "build/psr_engine/final.def"
@@ -79,3 +82,28 @@ reason = "no writable register field uses these bits"
 what = "constant_output"
 names = ["s_axi_bresp", "s_axi_rresp"]
 reason = "every AXI4-Lite response is OKAY"
+
+# Crossings to and from the panel clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axi.so_enable", "u_scanout.line_ack", "u_timing.line_req", "u_timing.panel_underrun",
+        "vsync_level", "u_capture.psr_level"]
+reason = "scanout enable, the two sides of the four-phase line handshake, the underrun pulse, the stretched source vertical sync and the PSR level each pass a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_axi.h_total", "u_axi.h_sync_start", "u_axi.h_sync_end", "u_axi.v_total",
+        "u_axi.v_sync_start", "u_axi.v_sync_end"]
+reason = "the timing generator copies the timing registers only while its synchronized scanout enable is low"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_timing.line_req_num"]
+reason = "the line number is held stable while the request is high and is taken once the synchronized request is seen"
+
+# Reset ports
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_axi_n", "rst_panel_n"]
+modes = ["func"]
+reason = "each reset port is sampled by its domain's two-stage reset synchronizer; test mode bypasses it"
