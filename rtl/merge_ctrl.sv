@@ -41,6 +41,10 @@ module merge_ctrl
   input  logic [10:0]               head_seg,
   input  logic                      head_fail,
 
+  // whether an empty free list may fail the line now
+  output logic                      head_may_fail,
+  output logic                      slice_may_fail,
+
   // slice starts
   output logic [SLICES-1:0]         merge_start_valid,
   input  logic [SLICES-1:0]         merge_start_ready,
@@ -106,6 +110,14 @@ module merge_ctrl
   logic              launch;
   logic              head_failed;
 
+  // Take the next head only once the older line has stopped allocating, and
+  // let an allocation fail only for the oldest line in flight. Otherwise the
+  // overlap of two lines would fail a line that the no-error rule admits.
+  logic older_done;
+  assign older_done = (ctx_count == 2'd1) || (ctx_done[back_ctx] == '1);
+  assign head_may_fail = (ctx_count == 2'd1);
+  assign slice_may_fail = !((ctx_count == 2'd2) && ctx_launched[front_ctx]);
+
   // A second read of a line still in flight waits for its commit
   assign blocked = (ctx_count == 2'd2) && (ctx_line[back_ctx] == front_line);
 
@@ -113,7 +125,7 @@ module merge_ctrl
   assign accept = job_valid && job_ready;
   assign dir_req = (front == FRONT_READ) && !blocked;
   assign dir_line = front_line;
-  assign head_req = (front == FRONT_ALLOC);
+  assign head_req = (front == FRONT_ALLOC) && older_done;
   assign head_failed = head_req && head_gnt && head_fail;
   assign started_next = started | (merge_start_valid & merge_start_ready);
   assign launch = (front == FRONT_START) && (started_next == '1);

@@ -124,6 +124,8 @@ module psr_engine
   logic                      fail_gnt;
   logic                      head_req;
   logic                      head_gnt;
+  logic                      head_may_fail;
+  logic                      slice_may_fail;
   logic [10:0]               alloc_seg;
   logic                      alloc_fail;
   logic                      busy_valid;
@@ -260,6 +262,8 @@ module psr_engine
     .head_gnt          (head_gnt),
     .head_seg          (alloc_seg),
     .head_fail         (alloc_fail),
+    .head_may_fail     (head_may_fail),
+    .slice_may_fail    (slice_may_fail),
     .merge_start_valid (merge_start_valid),
     .merge_start_ready (merge_start_ready),
     .merge_old_valid   (merge_old_valid),
@@ -306,6 +310,8 @@ module psr_engine
     .alloc_gnt     (alloc_gnt),
     .head_req      (head_req),
     .head_gnt      (head_gnt),
+    .head_may_fail (head_may_fail),
+    .slice_may_fail (slice_may_fail),
     .alloc_seg     (alloc_seg),
     .alloc_fail    (alloc_fail),
     .ml_req        (ml_req),

@@ -40,6 +40,8 @@ module seg_alloc
   output logic [SLICES-1:0]         alloc_gnt,
   input  logic                      head_req,
   output logic                      head_gnt,
+  input  logic                      head_may_fail,
+  input  logic                      slice_may_fail,
   output logic [10:0]               alloc_seg,
   output logic                      alloc_fail,
 
@@ -361,7 +363,7 @@ module seg_alloc
   always_comb begin
     requests = {alloc_req, head_req};
     winner = requests & (~requests + 1'b1);
-    grant = (requests != '0) && (have || exhausted);
+    grant = (requests != '0) && (have || (exhausted && (winner[0] ? head_may_fail : slice_may_fail)));
     head_gnt = grant && winner[0];
     alloc_gnt = grant ? winner[SLICES:1] : '0;
     alloc_seg = avail[0];
