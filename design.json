@@ -71,14 +71,26 @@
     "top": "psr_engine_tb",
     "files": [
       "tb/psr_model_pkg.sv",
+      "tb/psr_tb_pkg.sv",
+      "tb/psr_axi_if.sv",
       "tb/psr_engine_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=latency",
+      "+test=blank",
+      "+test=reserve",
+      "+test=scroll",
+      "+test=psr",
+      "+test=resets",
+      "+test=fill",
+      "+test=regs",
+      "+test=dsc"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "tb/psr_model_pkg.sv",

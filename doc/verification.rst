@@ -1,0 +1,262 @@
+Verification of the PSR frame engine
+====================================
+
+The testbench ``psr_engine_tb`` drives ``psr_engine`` only through its ports
+and compares everything it sees with a reference model written from the
+specification. It runs in Verilator (``--binary --timing``), once for each run
+listed below, and every run ends with ``BENCH PASS`` or ``BENCH FAIL``. A
+mismatch is reported with ``$error`` and a ``MISMATCH`` line that gives the
+run, the simulated time, the core cycle, the expected and the seen value.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/psr_model_pkg.sv``
+     - reference model: codec, segment sizes, frame store with the storage
+       error rule, panel timing, descriptor rules, and the model's own check
+   * - ``tb/psr_tb_pkg.sv``
+     - error reporting and the AXI4-Lite master
+   * - ``tb/psr_axi_if.sv``
+     - the AXI4-Lite bus between master and DUT
+   * - ``tb/psr_engine_tb.sv``
+     - clocks, resets, capture and descriptor drivers, scanout monitor,
+       reset checkers and the runs
+   * - ``tb/cells/sg13g2_slgcp_1.sv``
+     - behavioural clock gate for RTL simulation (the sign-off command brings
+       its own cell models, so keep this file out of the bench file list)
+
+To build and run the bench by hand, give Verilator the kit's SRAM models with
+``-DFUNCTIONAL`` (the per-macro files plus
+``RM_IHPSG13_1P_core_behavioral_bm_bist.v`` and
+``RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v`` from
+``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog``), the cell model, the
+RTL and the four bench files, in that order::
+
+   verilator --binary --timing -Wno-fatal -DFUNCTIONAL --timescale 1ns/1ps \
+     --top-module psr_engine_tb -j 4 --Mdir build/tb/obj SRAM_FILES \
+     tb/cells/sg13g2_slgcp_1.sv rtl/psr_pkg.sv RTL_FILES \
+     tb/psr_model_pkg.sv tb/psr_axi_if.sv tb/psr_tb_pkg.sv tb/psr_engine_tb.sv
+   build/tb/obj/Vpsr_engine_tb +test=workload +period_ns=10.526
+
+Add ``+verilator+error+limit+20`` to see more than the first mismatch.
+
+Clocks and stimulus
+-------------------
+
+``clk_core`` takes its period from ``+period_ns``. ``clk_axi`` is generated
+in the same process, so its rising edges coincide with every second core
+rising edge. ``clk_panel`` runs at 30.03 ns from an offset of 3.377 ns, so
+its edges drift against the other two. Every input changes 1 ns after the
+edge of its clock and every output is sampled at the edge.
+
+Each run asserts all three resets from time 0. The ``resets`` run holds them
+for exactly 8 cycles of each clock, the other runs for 16. No output is judged
+before its domain's reset has acted, and nothing inside the DUT is set by the
+bench. Most runs program the shortest legal frame (``H_TOTAL`` 808,
+``V_TOTAL`` 482, vertical sync in line 481) so that a displayed line takes
+2,305 core cycles. To see a line soon after an update, the bench restarts the
+panel frame with a ``cap_vsync`` pulse and compares lines 0 upward.
+
+Reference model
+---------------
+
+The codec encodes a slice row exactly as the code format defines it
+(prediction, residual mapping, accumulator, Rice, run and escape codes, and
+the encoder's choice) and packs the stream into 64-bit words as stored. A
+decoder in the model reads the stream back. From the stream lengths the model
+gives the segments of a line, one head segment plus the overflow segments of
+each slice row.
+
+The frame store holds the content, size and stored flag of every line, the
+segments in use, the sticky storage error and both fields of ``FAIL_LINE``.
+For every rectangle line it decides the merge from the segments in use ``U``
+(old copy of the line included) and the new size ``N``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Outcome
+   * - ``U + N > 1792``
+     - the line fails and keeps its old content
+   * - ``U + N + 98 <= 1792``
+     - the line is stored
+   * - scanout disabled and ``U + N <= 1792``
+     - the line is stored, since no retired line is held
+   * - anything else
+     - undecided, which the bench never builds
+
+The panel part gives ``so_de``, ``so_hsync``, ``so_vsync`` and ``so_data`` for
+each ``h`` and ``v`` of the programmed timing.
+
+The model checks itself at the start of the ``regs`` run, at two and at four
+slices: hand-coded streams (a black row, a one-step row, an escape followed by
+``k = 3``, a green escape and a run split at 256), round trips of random,
+gradient, toggling and sparse rows, word packing, segment bounds, the flat
+frame of 480 segments, both storage bounds, and the top-down rule against a
+line-by-line replay of a scroll of 1,680 segments.
+
+What is checked in every run
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checker
+     - Rule
+   * - Scanout monitor
+     - Locks on line 0 of each frame and then predicts every output of every
+       panel cycle. Each complete line of 800 pixels must equal a version of
+       that line that scanout may show: while merges are under way the old and
+       every newer version are allowed, a line never goes back to an older
+       version, and after the merges are confirmed only the newest one is
+       allowed. ``so_data`` is black while ``so_de`` is low, and every output
+       is low while scanout is disabled or the panel is in reset.
+   * - Capture stream
+     - No beat is accepted while no valid descriptor is waiting for pixels.
+       ``cap_ready`` may stay high for one cycle after the last beat, because
+       ``cap_valid`` is registered at the pin, but not for two.
+   * - Core reset
+     - ``cap_ready`` and ``dsc_ready`` are low from the third edge after
+       ``rst_core_n`` falls until 512 cycles after the reset has ended.
+   * - AXI reset
+     - every ready and valid output and ``irq`` are low from the third edge
+       after ``rst_axi_n`` falls to the second edge after it rises.
+   * - AXI4-Lite
+     - R follows the accepted address in the next cycle, B within two cycles
+       of the later of address and data, responses are OKAY, and a held
+       response does not change.
+   * - Store
+     - After each batch of rectangles, ``MERGE_COUNT``, ``FREE_COUNT``, the
+       sticky bits of ``STATUS`` and ``FAIL_LINE`` equal the model's.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does and checks
+     - Design-review finding
+   * - ``+test=workload``
+     - Shows the blank frame, then updates the full screen (flat lines with a
+       gradient or sparse line every eight) while scanout runs, and polls
+       ``MERGE_COUNT`` to print ``FIGURE merge_line_cycles`` (mean core
+       cycles between the first and last commit seen) and ``FIGURE slices``
+       from ``CONFIG``. Then eight overlapping rectangles, down to one beat
+       wide and on both edge columns, while scanout runs. This run gives the
+       activity for power.
+     - a blank frame failing at line 448
+   * - ``+test=latency``
+     - Stores eight lines, starts scanout with nothing else running and reads
+       ``SO_LATENCY`` after two requests. They must agree and lie between 1
+       and 8. Prints ``FIGURE scanout_latency_cycles``.
+     -
+   * - ``+test=blank``
+     - Blank frame after reset, then a full-screen flat update: no storage
+       error and ``FREE_COUNT`` of 1,792 - 480.
+     - a blank frame failing at line 448
+   * - ``+test=reserve``
+     - With scanout running, fills the store so that one tuned line reaches
+       ``U + N + 98 = 1792`` exactly and must be stored. With scanout stopped,
+       fills to an exact fit (``FREE_COUNT`` 0) and then fails line 6 by one
+       segment. With scanout running again, three lines over the
+       certain-failure bound fail, and after ``STORE_ERR`` is cleared one more.
+       Checks ``STORE_ERR``, both ``FAIL_LINE`` fields, ``irq`` and that
+       failed lines show their old content.
+     - a frame that fits failing at 1,790 of 1,792 segments
+   * - ``+test=scroll``
+     - Writes an old frame of complex lines near the top of a nearly full
+       store, then moves it up by four lines as one rectangle with scanout
+       stopped. The first failed line must be the one that the top-down rule
+       gives, and ``FAIL_LINE``, ``FREE_COUNT`` and the stale lines on the
+       panel must match the model.
+     - a full-screen scroll running out at line 36 and leaving stale lines
+   * - ``+test=psr``
+     - Locks to a source vertical sync in the active area, ignores one in self
+       refresh (``STATUS.PSR`` set), locks to the first one after the exit,
+       to one in the vertical blanking of the line that fetches line 0, and to
+       one that meets the frame start from ``SO_EN`` (five offsets of one panel
+       cycle). Each lock must start the frame within 16 panel cycles of the
+       pulse, with the same delay to line 0 within 1.5 panel cycles, and only
+       one frame may start.
+     - the source vsync at active line 100 locking one frame late
+   * - ``+test=resets``
+     - All three resets at their minimum length together from the start state,
+       then each reset alone in mid-traffic: the core reset empties the store
+       and keeps the AXI registers, the AXI reset drops a write in flight,
+       restores every register and lets the merge finish, the panel reset
+       restarts the frame. A descriptor and a read are offered in the first
+       cycle after the core reset ends and a read in the first cycle after
+       the AXI reset ends. Then all three together in mid-traffic, the panel
+       reset at 22 offsets and the core reset at 10 offsets across the line
+       handshake, AXI and core resets in each core cycle after a
+       ``DSC_ERR`` event, and AXI resets among commits.
+     - reset assertion across the core to AXI paths
+   * - ``+test=fill``
+     - Rewrites 24 complex lines four at a time (96 merges) while scanout
+       fills every line from the same banks. No underrun and every displayed
+       line whole.
+     - 2,700 scanout buffer writes a line
+   * - ``+test=regs``
+     - Reset values, ``INIT_BUSY`` for 512 cycles after the core reset,
+       unmapped and read-only addresses, every read-write register with full
+       words, each byte strobe, no strobe and address bits 1:0 set, address
+       and data in either order, slow B and R channels, a write and a read of
+       one register accepted in the same cycle (the read returns the old
+       value), ``STATUS`` write-one-to-clear with strobes, ``PSR``, ``irq``
+       against each enable, a sweep of 40 relative timings of a ``DSC_ERR``
+       event against its clear (the bit is lost only if it was never seen),
+       and ``UNDERRUN`` while the core is held in reset.
+     -
+   * - ``+test=dsc``
+     - Ten invalid descriptors (odd edges, empty and reversed ranges, edges past
+       800 and 480), each setting ``DSC_ERR`` with no pixels taken, reserved
+       bits ignored, the last column and line, a queue of four while no pixels
+       are sent, three merges of one line in a row and two of another, and
+       random valid gaps on both channels with invalid descriptors in between.
+     -
+
+Findings about the floorplan, the cell area, the ECO budget and the IR drop
+are covered by placement and sign-off runs, not by the testbench.
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a choice, the bench takes the following
+reading and fails when the design differs:
+
+- A domain is in reset from the second rising edge after its port falls, so
+  outputs are judged from the third edge on. The reset ends at the second
+  edge after the port rises, so the first transfer can be accepted at the
+  third edge.
+- ``MERGE_COUNT`` counts committed lines only, not failed ones. It keeps its
+  value through a core reset (it may lose commits in flight) and restarts at
+  0 after an AXI reset.
+- With scanout disabled no retired line is held, so a merge succeeds exactly
+  when ``U + N <= 1792``, also straight after a failed line, whose segments
+  are freed at once.
+- A descriptor stays held, and counts against the queue of four, until its
+  pixels have been taken.
+- Lock to a source vertical sync "at once" is read as a frame start within 16
+  panel cycles of the pulse.
+
+What is not checked
+-------------------
+
+- The largest line of 49 segments: no content found reaches it (toggling
+  content gives 41), so only the bound is checked in the model.
+- A source vertical sync in the blanking after line 479, and the panel's own
+  frame start after a whole frame, because one frame at the shortest timing
+  takes about 1.2 million core cycles. The blanking case uses the line that
+  fetches line 0 instead.
+- Lines in the undecided band of the storage rule with scanout running.
+- Scan shift and ``test_mode``, which have their own simulation.
+- The default 1056 x 525 timing on the panel (only its reset values are
+  read back), and frames past line 24 except during the full-screen updates.
