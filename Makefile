@@ -176,3 +176,86 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Small layout picture for the README, made from the final layout
+runs/psr_engine_layout.png: $(BUILD_DIR)/final.def flow/picture.tcl
+	PICTURE=$@ PICTURE_UM_PER_PIXEL=5 $(VIEWER_RUN) -log $(BUILD_DIR)/readme_picture.log flow/picture.tcl > /dev/null
+
+# Scan and equivalence checks
+include tools/checks.mk
+
+.PHONY: scan-sim scan-sim-bad equiv equiv-layout equiv-bad
+
+SCAN_DIR := build/scan
+SCAN_SIM_FILES = $(CELL_MODELS) $(SRAM_MODELS) tests/scan/scan_shift_tb.sv
+
+# Copy the flow's outputs first, so that a rebuild of the flow cannot change them under a run
+$(SCAN_DIR)/final.v: $(BUILD_DIR)/final.v $(BUILD_DIR)/synth.v $(BUILD_DIR)/scan_chains.txt
+	rm -rf $(SCAN_DIR)/synth_stages
+	mkdir -p $(SCAN_DIR)
+	cp -r $(BUILD_DIR)/synth_stages $(SCAN_DIR)/synth_stages
+	cp -p $(BUILD_DIR)/synth.v $(SCAN_DIR)/synth.v
+	cp -p $(BUILD_DIR)/scan_chains.txt $(SCAN_DIR)/stitched.txt
+	cp -p $(BUILD_DIR)/final.v $@
+
+scan-sim: $(SCAN_DIR)/final.v
+	tclsh scripts/scan_chains.tcl $< $(SCAN_DIR)/scan_chains.svh $(SCAN_DIR)/stitched.txt
+	printf '%s\n' $< $(SCAN_SIM_FILES) > $(SCAN_DIR)/scan_sim.f
+	$(SCAN_SIM_RUN) +incdir+$(SCAN_DIR) -f $(SCAN_DIR)/scan_sim.f --top scan_shift_tb > $(SCAN_DIR)/scan_sim.log 2>&1; \
+	  status=$$?; grep -E 'SCAN|rror' $(SCAN_DIR)/scan_sim.log; test $$status -eq 0
+	@grep -q '^SCAN PASS' $(SCAN_DIR)/scan_sim.log
+
+# Chains 3 and 9 swap their scan inputs halfway: the tracer must reject the crossed
+# chains, and the shift with the lengths of the good netlist must fail on both of them
+scan-sim-bad: scan-sim
+	tclsh tests/scan/break_netlist.tcl chain $(SCAN_DIR)/final.v $(SCAN_DIR)/bad/final.v $(SCAN_DIR)/scan_chains.txt
+	@if tclsh scripts/scan_chains.tcl $(SCAN_DIR)/bad/final.v $(SCAN_DIR)/bad/traced.svh $(SCAN_DIR)/stitched.txt \
+	  > $(SCAN_DIR)/bad/trace.log; then echo "scan-sim-bad: the tracer passed the broken netlist"; exit 1; fi
+	@grep FAIL $(SCAN_DIR)/bad/trace.log
+	cp $(SCAN_DIR)/scan_chains.svh $(SCAN_DIR)/bad/scan_chains.svh
+	printf '%s\n' $(SCAN_DIR)/bad/final.v $(SCAN_SIM_FILES) > $(SCAN_DIR)/bad/scan_sim.f
+	@if $(SCAN_SIM_RUN) +incdir+$(SCAN_DIR)/bad -f $(SCAN_DIR)/bad/scan_sim.f --top scan_shift_tb \
+	  > $(SCAN_DIR)/bad/scan_sim.log 2>&1; then echo "scan-sim-bad: the shift passed the broken netlist"; exit 1; fi
+	@grep -E 'SCAN chain .*(FAIL|scan_out)|SCAN FAIL' $(SCAN_DIR)/bad/scan_sim.log | head -12
+	@grep -q 'SCAN FAIL, 2 of 16' $(SCAN_DIR)/bad/scan_sim.log && echo "scan-sim-bad: failed as expected"
+
+# Equivalence in functional mode, in the real folder under the build link: the RTL
+# against the routed netlist, and the synthesized netlist against it register by register
+EQUIV_NETLIST ?= $(SCAN_DIR)/final.v
+EQUIV_DIR ?= $(shell readlink -f build)/scan/equiv
+
+define run_equiv
+	cd $(1) && $(EQUIV_RUN) job.yaml > run.log 2>&1; status=$$?; \
+	  grep -m 4 -E 'Verdict|Found difference|suspect' run.log | sed 's/^\[[^]]*\] \[info\] //'; \
+	  echo "$(2): exit $$status"; test $$status -eq 0
+endef
+
+# A netlist older than the RTL fails for that reason alone, so name such files first
+equiv: $(SCAN_DIR)/final.v
+	@for file in $(RTL_FILES); do test $$file -nt $(SCAN_DIR)/synth.v && echo "equiv: $$file is newer than the netlist"; done; true
+	rm -rf $(EQUIV_DIR)/rtl
+	mkdir -p $(EQUIV_DIR)/rtl/in
+	$(EQUIV_REF_RUN) -o $(EQUIV_DIR)/rtl/in/ref.v --findings $(EQUIV_DIR)/rtl/in/ref.findings $(RTL_FILES) \
+	  > $(EQUIV_DIR)/rtl/ref.log 2>&1 || (tail $(EQUIV_DIR)/rtl/ref.log; exit 1)
+	cp -r $(SCAN_DIR)/synth_stages $(EQUIV_DIR)/rtl/in/stages
+	tclsh scripts/remove_scan_out.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/rtl/in/final.v
+	$(EQUIV_JOB) $(EQUIV_DIR)/rtl/job.yaml rtl in/ref.v in/final.v $(EQUIV_LIBS)
+	$(call run_equiv,$(EQUIV_DIR)/rtl,equiv)
+
+equiv-layout: $(SCAN_DIR)/final.v
+	rm -rf $(EQUIV_DIR)/layout
+	mkdir -p $(EQUIV_DIR)/layout/in
+	tclsh scripts/remove_scan_out.tcl $(SCAN_DIR)/synth.v $(EQUIV_DIR)/layout/in/synth.v
+	tclsh scripts/remove_scan_out.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/layout/in/final.v
+	$(EQUIV_JOB) $(EQUIV_DIR)/layout/job.yaml netlist in/synth.v in/final.v $(EQUIV_LIBS)
+	$(call run_equiv,$(EQUIV_DIR)/layout,equiv-layout)
+
+# One NAND of the routed netlist turned into a NOR: both checks must find a difference
+equiv-bad: $(SCAN_DIR)/final.v
+	tclsh tests/scan/break_netlist.tcl gate $(SCAN_DIR)/final.v $(SCAN_DIR)/bad/gate.v
+	@for check in equiv-layout equiv; do \
+	  if $(MAKE) --no-print-directory $$check EQUIV_NETLIST=$(SCAN_DIR)/bad/gate.v EQUIV_DIR=$(EQUIV_DIR)_bad; then \
+	    echo "equiv-bad: $$check passed its bad input"; exit 1; fi; \
+	done
+	@grep -q NOT-EQUIVALENT $(EQUIV_DIR)_bad/layout/run.log && grep -q NOT-EQUIVALENT $(EQUIV_DIR)_bad/rtl/run.log \
+	  && echo "equiv-bad: both checks failed as expected"
