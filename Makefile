@@ -119,7 +119,7 @@ clean-flow:
 	rm -rf $(BUILD_DIR)
 
 # Segment protocol models, outside CI
-.PHONY: model bench early layout-signoff xcheck xcheck-bad signoff ci
+.PHONY: model bench early layout-signoff xcheck xcheck-bad signoff ci ci-function full-signoff
 
 model:
 	$(MAKE) -C model
@@ -162,10 +162,28 @@ xcheck-bad: $(BUILD_DIR)/synth.v
 	@grep -q 'XCHECK FAIL' $(BUILD_DIR)/xcheck_bad.log && echo "xcheck-bad: failed as expected"
 
 # Landing checks: the flow at full size, own checks and the sign-off groups that CI runs
-CI_STEPS ?= final checks check-cases xcheck xcheck-bad ci-function early layout-signoff
+CI_STEPS ?= final checks check-cases xcheck xcheck-bad scan-sim scan-sim-bad equiv equiv-layout \
+  ci-function early layout-signoff
 
 ci-function:
-	$(MAKE) bench FUNCTION_CHECKS=lock,design,bench
+	$(MAKE) bench FUNCTION_CHECKS=lock,design,bench,coverage,mutants
+
+# Sign-off from a clean build: the whole flow, every sign-off check and the own checks
+SIGNOFF_STEPS ?= clean-flow final checks check-cases xcheck xcheck-bad scan-sim scan-sim-bad \
+  equiv equiv-layout equiv-bad full-signoff
+
+full-signoff: $(BUILD_DIR)/final.gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 ci:
 	@passed=0; failed=0; \
