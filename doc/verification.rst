@@ -156,7 +156,11 @@ Runs
    * - ``+test=latency``
      - Stores eight lines, starts scanout with nothing else running and reads
        ``SO_LATENCY`` after two requests. They must agree and lie between 1
-       and 8. Prints ``FIGURE scanout_latency_cycles``.
+       and 8. Prints ``FIGURE scanout_latency_cycles``. Then 32 more lines of
+       mixed content are stored, so that the bank arbiters are left pointing
+       at different slices when a line starts, and ``SO_LATENCY`` is read
+       after the request of each of 39 lines. Every reading must equal the
+       first, whichever slice is served first.
      -
    * - ``+test=blank``
      - Blank frame after reset, then a full-screen flat update: no storage
@@ -197,12 +201,18 @@ Runs
        the AXI reset ends. Then all three together in mid-traffic, the panel
        reset at 22 offsets and the core reset at 10 offsets across the line
        handshake, AXI and core resets in each core cycle after a
-       ``DSC_ERR`` event, and AXI resets among commits.
+       ``DSC_ERR`` event, and AXI resets among commits. An AXI reset also
+       falls after a write's data was taken and before its address, and the
+       next write, with its data six cycles after its address, must write its
+       own data. Last, each reset is pulsed once with ``test_mode`` high: the
+       core reset must empty the store and start the directory clear, the AXI
+       reset must restore every register and the panel reset must restart the
+       frame.
      - reset assertion across the core to AXI paths
    * - ``+test=fill``
      - Rewrites 24 complex lines four at a time (96 merges) while scanout
        fills every line from the same banks. No underrun and every displayed
-       line whole.
+       line whole. Then the two segment protocol cases described below.
      - 2,700 scanout buffer writes a line
    * - ``+test=regs``
      - Reset values, ``INIT_BUSY`` for 512 cycles after the core reset,
@@ -222,6 +232,38 @@ Runs
        are sent, three merges of one line in a row and two of another, and
        random valid gaps on both channels with invalid descriptors in between.
      -
+
+Segment protocol cases
+----------------------
+
+The fill run ends with the two directed cases that the segment protocol models
+call for (Segment protocol models, Directed tests). While they run, a
+background reader samples ``FREE_COUNT`` and ``MERGE_COUNT`` in turn, about
+every 16 core cycles, and no sample may exceed 1,792.
+
+Commit against the scanout read
+   Line 2 is written with random content (about 38 segments) and then updated
+   with one flat line (one segment), released a fixed time before the scanout
+   request for line 2. The first trial, released 2,200 cycles ahead, measures
+   when the commit is seen, and a bisection over 96 cycles then finds the
+   release at which the panel changes from the new copy to the old one. Three
+   more trials are released one cycle before, at and after that point. The
+   trials must show both copies. When the panel shows the old copy in the
+   frame of the trial, ``FREE_COUNT`` must not rise above its value before
+   the update until 580 cycles after the request, because scanout decodes
+   600 components a slice before it leaves the line. Every trial checks that
+   the line is shown whole, and after the last one the next frame must show
+   the new copy with ``FREE_COUNT`` and ``STATUS`` equal to the model's. At
+   the present RTL the commit meets the read for a release 1,090 cycles
+   before the request, and the old copy is freed about 650 cycles after the
+   request.
+
+Two updates of one line back to back
+   Line 5 receives a random full line and then a flat rectangle over columns
+   0 to 599, sent together so that the second descriptor waits while the
+   first line is merged. After scanout has passed the line, ``FREE_COUNT``
+   must equal the model's, ``STORE_ERR`` must be clear, and the panel must
+   show the flat columns on top of the random ones.
 
 Findings about the floorplan, the cell area, the ECO budget and the IR drop
 are covered by placement and sign-off runs, not by the testbench.
@@ -246,6 +288,10 @@ reading and fails when the design differs:
   pixels have been taken.
 - Lock to a source vertical sync "at once" is read as a frame start within 16
   panel cycles of the pulse.
+- In ``test_mode`` the port is the domain's reset, so the domain is in reset
+  from the first edge after the port falls until the first edge after it
+  rises. Outputs are then judged from the second edge after the fall, and the
+  512 cycles of the directory clear count from the first edge after the rise.
 
 What is not checked
 -------------------
@@ -257,6 +303,48 @@ What is not checked
   takes about 1.2 million core cycles. The blanking case uses the line that
   fetches line 0 instead.
 - Lines in the undecided band of the storage rule with scanout running.
-- Scan shift and ``test_mode``, which have their own simulation.
+- Scan shift, which has its own simulation. ``test_mode`` is raised only
+  around the reset pulses of the resets run.
 - The default 1056 x 525 timing on the panel (only its reset values are
   read back), and frames past line 24 except during the full-screen updates.
+
+Known weaknesses
+----------------
+
+The mutant run of the sign-off command leaves the following changes alive.
+None of them changes data or a port behaviour that the specification fixes,
+so the bench does not try to catch them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why no port shows it
+   * - Bit 2 of ``held + take_data`` in ``slice_fetch`` stuck at 0 (merge
+       decoder of slice 0)
+     - The fetch starts a row with one read and ``DEPTH - 1`` credits, and a
+       row starts only when no read is in flight, so ``held`` plus the reads
+       in flight plus the credits equal ``DEPTH`` (3). The sum therefore never
+       reaches 4. A copy of the RTL that reports every sum of 4 or more
+       reports none in any run.
+   * - ``SCE`` of the slice clock gate stuck at 1
+     - The gate is then always open. Its enable already covers reset, every
+       start offered to the slice and every busy state, so the extra edges
+       reach only idle flip-flops and cost power. With the gate of every
+       slice held open, each run gives the same output sequence at every
+       port, cycle for cycle.
+   * - ``hit != '0`` inverted for ``mask_q`` in ``seg_link``
+     - The link table arbiter turns into a fixed order instead of the
+       rotating one that the specification asks for. Link requests are rare
+       (one per overflow segment and slice), so the order decides only which
+       of two colliding requests waits a cycle. The fill run sees its merges
+       and scanout shift by a few cycles, with no wrong data, and the
+       specification fixes no port timing that would show the order.
+   * - The demand condition inverted in ``slice_fetch`` (merge decoder of
+       slice 1)
+     - The fetch then asks for the next word of the old row one word earlier,
+       and may read one unused word past the end of the stream. It reads
+       nothing outside the row's own segments and the decoded pixels stay the
+       same. The dsc and workload runs see bank reads move by a few cycles,
+       and the full-screen update still takes 623 cycles a line.
+

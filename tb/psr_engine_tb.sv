@@ -96,6 +96,7 @@ module psr_engine_tb;
   logic so_hsync;
   logic so_vsync;
   logic [15:0] scan_out;
+  logic test_mode = 1'b0;
 
   psr_axi_if axi (.clk(clk_axi));
   axi_master master = new(axi);
@@ -108,7 +109,7 @@ module psr_engine_tb;
     .clk_panel     (clk_panel),
     .rst_panel_n   (rst_panel_n),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (16'h0000),
     .scan_out      (scan_out),
     .cap_valid     (cap_valid),
@@ -162,7 +163,8 @@ module psr_engine_tb;
   // reset windows
   // A domain is in reset from the second edge after its port falls until the
   // second edge after it rises, so samples from the third edge after the fall
-  // through the second after the rise see reset values.
+  // through the second after the rise see reset values. In test mode the port
+  // resets the domain directly, which moves both ends two edges earlier.
   int core_low_edges = 0;
   int core_high_edges = 1000000;
   int axi_low_edges = 0;
@@ -175,16 +177,19 @@ module psr_engine_tb;
   longint core_reset_end_cycle = 0;
   int core_reset_epoch = 0;
 
-  function automatic bit in_reset_window(bit port, int low_edges, int high_edges);
-    return (!port && low_edges >= 3) || (port && high_edges <= 2);
+  int reset_lead;
+  assign reset_lead = test_mode ? 2 : 0;
+
+  function automatic bit in_reset_window(bit port, int low_edges, int high_edges, int lead);
+    return (!port && low_edges >= 3 - lead) || (port && high_edges <= 2 - lead);
   endfunction
 
   bit core_window;
   bit axi_window;
   bit panel_window;
-  assign core_window = in_reset_window(rst_core_n, core_low_edges, core_high_edges);
-  assign axi_window = in_reset_window(rst_axi_n, axi_low_edges, axi_high_edges);
-  assign panel_window = in_reset_window(rst_panel_n, panel_low_edges, panel_high_edges);
+  assign core_window = in_reset_window(rst_core_n, core_low_edges, core_high_edges, reset_lead);
+  assign axi_window = in_reset_window(rst_axi_n, axi_low_edges, axi_high_edges, reset_lead);
+  assign panel_window = in_reset_window(rst_panel_n, panel_low_edges, panel_high_edges, reset_lead);
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -224,7 +229,7 @@ module psr_engine_tb;
 
   // core ports stay closed through reset and the directory clear
   always @(posedge clk_core) begin
-    if (core_reset_acted && (core_window || (rst_core_n && core_high_edges <= INIT_CYCLES))) begin
+    if (core_reset_acted && (core_window || (rst_core_n && core_high_edges + reset_lead <= INIT_CYCLES))) begin
       if (cap_ready) fail("cap_ready high while the core is in reset or clearing the directory");
       if (dsc_ready) fail("dsc_ready high while the core is in reset or clearing the directory");
     end
@@ -379,6 +384,7 @@ module psr_engine_tb;
   realtime monitor_line_start_time = 0;
   int monitor_vsync_rises = 0;
   pixel_t monitor_pixels [COLUMNS];
+  longint line_start_cycle [LINES];
   event line_started;
 
   always @(posedge clk_panel) begin
@@ -421,6 +427,7 @@ module psr_engine_tb;
     if (de && !monitor_de_prev && monitor_locked) begin
       monitor_line_start = monitor_v;
       monitor_line_start_time = $realtime;
+      if (monitor_v < LINES) line_start_cycle[monitor_v] = core_cycle;
       ->line_started;
     end
 
@@ -995,9 +1002,13 @@ module psr_engine_tb;
   task automatic test_latency();
     bit [31:0] first;
     bit [31:0] second;
+    bit [31:0] value;
+    int kinds [4] = '{TOGGLE, SPARSE, GRADIENT, RANDOM};
+    int samples;
     start_up(16);
     set_min_timing();
     send_rect(0, COLUMNS, 0, 8, RANDOM, 3);
+    for (int y = 8; y < 40; y++) send_rect(0, COLUMNS, y, y + 1, kinds[(y / 2) % 4], y);
     quiesce("stored lines for scanout");
     scanout_enable(1);
     wait_frame_line(2);
@@ -1009,6 +1020,23 @@ module psr_engine_tb;
     if (first < 1 || first > 8) fail($sformatf("SO_LATENCY %0d, the specification gives 8 core cycles", first));
     if (first[31:8] != 0) fail($sformatf("SO_LATENCY unlisted bits set: %08h", first));
     $display("FIGURE scanout_latency_cycles %0d", first[7:0]);
+
+    // Lines of different sizes leave each bank's arbiter pointing at different
+    // slices, so every slice gets to be served first at some line start.
+    note("SO_LATENCY of every line request");
+    samples = 0;
+    monitor_restart_ok = 1;
+    pulse_vsync();
+    wait_line_start(0);
+    monitor_restart_ok = 0;
+    for (int v = 0; v < 39; v++) begin
+      repeat (400) @(posedge clk_core);
+      axi_read(REG_SO_LATENCY, value);
+      samples++;
+      if (value != first) fail($sformatf("SO_LATENCY %0d for the request of line %0d, %0d before", value, v + 1, first));
+      wait_line_start(v + 1);
+    end
+    note($sformatf("%0d line requests at %0d core cycles", samples, first));
   endtask
 
   // run: fill
@@ -1024,6 +1052,169 @@ module psr_engine_tb;
     quiesce("merges during scanout");
     show_lines(6);
     check_status("after the fill run");
+    commit_against_scanout(2);
+    same_line_back_to_back(5);
+  endtask
+
+  // FREE_COUNT and MERGE_COUNT sampled in turn as often as the bus allows.
+  // Nothing else may use the bus while this runs.
+  bit free_poll_on = 0;
+  bit free_poll_running = 0;
+  longint free_poll_cycle [$];
+  int free_poll_value [$];
+  longint commit_seen_cycle = -1;
+
+  task automatic free_poll();
+    bit [31:0] value;
+    free_poll_running = 1;
+    free_poll_cycle.delete();
+    free_poll_value.delete();
+    commit_seen_cycle = -1;
+    while (free_poll_on) begin
+      axi_read(REG_FREE_COUNT, value);
+      free_poll_cycle.push_back(master.last_read_cycle);
+      free_poll_value.push_back(int'(value));
+      if (value > SEGMENTS) fail($sformatf("FREE_COUNT reads %0d, more than the store holds", value));
+      axi_read(REG_MERGE_COUNT, value);
+      if (commit_seen_cycle < 0 && value == 32'(merge_expected)) commit_seen_cycle = master.last_read_cycle;
+    end
+    free_poll_running = 0;
+  endtask
+
+  task automatic free_poll_start();
+    free_poll_on = 1;
+    fork
+      free_poll();
+    join_none
+  endtask
+
+  task automatic free_poll_stop();
+    free_poll_on = 0;
+    while (free_poll_running) @(posedge clk_core);
+  endtask
+
+  // Wait for the retired copies to be freed, so that FREE_COUNT equals the model's count.
+  task automatic wait_free_settled(string what);
+    bit [31:0] value;
+    int polls;
+    polls = 0;
+    axi_read(REG_FREE_COUNT, value);
+    while (value != model.free_count() && polls < 400) begin
+      repeat (20) @(posedge clk_core);
+      axi_read(REG_FREE_COUNT, value);
+      polls++;
+    end
+    if (value != model.free_count())
+      fail($sformatf("%s: FREE_COUNT reads %0d, expected %0d", what, value, model.free_count()));
+  endtask
+
+  // One flat update of line y over a large old copy, released delay cycles
+  // before the scanout request for y. Gives the version shown in that frame
+  // and the commit seen on MERGE_COUNT, relative to the request.
+  task automatic commit_trial(int y, int delay, int seed, output bit shown_new, output longint commit_offset);
+    longint base;
+    longint request;
+    longint free_cycle;
+    int line_cycles;
+    int start_free;
+    int old_size;
+    int serial;
+    send_rect(0, COLUMNS, y, y + 1, RANDOM, seed);
+    wait_merges("old copy for the commit trial");
+    wait_free_settled("old copy for the commit trial");
+    old_size = model.size[y];
+    start_free = model.free_count();
+
+    // restart the frame and release the update one line ahead of the request
+    line_cycles = int'(timing.h_total * 2.0 * PANEL_HALF / core_period);
+    monitor_restart_ok = 1;
+    pulse_vsync();
+    wait_line_start(y - 2);
+    monitor_restart_ok = 0;
+    base = core_cycle;
+    send_rect(0, COLUMNS, y, y + 1, FLAT, seed, base + line_cycles - delay);
+    serial = newest[y].serial;
+    if (old_size <= model.size[y]) fail("commit trial: the old copy is not larger than the new one");
+    free_poll_start();
+    while (!(monitor_line_done == y && core_cycle > base + line_cycles)) @(posedge clk_core);
+    repeat (200) @(posedge clk_core);
+    free_poll_stop();
+    wait_merges("commit trial");
+    shown_new = last_shown[y] == serial;
+    request = line_start_cycle[y - 1];
+    commit_offset = commit_seen_cycle - request;
+
+    // The old copy comes back to the free list only after scanout has decoded
+    // the line, at least 600 components a slice after the request.
+    free_cycle = -1;
+    foreach (free_poll_cycle[i])
+      if (free_cycle < 0 && free_poll_value[i] > start_free) free_cycle = free_poll_cycle[i];
+    note($sformatf("release %0d cycles ahead: line %0d shown %s, commit seen at %0d and old copy freed at %0d cycles from the request",
+                   delay, y, shown_new ? "new" : "old", commit_offset, free_cycle - request));
+    if (commit_seen_cycle < 0) fail("commit trial: MERGE_COUNT did not count the commit while the line was shown");
+    if (free_cycle < 0)
+      fail($sformatf("commit trial on line %0d: the old copy was not freed after scanout left the line", y));
+    else if (!shown_new && free_cycle < request + 580)
+      fail($sformatf("line %0d shown old, but its old copy was freed %0d cycles after the request", y,
+                     free_cycle - request));
+    settle_display();
+  endtask
+
+  // Commit a line right as scanout reads it. The first trial finds how long
+  // the merge takes, a bisection finds the release time where the panel turns
+  // from the new copy to the old one, and trials one cycle either side of it
+  // repeat the race.
+  task automatic commit_against_scanout(int y);
+    bit shown_new;
+    bit seen_old;
+    bit seen_new;
+    longint commit_offset;
+    int early;
+    int late;
+    int seed;
+    note($sformatf("commits of line %0d against the scanout read of that line", y));
+    seed = 70;
+    seen_old = 0;
+    seen_new = 0;
+    early = 2200;
+    commit_trial(y, early, seed++, shown_new, commit_offset);
+    if (!shown_new) fail($sformatf("line %0d committed long before its request was shown old", y));
+    early = early + int'(commit_offset) + 40;
+    late = early - 96;
+    while (early - late > 1) begin
+      int middle;
+      middle = (early + late) / 2;
+      commit_trial(y, middle, seed++, shown_new, commit_offset);
+      if (shown_new) early = middle;
+      else late = middle;
+      if (shown_new) seen_new = 1;
+      else seen_old = 1;
+    end
+    note($sformatf("commit meets the scanout read at a release %0d cycles before the request", late));
+    for (int d = late - 1; d <= late + 1; d++) begin
+      commit_trial(y, d, seed++, shown_new, commit_offset);
+      if (shown_new) seen_new = 1;
+      else seen_old = 1;
+    end
+    if (!seen_new || !seen_old) fail("commit trials did not reach both sides of the scanout read");
+    show_lines(y + 1);
+    expect_reg(REG_FREE_COUNT, model.free_count(), "after the commit trials, FREE_COUNT");
+    check_status("after the commit trials");
+  endtask
+
+  // Two one-line updates of one line, the second waiting while the first is merged.
+  task automatic same_line_back_to_back(int y);
+    note($sformatf("two updates of line %0d back to back", y));
+    free_poll_start();
+    send_rect(0, COLUMNS, y, y + 1, RANDOM, 90);
+    send_rect(0, 600, y, y + 1, FLAT, 91);
+    wait_drivers_idle();
+    repeat (3000) @(posedge clk_core);
+    wait_lines(2);
+    free_poll_stop();
+    quiesce("two updates of one line");
+    show_lines(y + 1);
+    check_status("after two updates of one line");
   endtask
 
   // run: reserve
@@ -1705,6 +1896,17 @@ module psr_engine_tb;
     if (value != 0) fail($sformatf("CTRL reads %08h in the first cycle after the AXI reset", value));
     check_reset_values("after the AXI reset");
     expect_irq(0, "after the AXI reset");
+
+    // AXI reset after the write data was taken and before its address came
+    fork
+      axi_write(REG_IRQ_EN, 7, 4'hF, 40, 0, 0);
+    join_none
+    repeat (6) @(posedge clk_axi);
+    axi_reset(8);
+    wait_axi_reset_end();
+    axi_write(REG_IRQ_EN, 2, 4'hF, 0, 6);
+    expect_reg(REG_IRQ_EN, 2, "write with late data after an AXI reset that dropped held data");
+    axi_write(REG_IRQ_EN, 0);
     rebase_merge_count(0, 5, "merges that continued through the AXI reset");
     quiesce("merges continued through the AXI reset");
     restore_scanout();
@@ -1823,6 +2025,43 @@ module psr_engine_tb;
     quiesce("commits across AXI resets");
     send_rect(0, 32, 28, 30, SPARSE, 51);
     quiesce("merge count after AXI resets");
+
+    // In test mode each port resets its domain without the synchronizer.
+    note("resets in test mode");
+    send_rect(0, COLUMNS, 0, 4, GRADIENT, 60);
+    quiesce("lines before the test-mode resets");
+    restore_scanout();
+    wait_frame_line(0);
+    @(posedge clk_core);
+    #(DRIVE);
+    test_mode = 1'b1;
+    repeat (4) @(posedge clk_core);
+    core_reset(8);
+    wait_core_reset_end();
+    axi_read(REG_STATUS, value);
+    if (!value[INIT_BUSY]) fail("INIT_BUSY low after a core reset in test mode");
+    wait_init_done("after a core reset in test mode");
+    expect_reg(REG_FREE_COUNT, SEGMENTS, "after a core reset in test mode, FREE_COUNT");
+    send_rect(0, 64, 1, 2, RANDOM, 61);
+    quiesce("merge after a core reset in test mode");
+    clear_status(1 << UNDERRUN);
+    underrun_allowed = 0;
+    show_lines(3);
+    axi_write(REG_IRQ_EN, 5);
+    axi_reset(8);
+    wait_axi_reset_end();
+    check_reset_values("after an AXI reset in test mode");
+    rebase_merge_count(0, 0, "after an AXI reset in test mode");
+    restore_scanout();
+    wait_frame_line(0);
+    @(line_started);
+    wait_panel(200);
+    panel_reset(8);
+    wait_frame_line(2, $realtime);
+    repeat (4) @(posedge clk_core);
+    #(DRIVE);
+    test_mode = 1'b0;
+    check_status("after the test-mode resets");
   endtask
 
 
