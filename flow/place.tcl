@@ -6,6 +6,14 @@ read_constraints
 set_dont_use $dont_use
 source flow/scan.tcl
 
+# Keep cells out of the pockets south of the directory: the gap between bank5 and the
+# scanout buffers, the strip between the directory and scanout buffer 1, and the 36 um
+# opening between bank5 and the directory. The pockets reach the band only through that
+# opening, so logic placed in them routes through it and round the east edge of the die.
+create_blockage -region {2413 20 2554 650}
+create_blockage -region {2554 610 3240 650}
+create_blockage -region {2380 646 2470 700}
+
 # Give every tied pin its own tie cell before placement. Synthesis leaves the unused RESET_B
 # pins of all flops on one tie cell, which repair would only buffer across the die; it
 # shares the ties by place later.

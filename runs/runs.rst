@@ -90,3 +90,23 @@ gcell edges over the adjusted capacity after global routing.
      - 0
      - 1.181
      - 45.6 %
+   * - Overflow south of the directory (base)
+     - engine, 64,850 cells
+     - GDS
+     - +0.42
+     - 0
+     - +0.06
+     - 254
+     - 0
+     - 1.189
+     - 46.0 %
+   * - Overflow south of the directory (pockets blocked)
+     - engine, 64,850 cells
+     - GDS
+     - +0.42
+     - 0
+     - +0.07
+     - 2
+     - 0
+     - 1.182
+     - 45.7 %
