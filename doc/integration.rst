@@ -66,4 +66,6 @@ TopMetal1 straps. TopMetal2 is yours. The block's static IR drop of at most
 the block's TopMetal1 straps, so run your TopMetal2 straps across the block
 at the pitch that the block's sign-off assumed (given with the power sources
 in the sign-off configuration). The drop above those points is part of your
-own budget.
+own budget. The block's sign-off assumed horizontal TopMetal2 straps of each
+net every 180 um across the whole block, with VDD at y = 60 um and VSS 90 um
+above each VDD strap.

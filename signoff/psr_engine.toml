@@ -1,6 +1,6 @@
 # PSR frame engine sign-off configuration
 
-include = "signoff/psr_engine.limits.toml"
+include = ["signoff/psr_engine.limits.toml", "signoff/psr_engine_power.toml"]
 design = "design.json"
 
 # clk_axi is clk_core divided by two outside the block, with aligned edges

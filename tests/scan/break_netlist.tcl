@@ -1,9 +1,10 @@
 # Broken netlist copies
 
 lassign $argv kind netlist_file out_file order_file
-if {$kind ni {chain gate} || $out_file eq "" || ($kind eq "chain" && $order_file eq "")} {
+if {$kind ni {chain gate driver} || $out_file eq "" || ($kind in {chain driver} && $order_file eq "")} {
   puts stderr "usage: tclsh tests/scan/break_netlist.tcl chain NETLIST OUT CHAIN_ORDER"
   puts stderr "       tclsh tests/scan/break_netlist.tcl gate NETLIST OUT"
+  puts stderr "       tclsh tests/scan/break_netlist.tcl driver NETLIST OUT OUTPUT_PORT_BIT"
   exit 2
 }
 
@@ -49,6 +50,35 @@ if {$kind eq "chain"} {
     set text [string replace $text $start $end $body]
     puts "break_netlist: $flop now shifts from [string trim $net]"
   }
+} elseif {$kind eq "driver"} {
+  # Swap the gate before the flop of an output bit, such as s_axi_rdata[3], for its dual
+  set port $order_file
+  set at [string first ".Q($port)" $text]
+  if {$at < 0} {
+    error "break_netlist: no flop drives $port"
+  }
+  set end [string first ";" $text $at]
+  if {![regexp {\.D\((\\\S+ |[^()\s]+)\)} [string range $text $at $end] -> net]} {
+    error "break_netlist: no D pin on the flop of $port"
+  }
+  set at -1
+  foreach pin {Y X} {
+    if {$at < 0} {
+      set at [string first ".$pin\($net)" $text]
+    }
+  }
+  set start [string last "sg13g2_" $text $at]
+  if {$at < 0 || ![regexp {^sg13g2_([a-z0-9]+)_\d+\s+(\S+)} [string range $text $start $at] -> cell name]} {
+    error "break_netlist: no gate drives [string trim $net]"
+  }
+  set duals {nand2 nor2 nor2 nand2 and2 or2 or2 and2 a21oi o21ai o21ai a21oi
+             nand3 nor3 nor3 nand3 and3 or3 or3 and3 xor2 xnor2 xnor2 xor2}
+  if {![dict exists $duals $cell]} {
+    error "break_netlist: sg13g2_$cell has no dual here"
+  }
+  set dual [dict get $duals $cell]
+  puts "break_netlist: $name before $port is now sg13g2_$dual"
+  set text [string replace $text [expr {$start + 7}] [expr {$start + 6 + [string length $cell]}] $dual]
 } else {
   # Turn the first two-input NAND into a NOR
   if {![regexp -indices {\msg13g2_nand2_1\s+(\\\S+|\S+)} $text match name]} {
