@@ -119,7 +119,7 @@ clean-flow:
 	rm -rf $(BUILD_DIR)
 
 # Segment protocol models, outside CI
-.PHONY: model bench early layout-signoff xcheck xcheck-bad signoff ci ci-function full-signoff
+.PHONY: model bench early layout-signoff xcheck xcheck-bad signoff ci ci-function ci-gatesim full-signoff
 
 model:
 	$(MAKE) -C model
@@ -163,14 +163,17 @@ xcheck-bad: $(BUILD_DIR)/synth.v
 
 # Landing checks: the flow at full size, own checks and the sign-off groups that CI runs
 CI_STEPS ?= final checks check-cases xcheck xcheck-bad scan-sim scan-sim-bad equiv equiv-layout \
-  ci-function early layout-signoff
+  ci-gatesim ci-function early layout-signoff
+
+ci-gatesim:
+	$(MAKE) gatesim-own GATESIM_STARTS=x
 
 ci-function:
 	$(MAKE) bench FUNCTION_CHECKS=lock,design,bench,coverage,mutants
 
 # Sign-off from a clean build: the whole flow, every sign-off check and the own checks
 SIGNOFF_STEPS ?= clean-flow final checks check-cases xcheck xcheck-bad scan-sim scan-sim-bad \
-  equiv equiv-layout equiv-bad full-signoff
+  equiv equiv-layout equiv-bad ci-gatesim gatesim-own-bad power-own power-own-bad full-signoff
 
 full-signoff: $(BUILD_DIR)/final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full
