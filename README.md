@@ -27,7 +27,7 @@ slices per line.
 | DRC, LVS, antennas, routing | clean | clean (kit's main rules; the extra rules and density not run) | sign-off `full3` |
 
 The sign-off run `full3` (26 checks passed, `SIGNOFF OPEN`) was made on the
-layout built from commit `5870afb`. The IR-drop and power figures rest on the
+layout built from commit `f068bb4` (the flow, constraints and RTL have not changed since). The IR-drop and power figures rest on the
 SRAMs' typical and abstract views and are estimates.
 
 ## Status
