@@ -110,3 +110,23 @@ gcell edges over the adjusted capacity after global routing.
      - 0
      - 1.182
      - 45.7 %
+   * - Sign-off full2 (before the pockets were blocked)
+     - engine, 64,837 cells
+     - sign-off
+     - +0.260
+     - 0
+     - +0.038
+     - 254
+     - 0
+     - 1.189
+     - 46.0 %
+   * - Sign-off full3 (pockets blocked)
+     - engine, 64,837 cells
+     - sign-off
+     - +0.420
+     - 0
+     - +0.049
+     - 2
+     - 0
+     - 1.182
+     - 45.7 %
