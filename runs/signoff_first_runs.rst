@@ -5,13 +5,13 @@ Three whole runs of the sign-off command were made on the routed block in
 both modes at the slow, typical and fast corners. The last, ``full3``, was
 recorded in ``runs/signoff.csv``.
 
-==============  ======  ===================================================  ==========
-Run             Passed  Failed or open                                       Verdict
-==============  ======  ===================================================  ==========
-``full1``       22      bench, coverage, mutants, gatesim, power, ir, goals  FAIL
-``full2``       26      gatesim, power, ir, record                           FAIL
-``full3``       26      gatesim, power, ir (pending, ``tool:``)              OPEN
-==============  ======  ===================================================  ==========
+==============  ======  ============================================================  ==========
+Run             Passed  Failed or open                                                Verdict
+==============  ======  ============================================================  ==========
+``full1``       22      bench, coverage, mutants, gatesim, power, ir, goals, record   FAIL
+``full2``       26      gatesim, power, ir, record                                    FAIL
+``full3``       26      gatesim, power, ir (pending, ``tool:``)                       OPEN
+==============  ======  ============================================================  ==========
 
 ``full1`` ran with a design description that named only the first bench
 files, so the bench did not build, and every check that runs the bench
