@@ -121,3 +121,15 @@ Not checked
 The pockets hold no fill cells, since the filler keeps to the blockages, and no DRC deck
 has been run on the empty rows. Sign-off was not run on the base layout of this netlist,
 so its hold slack has no direct comparison. The residual two edges are not closed.
+
+Narrower core straps
+--------------------
+
+The two edges left lie under core TopMetal1 straps, whose stacked vias to the
+Metal1 rails block part of Metal2 to Metal5 in every row. Narrower straps were
+tried once, in a separate build. At 2.0 um the macros' Metal5 straps no longer
+joined the core straps (``PSM-9098 Cut off from the main part of net VDD``,
+12 parts). At 3.0 um the grid was whole and timing met (+0.45 ns setup,
++0.06 ns hold, no router violation), but the placement moved and global
+routing ended with 9 edges over the adjusted capacity. The straps stay at
+4.0 um, and the two edges remain open.
