@@ -300,7 +300,10 @@ Directory and queue order
 
 Storage error
    An allocation that finds no free segment, while no retired line is being
-   freed, fails the line. Its new segments are freed at once, the directory
+   freed, fails the line. Only the oldest line in the merge pipeline can
+   fail: an allocation for the line behind it waits, and that line takes its
+   head segment only once the line before it has stopped allocating, so the
+   lines allocate in merge order. Its new segments are freed at once, the directory
    keeps the old line, ``STATUS.STORE_ERR`` is set, ``FAIL_LINE`` records
    the line, and ``irq`` rises if enabled. The rest of the rectangle and
    later rectangles continue.
