@@ -242,7 +242,8 @@ Where requests meet
        accesses first
    * - Allocation when no segment is free
      - the line fails, as described under Storage error, unless a retired
-       line is being freed, in which case the allocation waits
+       line is being freed or an older line is still being merged, in which
+       case the allocation waits
    * - Descriptor while the queue holds four
      - ``dsc_ready`` stays low until one is taken
    * - Line request while the core is in reset or clearing the directory
