@@ -16,7 +16,7 @@ slices per line.
 | Core clock, setup | 95 MHz (10.526 ns), 3% uncertainty, slow corner with 5% OCV | +0.420 ns worst setup slack, both modes, all corners | sign-off run `full3` |
 | Hold | 50 ps uncertainty, slow and fast corners | +0.049 ns worst hold slack | sign-off run `full3` |
 | Core insertion delay, skew | at most 3.0 ns, 0.6 ns | 1.75 ns, 0.08 ns (slow); 0.93 ns, 0.13 ns (fast) | `make check-clocks` on the same layout |
-| Port budgets | capture 5.8 ns, AXI 45%, scanout 40% | met, and 1.67 ns left on the worst capture input at the first ECO's 6.85 ns | sign-off `full3`; `make timing CAPTURE_BUDGET_NS=6.85` |
+| Port budgets | capture 5.8 ns, AXI 45%, scanout 40% | met; at the first ECO's 6.85 ns, 1.73 ns left on the worst capture input and 2.08 ns on the worst ready output | sign-off `full3`; `make timing STAGE=route CAPTURE_BUDGET_NS=6.85` |
 | Utilization | 64% of the core less the macros | 44.5% after placement, 45.7% routed | `make check-utilization` |
 | Die | within 7 mm2, about 3:2 | 3,260 x 2,145 um, 6.99 mm2, 1.52:1 | sign-off `full3` |
 | Cells | about 90,000 (estimate) | 64,837 synthesized, 9,386 registers | sign-off `full3` |
