@@ -11,6 +11,7 @@ Run             Passed  Failed or open                                          
 ``full1``       22      bench, coverage, mutants, gatesim, power, ir, goals, record   FAIL
 ``full2``       26      gatesim, power, ir, record                                    FAIL
 ``full3``       26      gatesim, power, ir (pending, ``tool:``)                       OPEN
+``signoff``     27      gatesim, power, ir (pending, ``tool:``)                       OPEN
 ==============  ======  ============================================================  ==========
 
 ``full1`` ran with a design description that named only the first bench
@@ -58,3 +59,8 @@ Scanout latency         8         8
 (``runs/route_congestion.rst``). The kit's extra DRC rules and the density
 rules were not run, and the frozen, rebuilt, levels and faults checks had
 nothing to judge.
+
+The run ``signoff``, made by ``make signoff``, rebuilt the block from a clean build folder and ran
+every own check, the stand-ins and the whole sign-off run in one go. All 16
+steps passed, and the sign-off run gave the same slack figures as ``full3``
+and passed its record check against ``runs/signoff.csv``.
