@@ -15,8 +15,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # stacked vias to TopMetal1 along the whole row.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 30.0 -starts_with POWER
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 151.2 -offset 30.0 -starts_with POWER
+
+# Join each rail to a strap through a stack of single cuts on routing tracks. A stack as
+# wide as the strap, in every row, took about half the Metal2 and Metal4 tracks under
+# each strap, and global routing overflowed there. One cut a level carries a row's current.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 1 -ongrid {Metal2 Metal3 Metal4}
 
 # Upright macros: Metal5 straps 10 um apart cross their Metal4 pins, so that both nets
 # reach the short VDD! pins along the pin edge

@@ -15,8 +15,21 @@ set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+# Stop where global routing leaves a gcell edge over its adjusted capacity. The router
+# writes its congestion report only when some edge is over, and keeps the name for the
+# incremental routes.
+set congestion_report $build/congestion.rpt
+file delete -force $congestion_report
+proc check_overflow {report} {
+  if {[file exists $report] && [file size $report] > 0} {
+    error "route: global routing left edges over their adjusted capacity, see $report"
+  }
+  puts "route: no gcell edge over its adjusted capacity"
+}
+
 # Route globally and protect long nets against antennas
-global_route -congestion_report_file $build/congestion.rpt
+global_route -congestion_report_file $congestion_report
+check_overflow $congestion_report
 repair_antennas sg13g2_antennanp -ratio_margin 30
 detailed_placement
 
@@ -33,6 +46,7 @@ detailed_placement
 # Route again what the repairs moved
 global_route -start_incremental
 global_route -end_incremental
+check_overflow $congestion_report
 
 # Fill the rows before detailed routing, with plain fill because decap cells break rule M1.b
 filler_placement $fill_cells
