@@ -37,7 +37,7 @@ export RTL_FILES := $(RTL_DIR)/psr_pkg.sv $(filter-out $(RTL_DIR)/psr_pkg.sv,$(s
 export SDC_FILE := constraints/psr_engine.sdc
 export SHIFT_SDC_FILE := constraints/psr_engine_shift.sdc
 
-.PHONY: synth floorplan place cts route final timing checks check-utilization check-floorplan check-clocks \
+.PHONY: synth floorplan place cts route final views timing checks check-utilization check-floorplan check-clocks \
         check-cases clean-flow
 
 synth: $(BUILD_DIR)/synth.v
@@ -72,6 +72,21 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/route.odb flow/final.tcl flow/merge_gds.py 
 	  -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd gds_files="$(CELL_GDS) $(MACRO_GDS)" \
 	  > $(BUILD_DIR)/merge.log 2>&1 || (tail $(BUILD_DIR)/merge.log; exit 1)
 	$(VIEWER_RUN) -log $(BUILD_DIR)/picture.log flow/picture.tcl > /dev/null
+
+# Hand-off views: GDS, LEF, Liberty at each corner (one session a corner), netlist, SPEF, SDC
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEW_CORNERS := slow typ fast
+views: $(BUILD_DIR)/final.gds flow/views.tcl
+	mkdir -p $(VIEWS_DIR)
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) CELL_TYP_LIB=$(CELL_TYP_LIB) MACRO_TYP_LIBS="$(MACRO_TYP_LIBS)" \
+	    $(PNR_RUN) -log $(VIEWS_DIR)/$$corner.log flow/views.tcl > /dev/null || exit 1; \
+	  grep '^views:' $(VIEWS_DIR)/$$corner.log; done
+	cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(BUILD_DIR)/final.v $(VIEWS_DIR)/$(DESIGN).v
+	cp $(BUILD_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN).spef
+	cp $(BUILD_DIR)/final.sdc $(VIEWS_DIR)/$(DESIGN).sdc
+	@ls $(VIEWS_DIR)
 
 # Timing of a stage, such as the ECO 1 trial: make timing STAGE=route CAPTURE_BUDGET_NS=6.85
 STAGE ?= route

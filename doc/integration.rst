@@ -69,3 +69,37 @@ in the sign-off configuration). The drop above those points is part of your
 own budget. The block's sign-off assumed horizontal TopMetal2 straps of each
 net every 180 um across the whole block, with VDD at y = 60 um and VSS 90 um
 above each VDD strap.
+
+The block's TopMetal1 straps are 4.0 um wide, vertical, and alternate between
+VDD and VSS every 75.6 um, so each net has a strap every 151.2 um.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the base layout into
+``build/psr_engine/views/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``psr_engine.gds``
+     - layout with the standard cells and SRAMs merged in
+   * - ``psr_engine.lef``
+     - abstract, with every used layer blocked over the die
+   * - ``psr_engine_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing models of the functional mode with the built clock tree
+   * - ``psr_engine.v``
+     - final netlist
+   * - ``psr_engine.spef``
+     - extracted parasitics
+   * - ``psr_engine.sdc``
+     - functional constraints as the layout was timed
+
+Each timing model is written in a session that holds only its own corner,
+because with several corners loaded the fast model takes the slow corner's
+clock-to-output delays. The models are written without the driving cell on
+the input ports, so that your own drivers are not counted twice. Timing
+exceptions with a ``-to`` point are not carried into the models. All of
+them are internal clock-domain crossings, so the port arcs are complete.
