@@ -133,3 +133,48 @@ joined the core straps (``PSM-9098 Cut off from the main part of net VDD``,
 +0.06 ns hold, no router violation), but the placement moved and global
 routing ended with 9 edges over the adjusted capacity. The straps stay at
 4.0 um, and the two edges remain open.
+
+Via stacks under the core straps
+--------------------------------
+
+The stacks that join the Metal1 rails to the TopMetal1 straps were as wide as
+the strap (4.0 um, nine cuts a level) and stood in every row, so the Metal2
+and Metal4 tracks under a strap were lost to through routes. The gcell
+edges under a strap had a capacity of 8 to 10 against about 19 elsewhere,
+and every residual overflow lay on such a column. The runs below used the
+same netlist, were built in separate folders with 7 threads, and were judged
+at the global route after the tree. The last row is the flow at its own 8
+threads.
+
+======================================================  ===============  ===============
+Core grid                                               Edges over       Detailed route
+======================================================  ===============  ===============
+Strap-wide stacks, straps every 75.6 um per net (base)  2 (capacity 8)   clean
+At most two cuts a level                                4 (capacity 19)  not run
+One cut a level                                         1 (capacity 17)  1 Metal2 short
+One cut a level, on tracks of Metal2 to Metal4          1 (capacity 19)  clean
+The same, Metal5 on tracks too                          1 (capacity 19)  not run
+The same, router layer adjustments set for placement    6                not run
+One cut on tracks, straps every 151.2 um per net        0                clean
+The same, 8 threads (the flow)                          0                clean
+======================================================  ===============  ===============
+
+With single cuts the capacity under a strap came back to that of the rest of
+the band, and the edges left over were single tracks in the middle of the
+band, still under straps, where the Metal5 landing pads of the top vias
+take a horizontal track in every other row. Halving the number of straps
+removed half of those columns, and no edge was left over. The run with one
+cut off the tracks left a Metal2 spacing violation at bank6's west edge, so
+the router did not reach its antenna repair and 302 nets kept antenna
+violations. That variant was dropped.
+
+The flow's own report on the adopted grid gave +0.49 ns setup and +0.04 ns
+hold (+0.51 and +0.06 with one cut on tracks at the old pitch). One cut a
+level is enough for a rail's current: at 40 mW the segment of a row between
+two straps of one net draws a few microamperes, by estimate. The IR drop of
+the adopted grid is given with the power figures.
+
+``flow/route.tcl`` now stops when a global route leaves any gcell edge over
+its adjusted capacity. Run once on the old grid (4 threads), it stopped::
+
+  Error: route.tcl, 32 route: global routing left edges over their adjusted capacity, see build/psr_engine/congestion.rpt

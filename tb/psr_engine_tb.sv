@@ -101,6 +101,36 @@ module psr_engine_tb;
   psr_axi_if axi (.clk(clk_axi));
   axi_master master = new(axi);
 
+  // Copy the AXI inputs at each falling core clock edge. The master writes the interface
+  // from a class, and a two-state simulator can miss such a write where only gates read the
+  // port, as in a flattened netlist. The master drives 1 ns after a rising edge, so the copy
+  // still reaches the port ahead of the edge that samples it.
+  logic [$bits(axi.awvalid)-1:0] axi_awvalid = '0;
+  logic [$bits(axi.awaddr)-1:0] axi_awaddr = '0;
+  logic [$bits(axi.awprot)-1:0] axi_awprot = '0;
+  logic [$bits(axi.wvalid)-1:0] axi_wvalid = '0;
+  logic [$bits(axi.wdata)-1:0] axi_wdata = '0;
+  logic [$bits(axi.wstrb)-1:0] axi_wstrb = '0;
+  logic [$bits(axi.bready)-1:0] axi_bready = '0;
+  logic [$bits(axi.arvalid)-1:0] axi_arvalid = '0;
+  logic [$bits(axi.araddr)-1:0] axi_araddr = '0;
+  logic [$bits(axi.arprot)-1:0] axi_arprot = '0;
+  logic [$bits(axi.rready)-1:0] axi_rready = '0;
+
+  always @(negedge clk_core) begin
+    axi_awvalid <= axi.awvalid;
+    axi_awaddr <= axi.awaddr;
+    axi_awprot <= axi.awprot;
+    axi_wvalid <= axi.wvalid;
+    axi_wdata <= axi.wdata;
+    axi_wstrb <= axi.wstrb;
+    axi_bready <= axi.bready;
+    axi_arvalid <= axi.arvalid;
+    axi_araddr <= axi.araddr;
+    axi_arprot <= axi.arprot;
+    axi_rready <= axi.rready;
+  end
+
   psr_engine dut (
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
@@ -120,23 +150,23 @@ module psr_engine_tb;
     .dsc_valid     (dsc_valid),
     .dsc_ready     (dsc_ready),
     .dsc_data      (dsc_data),
-    .s_axi_awvalid (axi.awvalid),
+    .s_axi_awvalid (axi_awvalid),
     .s_axi_awready (axi.awready),
-    .s_axi_awaddr  (axi.awaddr),
-    .s_axi_awprot  (axi.awprot),
-    .s_axi_wvalid  (axi.wvalid),
+    .s_axi_awaddr  (axi_awaddr),
+    .s_axi_awprot  (axi_awprot),
+    .s_axi_wvalid  (axi_wvalid),
     .s_axi_wready  (axi.wready),
-    .s_axi_wdata   (axi.wdata),
-    .s_axi_wstrb   (axi.wstrb),
+    .s_axi_wdata   (axi_wdata),
+    .s_axi_wstrb   (axi_wstrb),
     .s_axi_bvalid  (axi.bvalid),
-    .s_axi_bready  (axi.bready),
+    .s_axi_bready  (axi_bready),
     .s_axi_bresp   (axi.bresp),
-    .s_axi_arvalid (axi.arvalid),
+    .s_axi_arvalid (axi_arvalid),
     .s_axi_arready (axi.arready),
-    .s_axi_araddr  (axi.araddr),
-    .s_axi_arprot  (axi.arprot),
+    .s_axi_araddr  (axi_araddr),
+    .s_axi_arprot  (axi_arprot),
     .s_axi_rvalid  (axi.rvalid),
-    .s_axi_rready  (axi.rready),
+    .s_axi_rready  (axi_rready),
     .s_axi_rdata   (axi.rdata),
     .s_axi_rresp   (axi.rresp),
     .irq           (irq),
