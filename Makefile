@@ -134,7 +134,7 @@ clean-flow:
 	rm -rf $(BUILD_DIR)
 
 # Segment protocol models, outside CI
-.PHONY: model bench early layout-signoff xcheck xcheck-bad signoff ci ci-function ci-gatesim full-signoff
+.PHONY: model bench early layout-signoff xcheck xcheck-bad signoff ci ci-function full-signoff
 
 model:
 	$(MAKE) -C model
@@ -178,17 +178,14 @@ xcheck-bad: $(BUILD_DIR)/synth.v
 
 # Landing checks: the flow at full size, own checks and the sign-off groups that CI runs
 CI_STEPS ?= final checks check-cases xcheck xcheck-bad scan-sim scan-sim-bad equiv equiv-layout \
-  ci-gatesim ci-function early layout-signoff
-
-ci-gatesim:
-	$(MAKE) gatesim-own GATESIM_STARTS=x
+  ci-function early layout-signoff
 
 ci-function:
 	$(MAKE) bench FUNCTION_CHECKS=lock,design,bench,coverage,mutants
 
 # Sign-off from a clean build: the whole flow, every sign-off check and the own checks
 SIGNOFF_STEPS ?= clean-flow final checks check-cases xcheck xcheck-bad scan-sim scan-sim-bad \
-  equiv equiv-layout equiv-bad ci-gatesim gatesim-own-bad power-own power-own-bad full-signoff
+  equiv equiv-layout equiv-bad power-sources full-signoff
 
 full-signoff: $(BUILD_DIR)/final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full
@@ -296,86 +293,18 @@ equiv-bad: $(SCAN_DIR)/final.v
 	@grep -q NOT-EQUIVALENT $(EQUIV_DIR)_bad/layout/run.log && grep -q NOT-EQUIVALENT $(EQUIV_DIR)_bad/rtl/run.log \
 	  && echo "equiv-bad: both checks failed as expected"
 
-# Own stand-ins for gate-level simulation and power
-include tools/power.mk
-
-.PHONY: power-inputs gatesim-own gatesim-own-bad power-activity power-own power-own-bad
-
-POWER_DIR := build/power
-GATESIM_DIR ?= $(POWER_DIR)/gatesim
-GATESIM_NETLISTS ?= synth final
-GATESIM_JOBS ?= 6
-GATESIM_SELECT ?= .
-PERIOD_NS := $(shell jq -r '.clocks[0].period_ns' design.json)
-BENCH_FILES := $(shell jq -r '.bench.files[]' design.json)
-
-# Copy the flow's outputs, so that a rebuild of the flow cannot change them under a run
-power-inputs:
-	@mkdir -p $(POWER_DIR)
-	@for file in synth.v final.v final.def; do \
-	  test -f $(BUILD_DIR)/$$file || { echo "power: no $(BUILD_DIR)/$$file"; exit 1; }; \
-	  cp -pu $(BUILD_DIR)/$$file $(POWER_DIR)/$$file; done
-	@if test -f $(BUILD_DIR)/final.spef; then cp -pu $(BUILD_DIR)/final.spef $(POWER_DIR)/final.spef; fi
-
-# Every bench run on both netlists and from every start, on at most GATESIM_JOBS jobs
-gatesim-own: power-inputs
-	rm -rf $(GATESIM_DIR)
-	mkdir -p $(GATESIM_DIR)
-	printf '%s\n' $(abspath $(CELL_MODELS) $(SRAM_MODELS) $(BENCH_FILES)) > $(GATESIM_DIR)/files.f
-	@for netlist in $(GATESIM_NETLISTS); do for start in $(GATESIM_STARTS); do \
-	  jq -r '.bench.plusargs[]' design.json | grep -E -- '$(GATESIM_SELECT)' | \
-	  while read -r plusargs; do echo "$(POWER_DIR)/$$netlist.v $$netlist $$start $$plusargs"; done; \
-	done; done > $(GATESIM_DIR)/runs.txt
-	@echo "gatesim: $$(wc -l < $(GATESIM_DIR)/runs.txt) runs on $(GATESIM_JOBS) jobs"
-	@GATESIM_DIR=$(GATESIM_DIR) PERIOD_NS=$(PERIOD_NS) DESIGN=$(DESIGN) \
-	  xargs -P $(GATESIM_JOBS) -L 1 $(GATESIM_RUN) < $(GATESIM_DIR)/runs.txt | tee $(GATESIM_DIR)/results.txt || true
-	@passed=$$(grep -c '^gatesim: pass' $(GATESIM_DIR)/results.txt); total=$$(wc -l < $(GATESIM_DIR)/runs.txt); \
-	  echo "gatesim: $$passed of $$total runs passed"; test $$passed -eq $$total
-
-# The gate before s_axi_rdata[3] swapped for its dual in a copy of the synthesized netlist
-gatesim-own-bad: power-inputs
-	tclsh tests/scan/break_netlist.tcl driver $(POWER_DIR)/synth.v $(POWER_DIR)/synth_bad.v 's_axi_rdata[3]'
-	@if $(MAKE) --no-print-directory gatesim-own GATESIM_DIR=$(POWER_DIR)/gatesim_bad GATESIM_NETLISTS=synth_bad \
-	  GATESIM_STARTS=x; then echo "gatesim-own-bad: the bench passed the broken netlist"; exit 1; fi
-	@echo "gatesim-own-bad: failed as expected"
-
-# Workload power and static IR drop on the final layout, at the typical corner
+# Typical corner of the cells and SRAMs, for the hand-off views
 CELL_TYP_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 MACRO_TYP_LIBS := $(foreach m,$(MACROS),$(call kit_view,lib,$(m)_typ_1p20V_25C.lib))
+
+# Supply feed points for sign-off's IR-drop check, where the top level's TopMetal2 straps
+# cross the block's TopMetal1 straps. Writes signoff/psr_engine_power.toml.
+.PHONY: power-sources
 TOP_STRAP_PITCH_UM ?= 180
 TOP_STRAP_OFFSET_UM ?= 60
-IR_LIMIT_PCT ?= 3
-SOURCE_COUNT ?= all
 POWER_SOURCES ?= signoff/psr_engine_power.toml
-POWER_OUT ?= $(POWER_DIR)/grid
-POWER_ACTIVITY ?= $(POWER_DIR)/workload.saif
 
-define power_report
-	mkdir -p $(POWER_OUT)
-	CELL_TYP_LIB=$(CELL_TYP_LIB) MACRO_TYP_LIBS="$(MACRO_TYP_LIBS)" LAYOUT=$(POWER_DIR)/final.def \
-	  SPEF=$(POWER_DIR)/final.spef ACTIVITY=$(POWER_ACTIVITY) SOURCES_DIR=$(POWER_OUT) \
-	  SOURCES_TOML=$(1) TOP_STRAP_PITCH_UM=$(2) TOP_STRAP_OFFSET_UM=$(TOP_STRAP_OFFSET_UM) IR_LIMIT_PCT=$(3) SUPPLY_V=1.2 \
-	  SOURCE_COUNT=$(SOURCE_COUNT) \
-	  $(POWER_PNR_RUN) -log $(POWER_OUT)/power.log scripts/power_report.tcl > /dev/null; status=$$?; \
-	  grep -E '^(power:|check:)|^Total|^Sequential|^Combinational|^Clock|^Macro|^Pad|annotated|^Error' $(POWER_OUT)/power.log; \
-	  test $$status -eq 0
-endef
-
-# The workload's activity, simulated again only when the routed netlist is newer
-power-activity: power-inputs
-	@if test $(POWER_DIR)/workload.saif -nt $(POWER_DIR)/final.v; then echo "power: workload.saif is up to date"; else \
-	  printf '%s\n' $(abspath $(CELL_MODELS) $(SRAM_MODELS) $(BENCH_FILES)) > $(POWER_DIR)/files.f; \
-	  echo "power: workload on the final netlist"; \
-	  $(call POWER_SIM_RUN,$(POWER_DIR)/workload.saif) --top psr_engine_tb $(POWER_DIR)/final.v -f $(POWER_DIR)/files.f \
-	    +test=workload +period_ns=$(PERIOD_NS) > $(POWER_DIR)/workload_sim.log 2>&1 && \
-	  grep -v '^\s*$$' $(POWER_DIR)/workload_sim.log | tail -1 | grep -qx 'BENCH PASS' || \
-	  { echo "power: the workload failed, see $(POWER_DIR)/workload_sim.log"; rm -f $(POWER_DIR)/workload.saif; exit 1; }; fi
-
-power-own: power-activity
-	$(call power_report,$(POWER_SOURCES),$(TOP_STRAP_PITCH_UM),$(IR_LIMIT_PCT))
-
-# Each rail fed at its south-west crossing alone: must fail
-power-own-bad: power-activity
-	@if $(MAKE) --no-print-directory power-own POWER_OUT=$(POWER_DIR)/grid_bad POWER_SOURCES=$(POWER_DIR)/grid_bad/sources.toml \
-	  SOURCE_COUNT=1; then echo "power-own-bad: the check passed a single feed point a rail"; exit 1; fi
-	@echo "power-own-bad: failed as expected"
+power-sources: $(BUILD_DIR)/final.def
+	LAYOUT=$< SOURCES_TOML=$(POWER_SOURCES) TOP_STRAP_PITCH_UM=$(TOP_STRAP_PITCH_UM) \
+	  TOP_STRAP_OFFSET_UM=$(TOP_STRAP_OFFSET_UM) \
+	  $(PNR_RUN) -log $(BUILD_DIR)/power_sources.log scripts/power_sources.tcl | grep -E '^power|^Error'

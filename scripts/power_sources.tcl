@@ -1,5 +1,13 @@
 # Supply feed points of the block
 
+# Read the final layout
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(LAYOUT)
+
 # The top level's TopMetal2 straps run east-west at TOP_STRAP_PITCH_UM for each net, and
 # feed the block where they cross its TopMetal1 straps. VSS sits half a pitch above VDD.
 set strap_pitch $::env(TOP_STRAP_PITCH_UM)
@@ -36,10 +44,6 @@ foreach net_name {VDD VSS} {
     }
   }
   set points [lsort -real -index 1 [lsort -real -index 0 [lsort -unique $points]]]
-  # Keep the first few points alone for the check's bad input
-  if {$::env(SOURCE_COUNT) ne "all"} {
-    set points [lrange $points 0 [expr {$::env(SOURCE_COUNT) - 1}]]
-  }
   if {![llength $points]} {
     error "power_sources: no TopMetal2 strap crosses a TopMetal1 strap of $net_name"
   }
@@ -61,11 +65,3 @@ foreach net_name {VDD VSS} {
 close $file
 puts "power: wrote $::env(SOURCES_TOML)"
 
-# Write the same points as the grid analysis' voltage sources
-foreach net_name {VDD VSS} volts [list $::env(SUPPLY_V) 0.0] {
-  set file [open $::env(SOURCES_DIR)/$net_name.vsrc w]
-  foreach point [dict get $sources $net_name] {
-    puts $file [format "%.3f, %.3f, 4.0, %.2f" {*}$point $volts]
-  }
-  close $file
-}
