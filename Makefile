@@ -96,8 +96,8 @@ timing:
 
 # Own checks of the layout, on the stages as built; a missing stage fails its check
 CHECK_PLACED ?= $(BUILD_DIR)/place.odb
-CHECK_CLOCKS ?= $(BUILD_DIR)/cts.odb
-CHECK_SPEF ?=
+CHECK_CLOCKS ?= $(BUILD_DIR)/final.odb
+CHECK_SPEF ?= $(BUILD_DIR)/final.spef
 
 checks: check-utilization check-floorplan check-clocks
 
@@ -108,8 +108,11 @@ check-floorplan:
 	LAYOUT=$(CHECK_PLACED) $(PNR_RUN) scripts/check_floorplan.tcl | grep -E '^check:|^Error'
 
 check-clocks:
-	CORNER=slow LAYOUT=$(CHECK_CLOCKS) SPEF=$(CHECK_SPEF) $(PNR_RUN) scripts/clock_report.tcl | grep -E '^check:|^Error'
-	CORNER=fast LAYOUT=$(CHECK_CLOCKS) SPEF=$(CHECK_SPEF) $(PNR_RUN) scripts/clock_report.tcl | grep -E '^check:|^Error'
+	@for sdc in $(SDC_FILE) $(SHIFT_SDC_FILE); do for corner in slow fast; do \
+	  echo "check: clocks with $$sdc at the $$corner corner"; \
+	  SDC_FILE=$$sdc CORNER=$$corner LAYOUT=$(CHECK_CLOCKS) SPEF=$(CHECK_SPEF) \
+	    $(PNR_RUN) scripts/clock_report.tcl | grep -E '^check:|^Error' || exit 1; \
+	done; done
 
 # Each check must fail on its bad input in tests/cases, with the expected report line
 define expect_failure
