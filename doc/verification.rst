@@ -52,7 +52,12 @@ Clocks and stimulus
 in the same process, so its rising edges coincide with every second core
 rising edge. ``clk_panel`` runs at 30.03 ns from an offset of 3.377 ns, so
 its edges drift against the other two. Every input changes 1 ns after the
-edge of its clock and every output is sampled at the edge.
+edge of its clock and every output is sampled at the edge. The AXI master
+writes its interface 1 ns after the edge, and the bench copies those eleven
+inputs to the DUT's ports at the next falling core edge. A two-state
+simulator of the flattened netlist otherwise misses the master's writes where
+only gates read the port, and the copy still arrives half a core cycle ahead
+of the sampling edge.
 
 Each run asserts all three resets from time 0. The ``resets`` run holds them
 for exactly 8 cycles of each clock, the other runs for 16. No output is judged

@@ -130,3 +130,23 @@ gcell edges over the adjusted capacity after global routing.
      - 0
      - 1.182
      - 45.7 %
+   * - Via stacks under the core straps (single cuts, straps every 151.2 um)
+     - engine, 64,837 cells
+     - GDS
+     - +0.49
+     - 0
+     - +0.04
+     - 0
+     - 0
+     - 1.180
+     - 45.6 %
+   * - Sign-off full4 (new grid, old bench)
+     - engine, 64,837 cells
+     - sign-off
+     - +0.484
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 1.180
+     - 45.6 %

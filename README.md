@@ -13,47 +13,27 @@ slices per line.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 95 MHz (10.526 ns), 3% uncertainty, slow corner with 5% OCV | +0.420 ns worst setup slack, both modes, all corners | sign-off run `full3` |
-| Hold | 50 ps uncertainty, slow and fast corners | +0.049 ns worst hold slack | sign-off run `full3` |
-| Core insertion delay, skew | at most 3.0 ns, 0.6 ns | 1.75 ns, 0.08 ns (slow); 0.93 ns, 0.13 ns (fast) | `make check-clocks` on the same layout |
-| Port budgets | capture 5.8 ns, AXI 45%, scanout 40% | met; at the first ECO's 6.85 ns, 1.73 ns left on the worst capture input and 2.08 ns on the worst ready output | sign-off `full3`; `make timing STAGE=route CAPTURE_BUDGET_NS=6.85` |
-| Utilization | 64% of the core less the macros | 44.5% after placement, 45.7% routed | `make check-utilization` |
-| Die | within 7 mm2, about 3:2 | 3,260 x 2,145 um, 6.99 mm2, 1.52:1 | sign-off `full3` |
-| Cells | about 90,000 (estimate) | 64,837 synthesized, 9,386 registers | sign-off `full3` |
+| Core clock, setup | 95 MHz (10.526 ns), 3% uncertainty, slow corner with 5% OCV | +0.484 ns worst setup slack, both modes, all corners | sign-off run `full4` |
+| Hold | 50 ps uncertainty, slow and fast corners | +0.032 ns worst hold slack | sign-off run `full4` |
+| Core insertion delay, skew | at most 3.0 ns, 0.6 ns | 1.77 ns, 0.21 ns (slow); 0.76 ns, 0.08 ns (fast); both modes | `make check-clocks` on the routed layout |
+| Port budgets | capture 5.8 ns, AXI 45%, scanout 40% | met; at the first ECO's 6.85 ns, 1.60 ns left on the worst capture input and 1.78 ns on the worst ready output | sign-off `full4`; `make timing STAGE=route CAPTURE_BUDGET_NS=6.85` |
+| Utilization | 64% of the core less the macros | 44.5% after placement, 45.6% routed | `make check-utilization` |
+| Die | within 7 mm2, about 3:2 | 3,260 x 2,145 um, 6.99 mm2, 1.52:1 | sign-off `full4` |
+| Cells | about 90,000 (estimate) | 64,837 synthesized, 9,386 registers | sign-off `full4` |
 | Merge throughput | merge cycles x slices at most 2,520 | 623 x 4 = 2,492 | bench `workload` |
 | Scanout latency | at most 8 core cycles | 8 | bench `latency` |
-| Static IR drop | 3% per rail | 0.23% VDD, 0.24% VSS (estimate) | `make power-own` |
-| Power | | 40.3 mW on the workload, typical corner (estimate) | `make power-own` |
-| DRC, LVS, antennas, routing | clean | clean (kit's main rules; the extra rules and density not run) | sign-off `full3` |
+| Static IR drop | 3% per rail | 0.36% (4.4 mV) worst rail (estimate) | sign-off run `gatesim5` |
+| Power | | 52.1 mW on the workload (estimate) | sign-off run `gatesim5` |
+| Global routing | no overflow | no gcell edge over the adjusted capacity | `flow/route.tcl`, run of commit `f7c3510` |
+| DRC, LVS, antennas, routing | clean | clean (kit's main rules) | sign-off `full4` |
 
-A later `make signoff` from a clean build repeated the same figures: all 16
-steps passed and the whole sign-off run gave `SIGNOFF OPEN` with 27 checks
-passed, the figures within the record of `runs/signoff.csv`.
-
-The sign-off run `full3` (26 checks passed, `SIGNOFF OPEN`) was made on the
-layout built from commit `f068bb4` (the flow, constraints and RTL have not changed since). The IR-drop and power figures rest on the
+The layout of these figures was built from commit `f7c3510`. The sign-off run
+`full4` used the earlier bench, so its gatesim, power and ir checks failed;
+`gatesim5` ran those four checks with the corrected bench on the same layout
+(`runs/gate_level_signoff.rst`). The IR-drop and power figures rest on the
 SRAMs' typical and abstract views and are estimates.
 
 ## Status
-
-The block is not signed off. Every check of the sign-off command passes
-except three that the command cannot serve here, which stand in
-`signoff/pending` with reasons that start with `tool:`: its gate-level
-simulation of the bench fails inside its own build of the netlist (a
-combinational net keeps a stale value), and its power and IR checks depend on
-that simulation. The project's own checks stand in for them: `make
-gatesim-own` runs the bench on the synthesized and routed netlists in the
-four-state simulator, and `make power-own` measures the workload's power and
-the static IR drop. Only the runs from X and a sample of the random two-state
-starts of `gatesim-own` were run (see `runs/power_and_gatesim.rst`).
-
-Global routing still ends with two gcell edges one track over the adjusted
-capacity, under TopMetal1 power straps, before a clean detailed route
-(`runs/route_congestion.rst`). The two ECOs are not started.
-
-The RTL is frozen at commit `990fb97`, the last change to `rtl/`. Line and
-branch coverage meet the 90% bar, and later RTL changes need a reason from a
-report, a review or a failing test.
 
 ## Using the repository
 
@@ -62,12 +42,14 @@ The block is built by make from its own checkout and the installed tools:
 | Command | What it does |
 |---|---|
 | `make final` | synthesis, floorplan, scan insertion, placement, clock tree, routing and GDS into `build/psr_engine/` (about 2 minutes on 8 threads) |
+| `make views` | the hand-off views: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and SDC |
 | `make checks` | the project's own utilization, floorplan, scan and clock checks of the layout |
 | `make check-cases` | shows that each own check fails on its bad input in `tests/cases/` |
 | `make xcheck` | four-state simulation of the synthesized netlist: no control output unknown after reset |
 | `make bench` | the testbench on the RTL, through the sign-off command |
 | `make model` | the Murphi models of the segment protocol (outside CI, a few minutes) |
 | `make ci` | the landing checks, as `.ci/run` calls them |
+| `make signoff` | rebuilds the block from a clean build folder, runs every own check and the whole sign-off run (about 50 minutes) |
 
 The test command is `make ci`. Sign-off is the installed `signoff` command,
 which this project needs: `signoff run signoff/psr_engine.toml` judges the
