@@ -1,0 +1,30 @@
+# The kit's extra DRC rules on the base layout
+# They take over an hour on this die, so the main configuration leaves them out and this
+# one runs them alone: signoff run signoff/psr_engine_drc_extra.toml --only drc
+
+include = ["signoff/psr_engine.limits.toml"]
+design = "design.json"
+name = "psr_engine"
+
+[files]
+synth = "build/psr_engine/synth.v"
+def = "build/psr_engine/final.def"
+gds = "build/psr_engine/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[decks]
+extra_rules = true
