@@ -73,6 +73,13 @@ above each VDD strap.
 The block's TopMetal1 straps are 4.0 um wide, vertical, and alternate between
 VDD and VSS every 75.6 um, so each net has a strap every 151.2 um.
 
+Fill
+----
+
+The block's GDS holds no metal or active fill. Its DRC passes the kit's main
+and extra rules, and the density rules are left to the fill that you add at
+the top level.
+
 Views
 -----
 
