@@ -150,3 +150,13 @@ gcell edges over the adjusted capacity after global routing.
      - 0
      - 1.180
      - 45.6 %
+   * - Sign-off full5 (new grid, corrected bench, SIGNOFF PASS)
+     - engine, 64,837 cells
+     - sign-off
+     - +0.484
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 1.180
+     - 45.6 %
