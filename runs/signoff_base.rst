@@ -62,3 +62,18 @@ Worst static IR drop        .          0.36 %
 Hold slack fell by 17 ps with the new placement and stays positive at both
 corners. The frozen, rebuilt, levels and faults checks had nothing to judge on
 this one-level block without ECOs.
+
+First ECO budget on this layout
+-------------------------------
+
+The routed layout was timed with the capture and descriptor budget of the
+first ECO (``make timing STAGE=route CAPTURE_BUDGET_NS=6.85``) before any ECO
+work. The worst paths at that budget still met timing::
+
+  Startpoint: cap_psr (input port clocked by clk_core)          1.597   slack (MET)
+  Endpoint: cap_ready (output port clocked by clk_core)         1.779   slack (MET)
+  Startpoint: dsc_data[56] (input port clocked by clk_core)     0.115   slack (MET)  (hold)
+  Endpoint: dsc_ready (output port clocked by clk_core)         0.244   slack (MET)  (hold)
+
+On the previous grid the same trial left 1.73 ns and 2.08 ns, so the new
+placement moved the port registers by less than 0.3 ns of budget.
