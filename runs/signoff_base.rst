@@ -14,6 +14,7 @@ Run            Passed  Failed or open                            Verdict
 ``drc_extra``  1       none (``--only drc``, extra rules)        PARTIAL
 ``signoff2``   28      record                                    FAIL
 ``full5``      29      none                                      PASS
+``signoff3``   29      none                                      PASS
 =============  ======  ========================================  =======
 
 ``full4`` still used the old bench, whose AXI drive the command's gate-level
@@ -46,6 +47,16 @@ other figure equalled those of ``full4``.
   PASS  mutants      2 of 2 items passed, 1765 s
   N/A   record       17 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS psr_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``signoff3`` is ``make signoff`` again in a clean clone, of commit
+``da19184``, after the record. All 13 steps passed in 33 minutes, and the
+sign-off run compared every figure with the record::
+
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS psr_engine: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  signoff: 13 passed, 0 failed
+
+Its lock check read N/A for the same reason as in ``signoff2``.
 
 ==========================  =========  =========
 Figure                      ``full3``  ``full5``

@@ -28,8 +28,9 @@ slices per line.
 | DRC, LVS, antennas, routing | clean | clean, the kit's extra rules included; density left to the top level's fill | sign-off `full5`, `drc_extra` |
 
 The layout of these figures was built from commit `f7c3510`; the flow has
-not changed since, and `make signoff` in a clean clone rebuilt it with the
-same figures (`runs/signoff_base.rst`). The IR-drop and power figures rest on
+not changed since, and `make signoff` in a clean clone of commit `da19184`
+rebuilt it with the same figures and passed all its steps
+(`runs/signoff_base.rst`). The IR-drop and power figures rest on
 the SRAMs' typical and abstract views and are estimates.
 
 ## Status
@@ -60,7 +61,7 @@ The block is built by make from its own checkout and the installed tools:
 | `make bench` | the testbench on the RTL, through the sign-off command |
 | `make model` | the Murphi models of the segment protocol (outside CI, a few minutes) |
 | `make ci` | the landing checks, as `.ci/run` calls them |
-| `make signoff` | rebuilds the block from a clean build folder, runs every own check and the whole sign-off run (about 50 minutes) |
+| `make signoff` | rebuilds the block from a clean build folder, runs every own check and the whole sign-off run (about 35 minutes on 8 threads) |
 
 The test command is `make ci`. Sign-off is the installed `signoff` command,
 which this project needs: `signoff run signoff/psr_engine.toml` judges the
