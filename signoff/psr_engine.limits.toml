@@ -70,9 +70,11 @@ ir_drop_pct = 3
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
+# Outline at 64% utilization: 4.19 mm2 of macros, 1.18 mm2 of standard cells at 64%,
+# a 20 um core ring and about 3:2 (within the 7 mm2 ceiling)
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 6250000
 
 [[goal]]
 figure = "merge_slice_cycles"
