@@ -42,6 +42,15 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 
+# Keep every clock-tree edge within 0.20 ns at each corner. Typical slews are about two thirds
+# of the slow ones, so this also holds the clock pins under 150 ps at the typical corner.
+set_max_transition -clock_path 0.20 [all_clocks]
+
+# Keep data edges within 1.263 ns, the library's last table point below its 2.507 ns
+# ceiling and about an eighth of the core period, so that no delay is read off the edge of
+# the characterized range.
+set_max_transition 1.263 [current_design]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

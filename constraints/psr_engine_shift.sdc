@@ -23,6 +23,14 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 
+# Keep every clock-tree edge within 0.20 ns at each corner, as in functional mode. The tree
+# is the same in shift, and its clock pins must stay under 150 ps at the typical corner.
+set_max_transition -clock_path 0.20 [all_clocks]
+
+# Keep data edges within the functional 1.263 ns. Slow edges cost delay accuracy and power
+# whatever the clock period, so the slower shift clock is no reason to relax it.
+set_max_transition 1.263 [current_design]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

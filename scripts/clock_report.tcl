@@ -125,4 +125,89 @@ if {[dict exists $means clk_core] && [dict exists $means clk_axi]} {
   }
 }
 
+# Read back the clock-path slew limits
+# The timer writes each limit as a number on named clocks, whatever expression the SDC used,
+# so its own copy of the constraints is parsed rather than the SDC file.
+set limits {}
+set channel [file tempfile sdc_copy clock_report.sdc]
+close $channel
+write_sdc $sdc_copy
+set channel [open $sdc_copy]
+foreach line [split [read $channel] "\n"] {
+  if {![string match "set_max_transition *" $line] || ![string match "*get_clocks*" $line]} continue
+  if {[string match "* -data_path *" $line]} continue
+  if {![regexp {^set_max_transition(?: -(?:clock_path|rise|fall))* (\S+) \[get_clocks \{?([^\]\}]*)\}?\]$} \
+          $line -> value names] || ![string is double -strict $value] || ![llength $names]} {
+    fail "unparsed slew limit: $line"
+    continue
+  }
+  foreach name $names {
+    if {![dict exists $limits $name] || $value < [dict get $limits $name]} {
+      dict set limits $name $value
+    }
+  }
+}
+close $channel
+file delete $sdc_copy
+
+# Measure the slew at every clock-tree pin
+set tree_pins {}
+set worst {}
+set over {}
+set unknown {}
+foreach pin [get_pins *] {
+  set clocks [get_property $pin clocks]
+  if {![llength $clocks]} continue
+  set slew [get_property $pin slew_max]
+  set name [get_full_name $pin]
+  foreach clock $clocks {
+    set clock [get_name $clock]
+    dict incr tree_pins $clock
+    if {$slew eq ""} {
+      dict lappend unknown $clock $name
+      continue
+    }
+    if {![dict exists $worst $clock] || $slew > [lindex [dict get $worst $clock] 0]} {
+      dict set worst $clock [list $slew $name $pin]
+    }
+    if {[dict exists $limits $clock] && $slew > [dict get $limits $clock]} {
+      dict lappend over $clock [list $slew $name]
+    }
+  }
+}
+
+# Compare each clock's worst pin with its limit
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+  if {![dict exists $limits $clock]} {
+    fail "no clock-path slew limit on $clock in $::env(SDC_FILE)"
+    continue
+  }
+  set limit [dict get $limits $clock]
+  if {[dict exists $unknown $clock]} {
+    set names [dict get $unknown $clock]
+    fail "no slew at [llength $names] $clock tree pins, such as [lindex $names 0]"
+  }
+  if {![dict exists $worst $clock]} {
+    fail "no clock-tree pin found for $clock"
+    continue
+  }
+  lassign [dict get $worst $clock] slew name pin
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  set line [format "%-9s %6d tree pins, worst slew %.3f ns at %s (%s), limit %.3f ns" \
+              $clock [dict get $tree_pins $clock] $slew $name $cell $limit]
+  if {![dict exists $over $clock]} {
+    pass $line
+    continue
+  }
+  set late [lsort -real -decreasing -index 0 [dict get $over $clock]]
+  foreach item [lrange $late 0 4] {
+    lassign $item slew name
+    fail [format "slew %.3f ns at %s on the %s tree, over the %.3f ns limit" $slew $name $clock $limit]
+  }
+  if {[llength $late] > 5} {
+    fail [format "slew of %d %s tree pins over the %.3f ns limit, %d not listed" \
+            [llength $late] $clock $limit [expr {[llength $late] - 5}]]
+  }
+}
+
 verdict "clock report ($corner)"
