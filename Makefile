@@ -37,7 +37,7 @@ export RTL_FILES := $(RTL_DIR)/psr_pkg.sv $(filter-out $(RTL_DIR)/psr_pkg.sv,$(s
 export SDC_FILE := constraints/psr_engine.sdc
 export SHIFT_SDC_FILE := constraints/psr_engine_shift.sdc
 
-.PHONY: synth floorplan place cts route final views timing checks check-utilization check-floorplan check-clocks \
+.PHONY: synth floorplan place cts route final views timing paths checks check-utilization check-floorplan check-clocks \
         check-cases clean-flow
 
 synth: $(BUILD_DIR)/synth.v
@@ -94,8 +94,12 @@ timing:
 	STAGE=$(STAGE) $(if $(CAPTURE_BUDGET_NS),CAPTURE_BUDGET_NS=$(CAPTURE_BUDGET_NS)) \
 	  $(PNR_RUN) -log $(BUILD_DIR)/timing_$(STAGE).log flow/timing.tcl | grep -E '^(timing:|worst|tns)|slack'
 
+# Worst setup and hold path of each clock group, with its largest stage delays
+paths: $(BUILD_DIR)/final.gds
+	SIGNOFF_MODE=func $(PNR_RUN) -log $(BUILD_DIR)/paths.log flow/paths.tcl | grep '^paths:'
+
 # Own checks of the layout, on the stages as built; a missing stage fails its check
-CHECK_PLACED ?= $(BUILD_DIR)/place.odb
+CHECK_PLACED ?= $(BUILD_DIR)/final.odb
 CHECK_CLOCKS ?= $(BUILD_DIR)/final.odb
 CHECK_SPEF ?= $(BUILD_DIR)/final.spef
 
@@ -126,10 +130,15 @@ endef
 check-cases: | $(BUILD_DIR)
 	$(call expect_failure,utilization of an overfull row,FAIL utilization,\
 	  LAYOUT=tests/cases/utilization_full.def $(PNR_RUN) scripts/utilization.tcl)
+	$(call expect_failure,utilization of a sparse row,FAIL utilization,\
+	  LAYOUT=tests/cases/utilization_sparse.def $(PNR_RUN) scripts/utilization.tcl)
 	$(call expect_failure,floorplan with bank6 upright and a scanout pin on the east edge,is turned R0,\
 	  LAYOUT=tests/cases/floorplan_turned.def $(PNR_RUN) scripts/check_floorplan.tcl)
 	$(call expect_failure,clock tree behind eight delay cells,FAIL clk_core,\
 	  DESIGN=clock_late SDC_FILE=tests/cases/clock_late.sdc CORNER=slow LAYOUT=tests/cases/clock_late.v \
+	  $(PNR_RUN) scripts/clock_report.tcl)
+	$(call expect_failure,clock pins over a clock-path slew limit of 0.06 ns,FAIL slew .* at u_first/CLK,\
+	  DESIGN=clock_late SDC_FILE=tests/cases/clock_slew.sdc CORNER=slow LAYOUT=tests/cases/clock_late.v \
 	  $(PNR_RUN) scripts/clock_report.tcl)
 	@echo "check-cases: each check failed on its bad input"
 

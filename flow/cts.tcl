@@ -59,9 +59,11 @@ proc earliest {pins} {
   list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::min {*}$late]
 }
 
-# Move each SRAM clock pin up the tree, a level at a time, until it comes no later than the
-# registers that take its read data, at both ends of the corners. The read data leaves a
-# bank 9.0 ns after its clock, so a late SRAM clock costs that path directly.
+# Move each SRAM clock pin up the tree, a level at a time, until it comes at least 0.05 ns
+# before the registers that take its read data, at both ends of the corners. The read data
+# leaves a bank 9.0 ns after its clock, so a late SRAM clock costs that path directly, and
+# the routed wires move these arrivals by a few picoseconds against the estimate here.
+set sram_clock_lead 0.05
 set block [ord::get_db_block]
 set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
 foreach macro $macros {
@@ -78,7 +80,7 @@ foreach macro $macros {
     lassign [earliest $readers] readers_early readers_late
     for {set level 0} {$level < 3} {incr level} {
       lassign [earliest [list "[$macro getName]/${port}_CLK"]] early late
-      if {$early <= $readers_early && $late <= $readers_late} break
+      if {$early <= $readers_early - $sram_clock_lead && $late <= $readers_late - $sram_clock_lead} break
       set leaf [$clock_term getNet]
       set driver ""
       foreach iterm [$leaf getITerms] {

@@ -15,7 +15,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # stacked vias to TopMetal1 along the whole row.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 151.2 -offset 30.0 -starts_with POWER
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch $strap_pitch -offset [format %.2f $strap_offset] \
+  -starts_with POWER
 
 # Join each rail to a strap through a stack of single cuts on routing tracks. A stack as
 # wide as the strap, in every row, took about half the Metal2 and Metal4 tracks under
@@ -29,10 +30,10 @@ add_pdn_stripe -grid macros -layer Metal5 -width 2.0 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid macros -layers {Metal4 Metal5}
 add_pdn_connect -grid macros -layers {Metal5 TopMetal1}
 
-# Bank6 is turned, so its Metal4 pins run across. The core's TopMetal1 straps reach them
-# through stacked vias: with the offset above, a VDD strap falls at x 2620, inside the
-# 38.8 um band of short VDD! pins along the macro's west edge.
-define_pdn_grid -name turned -macro -orient {R270} -cells {RM_IHPSG13_.*} -halo 2.0 -grid_over_boundary
+# Turned macros have their Metal4 pins running across. The core's TopMetal1 straps reach
+# them through stacked vias, and the floorplan places each one with a VDD strap inside the
+# band of short VDD! pins along its pin edge.
+define_pdn_grid -name turned -macro -orient {R90 R270} -cells {RM_IHPSG13_.*} -halo 2.0 -grid_over_boundary
 add_pdn_connect -grid turned -layers {Metal4 TopMetal1}
 
 pdngen

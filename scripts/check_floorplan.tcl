@@ -9,10 +9,16 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set width [um [$die dx]]
 set height [um [$die dy]]
-if {abs($width - 3260) > $tolerance || abs($height - 2145) > $tolerance} {
-  fail "die is $width x $height um, the plan has 3260 x 2145"
+if {abs($width - 3160) > $tolerance || abs($height - 1977) > $tolerance} {
+  fail "die is $width x $height um, the plan has 3160 x 1977"
 } else {
-  pass "die 3260 x 2145 um"
+  pass "die 3160 x 1977 um"
+}
+set aspect [expr {$width / $height}]
+if {$aspect < 1.4 || $aspect > 1.6} {
+  fail [format "aspect %.3f, the plan keeps 1.4 to 1.6" $aspect]
+} else {
+  pass [format "aspect %.3f" $aspect]
 }
 foreach {edge inset} [list west [um [$core xMin]] south [um [$core yMin]] \
                            east [expr {$width - [um [$core xMax]]}] north [expr {$height - [um [$core yMax]]}]] {
@@ -23,19 +29,19 @@ foreach {edge inset} [list west [um [$core xMin]] south [um [$core yMin]] \
 
 # Macros: master, lower-left corner and orientation of each slot in the plan
 set slots {
-  RM_IHPSG13_1P_2048x64_c2_bm_bist 20.0 1497.66 R0
-  RM_IHPSG13_1P_2048x64_c2_bm_bist 824.48 1497.66 R0
-  RM_IHPSG13_1P_2048x64_c2_bm_bist 1628.96 1497.66 R0
+  RM_IHPSG13_1P_2048x64_c2_bm_bist 20.0 1331.34 R0
+  RM_IHPSG13_1P_2048x64_c2_bm_bist 806.48 1331.34 R0
+  RM_IHPSG13_1P_2048x64_c2_bm_bist 1592.96 1331.34 R0
   RM_IHPSG13_1P_2048x64_c2_bm_bist 20.0 20.0 MX
-  RM_IHPSG13_1P_2048x64_c2_bm_bist 824.48 20.0 MX
-  RM_IHPSG13_1P_2048x64_c2_bm_bist 1628.96 20.0 MX
-  RM_IHPSG13_1P_2048x64_c2_bm_bist 2613.3 1339.88 R270
-  RM_IHPSG13_1P_512x64_c2_bm_bist 2450.0 650.0 MX
-  RM_IHPSG13_1P_1024x32_c2_bm_bist 2823.36 964.0 R0
-  RM_IHPSG13_1P_512x32_c2_bm_bist 20.0 797.0 MX
-  RM_IHPSG13_1P_512x32_c2_bm_bist 20.0 1156.66 R0
-  RM_IHPSG13_2P_512x32_c2_bm_bist 2554.51 20.0 MX
-  RM_IHPSG13_2P_512x32_c2_bm_bist 2554.51 390.23 R0
+  RM_IHPSG13_1P_2048x64_c2_bm_bist 814.48 20.0 MX
+  RM_IHPSG13_1P_2048x64_c2_bm_bist 1608.96 20.0 MX
+  RM_IHPSG13_1P_2048x64_c2_bm_bist 2513.46 1173.56 R270
+  RM_IHPSG13_1P_512x64_c2_bm_bist 2315.68 932.22 R0
+  RM_IHPSG13_1P_1024x32_c2_bm_bist 638.0 820.79 MX
+  RM_IHPSG13_1P_512x32_c2_bm_bist 92.92 780.7 R90
+  RM_IHPSG13_1P_512x32_c2_bm_bist 396.66 780.7 R270
+  RM_IHPSG13_2P_512x32_c2_bm_bist 2479.89 20.0 R90
+  RM_IHPSG13_2P_512x32_c2_bm_bist 2819.66 20.0 R270
 }
 set macros {}
 foreach inst [$block getInsts] {
@@ -92,10 +98,10 @@ if {$crowded} {
 
 # Pins: edge, stretch of that edge and layers, by port name
 set pin_rules {
-  {cap_* dsc_* scan_* test_mode} west {{647 797} {988.34 1156.66} {1348 1498}} {Metal3}
-  {s_axi_* irq clk_axi rst_axi_n} north {{2433 2613}} {Metal2 Metal4}
-  {clk_core rst_core_n} north {{1608.96 1628.96}} {Metal2 Metal4}
-  {so_* clk_panel rst_panel_n} south {{2413.44 2554.51}} {Metal2 Metal4}
+  {cap_* dsc_* scan_* test_mode} west {{700 860} {880 1080} {1100 1260}} {Metal3}
+  {s_axi_* irq clk_axi rst_axi_n} north {{2422 2508}} {Metal2 Metal4}
+  {clk_core rst_core_n} south {{1598.96 1608.96}} {Metal2 Metal4}
+  {so_* clk_panel rst_panel_n} south {{2704.66 2814.66}} {Metal2 Metal4}
 }
 set misplaced 0
 set pins 0

@@ -2,7 +2,8 @@
 
 source scripts/check_common.tcl
 set block [open_layout]
-set limit 64.0
+set target 64.0
+set band 2.0
 
 # Sum the placed standard cells, without fill, and the macros
 set cell_area 0.0
@@ -30,8 +31,8 @@ set utilization [expr {100.0 * $cell_area / $free_area}]
 
 puts [format "check: core %.0f um2, macros %.0f um2, free %.0f um2" $core_area $macro_area $free_area]
 puts [format "check: %d standard cells, %.0f um2" $cells $cell_area]
-set line [format "utilization %.1f %% of the core less the macros, target %.1f %%" $utilization $limit]
-if {$utilization > $limit} {
+set line [format "utilization %.1f %% of the core less the macros, target %.1f %% +- %.1f" $utilization $target $band]
+if {abs($utilization - $target) > $band} {
   fail $line
 } else {
   pass $line

@@ -1,0 +1,246 @@
+Closure at the 64% outline
+==========================
+
+The first base layout passed sign-off on a 3,260 x 2,145 um die, but its
+standard cells filled only 45.6% of the core less the macros. These runs
+rebuilt the floorplan for a die of at most 6.25 mm2 (3,160 x 1,977 um, 1.60:1)
+and closed it again. All runs use the frozen RTL. Up to the row "new
+netlist" they use the netlist of the first base (64,837 cells), after it the
+netlist synthesized with the transition limits of both modes' SDCs (64,850
+cells). Every run used eight threads, or the thread count given.
+
+Arrangements
+------------
+
+Three banks fit along the new core with 747 um to spare, less than a bank or
+the directory (both 784 um wide). So each arrangement keeps two rows of three
+banks facing a central band and turns bank6 into the north-east corner, and
+they differ in where the directory, the link table and the scanout buffers
+go. They were judged after placement and global routing, with the flow of the
+first base (Metal2 reserve 0.65, Metal3 0.5, above 0.15).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrangement
+     - Overflow (edges, tracks)
+     - Wire length (HPWL, m)
+     - Worst setup after the tree (ns)
+     - Cell area (mm2), utilization
+   * - A: directory in the band under bank2, pins up; link table in the
+       pocket above the turned scanout buffers
+     - 273, 303
+     - 4.317
+     - core +0.469, clk_core to clk_axi +4.88, clk_axi +12.59, panel
+       +21.08, inputs +2.24, outputs +3.19
+     - 1.158, 62.3 %
+   * - B: as A, with the scanout buffers upright in the south-east corner,
+       their channel open east to the edge and west into a 61 um gap
+     - 1,084, 4,079
+     - 4.151
+     - core +0.451, clk_core to clk_axi +4.86, clk_axi +12.93, panel
+       +21.50, inputs +2.13, outputs +3.22
+     - 1.159, 62.4 %
+   * - C: directory under bank6, pins down into the pocket; link table at
+       the band's west end; scanout buffers turned as in A
+     - 97, 117
+     - 4.230
+     - core +0.434, clk_core to clk_axi +4.96, clk_axi +12.69, panel
+       +21.14, inputs +2.07, outputs +3.56
+     - 1.158, 62.3 %
+
+No path runs from a clk_axi register to a clk_core register: the AXI4-Lite
+registers drive only the panel domain, through its synchronizers. Cell area
+and utilization are after placement, before the tree and repair.
+
+A crowds the band's east end, where the directory splits the band into two
+246 um channels: the overflow lies round its west end (x 1,400 to 1,800, y
+700 to 1,200) and in bank6's channel. B adds the 61 um gap, through which the
+timing-generator channel reaches the band: 360 of its 1,084 edges lie there
+(x 2,400, y 300 to 600). C moves the directory out of the band, and its
+overflow falls to the dead-end slot between bank5 and scanout buffer 0 (x
+2,300 to 2,400, y 500 to 700) and bank6's channel. A directory under bank1
+(4,214 edges) and a link table under bank2 (969 edges) were worse still.
+
+.. image:: floorplan_a.png
+.. image:: floorplan_b.png
+.. image:: floorplan_c.png
+
+The maps show cell density after placement in 10 um squares (white is full),
+the macros in blue and the gcells over capacity in red.
+
+From C to no overflow
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change (each kept unless said)
+     - Overflow (edges, tracks)
+     - Cause found
+   * - C
+     - 97, 117
+     - Cells in the slot between bank5 and scanout buffer 0 reach the band
+       only upward
+   * - Cells kept out of that slot
+     - 61, 65
+     - Bank6's channel (120 um) carries bank6's port, the AXI4-Lite pins
+       and the timing generator's register copies
+   * - North banks abutting, core clock moved to the south gap (not kept)
+     - 19, 21
+     - The channel gains 20 um; the banks' Metal3 and NWell shapes reach
+       their edges, so abutting is not safe
+   * - North banks 2 um apart
+     - 24, 28
+     - The channel gains 16 um
+   * - Metal3 reserve 0.4, directory 10 um under bank6
+     - 9, 10
+     - Left: the directory's west end and bank2's south-east corner. A
+       trial to GDS here routed with no DRC, no antenna, setup +0.46 and
+       hold +0.05 ns
+   * - New netlist, transition limits in both SDCs
+     - 12, 15
+     - Same corners
+   * - Placement aims at 90% of the routing capacity, Metal2 reserve 0.55
+     - 5, 5
+     - Same corners
+   * - Directory 50 um under bank6
+     - 3, 3
+     - The wires between the pocket and bank6's channel pass only round
+       the directory's west end
+   * - Metal4 reserve 0.1
+     - 2, 2
+     - Same
+   * - Directory 40 um off the east edge
+     - 6, 6
+     - The east end clears; what is left lies in the band's middle
+   * - Metal5 reserve 0.1
+     - 2, 2
+     - Directory's west end, bank2's corner
+   * - Global routing by capacity alone (no timing weights)
+     - 1, 1
+     - Bank2's corner
+   * - AXI4-Lite pins 45 um clear of bank2's corner
+     - 1, 1
+     - Directory's west end
+   * - Metal2 reserve 0.5
+     - 0, 0
+     - Detailed routing then left one Metal2 short at capture buffer 0's
+       pins and 204 antenna nets
+
+Changes tried and dropped: a region holding the timing generator in the
+south-east (1,323 edges), half-density screens at the two corners (17), a
+hard blockage in the doorway under the directory (37), macro edges on the
+gcell grid (35 and 78), a directory 60 um off the east edge (11), and a
+placement aim of 0.85 (3). The global router ends a few edges over the reserve
+whatever the capacity, so only arrangement and reserve together reach zero.
+
+Detailed routing and hold
+-------------------------
+
+The flow now routes in detail before the fill, and repairs antennas with
+diodes and routes again, up to three rounds: one round cleared the 204 nets
+and the Metal2 short. With the fill placed first, the diodes had no room.
+
+Hold then read +0.01 ns on the extracted wires, against +0.1 ns on the global
+routes. The route stage now extracts, repairs hold with the same 0.1 ns
+margin, and routes the repairs in detail: 39 to 65 endpoints were below the
+margin, mended with about 1,030 delay and buffer cells, and hold reads +0.12
+to +0.13 ns at the final stage.
+
+One SRAM clock pin came 3 ps later than its read registers after routing
+(scanout buffer 0, port B), which the clock check fails. The tree stage now
+moves an SRAM's clock pin up until it leads its read registers by 0.05 ns.
+
+Final base
+----------
+
+Built from the committed scripts, eight threads.
+
+======================================  ==================================
+Figure                                  Value
+======================================  ==================================
+Global-route overflow                   0 edges, at both global routes
+Detailed-route DRC, antennas            0, 0
+Setup, hold (flow, extracted)           +0.37 ns, +0.12 ns
+Standard cells, area                    79,032 cells, 1.208 mm2
+Utilization                             65.0 % (target 64 % +- 2)
+clk_core insertion, skew (slow)         2.146 ns, 0.237 ns
+clk_core insertion, skew (fast)         0.904 ns, 0.086 ns
+Worst clock-path slew (slow)            0.184 ns (limit 0.20 ns)
+At the first ECO's 6.85 ns budget       +1.225 ns on the worst capture
+                                        input, +2.389 ns on the worst
+                                        ready output
+======================================  ==================================
+
+.. image:: floorplan_final.png
+
+The utilization check now fails on either side of 64 +- 2 points. Run on the
+first base's final layout it fails as it should::
+
+  check: core 6780255 um2, macros 4192460 um2, free 2587794 um2
+  check: 75342 standard cells, 1180059 um2
+  check: FAIL utilization 45.6 % of the core less the macros, target 64.0 % +- 2.0
+
+Worst paths by clock group on the final layout (``make paths``), functional
+mode, with the largest stage delays:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, check, corner
+     - Slack (ns)
+     - From, to
+     - Largest stages (ns)
+   * - core, setup, slow
+     - +0.372
+     - bank5 ``A_DOUT[47]`` (launched at 11.39 ns), its read register
+     - the SRAM's clock to output, then 0.11 in one buffer
+   * - clk_core to clk_axi, setup, slow
+     - +4.231
+     - ``u_alloc.u_dir.init_busy``, ``u_axi.s_axi_rdata[8]``
+     - 0.51, 0.36, 0.35 in repair buffers across the die
+   * - clk_axi, setup, slow
+     - +12.837
+     - ``u_axi.merge_count[0]``, ``merge_count[31]``
+     - 0.27, 0.25, 0.24 in the counter's carry
+   * - panel, setup, slow
+     - +21.324
+     - scanout buffer 1 ``B_DOUT[3]``, its read register
+     - 0.36, 0.24
+   * - inputs, setup, slow
+     - +2.275
+     - ``cap_vsync``, ``u_capture.vsync_pulse``
+     - 0.46, 0.41, 0.34 in the input's buffers
+   * - outputs, setup, slow
+     - +3.439
+     - ``u_capture.dsc_ready_q``, ``dsc_ready``
+     - 0.20, 0.16, 0.11
+   * - core, hold, fast
+     - +0.146
+     - ``u_merge.front_line[6]``, directory ``A_ADDR[6]``
+     - 0.14 in a hold buffer
+   * - clk_core to clk_axi, hold, fast
+     - +0.247
+     - ``fail_line_held[7]``, ``u_axi.fail_line_last[7]``
+     - 0.08, 0.07
+   * - clk_axi, hold, fast
+     - +0.171
+     - ``u_axi.u_underrun_sync.meta``, scan input of ``merge_count[4]``
+     - a direct scan connection
+   * - panel, hold, fast
+     - +0.138
+     - ``rd_data[21]``, scan input of ``rd_data[11]`` (scanout buffer 0)
+     - a direct scan connection
+   * - inputs, hold, fast
+     - +0.116
+     - ``s_axi_awaddr[2]``, ``u_axi.aw_index_held[0]``
+     - 0.05, 0.05, 0.04
+   * - outputs, hold, fast
+     - +0.147
+     - ``u_timing.so_data[3]``, ``so_data[3]``
+     - 0.08 in the output buffer
+
+The bank read paths limit setup, as planned: 9.0 ns from the SRAM's clock to
+its data at the slow corner leave about 0.4 ns for the wire to the register
+row. Hold is set by the 0.1 ns margin of the flow's repair.
