@@ -1,12 +1,15 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the requirements and the plan. They worked concrete cases
-through it and reported faults with their failing cases. A second reading of
-the plan added the last two rows of the first table. The plan was fixed as
-the table says, and each row names the test or run that covers it. The bench
-runs are described in the verification plan (doc/verification.rst).
+Before design work the plan was read against the requirements for faults in
+normal operation, at limits and mode changes, and against its budgets. Each
+fault was worked through a concrete case and is kept only with its failing
+case. The plan was fixed as the table says, and each row names the test or run
+that covers it. The bench runs are described in the verification plan
+(doc/verification.rst). The floorplan rows refer to the first outline of
+6.99 mm2. The revised floorplan for the 64% outline was read the same way,
+against the track counts of its channels and at placement and global routing,
+and its findings are in the last table.
 
 .. list-table:: Findings on the plan
    :header-rows: 1
@@ -124,3 +127,53 @@ runs are described in the verification plan (doc/verification.rst).
      - The core stretches it to eight core cycles before the panel domain
        synchronizes it, so a core reset alone cannot create a false edge.
      - bench runs ``psr`` and ``resets``
+
+.. list-table:: Findings on the revised floorplan
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Three banks leave 747 um beside the rows, less than the 784 um of a
+       bank or the directory, so the directory cannot share the east column
+       with bank6 and the scanout buffers.
+     - high
+     - The directory sits under bank6 with its west end 78 um into the
+       band, pins down into the pocket above the scanout buffers.
+     - placement and global routing of the three arrangements
+       (runs/floorplan_64.rst)
+   * - With the directory in the band under bank2, the band's east end
+       splits into two 246 um channels, and global routing leaves 273 gcell
+       edges over capacity round its west end.
+     - high
+     - Directory under bank6, link table at the band's west end, where
+       traffic is light.
+     - arrangement C in runs/floorplan_64.rst: 97 edges, then none
+   * - Upright scanout buffers in the south-east reach the band only
+       through the 61 um gap beside bank5 (1,084 edges).
+     - high
+     - The scanout buffers are turned to face each other across a channel
+       that opens south onto their pins and north onto the pocket.
+     - arrangement B against C in runs/floorplan_64.rst
+   * - Bank6's channel carries bank6's port, the AXI4-Lite pins and the
+       timing generator's register copies, about 360 signals, where 120 um
+       leaves about 350 tracks.
+     - medium
+     - North banks 2 um apart, which widens the channel to 136 um; AXI4-Lite
+       pins 45 um clear of bank2's corner.
+     - global routing with no edge over capacity (runs/floorplan_64.rst)
+   * - Turned macros take their supply only from TopMetal1, and a strap grid
+       at a fixed offset misses the short VDD! pins along their pin edges.
+     - medium
+     - The grid's offset puts a VDD strap in bank6's band, and the turned
+       buffers are placed on the same grid, with the capture channel one
+       pitch less one band wide.
+     - sign-off grid check, power grid connected in the floorplan stage
+   * - Hold read 0.1 ns worse on extracted wires than on global routes, and
+       one SRAM clock came 3 ps after its read registers once routed.
+     - medium
+     - Hold is repaired again on the extracted wires with a 0.1 ns margin,
+       and SRAM clock pins lead their read registers by 0.05 ns.
+     - make checks (clock report) and sign-off slack
