@@ -119,11 +119,15 @@ set_input_delay {*}$panel 0.0 [get_ports rst_panel_n]
 # or in test mode drives the domain's resets directly. Bound the wire to one period of the
 # domain and leave hold to the synchronizer.
 set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] 10.526
-set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_axi_n] 21.052
-set_false_path -hold -from [get_ports rst_axi_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_panel_n] 30.03
-set_false_path -hold -from [get_ports rst_panel_n]
+if {$mode ne "flow"} {
+  # Drop hold on the reset ports in functional sign-off only. The flow keeps it, so that
+  # the paths get the hold repair that scan shift, which times them, needs.
+  set_false_path -hold -from [get_ports rst_core_n]
+  set_false_path -hold -from [get_ports rst_axi_n]
+  set_false_path -hold -from [get_ports rst_panel_n]
+}
 
 # Crossings to and from clk_panel
 # The panel clock is asynchronous to both others. Every crossing passes a synchronizer, and

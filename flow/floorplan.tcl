@@ -159,6 +159,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Keep cells 10 um clear of every macro, which also closes the gaps between banks
 cut_rows -halo_width_x 10 -halo_width_y 10
 
+# Keep router wires on Metal1 2 um clear of every macro. The macros draw wide Metal1 up to
+# their edges, and a wire along one breaks the kit's wide-line spacing rule (M1.e).
+set block [ord::get_db_block]
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+set clearance [expr {round(2.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $metal1 [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+      [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]
+  }
+}
+
 # Pins: capture, descriptors and scan on the west edge of the band
 set_io_pin_constraint -region left:700-860 -pin_names [get_ports {cap_*}]
 set_io_pin_constraint -region left:880-1080 -pin_names [get_ports {dsc_*}]
