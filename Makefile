@@ -1,6 +1,7 @@
 # PSR frame engine
 
 SHELL := bash
+.DEFAULT_GOAL := synth
 .SHELLFLAGS := -o pipefail -c
 
 DESIGN := psr_engine
@@ -37,7 +38,10 @@ export RTL_FILES := $(RTL_DIR)/psr_pkg.sv $(filter-out $(RTL_DIR)/psr_pkg.sv,$(s
 export SDC_FILE := constraints/psr_engine.sdc
 export SHIFT_SDC_FILE := constraints/psr_engine_shift.sdc
 
-.PHONY: synth floorplan place cts route final views timing paths checks check-utilization check-floorplan check-clocks \
+# ECOs on the routed base
+include eco/eco.mk
+
+.PHONY: synth floorplan place cts route final views views-base views-eco commit-views timing paths checks check-utilization check-floorplan check-clocks \
         check-cases clean-flow
 
 synth: $(BUILD_DIR)/synth.v
@@ -73,20 +77,35 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/route.odb flow/final.tcl flow/merge_gds.py 
 	  > $(BUILD_DIR)/merge.log 2>&1 || (tail $(BUILD_DIR)/merge.log; exit 1)
 	$(VIEWER_RUN) -log $(BUILD_DIR)/picture.log flow/picture.tcl > /dev/null
 
-# Hand-off views: GDS, LEF, Liberty at each corner (one session a corner), netlist, SPEF, SDC
+# Hand-off views of a layout: GDS, LEF, netlist, SPEF, Liberty at each corner and the SDC
+# of each mode, one session each, so that no corner's delays leak into another's model
 VIEWS_DIR := $(BUILD_DIR)/views
-VIEW_CORNERS := slow typ fast
-views: $(BUILD_DIR)/final.gds flow/views.tcl
-	mkdir -p $(VIEWS_DIR)
-	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) CELL_TYP_LIB=$(CELL_TYP_LIB) MACRO_TYP_LIBS="$(MACRO_TYP_LIBS)" \
-	    $(PNR_RUN) -log $(VIEWS_DIR)/$$corner.log flow/views.tcl > /dev/null || exit 1; \
-	  grep '^views:' $(VIEWS_DIR)/$$corner.log; done
-	cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN).gds
-	cp $(BUILD_DIR)/final.v $(VIEWS_DIR)/$(DESIGN).v
-	cp $(BUILD_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN).spef
-	cp $(BUILD_DIR)/final.sdc $(VIEWS_DIR)/$(DESIGN).sdc
-	@ls $(VIEWS_DIR)
+VIEW_SESSIONS := slow typ fast func shift
+define write_views
+	mkdir -p $(VIEWS_DIR)/$(1)
+	for session in $(VIEW_SESSIONS); do \
+	  VIEW_CORNER=$$session VIEWS_DIR=$(VIEWS_DIR)/$(1) VIEW_DB=$(2) VIEW_SPEF=$(3) \
+	    CELL_TYP_LIB=$(CELL_TYP_LIB) MACRO_TYP_LIBS="$(MACRO_TYP_LIBS)" \
+	    $(PNR_RUN) -log $(VIEWS_DIR)/$(1)/$$session.log flow/views.tcl > /dev/null || exit 1; \
+	  grep '^views:' $(VIEWS_DIR)/$(1)/$$session.log; done
+	cp $(4) $(VIEWS_DIR)/$(1)/$(DESIGN).gds
+	cp $(5) $(VIEWS_DIR)/$(1)/$(DESIGN).v
+	cp $(3) $(VIEWS_DIR)/$(1)/$(DESIGN).spef
+	@ls $(VIEWS_DIR)/$(1)
+endef
+
+views: views-base views-eco
+
+views-base: $(BUILD_DIR)/final.gds flow/views.tcl
+	$(call write_views,base,$(BUILD_DIR)/final.odb,$(BUILD_DIR)/final.spef,$(BUILD_DIR)/final.gds,$(BUILD_DIR)/final.v)
+
+views-eco: $(ECO_DIR)/eco2.gds flow/views.tcl
+	$(call write_views,eco,$(ECO_DIR)/eco2.odb,$(ECO_DIR)/eco2.spef,$(ECO_DIR)/eco2.gds,$(ECO_DIR)/eco2.v)
+
+# Committed LEF and Liberty of both layouts, which the sign-off compares with fresh ones
+commit-views: views
+	for set in base eco; do mkdir -p views/$$set; \
+	  cp $(VIEWS_DIR)/$$set/$(DESIGN).lef $(VIEWS_DIR)/$$set/$(DESIGN)_*.lib views/$$set/; done
 
 # Timing of a stage, such as the ECO 1 trial: make timing STAGE=route CAPTURE_BUDGET_NS=6.85
 STAGE ?= route
@@ -188,16 +207,55 @@ xcheck-bad: $(BUILD_DIR)/synth.v
 	@grep -m 3 '^XCHECK' $(BUILD_DIR)/xcheck_bad.log
 	@grep -q 'XCHECK FAIL' $(BUILD_DIR)/xcheck_bad.log && echo "xcheck-bad: failed as expected"
 
+# Probe test: the bench with probes bound into the RTL's clock gates, SRAMs and decoder
+# fetches, for rules that no port shows and that the sign-off bench may not reach
+.PHONY: probes probes-bad
+
+PROBE_DIR := build/probes
+PROBE_RUNS ?= regs latency dsc fill
+PROBE_BENCH := tb/psr_model_pkg.sv tb/psr_tb_pkg.sv tests/probes/psr_probes_pkg.sv tb/psr_axi_if.sv \
+  tb/psr_engine_tb.sv tests/probes/psr_probes.sv
+probe_files = $(SRAM_MODELS) tb/cells/sg13g2_slgcp_1.sv $(patsubst $(RTL_DIR)/%,$(1)/%,$(RTL_FILES)) $(PROBE_BENCH)
+
+probes:
+	@mkdir -p $(PROBE_DIR)/rtl
+	@printf '%s\n' $(call probe_files,$(RTL_DIR)) > $(PROBE_DIR)/rtl/files.f
+	PROBE_SIM="$(PROBE_SIM)" tests/probes/run_probes.sh $(PROBE_DIR)/rtl/files.f $(PROBE_DIR)/rtl $(PROBE_RUNS)
+
+# Each fault, in a copy of the RTL, must fail the run that reaches it with the probes' messages
+define probe_fault
+	@echo "probes-bad: $(2)"
+	@tclsh tests/probes/break_rtl.tcl $(1) $(RTL_DIR) $(PROBE_DIR)/$(1)/rtl
+	@printf '%s\n' $(call probe_files,$(PROBE_DIR)/$(1)/rtl) > $(PROBE_DIR)/$(1)/files.f
+	@if PROBE_SIM="$(PROBE_SIM)" tests/probes/run_probes.sh $(PROBE_DIR)/$(1)/files.f $(PROBE_DIR)/$(1) $(3); then \
+	  echo "probes-bad: the probe test passed $(1)"; exit 1; fi
+	@for message in '$(strip $(4))' $(if $(5),'$(strip $(5))'); do grep -q "$$message" $(PROBE_DIR)/$(1)/$(3).log || \
+	  { echo "probes-bad: no '$$message' in the $(3) run"; exit 1; }; done
+	@echo "probes-bad: $(1) failed as expected"
+endef
+
+probes-bad:
+	$(call probe_fault,gate_open,clock gate of slice 0 held open,latency,\
+	  slice 0 ran 256 of 256 cycles while the slice was idle,slice 0 ran 2305 cycles in 1 stretches)
+	$(call probe_fault,fixed_order,link table arbiter in a fixed order,latency,where the rotation serves slice 1)
+	$(call probe_fault,early_demand,demand of slice 1's merge decoder inverted,dsc,past the end of the slice row)
+	$(call probe_fault,extra_credit,slice 0's merge decoder starting with an extra credit,dsc,\
+	  fetch holds 3 words and takes one more)
+	$(call probe_fault,no_gate_cell,clock gate cell replaced by a latch,regs,0 slice clock gates found for 4 slices)
+	@echo "probes-bad: each fault failed the probe test"
+
 # Landing checks: the flow at full size, own checks and the sign-off groups that CI runs
-CI_STEPS ?= final checks check-cases xcheck xcheck-bad scan-sim scan-sim-bad equiv equiv-layout \
-  ci-function early layout-signoff
+CI_STEPS ?= final checks check-cases xcheck xcheck-bad probes probes-bad scan-sim scan-sim-bad equiv \
+  equiv-layout ci-function early layout-signoff eco2 eco-checks eco-count eco-count-bad eco-scan-sim \
+  eco-equiv eco-layout-signoff
 
 ci-function:
 	$(MAKE) bench FUNCTION_CHECKS=lock,design,bench,coverage,mutants
 
 # Sign-off from a clean build: the whole flow, every sign-off check and the own checks
-SIGNOFF_STEPS ?= clean-flow final checks check-cases xcheck xcheck-bad scan-sim scan-sim-bad \
-  equiv equiv-layout equiv-bad power-sources full-signoff
+SIGNOFF_STEPS ?= clean-flow final checks check-cases xcheck xcheck-bad probes probes-bad scan-sim \
+  scan-sim-bad equiv equiv-layout equiv-bad power-sources eco2 eco-checks eco-count eco-count-bad \
+  eco-scan-sim eco-equiv eco-equiv-bad eco-timing views full-signoff eco-signoff
 
 full-signoff: $(BUILD_DIR)/final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full
@@ -231,17 +289,18 @@ include tools/checks.mk
 
 .PHONY: scan-sim scan-sim-bad equiv equiv-layout equiv-bad
 
-SCAN_DIR := build/scan
+SCAN_DIR ?= build/scan
+SCAN_SOURCE ?= $(BUILD_DIR)/final.v
 SCAN_SIM_FILES = $(CELL_MODELS) $(SRAM_MODELS) tests/scan/scan_shift_tb.sv
 
 # Copy the flow's outputs first, so that a rebuild of the flow cannot change them under a run
-$(SCAN_DIR)/final.v: $(BUILD_DIR)/final.v $(BUILD_DIR)/synth.v $(BUILD_DIR)/scan_chains.txt
+$(SCAN_DIR)/final.v: $(SCAN_SOURCE) $(BUILD_DIR)/synth.v $(BUILD_DIR)/scan_chains.txt
 	rm -rf $(SCAN_DIR)/synth_stages
 	mkdir -p $(SCAN_DIR)
 	cp -r $(BUILD_DIR)/synth_stages $(SCAN_DIR)/synth_stages
 	cp -p $(BUILD_DIR)/synth.v $(SCAN_DIR)/synth.v
 	cp -p $(BUILD_DIR)/scan_chains.txt $(SCAN_DIR)/stitched.txt
-	cp -p $(BUILD_DIR)/final.v $@
+	cp -p $(SCAN_SOURCE) $@
 
 scan-sim: $(SCAN_DIR)/final.v
 	tclsh scripts/scan_chains.tcl $< $(SCAN_DIR)/scan_chains.svh $(SCAN_DIR)/stitched.txt
@@ -302,7 +361,7 @@ equiv-bad: $(SCAN_DIR)/final.v
 	  if $(MAKE) --no-print-directory $$check EQUIV_NETLIST=$(SCAN_DIR)/bad/gate.v EQUIV_DIR=$(EQUIV_DIR)_bad; then \
 	    echo "equiv-bad: $$check passed its bad input"; exit 1; fi; \
 	done
-	@grep -q NOT-EQUIVALENT $(EQUIV_DIR)_bad/layout/run.log && grep -q NOT-EQUIVALENT $(EQUIV_DIR)_bad/rtl/run.log \
+	@grep -q $(EQUIV_DIFFERENCE) $(EQUIV_DIR)_bad/layout/run.log && grep -q $(EQUIV_DIFFERENCE) $(EQUIV_DIR)_bad/rtl/run.log \
 	  && echo "equiv-bad: both checks failed as expected"
 
 # Typical corner of the cells and SRAMs, for the hand-off views

@@ -238,8 +238,12 @@ Where requests meet
      - served one at a time, in a fixed order that rotates after each grant,
        so every request is served within twelve grants
    * - Link table requests in one cycle
-     - served one at a time in rotating order, and the allocator's own
-       accesses first
+     - served one at a time, the allocator's own accesses first. Each slice
+       has three ports, in the order merge decoder, scanout decoder and
+       encoder, and the slices follow each other from slice 0. The first
+       requesting port after the one granted last is served, wrapping from
+       the last port to the first. After reset the search starts at slice 0's
+       merge decoder, and an allocator access leaves it where it was
    * - Allocation when no segment is free
      - the line fails, as described under Storage error, unless a retired
        line is being freed or an older line is still being merged, in which

@@ -8,6 +8,11 @@ listed below, and every run ends with ``BENCH PASS`` or ``BENCH FAIL``. A
 mismatch is reported with ``$error`` and a ``MISMATCH`` line that gives the
 run, the simulated time, the core cycle, the expected and the seen value.
 
+A few rules of the specification leave no trace at the ports. The probe test
+checks them from inside the RTL. It is a project test of its own, outside the
+sign-off bench, because the sign-off bench may not reach inside the design
+(see Probe test).
+
 Files
 -----
 
@@ -25,7 +30,8 @@ Files
      - the AXI4-Lite bus between master and DUT
    * - ``tb/psr_engine_tb.sv``
      - clocks, resets, capture and descriptor drivers, scanout monitor,
-       reset checkers and the runs
+       reset checkers, the runs, and the hooks of the probe test, which
+       expand to nothing unless ``PSR_PROBES`` is defined
    * - ``tb/cells/sg13g2_slgcp_1.sv``
      - behavioural clock gate for RTL simulation (the sign-off command brings
        its own cell models, so keep this file out of the bench file list)
@@ -165,7 +171,8 @@ Runs
        mixed content are stored, so that the bank arbiters are left pointing
        at different slices when a line starts, and ``SO_LATENCY`` is read
        after the request of each of 39 lines. Every reading must equal the
-       first, whichever slice is served first.
+       first, whichever slice is served first. Last comes the link table
+       case described below.
      -
    * - ``+test=blank``
      - Blank frame after reset, then a full-screen flat update: no storage
@@ -233,9 +240,10 @@ Runs
    * - ``+test=dsc``
      - Ten invalid descriptors (odd edges, empty and reversed ranges, edges past
        800 and 480), each setting ``DSC_ERR`` with no pixels taken, reserved
-       bits ignored, the last column and line, a queue of four while no pixels
-       are sent, three merges of one line in a row and two of another, and
-       random valid gaps on both channels with invalid descriptors in between.
+       bits ignored, the last column and line, one line merged with nothing
+       else running, a queue of four while no pixels are sent, three merges
+       of one line in a row and two of another, and random valid gaps on both
+       channels with invalid descriptors in between.
      -
 
 Segment protocol cases
@@ -270,8 +278,176 @@ Two updates of one line back to back
    must equal the model's, ``STORE_ERR`` must be clear, and the panel must
    show the flat columns on top of the random ones.
 
+Link table order
+----------------
+
+The latency run ends with a directed case for the link table's rotation.
+Lines 0 to 7 are rewritten with scanout disabled. Even lines toggle in one
+slice and are flat in the others (slice 0 in line 0, slice 1 in line 2, and so
+on), so only that slice has an overflow chain. Odd lines toggle in all four
+slices with the same pattern. Scanout then shows the frame twice with nothing
+else running, and the monitor checks every line at the ports.
+
+The order itself shows at no port, so the probe test checks it. An even line
+leaves the last link grant at its slice's scanout decoder. At the start of the
+odd line after it, every scanout decoder asks for its first link entry in the
+same cycle. The probes read the line's directory entry at the directory SRAM
+and follow each decoder's chain through the link reads. The first four link
+reads of the line must come in the order of the rotation from the port
+granted last: slices 1, 2, 3, 0 after line 0, then 2, 3, 0, 1, then 3, 0, 1,
+2, and 0, 1, 2, 3 after line 6. Later lines are checked the same way whenever
+the last grant is known. At least eight line starts must be checked, and at
+least six of them must serve a slice other than slice 0 first, which a fixed
+order never does. The RTL gives ten checked starts, six of them rotated.
+
 Findings about the floorplan, the cell area, the ECO budget and the IR drop
 are covered by placement and sign-off runs, not by the testbench.
+
+Probe test
+----------
+
+The probe test runs the bench on the RTL with probes bound into the design.
+It compiles the unchanged RTL, the kit's SRAM models, the bench with
+``PSR_PROBES`` defined and the files in ``tests/probes/`` together in the
+simulator. Run it with::
+
+   make probes
+
+It runs ``regs``, ``latency``, ``dsc`` and ``fill`` (``PROBE_RUNS`` in the
+Makefile) in a few seconds, prints the probe summary of each run and ends
+with ``PROBES PASS`` or ``PROBES FAIL``. The logs are written to
+``build/probes/rtl/``. A run passes when the simulator exits with 0, the
+bench's last word is ``BENCH PASS``, no ``MISMATCH`` line is printed and all
+four probe summaries are present. A bench built without the probes prints no
+summary, so its runs fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tests/probes/psr_probes_pkg.sv``
+     - records and checks of the probes, and the windows that the bench's
+       hooks open
+   * - ``tests/probes/psr_probes.sv``
+     - the probe modules and their ``bind`` statements
+   * - ``tests/probes/run_probes.sh``
+     - runs the bench with the probes and gives the verdict
+   * - ``tests/probes/break_rtl.tcl``
+     - faulty copies of the RTL for ``make probes-bad``
+
+The probes are bound by module name, which reaches each copy wherever it
+stands: the clock gate cell ``sg13g2_slgcp_1``, the SRAM macros and
+``slice_fetch``. A probe takes its slice or bank from the number after
+``g_slice`` or ``g_bank`` in its hierarchical name. The bench calls the probe
+test through its ``PROBE`` macro after each reset, after each batch of
+rectangles, during the line fills of the latency run, around the link table
+case, around one line merged alone in the dsc run and, for the summary, at
+the end of each run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Bound to
+     - Rule and check
+   * - Slice clock gates
+     - ``sg13g2_slgcp_1``, one in each slice
+     - The gated clock runs while the slice has work and is stopped otherwise
+       (specification, Pixels, lines and slices). No slice may take a clock
+       edge in the 256 cycles after each reset and after each batch of
+       rectangles merged with scanout disabled (an idle window). In the
+       latency run the window from 1,000 cycles after each line start to
+       1,000 cycles after the next one must hold one unbroken stretch of
+       gated clock for the line fill, 600 to 1,000 cycles long, and no other
+       edge (a busy window). The dsc run checks one line merged alone in the
+       same way over 3,000 cycles. A slice passes one component a cycle, so
+       its 3 x 200 components need at least 600 cycles.
+   * - Bank reads
+     - ``RM_IHPSG13_1P_2048x64_c2_bm_bist``, the seven banks, with the link
+       table and directory probes
+     - No decoder reads a word past the end of its slice row's stream
+       (specification, Segment store). The bank probes number every write,
+       and the link table probe keeps a copy of the table. A directory write
+       with the stored bit set is a commit, and its chains are walked. A word
+       becomes readable when it starts its slice's run in the segment (head
+       word ``2 s``, overflow word 0) or was written after that word. Every
+       bank read from the end of the first core reset must hit a readable
+       word of a committed segment.
+   * - Link table order
+     - ``RM_IHPSG13_1P_1024x32_c2_bm_bist`` and
+       ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - The rotation of the link table (interface specification, Where
+       requests meet), in the link table case of the latency run.
+   * - Fetch invariant
+     - ``slice_fetch``, two in each slice
+     - ``held`` plus ``take_data`` never exceeds ``DEPTH`` (3 in the merge
+       decoders, 2 in the scanout decoders), so the sum never reaches 4. The
+       check is an immediate assertion on the gated clock from the end of the
+       first core reset.
+
+A probe that finds nothing to judge fails its run. Every run must find four
+gates, one in each slice, seven banks, the link table, the directory and
+eight fetches, and must reach at least what the table below gives. A run
+missing from the table fails, because nothing states what it should reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Must reach
+     - The RTL gives
+   * - ``regs``
+     - 1 idle window
+     - 1 idle window, no bank read
+   * - ``latency``
+     - 1 idle and 39 busy windows, 1 bank read, 8 link table line starts
+     - 3 idle and 39 busy windows, 12,225 bank reads, 10 line starts of
+       which 6 rotated, fills of 602 to 637 cycles
+   * - ``dsc``
+     - 1 idle and 1 busy window, 1 bank read
+     - 6 idle and 1 busy window, 1,938 bank reads, a merge of 615 to 621
+       cycles
+   * - ``fill``
+     - 1 idle window, 1 bank read
+     - 2 idle windows, 26,609 bank reads
+
+``make probes-bad`` shows that each check fails. It writes faulty copies of
+the RTL to ``build/probes/FAULT/rtl``, never into ``rtl/``, and runs the
+probe test on each. Every copy must fail its run with the messages below.
+The target takes a few seconds. The bench without the probes passes every run
+on the first three copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Change in the copy
+     - Run
+     - Expected messages
+   * - ``gate_open``
+     - ``test_enable`` of slice 0's clock gate tied high (mutant 28)
+     - latency
+     - ``slice 0 ran 256 of 256 cycles while the slice was idle`` and
+       ``slice 0 ran 2305 cycles in 1 stretches``
+   * - ``fixed_order``
+     - ``hit != '0`` inverted for ``mask_q`` in ``seg_link`` (mutant 99)
+     - latency
+     - ``where the rotation serves slice 1``
+   * - ``early_demand``
+     - demand condition inverted in the fetch of slice 1's merge decoder
+       (mutant 111)
+     - dsc
+     - ``past the end of the slice row``
+   * - ``extra_credit``
+     - slice 0's merge decoder starts a row with ``DEPTH`` credits instead
+       of ``DEPTH - 1``
+     - dsc
+     - ``fetch holds 3 words and takes one more``
+   * - ``no_gate_cell``
+     - the cell in ``clock_gate`` replaced by a latch and an AND
+     - regs
+     - ``0 slice clock gates found for 4 slices``
 
 Readings of the specification
 -----------------------------
@@ -312,44 +488,57 @@ What is not checked
   around the reset pulses of the resets run.
 - The default 1056 x 525 timing on the panel (only its reset values are
   read back), and frames past line 24 except during the full-screen updates.
+- The rules of the probe test in the sign-off runs, whose bench sees only
+  the ports, and on netlists, because the probe test runs on the RTL alone.
+- The moment a slice's clock gate closes. The probes require it stopped in
+  fixed windows (256 cycles after a batch of merges, and from 1,000 cycles
+  after a line start), so a gate that stays open a few cycles too long
+  passes.
+- The link table order other than at the line starts of the link table case,
+  because the requests themselves are not seen at the SRAM.
 
 Known weaknesses
 ----------------
 
-The mutant run of the sign-off command leaves the following changes alive.
-None of them changes data or a port behaviour that the specification fixes,
-so the bench does not try to catch them.
+The sign-off mutant run draws 30 changes over all modules and 20 more in
+control logic, and its bench sees only the ports. Four of the changes show at
+no port. Mutants 28, 99 and 111 still survive the sign-off mutant run and are
+caught by ``make probes``, and mutant 4 is equivalent. The run catches 28 of
+30 and 18 of 20, where its bars are 26 and 14.
 
 .. list-table::
    :header-rows: 1
 
-   * - Change
-     - Why no port shows it
-   * - Bit 2 of ``held + take_data`` in ``slice_fetch`` stuck at 0 (merge
+   * - Mutant
+     - Change
+     - Sign-off mutant run
+     - ``make probes``
+   * - 28
+     - ``SCE`` of slice 0's clock gate stuck at 1, so the gate is always open
+     - Survives
+     - Caught in every run by the slice clock gate check, first in the idle
+       window after reset (fault ``gate_open``).
+   * - 99
+     - ``hit != '0`` inverted for ``mask_q`` in ``seg_link``, which turns the
+       rotation into a fixed order
+     - Survives
+     - Caught in the latency run by the link table order check, at the start
+       of line 1 (fault ``fixed_order``).
+   * - 111
+     - The demand condition inverted in ``slice_fetch`` (merge decoder of
+       slice 1), so the fetch asks for the next word of the old row one word
+       early
+     - Survives
+     - Caught in the dsc run by the bank read check. The decoder reads word 3
+       of segment 68, one word past the end of its stream (fault
+       ``early_demand``).
+   * - 4
+     - Bit 2 of ``held + take_data`` in ``slice_fetch`` stuck at 0 (merge
        decoder of slice 0)
-     - The fetch starts a row with one read and ``DEPTH - 1`` credits, and a
-       row starts only when no read is in flight, so ``held`` plus the reads
-       in flight plus the credits equal ``DEPTH`` (3). The sum therefore never
-       reaches 4. A copy of the RTL that reports every sum of 4 or more
-       reports none in any run.
-   * - ``SCE`` of the slice clock gate stuck at 1
-     - The gate is then always open. Its enable already covers reset, every
-       start offered to the slice and every busy state, so the extra edges
-       reach only idle flip-flops and cost power. With the gate of every
-       slice held open, each run gives the same output sequence at every
-       port, cycle for cycle.
-   * - ``hit != '0`` inverted for ``mask_q`` in ``seg_link``
-     - The link table arbiter turns into a fixed order instead of the
-       rotating one that the specification asks for. Link requests are rare
-       (one per overflow segment and slice), so the order decides only which
-       of two colliding requests waits a cycle. The fill run sees its merges
-       and scanout shift by a few cycles, with no wrong data, and the
-       specification fixes no port timing that would show the order.
-   * - The demand condition inverted in ``slice_fetch`` (merge decoder of
-       slice 1)
-     - The fetch then asks for the next word of the old row one word earlier,
-       and may read one unused word past the end of the stream. It reads
-       nothing outside the row's own segments and the decoded pixels stay the
-       same. The dsc and workload runs see bank reads move by a few cycles,
-       and the full-screen update still takes 623 cycles a line.
-
+     - Survives, and is equivalent
+     - Nothing to catch. The fetch starts a row with one read and
+       ``DEPTH - 1`` credits, and a row starts only when no read is in
+       flight, so ``held`` plus the reads in flight plus the credits equal
+       ``DEPTH`` (3) and the sum never reaches 4. The fetch invariant check
+       asserts this in every run of the probe test (fault
+       ``extra_credit`` shows that it can fail).

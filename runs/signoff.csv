@@ -2,17 +2,17 @@ name,figure,value
 psr_engine,bench_merge_line_cycles,623
 psr_engine,bench_scanout_latency_cycles,8
 psr_engine,bench_slices,4
-psr_engine,cell_area_um2,1.18006e+06
-psr_engine,core_area_um2,6.78025e+06
-psr_engine,die_area_um2,6.9927e+06
+psr_engine,cell_area_um2,1.20751e+06
+psr_engine,core_area_um2,6.05105e+06
+psr_engine,die_area_um2,6.24732e+06
 psr_engine,excepted_endpoints,324
 psr_engine,exceptions,26
-psr_engine,hold_slack_ns,0.031541
+psr_engine,hold_slack_ns,0.113527
 psr_engine,max_delays_ns,61.608
 psr_engine,merge_slice_cycles,2492
 psr_engine,period_ns,10.526
-psr_engine,power_mw,52.1478
-psr_engine,setup_slack_ns,0.484219
+psr_engine,power_mw,49.8663
+psr_engine,setup_slack_ns,0.154975
 psr_engine,synth_cells,64837
 psr_engine,timed_endpoints,39591
-psr_engine,wire_length_um,4.56359e+06
+psr_engine,wire_length_um,4.7198e+06

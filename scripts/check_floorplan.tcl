@@ -103,6 +103,13 @@ set pin_rules {
   {clk_core rst_core_n} south {{1598.96 1608.96}} {Metal2 Metal4}
   {so_* clk_panel rst_panel_n} south {{2704.66 2814.66}} {Metal2 Metal4}
 }
+
+# After the second ECO the scanout bus stands on the east edge, south to north from
+# so_data[0], 2.52 um apart from y 18.90 um
+set eco_pins [expr {[info exists ::env(ECO_PINS)] && $::env(ECO_PINS)}]
+if {$eco_pins} {
+  lappend pin_rules {so_*} east {{18.89 69.31}} {Metal3}
+}
 set misplaced 0
 set pins 0
 foreach bterm [$block getBTerms] {
@@ -153,7 +160,7 @@ foreach bterm [$block getBTerms] {
 if {$misplaced} {
   fail "$misplaced of $pins ports off their edge"
 } else {
-  pass "$pins ports on their edges, none on the east"
+  pass [expr {$eco_pins ? "$pins ports on their edges, the scanout bus on the east" : "$pins ports on their edges, none on the east"}]
 }
 
 # Routing layers in the flow's settings

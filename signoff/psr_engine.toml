@@ -107,3 +107,12 @@ scheme = "reset"
 from = ["rst_core_n", "rst_axi_n", "rst_panel_n"]
 modes = ["func"]
 reason = "each reset port is sampled by its domain's two-stage reset synchronizer; test mode bypasses it"
+
+# Committed hand-off views, compared with the ones that make views builds
+[[rebuilt]]
+committed = "views/base/psr_engine.lef"
+built = "build/psr_engine/views/base/psr_engine.lef"
+
+[[rebuilt]]
+committed = "views/base/psr_engine_*.lib"
+built = "build/psr_engine/views/base/psr_engine_*.lib"

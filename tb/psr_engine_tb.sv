@@ -2,6 +2,14 @@
 
 `timescale 1ns/1ps
 
+// Hooks of the probe test, which binds probes into the design. Without
+// PSR_PROBES they expand to nothing, so the bench stays at the ports.
+`ifdef PSR_PROBES
+`define PROBE(call) psr_probes_pkg::call;
+`else
+`define PROBE(call)
+`endif
+
 module psr_engine_tb;
 
   import psr_model_pkg::*;
@@ -831,6 +839,7 @@ module psr_engine_tb;
     dsc_err_expected = 0;
     reset_display();
     note($sformatf("out of reset, %0d slices", slices));
+    `PROBE(after_reset(slices))
   endtask
 
   task automatic set_timing(int h_total, int h_start, int h_end, int v_total, int v_start, int v_end);
@@ -930,6 +939,7 @@ module psr_engine_tb;
     settle_display();
     expect_reg(REG_FREE_COUNT, model.free_count(), {what, ", FREE_COUNT"});
     check_status(what);
+    `PROBE(after_quiesce(what, scanout_on))
   endtask
 
   task automatic clear_status(bit [2:0] bits);
@@ -1060,13 +1070,34 @@ module psr_engine_tb;
     wait_line_start(0);
     monitor_restart_ok = 0;
     for (int v = 0; v < 39; v++) begin
+      `PROBE(watch_fill(v + 2, int'(timing.h_total * 2.0 * PANEL_HALF / core_period)))
       repeat (400) @(posedge clk_core);
       axi_read(REG_SO_LATENCY, value);
       samples++;
       if (value != first) fail($sformatf("SO_LATENCY %0d for the request of line %0d, %0d before", value, v + 1, first));
       wait_line_start(v + 1);
     end
+    `PROBE(fills_done())
     note($sformatf("%0d line requests at %0d core cycles", samples, first));
+    link_order_lines();
+  endtask
+
+  // Even lines toggle in one slice only, so that slice's scanout decoder
+  // takes the last link grant of the line. In the odd line after it every
+  // scanout decoder asks for its first link entry in the same cycle.
+  task automatic link_order_lines();
+    note("lines that meet at the link table");
+    scanout_enable(0);
+    for (int y = 0; y < 2 * slices; y++) begin
+      for (int s = 0; s < slices; s++) tune_width[s] = (y % 2 == 1 || s == y / 2) ? COLUMNS / slices : 0;
+      send_rect(0, COLUMNS, y, y + 1, TUNED, 20 + y);
+    end
+    quiesce("lines that meet at the link table");
+    `PROBE(order_begin())
+    scanout_enable(1);
+    wait_frame_line(2 * slices - 1);
+    show_lines(2 * slices);
+    `PROBE(order_end())
   endtask
 
   // run: fill
@@ -1532,6 +1563,7 @@ module psr_engine_tb;
     end
     model = new(slices);
     reset_display();
+    `PROBE(after_reset(slices))
     check_reset_values("after reset");
     expect_reg(REG_FREE_COUNT, SEGMENTS, "after reset, FREE_COUNT");
     expect_reg(REG_MERGE_COUNT, 0, "after reset, MERGE_COUNT");
@@ -1705,6 +1737,18 @@ module psr_engine_tb;
     black_allowed = 0;
   endtask
 
+  // one line merged with nothing else running
+  task automatic merge_line_alone();
+    fork
+      `PROBE(busy_window("merge of one line alone", 3000))
+      begin
+        repeat (100) @(posedge clk_core);
+        send_rect(0, COLUMNS, 20, 21, RANDOM, 40);
+      end
+    join
+    quiesce("one line merged alone");
+  endtask
+
   // run: dsc
   task automatic test_dsc();
     bit [63:0] invalid [$];
@@ -1734,6 +1778,7 @@ module psr_engine_tb;
     descriptor_jobs[descriptor_jobs.size() - 1].descriptor |= reserved;
     send_rect(798, COLUMNS, 479, LINES, FLAT, 2);
     quiesce("descriptors with reserved bits and edge columns");
+    merge_line_alone();
 
     // queue of four
     capture_hold = 1;
@@ -2114,6 +2159,7 @@ module psr_engine_tb;
       default: fail($sformatf("unknown test %s", test));
     endcase
     note($sformatf("%0d display lines checked", lines_checked));
+    `PROBE(report())
     finish_bench();
   end
 

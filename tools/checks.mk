@@ -12,3 +12,9 @@ EQUIV_REF_RUN = $(SYNTH) ref --top $(DESIGN) $(foreach lib,$(EQUIV_LIBS),--lib $
 # Job files and the checker
 EQUIV_JOB = tclsh tools/eqcheck_job.tcl
 EQUIV_RUN = $(EQUIV) --config
+EQUIV_DIFFERENCE := NOT-EQUIVALENT
+
+# Probe test of the RTL, on at most four threads
+PROBE_THREADS ?= 4
+PROBE_SIM = $(SIM) sim -DFUNCTIONAL -DPSR_PROBES --timescale 1ns/1ps --top psr_engine_tb \
+  --threads $(PROBE_THREADS) --seed 1

@@ -1,0 +1,167 @@
+# ECO set-up and routing round
+
+source flow/setup.tcl
+
+# Open the start database with the functional constraints
+read_db $::env(ECO_START)
+set ::clock_tree_built 1
+read_constraints
+set_dont_use $dont_use
+set eco_out $::env(ECO_OUT)
+define_process_corner -ext_model_index 0 X
+
+# Take the routing stage's layers and capacities for the incremental routes. They are read
+# from its script, which sets them as plain commands, so that the two cannot drift apart.
+set file [open flow/route.tcl r]
+set settings [lsearch -all -inline -regexp [split [read $file] "\n"] \
+                {^(set_routing_layers|set_global_routing_layer_adjustment) }]
+close $file
+if {[llength $settings] < 2} {
+  error "eco: no routing layers or adjustments found in flow/route.tcl"
+}
+foreach command $settings {
+  puts "eco: $command"
+  eval $command
+}
+
+# Extract the routed wires and read them at both corners
+proc extract_wires {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+# Worst late slack of the paths through the given ports
+proc port_slack {args} {
+  set path [find_timing_paths {*}$args -path_delay max]
+  if {![llength $path]} {
+    error "no timed path for $args"
+  }
+  get_property $path slack
+}
+
+# Cell, place and orientation of every instance but fill
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+# Instances that are new, resized or moved since a snapshot of cell_places
+proc changed_cells {before} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# Leave the clock network to itself. Repairs must not size a register or a clock buffer, or
+# buffer a clock net, since the tree and its wires are frozen.
+proc hold_clock_network {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
+
+# Lift the holds before the database is written
+proc release_all {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    $net setDoNotTouch 0
+  }
+}
+
+# Legalize the changed cells among the others and route the nets that they or the moved
+# pins touch. Every other cell is locked, so that only new and resized cells move.
+proc route_changes {before pin_nets} {
+  set block [ord::get_db_block]
+  set changed [changed_cells $before]
+  set moving {}
+  foreach inst $changed {
+    dict set moving $inst 1
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $moving $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Take the old wires off the touched nets
+  set nets {}
+  foreach inst [changed_cells $before] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets $net 1
+      }
+    }
+  }
+  foreach name $pin_nets {
+    dict set nets [$block findNet $name] 1
+  }
+  foreach net [dict keys $nets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      error "eco: clock net [$net getName] was touched"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [llength $changed] cells changed, [dict size $nets] nets to route again"
+
+  # Route the touched nets, globally and in detail
+  set congestion_report $::eco_out.congestion.rpt
+  file delete -force $congestion_report
+  global_route -end_incremental -congestion_report_file $congestion_report
+  if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+    error "eco: global routing left edges over their adjusted capacity, see $congestion_report"
+  }
+  set drc_report $::eco_out.drc.rpt
+  detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer Metal5
+  if {[file exists $drc_report] && [file size $drc_report] > 0} {
+    error "eco: the router left violations, see $drc_report"
+  }
+  puts "eco: routed with no violation"
+
+  # Fill the rows again and check the result
+  filler_placement $::fill_cells
+  global_connect
+  check_placement -verbose
+  set antennas [check_antennas]
+  if {$antennas > 0} {
+    error "eco: $antennas antenna violations"
+  }
+}
+
+# Write the database, its DEF, netlist and constraints, then the extracted wires, which
+# come last because extraction drops the router's patches
+proc save_eco {} {
+  write_db $::eco_out.odb
+  write_def $::eco_out.def
+  write_verilog $::eco_out.v
+  write_sdc $::eco_out.sdc
+  extract_wires $::eco_out.spef
+}
