@@ -284,6 +284,10 @@ ci:
 runs/psr_engine_layout.png: $(BUILD_DIR)/final.def flow/picture.tcl
 	PICTURE=$@ PICTURE_UM_PER_PIXEL=5 $(VIEWER_RUN) -log $(BUILD_DIR)/readme_picture.log flow/picture.tcl > /dev/null
 
+# The same picture of the layout after both ECOs
+runs/psr_engine_eco_layout.png: $(ECO_DIR)/eco2.odb flow/picture.tcl
+	STAGE=eco/eco2 PICTURE=$@ PICTURE_UM_PER_PIXEL=5 $(VIEWER_RUN) -log $(ECO_DIR)/readme_picture.log flow/picture.tcl > /dev/null
+
 # Scan and equivalence checks
 include tools/checks.mk
 

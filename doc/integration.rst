@@ -3,9 +3,99 @@ Integration notes
 
 ``psr_engine`` is delivered as a hardened block with GDS, LEF, Liberty views
 at the slow, typical and fast corners, the final netlist, SPEF and the SDC of
-each mode. Two databases are delivered: the base layout and the layout after
-both ECOs, because the revised top-level floorplan is not yet approved. Take
-the views of the one that matches your floorplan.
+each mode. Two databases are delivered, because the revised top-level
+floorplan is not yet approved, and both are signed off against the same
+targets.
+
+Which database to take
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Take it for
+     - Differs from the other in
+   * - Base layout (``build/psr_engine/final.*``, views in
+       ``build/psr_engine/views/base/``)
+     - the current top-level floorplan, with the panel on the south side of
+       the block
+     - scanout bus on the south edge; capture and descriptor budget 5.8 ns
+   * - ECO layout (``build/psr_engine/eco/eco2.*``, views in
+       ``build/psr_engine/views/eco/``)
+     - the revised top-level floorplan, with the panel on the east side
+     - scanout bus on the east edge (second ECO); capture and descriptor
+       budget 6.85 ns (first ECO)
+
+The ECO layout is the base with the two ECOs of the specification (section
+ECOs) applied. Its outline, SRAMs, clock tree and every pin other than the 21
+scanout outputs are the base's, which the sign-off command's frozen-item check
+compares. Both have the same die, 3,160 x 1,977 um, with the core inset by
+about 20 um on each side.
+
+Pins
+----
+
+Both layouts put their pins on the die edge, on Metal2 to Metal4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Position (um, both layouts unless stated)
+   * - ``cap_*``
+     - west, Metal3
+     - y = 700.56 to 859.32
+   * - ``dsc_*``
+     - west, Metal3
+     - y = 880.32 to 1,079.40
+   * - ``scan_*``, ``test_mode``
+     - west, Metal3
+     - y = 1,100.40 to 1,260.00
+   * - ``s_axi_*``, ``irq``, ``clk_axi``, ``rst_axi_n``
+     - north, Metal2 and Metal4
+     - x = 2,422.08 to 2,507.52
+   * - ``clk_core``, ``rst_core_n``
+     - south, Metal4 and Metal2
+     - x = 1,607.04
+   * - ``clk_panel``, ``rst_panel_n``
+     - south, Metal4 and Metal2
+     - x = 2,705.28
+   * - ``so_*`` (base layout)
+     - south, Metal2 and Metal4
+     - x = 2,733.12 to 2,798.40
+   * - ``so_*`` (ECO layout)
+     - east, Metal3
+     - x = 3,159.64, y = 18.90 to 69.30, in the order below
+
+The LEF of each layout gives every pin's exact shape.
+
+Scanout pins of the ECO layout
+``````````````````````````````
+
+The second ECO places the 21 scanout outputs on the east edge, south to
+north, on Metal3, 2.52 um apart (six Metal3 tracks), by the rule of the
+specification (section ECOs, Scanout pins after the second ECO). The rule
+centres the bus on the timing generator's output registers and keeps it inside
+the core's height; on this layout the bus sits at the core's south end, next
+to the timing generator beside the two scanout buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins, south to north
+     - Height of the pin's centre (um)
+   * - ``so_data[0]`` to ``so_data[17]``
+     - 18.90 + 2.52 n for ``so_data[n]``
+   * - ``so_de``
+     - 64.26
+   * - ``so_hsync``
+     - 66.78
+   * - ``so_vsync``
+     - 69.30
+
+``clk_panel`` and ``rst_panel_n`` stay on the south edge in both layouts.
 
 Clocks
 ------
@@ -22,7 +112,12 @@ register-to-register paths.
 
 ``clk_panel`` is asynchronous to both. The block's insertion delay on
 ``clk_core`` is at most 3.0 ns, with at most 0.6 ns of skew, and ``clk_axi``
-is balanced to the same insertion target.
+is balanced to the same insertion target. The clock tree is the same in both
+layouts: ``clk_core`` has 2.14 ns of insertion and 0.23 ns of skew at the slow
+corner, 0.90 ns and 0.08 ns at the fast corner, and the worst clock-tree
+transition is 0.19 ns against the 0.20 ns limit in both modes' constraints
+(``make check-clocks`` and ``make eco-checks`` in the release run that the
+README names).
 
 Resets
 ------
@@ -40,51 +135,68 @@ Ports and budgets
 
    * - Interface
      - Edge
-     - Budget outside the block
+     - Budget outside the block, base layout
+     - ECO layout
    * - ``cap_*``, ``dsc_*``
      - west
-     - 5.8 ns in and out, 6.85 ns after the first ECO
+     - 5.8 ns in and out
+     - 6.85 ns in and out
    * - ``s_axi_*``, ``irq``
      - north
      - 45% of 21.052 ns
+     - the same
    * - ``so_*``
-     - south, east after the second ECO
+     - south (base), east (ECO)
      - output 40% of 30.03 ns
+     - the same
    * - ``scan_*``, ``test_mode``
      - west
      - 10 ns in and out at 50 ns in scan shift
+     - the same
 
 Budgets count from the mean clock arrival at the block's port registers.
-Every port is timed with an ``sg13g2_buf_4`` driver and a 20 fF load.
+Every port is timed with an ``sg13g2_buf_4`` driver and a 20 fF load. Each
+output is driven by an output buffer, which the hold repair may follow with a
+delay buffer; in the ECO layout each scanout output has in addition its own
+``sg13g2_buf_4`` at the core's east edge.
 
 Power
 -----
 
 The block's grid is on Metal5 and TopMetal1, and its supply pins are the
-TopMetal1 straps. TopMetal2 is yours. The block's static IR drop of at most
-3% per rail is measured from the points where your TopMetal2 straps cross
-the block's TopMetal1 straps, so run your TopMetal2 straps across the block
-at the pitch that the block's sign-off assumed (given with the power sources
-in the sign-off configuration). The drop above those points is part of your
-own budget. The block's sign-off assumed horizontal TopMetal2 straps of each
-net every 180 um across the whole block, with VDD at y = 60 um and VSS 90 um
-above each VDD strap.
+TopMetal1 straps. TopMetal2 is yours. The core's TopMetal1 straps are 4.0 um
+wide and vertical; each net has one every 151.2 um, VDD centred at
+x = 113.66 + 151.2 k um and VSS at x = 189.26 + 151.2 k um. A few more
+TopMetal1 straps stand over the turned SRAMs; the LEF gives them all.
 
-The block's TopMetal1 straps are 4.0 um wide, vertical, and alternate between
-VDD and VSS every 75.6 um, so each net has a strap every 151.2 um.
+The block's static IR drop of at most 3% per rail is measured from the points
+where your TopMetal2 straps cross the block's TopMetal1 straps, so run your
+TopMetal2 straps across the block at the pitch that the block's sign-off
+assumed. The block's sign-off assumed horizontal TopMetal2 straps of each net
+every 180 um across the whole block, VDD at y = 60 + 180 k um and VSS at
+y = 150 + 180 k um, and took a feed point at every crossing with a TopMetal1
+strap of the same net (251 for VDD, 225 for VSS). The points are listed in the
+sign-off configuration's power sources, and ``make power-sources`` generates
+them from the layout. The drop above those points is part of your own budget.
+The same grid and feed points serve both layouts.
 
-Fill
-----
+What the block leaves to the top level
+--------------------------------------
 
-The block's GDS holds no metal or active fill. Its DRC passes the kit's main
-and extra rules, and the density rules are left to the fill that you add at
-the top level.
+- Fill: the block's GDS holds no metal or active fill. Its DRC passes the
+  kit's main rules, and the kit's extra rules on the first base layout; the
+  density rules were not run and are left to the fill that you add at the
+  top level.
+- TopMetal2 and the feed points above, and the 0.15 ns alignment of
+  ``clk_axi`` with ``clk_core``.
+- Seal ring and pads: none in the block.
 
 Views
 -----
 
-``make views`` writes the hand-off views of the base layout into
-``build/psr_engine/views/``:
+``make views`` writes the hand-off views of both layouts, ``make views-base``
+or ``make views-eco`` of one, into ``build/psr_engine/views/base/`` and
+``build/psr_engine/views/eco/``:
 
 .. list-table::
    :header-rows: 1
@@ -101,8 +213,8 @@ Views
      - final netlist
    * - ``psr_engine.spef``
      - extracted parasitics
-   * - ``psr_engine.sdc``
-     - functional constraints as the layout was timed
+   * - ``psr_engine_func.sdc``, ``psr_engine_shift.sdc``
+     - constraints of each mode as the layout was timed
 
 Each timing model is written in a session that holds only its own corner,
 because with several corners loaded the fast model takes the slow corner's
@@ -110,3 +222,7 @@ clock-to-output delays. The models are written without the driving cell on
 the input ports, so that your own drivers are not counted twice. Timing
 exceptions with a ``-to`` point are not carried into the models. All of
 them are internal clock-domain crossings, so the port arcs are complete.
+
+The LEF and the three Liberty models of each layout are also kept in the
+repository under ``views/base/`` and ``views/eco/``, as generated files; the
+sign-off run compares them with freshly built ones.

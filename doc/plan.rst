@@ -80,6 +80,15 @@ Modes are ``func`` and ``shift``. In ``func`` the inputs ``scan_en`` and
 ``test_mode`` are held low. In ``shift`` both are high and every clock runs at
 20 MHz. The 16 scan chains are described under Test.
 
+Slew is limited to 0.20 ns on the clock trees and to 1.263 ns on every other
+net, at every corner and in both modes. The clock limit applies to every pin
+of a tree: buffer inputs and outputs, clock gates and the clock pins of
+flip-flops and SRAMs. Typical slews are about two thirds of the slow ones, so
+a tree that meets 0.20 ns at the slow corner keeps its clock pins under the
+150 ps allowed at the typical corner. The data limit is the library's last
+table point below its 2.5 ns ceiling, about an eighth of the core period, so
+that no delay is read at the edge of the characterized range.
+
 Pixels, lines and slices
 ------------------------
 
@@ -89,6 +98,13 @@ lines. Each line is split into ``SLICES`` vertical slices of equal width
 (``SLICES`` is 4, so a slice is 200 columns), and slice ``s`` holds columns
 ``200 s`` to ``200 s + 199``. Each slice row (one slice of one line) is coded
 and decoded on its own.
+
+Each slice runs on its own gated copy of ``clk_core``. The gated clock runs in
+every cycle in which the slice has work: while a merge or scanout start is
+offered to it, while a merged line waits for its encoder, and until its
+decoders, capture reader, merge and encoder are done. In every other cycle it
+is stopped, so an idle slice takes no clock edge. The gate is also open during
+the core reset and, in ``shift``, while ``scan_en`` is high.
 
 Updates
 -------
@@ -227,7 +243,9 @@ bits) and continues in its own chain of whole segments only when its stream
 is longer. Stream bit ``i`` of a slice lies in word ``i div 64`` of its space
 (its head words, then its overflow segments in chain order) at bit
 ``63 - (i mod 64)``. Bits after the last code are zero up to the end of that
-word. Later words of the last segment are never read and may hold anything.
+word. A decoder reads only the words of its own stream, up to the word that
+holds the last code. The words after it, in the slice's head words or in its
+last segment, are never read and may hold anything.
 
 .. list-table:: Line directory entry (512 x 64, one word per line)
    :header-rows: 1
@@ -414,7 +432,11 @@ Sizes and budgets
 -----------------
 
 Cells
-   About 90,000 cells at four slices, with about 10,000 flip-flops.
+   The frozen RTL synthesizes to about 65,000 cells at four slices, the top
+   of the accepted range, with 9,386 flip-flops. With scan, the clock trees
+   and repair the standard cells take about 1.2 mm2 once routed. The early
+   estimate of 90,000 cells is replaced by this figure, which sizes the
+   outline.
 
 Store
    917,504 bits against 6,912,000 for a raw frame (13%). A flat frame uses
@@ -435,55 +457,143 @@ Ports
    from the mean.
 
 Utilization
-   The die is 3,260 x 2,145 um (6.99 mm2) with a 20 um core inset. The
-   macros take 4.19 mm2, so standard cells have 2.59 mm2, and 64% allows
-   1.65 mm2 of cells after scan, clock tree and repair (18.4 um2 a cell at
-   90,000 cells). Utilization is standard-cell area over core area less
-   macro area.
+   The macros take 4.19 mm2. At 64% the 1.2 mm2 of standard cells needs
+   1.86 mm2, so the core is 6.05 mm2, and with a 20 um inset and about 3:2
+   the die is 3,160 x 1,977 um (6.25 mm2, 1.60:1). Utilization is
+   standard-cell area, fill excluded, over core area less macro area, and
+   it must stay within 2 points of 64%.
 
 Floorplan
 ---------
 
+Everything in the floorplan follows from the 64-bit words that twelve slice
+ports exchange with seven banks. A bank is 784 um wide and has all its pins
+on one long edge, with Metal1 to Metal4 blocked above it. Three banks fit
+along the 3,120 um core with 747 um to spare, which is less than a fourth
+bank or the directory (both 784 um). So six banks face each other across a
+central band, bank6 is turned into the north-east corner, and the directory
+sits under bank6 with its west end 78 um into the band. The slices, the
+crossbar and the control units are placed in the band, where every bank pin
+edge faces a channel.
+
 .. list-table::
    :header-rows: 1
 
-   * - Region
-     - Contents
-     - Position (um, die origin)
-   * - North row
-     - bank0, bank1, bank2, R0, pins facing south
-     - y 1498 to 2125, x from 20, 20 um gaps
-   * - South row
-     - bank3, bank4, bank5, MX, pins facing north
-     - y 20 to 647, same x
-   * - Central band
-     - capture at the west end, slices and crossbar in the middle, scanout
-       decoders at the east end
-     - y 647 to 1498, x 20 to 2433
-   * - Capture
-     - capture buffer 0 (MX) and 1 (R0), pins facing each other
-     - x 20 to 437, y 797 to 1348
-   * - North-east
-     - bank6 R270, pins facing west into its channel, which holds bank6's
-       select logic and the AXI logic
-     - bank6 x 2613 to 3240, y 1340 to 2125; channel x 2433 to 2613
-   * - East, middle
-     - link table (R0, pins down) facing the directory (MX, pins up) across
-       the allocator channel
-     - link table x 2823 to 3240, y 964 to 1300; directory x 2450 to 3234,
-       y 650 to 841
-   * - South-east
-     - scanout buffer 0 (MX) and 1 (R0) facing each other across the
-       timing-generator channel
-     - x 2554 to 3240, y 20 to 610
+   * - Macro
+     - Orientation, pins
+     - Position of the lower-left corner (um, die origin)
+     - Why it is there
+   * - bank0, bank1, bank2
+     - R0, pins south
+     - x 20, 806.48, 1592.96; y 1331.34
+     - North row, 2 um apart, flush with the core's north edge
+   * - bank3, bank4, bank5
+     - MX, pins north
+     - x 20, 814.48, 1608.96; y 20
+     - South row, 10 um apart; ``clk_core`` enters between bank4 and bank5
+   * - bank6
+     - R270, pins west
+     - x 2513.46, y 1173.56
+     - Flush with the north-east corner; its pins face bank6's channel
+   * - Line directory
+     - R0, pins south
+     - x 2315.68, y 932.22
+     - Under bank6, 50 um below it and 40 um off the east edge, pins into
+       the pocket above the scanout buffers, where the allocator sits
+   * - Link table
+     - MX, pins north
+     - x 638, y 820.79
+     - Middle of the band's west end, where traffic is light; it moves one
+       word a segment
+   * - Capture buffers 0 and 1
+     - R90 and R270, pins facing
+     - x 92.92 and 396.66, y 780.70
+     - West end of the band, across the capture channel, near the capture
+       pins
+   * - Scanout buffers 0 and 1
+     - R90 and R270, pins facing
+     - x 2479.89 and 2819.66, y 20
+     - South-east corner, across the timing-generator channel, which opens
+       south onto the scanout pins and north towards the east edge
 
-Pins are on the west edge for capture, descriptors and scan, on the north edge
-above bank6's channel for AXI, ``irq``, ``clk_axi`` and ``rst_axi_n``, on the
-north edge between bank1 and bank2 for ``clk_core`` and ``rst_core_n``, and on
-the south edge between bank5 and scanout buffer 0 for the scanout bus,
-``clk_panel`` and ``rst_panel_n``. The east edge is kept free for the second
-ECO. Signals route on Metal1 to Metal5. The power grid is on Metal5 and
-TopMetal1, and TopMetal2 belongs to the top level.
+The positions come from a few named values in the floorplan script: the
+macro edge 20 um inside the die on the west and south and flush with the core
+on the east and north, the gaps between banks, the channel widths and the
+TopMetal1 strap grid. A turned macro has its Metal4 supply pins running
+across, so only the TopMetal1 straps reach it, and the short VDD! pins lie in
+a band 38.8 um deep (47 um for the two-port buffers) along its pin edge. The
+strap grid is therefore offset so that a VDD strap falls in the middle of
+bank6's band, and the turned capture and scanout buffers are placed on the
+same grid. The capture channel is 112.4 um wide, the strap pitch less one
+band, so that the two neighbouring VDD straps fall in the two bands.
+
+Each channel is sized from the tracks that the buses crossing it need on
+Metal2 to Metal5. The tracks are 0.48 um apart on the upright layers (Metal2
+and Metal4) and 0.42 um on the flat ones (Metal3 and Metal5). The global
+router leaves half of Metal2, 40% of Metal3 and a tenth of Metal4 and Metal5
+for pin access, and the TopMetal1 strap stacks take one track of every row
+under each strap. The counts below are the signals of the units' ports that
+cross each channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Size (um)
+     - Tracks left for signals
+     - Signals crossing it
+   * - Central band, at its middle
+     - 685 high
+     - about 2,100 along the band
+     - about 1,500: seven 64-bit read returns, four 64-bit write words,
+       twelve requests, capture data and the control buses
+   * - Bank6's channel, between bank2 and bank6
+     - 136 wide
+     - about 395 upright
+     - about 360: bank6's port (about 145), the AXI4-Lite pins (115) and the
+       AXI registers' outputs
+   * - Timing-generator channel
+     - 120 wide
+     - about 350 upright
+     - about 200: both ports of two buffers and 24 pins
+   * - Capture channel
+     - 112 wide
+     - about 330 upright
+     - about 150: both capture buffers' ports
+   * - Pocket above the scanout buffers
+     - 227 high
+     - about 800 across
+     - about 350: the directory's port, the scanout buffers' write ports,
+       the scanout decoders' output and the pins of the second ECO
+   * - East of the directory
+     - 40 wide
+     - about 115 upright
+     - wires between the pocket and bank6's channel
+   * - Between the directory and bank6
+     - 50 high
+     - about 175 across
+     - the same wires, on their way to the channel
+
+Bank6's channel is the tightest, so the north banks stand only 2 um apart
+(their Metal3 and NWell shapes reach their edges, so they do not abut), which
+widens the channel by 16 um over 10 um gaps. Cells are kept out of the
+dead-end slot between bank5 and scanout buffer 0. Every pin edge faces a
+channel at least 112 um deep, and cells keep 10 um from every macro. Router
+wires on Metal1 keep 2 um from every macro, whose wide Metal1 reaches its
+edges and would break the kit's wide-line spacing rule beside a wire.
+
+Pins are on the west edge of the band for capture (y 700 to 860),
+descriptors (880 to 1,080) and scan (1,100 to 1,260), all on Metal3. The
+AXI4-Lite pins, ``irq``, ``clk_axi`` and ``rst_axi_n`` are on the north edge
+above bank6's channel (x 2,422 to 2,508), 45 um clear of bank2's corner,
+where the channel's traffic turns into the band. ``clk_core`` and
+``rst_core_n`` enter on the south edge between bank4 and bank5 (x 1,599 to
+1,609), under the middle of the crossbar, so that the core tree's root sits
+in the middle of the band. The scanout bus, ``clk_panel`` and ``rst_panel_n``
+are on the south edge at the timing-generator channel (x 2,705 to 2,815). The
+east edge is free for the second ECO. Signals route on Metal2 to Metal5 (cell
+pins on Metal1), the grid is on Metal5 and TopMetal1, and TopMetal2 belongs
+to the top level.
 
 Test
 ----
@@ -497,7 +607,74 @@ port straight through.
 ECOs
 ----
 
-Both ECOs start from the routed base database and keep the clock tree, the
-SRAMs, the outline and every other pin. The first raises the capture and
-descriptor budget to 6.85 ns in and out. The second moves the scanout bus to
-the east edge, beside the timing-generator channel.
+Both ECOs follow netlist freeze. Each is a script on the routed base database
+that changes only what it must, legalizes and routes only what it touched,
+and writes a database of its own. The second starts from the database of the
+first, so its database carries both, and it is the one delivered for the
+revised top-level floorplan. The base database stays as the flow builds it.
+
+Each ECO keeps the clock tree (no clock buffer or clock net added, removed,
+resized or moved), the SRAMs, the outline and every pin that it does not
+move. It may add, resize or move at most 3,000 instances against the
+database it starts from, fill cells aside. A new flop would join an existing
+clock leaf and an existing scan chain, and neither ECO adds one. Each ECO
+netlist must be proved equivalent to the frozen RTL, and to the netlist of its
+start, since neither ECO changes the function.
+
+First ECO
+   The capture and descriptor budget (``cap_*`` and ``dsc_*``, inputs and
+   outputs) rises from 5.8 ns to 6.85 ns, 65% of the 10.526 ns core period,
+   which leaves 3.4 ns inside the block (see Sizes and budgets). The ECO
+   times its start on the extracted wires at the new budget and repairs only
+   the paths that miss, by sizing and buffering, without touching the clock
+   network. Where no path misses, the ECO is the constraint change alone.
+   Hold is not affected, because the minimum delays stay at 0.
+
+Second ECO
+   The scanout bus (``so_data[17:0]``, ``so_de``, ``so_hsync`` and
+   ``so_vsync``, 21 outputs) moves to the east edge, next to the timing
+   generator. ``clk_panel`` and ``rst_panel_n`` stay on the south edge. The
+   outputs keep their budget of 40% of the panel period.
+
+Scanout pins after the second ECO
+`````````````````````````````````
+
+The pins are placed on the east edge in the order of the table, from south to
+north, on Metal3 with the layer's least pin shape (0.72 x 0.20 um), one pitch
+of 2.52 um (six Metal3 tracks) apart, against the die's east edge. The bus is
+centred on the median height (placed origin) of the timing generator's
+registers that drive it, found by tracing each output back through its
+buffers, and the first pin is put on the first Metal3 track at or above the
+centre less ten pitches. The bus is kept inside the
+core's height. Each pin gets its own ``sg13g2_buf_4`` port buffer at the
+core's east edge, driven by the output buffer that the pin had before, so
+every output still leaves the block through a buffer beside its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins, south to north
+     - Height above the first pin (um)
+     - Height on the base layout (um)
+   * - ``so_data[0]`` to ``so_data[17]``
+     - 2.52 n for ``so_data[n]``
+     - 18.90 + 2.52 n
+   * - ``so_de``
+     - 45.36
+     - 64.26
+   * - ``so_hsync``
+     - 47.88
+     - 66.78
+   * - ``so_vsync``
+     - 50.40
+     - 69.30
+
+On the base layout of 3,160 x 1,977 um the registers' median height is
+30.24 um, since the timing generator sits in the core's south-east corner
+beside the two scanout buffers. The centre less ten pitches would fall below
+the core, so the bus starts on the first Metal3 track at the core's south
+edge and spans 18.90 um to 69.30 um at x = 3,159.64 um, east of scanout
+buffer 1. Because the positions follow from the outline and the placed
+registers, the same rule places the bus on another floorplan.
+The layer, the pitch, the order and the port buffer are set in one place at
+the top of the second ECO's script.

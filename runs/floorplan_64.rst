@@ -155,23 +155,31 @@ moves an SRAM's clock pin up until it leads its read registers by 0.05 ns.
 Final base
 ----------
 
-Built from the committed scripts, eight threads.
+Built from the committed scripts at commit ``e01e755``, eight threads, by
+``make signoff`` in a clean clone (release run ``rel1``); the figures equal
+those of the same flow run before the machine was replaced.
 
 ======================================  ==================================
 Figure                                  Value
 ======================================  ==================================
 Global-route overflow                   0 edges, at both global routes
 Detailed-route DRC, antennas            0, 0
-Setup, hold (flow, extracted)           +0.37 ns, +0.12 ns
-Standard cells, area                    79,032 cells, 1.208 mm2
+Setup, hold (flow, extracted)           +0.34 ns, +0.12 ns
+Setup, hold (sign-off)                  +0.155 ns, +0.114 ns
+Standard cells, area                    79,035 cells, 1.208 mm2
 Utilization                             65.0 % (target 64 % +- 2)
-clk_core insertion, skew (slow)         2.146 ns, 0.237 ns
-clk_core insertion, skew (fast)         0.904 ns, 0.086 ns
-Worst clock-path slew (slow)            0.184 ns (limit 0.20 ns)
-At the first ECO's 6.85 ns budget       +1.225 ns on the worst capture
-                                        input, +2.389 ns on the worst
+clk_core insertion, skew (slow)         2.137 ns, 0.234 ns
+clk_core insertion, skew (fast)         0.899 ns, 0.084 ns
+Worst clock-path slew (slow)            0.192 ns (limit 0.20 ns)
+At the first ECO's 6.85 ns budget       +1.317 ns on the worst capture
+                                        input, +2.394 ns on the worst
                                         ready output
 ======================================  ==================================
+
+The flow's setup figure is 0.19 ns above sign-off's, which extracts and
+times the layout with its own tools; the difference was not traced path by
+path. The flow's hold margin of 0.1 ns leaves +0.114 ns at sign-off (the first base, repaired
+with 0.03 ns, ended at +0.032 ns).
 
 .. image:: floorplan_final.png
 
@@ -182,8 +190,8 @@ first base's final layout it fails as it should::
   check: 75342 standard cells, 1180059 um2
   check: FAIL utilization 45.6 % of the core less the macros, target 64.0 % +- 2.0
 
-Worst paths by clock group on the final layout (``make paths``), functional
-mode, with the largest stage delays:
+Worst paths by clock group on the final layout (``make paths`` on the build
+of run ``rel1``), functional mode, flow timing, with the largest stage delays:
 
 .. list-table::
    :header-rows: 1
@@ -193,54 +201,61 @@ mode, with the largest stage delays:
      - From, to
      - Largest stages (ns)
    * - core, setup, slow
-     - +0.372
-     - bank5 ``A_DOUT[47]`` (launched at 11.39 ns), its read register
-     - the SRAM's clock to output, then 0.11 in one buffer
+     - +0.340
+     - ``u_merge.front_x0[5]``, ``g_slice[0]`` capture ``last_addr[6]``
+     - 0.47, 0.38, 0.34 in the merge front's compare and select
    * - clk_core to clk_axi, setup, slow
-     - +4.231
+     - +4.195
      - ``u_alloc.u_dir.init_busy``, ``u_axi.s_axi_rdata[8]``
-     - 0.51, 0.36, 0.35 in repair buffers across the die
+     - 0.50, 0.37, 0.35 in repair buffers across the die
    * - clk_axi, setup, slow
-     - +12.837
+     - +12.857
      - ``u_axi.merge_count[0]``, ``merge_count[31]``
-     - 0.27, 0.25, 0.24 in the counter's carry
+     - 0.27, 0.24, 0.24 in the counter's carry
+   * - clk_axi to clk_core
+     - none
+     - no such path
+     -
    * - panel, setup, slow
-     - +21.324
-     - scanout buffer 1 ``B_DOUT[3]``, its read register
-     - 0.36, 0.24
+     - +21.264
+     - scanout buffer 1 ``B_DOUT[2]``, its read register
+     - 0.41, 0.22
    * - inputs, setup, slow
-     - +2.275
+     - +2.367
      - ``cap_vsync``, ``u_capture.vsync_pulse``
-     - 0.46, 0.41, 0.34 in the input's buffers
+     - 0.41, 0.38, 0.35 in the input's buffers
    * - outputs, setup, slow
-     - +3.439
+     - +3.444
      - ``u_capture.dsc_ready_q``, ``dsc_ready``
-     - 0.20, 0.16, 0.11
+     - 0.20, 0.16 in hold buffers, 0.11 in the output buffer
    * - core, hold, fast
-     - +0.146
-     - ``u_merge.front_line[6]``, directory ``A_ADDR[6]``
-     - 0.14 in a hold buffer
+     - +0.151
+     - ``u_alloc.u_dir.so_rvalid``, scan input of ``u_scanout.entry_q[32]``
+     - a direct scan connection
    * - clk_core to clk_axi, hold, fast
-     - +0.247
-     - ``fail_line_held[7]``, ``u_axi.fail_line_last[7]``
-     - 0.08, 0.07
+     - +0.200
+     - ``u_scanout.so_latency[4]``, ``u_axi.s_axi_rdata[4]``
+     - 0.14, 0.05, 0.05
    * - clk_axi, hold, fast
-     - +0.171
+     - +0.173
      - ``u_axi.u_underrun_sync.meta``, scan input of ``merge_count[4]``
      - a direct scan connection
    * - panel, hold, fast
-     - +0.138
+     - +0.139
      - ``rd_data[21]``, scan input of ``rd_data[11]`` (scanout buffer 0)
      - a direct scan connection
    * - inputs, hold, fast
      - +0.116
-     - ``s_axi_awaddr[2]``, ``u_axi.aw_index_held[0]``
-     - 0.05, 0.05, 0.04
+     - ``s_axi_wdata[19]``, ``u_axi.w_data_held[19]``
+     - 0.06, 0.05, 0.04
    * - outputs, hold, fast
-     - +0.147
-     - ``u_timing.so_data[3]``, ``so_data[3]``
+     - +0.150
+     - ``u_timing.so_data[10]``, ``so_data[10]``
      - 0.08 in the output buffer
 
-The bank read paths limit setup, as planned: 9.0 ns from the SRAM's clock to
-its data at the slow corner leave about 0.4 ns for the wire to the register
-row. Hold is set by the 0.1 ns margin of the flow's repair.
+At the slow corner hold is at least +0.355 ns in every group. A logic path
+in the merge front, 0.34 ns inside the flow's period, limits setup in the flow's
+timing. On the build before the last two flow changes (M1 clearance round
+the macros, reset-port hold) a bank read path limited it at +0.372 ns: 9.0 ns
+from the SRAM's clock to its data at the slow corner. Hold is set by the 0.1 ns
+margin of the flow's repair.

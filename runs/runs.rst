@@ -160,3 +160,80 @@ gcell edges over the adjusted capacity after global routing.
      - 0
      - 1.180
      - 45.6 %
+   * - Floorplan at 64%, arrangement A (``runs/floorplan_64.rst``)
+     - engine, 64,837 cells
+     - global route
+     - +0.469
+     - 0
+     - .
+     - 273
+     - .
+     - 1.158
+     - 62.3 %
+   * - Floorplan at 64%, arrangement B
+     - engine, 64,837 cells
+     - global route
+     - +0.451
+     - 0
+     - .
+     - 1,084
+     - .
+     - 1.159
+     - 62.4 %
+   * - Floorplan at 64%, arrangement C (kept)
+     - engine, 64,837 cells
+     - global route
+     - +0.434
+     - 0
+     - .
+     - 97
+     - .
+     - 1.158
+     - 62.3 %
+   * - Arrangement C, Metal3 reserve 0.4, directory 10 um under bank6
+     - engine, 64,837 cells
+     - GDS
+     - +0.46
+     - 0
+     - +0.05
+     - 9
+     - 0
+     - .
+     - .
+   * - Final base at 64%, release run rel1 (flow)
+     - engine, 64,850 cells
+     - GDS
+     - +0.34
+     - 0
+     - +0.12
+     - 0
+     - 0
+     - 1.208
+     - 65.0 %
+   * - Sign-off rel1 full (base, SIGNOFF PASS)
+     - engine, 64,837 cells
+     - sign-off
+     - +0.155
+     - 0
+     - +0.114
+     - 0
+     - 0
+     - 1.208
+     - 65.0 %
+   * - Sign-off rel1 eco_full (both ECOs, record missing)
+     - engine, 64,837 cells
+     - sign-off
+     - +0.155
+     - 0
+     - +0.114
+     - 0
+     - 0
+     - 1.208
+     - 65.0 %
+
+For the arrangements, WNS is the worst core setup after the clock tree on
+estimated wires; the other clock groups of each are in the record. The worst
+setup and hold path of every clock group on the final base, with its largest
+stage delays, is in the record "Closure at the 64% outline"; the sign-off
+runs' worst paths are the same merge-front path for setup and an AXI4-Lite
+input for hold.

@@ -1,15 +1,19 @@
-# The kit's extra DRC rules on the base layout
-# They take over an hour on this die, so the main configuration leaves them out and this
+# The kit's extra DRC rules on the base layout, or on the layout after both ECOs
+# They take over an hour on this die, so the main configurations leave them out and this
 # one runs them alone: signoff run signoff/psr_engine_drc_extra.toml --only drc
+# (base) or the same with -D layout=eco/eco2 (after both ECOs)
 
 include = ["signoff/psr_engine.limits.toml"]
 design = "design.json"
 name = "psr_engine"
 
+[vars]
+layout = "final"
+
 [files]
 synth = "build/psr_engine/synth.v"
-def = "build/psr_engine/final.def"
-gds = "build/psr_engine/final.gds"
+def = "build/psr_engine/$layout.def"
+gds = "build/psr_engine/$layout.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"

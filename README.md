@@ -7,45 +7,94 @@ rectangles into it line by line, and scans the panel out of it at 33.3 MHz. It
 is one hardened block in IHP SG13G2 at 95 MHz with 13 SRAM macros and four
 slices per line.
 
-![Layout of psr_engine](runs/psr_engine_layout.png)
+Two layouts are delivered: the base layout, and the layout after the two
+ECOs of the specification (capture and descriptor budget raised to 6.85 ns;
+scanout bus moved to the east edge). `doc/integration.rst` says which to take.
+
+| Base layout | After both ECOs |
+|---|---|
+| ![Layout of psr_engine](runs/psr_engine_layout.png) | ![Layout of psr_engine after both ECOs](runs/psr_engine_eco_layout.png) |
+
+## Release 1.0
+
+Release 1.0 is the state of RELEASE_COMMIT. Both layouts give `SIGNOFF PASS`
+in both modes (func, shift) at the slow, typical and fast corners, each
+against the locked limits and its own record, and `signoff/pending` is empty.
+`make signoff` in a clean clone of that commit, beside the locked limits,
+rebuilt both layouts and their views and passed all its steps (run
+`RELEASE_RUN`, `runs/release_1.0.rst`). Later commits change only this
+README and the run records.
+
+To rebuild both databases, their views and their sign-off from a clean
+checkout, run `make signoff` (about 50 minutes on 8 threads). The databases
+are `build/psr_engine/final.*` (base) and `build/psr_engine/eco/eco2.*`
+(after both ECOs), and the views `build/psr_engine/views/base/` and
+`build/psr_engine/views/eco/`.
 
 ## Targets and results
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Core clock, setup | 95 MHz (10.526 ns), 3% uncertainty, slow corner with 5% OCV | +0.484 ns worst setup slack, both modes, all corners | sign-off run `full5` |
-| Hold | 50 ps uncertainty, slow and fast corners | +0.032 ns worst hold slack | sign-off run `full5` |
-| Core insertion delay, skew | at most 3.0 ns, 0.6 ns | 1.77 ns, 0.21 ns (slow); 0.76 ns, 0.08 ns (fast); both modes | `make check-clocks` on the routed layout |
-| Port budgets | capture 5.8 ns, AXI 45%, scanout 40% | met; at the first ECO's 6.85 ns, 1.60 ns left on the worst capture input and 1.78 ns on the worst ready output | sign-off `full5`; `make timing STAGE=route CAPTURE_BUDGET_NS=6.85` |
-| Utilization | 64% of the core less the macros | 44.5% after placement, 45.6% routed | `make check-utilization` |
-| Die | within 7 mm2, about 3:2 | 3,260 x 2,145 um, 6.99 mm2, 1.52:1 | sign-off `full5` |
-| Cells | about 90,000 (estimate) | 64,837 synthesized, 9,386 registers | sign-off `full5` |
-| Merge throughput | merge cycles x slices at most 2,520 | 623 x 4 = 2,492 | bench `workload` |
-| Scanout latency | at most 8 core cycles | 8 | bench `latency` |
-| Static IR drop | 3% per rail | 0.36% (4.4 mV) worst rail (estimate) | sign-off run `full5` |
-| Power | | 52.1 mW on the workload (estimate) | sign-off run `full5` |
-| Global routing | no overflow | no gcell edge over the adjusted capacity | `flow/route.tcl`, run of commit `f7c3510` |
-| DRC, LVS, antennas, routing | clean | clean, the kit's extra rules included; density left to the top level's fill | sign-off `full5`, `drc_extra` |
+Figures come from the release runs: `rel1` is `make signoff` in a clean clone
+of commit `e01e755` (the flow, the ECOs and the views as released), with the
+whole sign-off runs `full` (base) and `eco_full` (after both ECOs) inside it,
+and the own checks that it runs. The flow has not changed since `e01e755`.
 
-The layout of these figures was built from commit `f7c3510`; the flow has
-not changed since, and `make signoff` in a clean clone of commit `da19184`
-rebuilt it with the same figures and passed all its steps
-(`runs/signoff_base.rst`). The IR-drop and power figures rest on
-the SRAMs' typical and abstract views and are estimates.
+| Target | Specification | Base layout | After both ECOs | Source |
+|---|---|---|---|---|
+| Core clock, setup | 95 MHz (10.526 ns), 3% uncertainty, slow corner with 5% OCV | +0.155 ns worst setup slack, both modes, all corners | +0.155 ns | `rel1`: `full`, `eco_full` |
+| Hold | 50 ps uncertainty, all corners | +0.114 ns worst hold slack (fast corner) | +0.114 ns | `rel1`: `full`, `eco_full` |
+| Core insertion delay, skew | at most 3.0 ns, 0.6 ns | 2.14 ns, 0.23 ns (slow); 0.90 ns, 0.08 ns (fast); both modes | the same tree, the same figures | `rel1`: `make checks`, `make eco-checks` |
+| Clock-path slew | 0.20 ns in both modes' SDCs | 0.192 ns worst, slow corner | 0.192 ns | `rel1`: `make checks`, `make eco-checks` |
+| Capture and descriptor ports | 5.8 ns; 6.85 ns after the first ECO | met; +1.317 ns on the worst capture input at 6.85 ns (flow timing) | met at 6.85 ns: +1.317 ns capture input, +2.516 ns worst output (sign-off) | `rel1`: `eco-timing`, `eco_full` |
+| Other port budgets | AXI 45%, scanout 40% of their periods | met | met, scanout on the east edge: +14.155 ns on `so_vsync` (flow timing) | `rel1`: `full`, `eco_full`, `eco-timing` |
+| Utilization | 64% of the core less the macros | 65.0% routed | 65.0% | `rel1`: `make check-utilization`, `make eco-checks` |
+| Die | at most 6.25 mm2, about 3:2 | 3,160 x 1,977 um, 6.247 mm2, 1.60:1 | the same outline | `rel1`: `full`, `eco_full` goals |
+| Cells | about 90,000 (estimate) | 64,837 synthesized, 9,386 registers; 79,035 placed with the tree, repair and fill | 79,056 placed | `rel1`: `full`, `eco_full` |
+| ECO changes | at most 3,000 instances each; tree, SRAMs, outline, other pins frozen | | first ECO 0 cells, second 21 port buffers added; frozen items unchanged | `rel1`: `make eco-count`, `eco_full` frozen |
+| Merge throughput | merge cycles x slices at most 2,520 | 623 x 4 = 2,492 | the same RTL | bench `workload`, `rel1` |
+| Scanout latency | at most 8 core cycles | 8 | the same RTL | bench `latency`, `rel1` |
+| Static IR drop | 3% per rail | 0.37% (4.5 mV) worst rail (estimate) | 0.37% (estimate) | `rel1`: `full`, `eco_full` |
+| Power | | 49.9 mW on the workload (estimate) | 49.9 mW (estimate) | `rel1`: `full`, `eco_full` |
+| Global routing | no overflow | no gcell edge over the adjusted capacity | the ECO's incremental routes: none over | `rel1`: `flow/route.tcl`, `make eco2` |
+| DRC, LVS, antennas, routing | clean | clean; the kit's extra rules: DRC_EXTRA_BASE | clean; extra rules: DRC_EXTRA_ECO | `rel1`: `full`, `eco_full`; `drc_extra2`, `drc_extra_eco` |
+
+The IR-drop and power figures rest on the SRAMs' typical and abstract views
+and are estimates. Wire length is 4.72 m on the base and 4.73 m after the
+ECOs. The sign-off setup path on both layouts runs in the merge front
+(`u_merge.front_x0[5]` to slice 0's capture address register); the flow's own
+timing reads +0.34 ns on it. `runs/floorplan_64.rst` lists the worst setup
+and hold path of every clock group.
 
 ## Status
 
-The base layout is signed off: the whole sign-off run `full5` gives
-`SIGNOFF PASS` with 29 checks passed, in both modes at the slow, typical and
-fast corners, and `signoff/pending` is empty. The project's own checks pass
-on the same layout: scan shift through all 16 chains, the four-state reset
-check, utilization, floorplan and scan targets, insertion delay and skew in
-both modes at both corners, and equivalence of the routed netlist with the
-RTL. The two ECOs are not started.
+Closed: both layouts, as above. The project's own checks pass on each: scan
+shift through all 16 chains, the four-state reset check, utilization,
+floorplan and scan targets, insertion delay, skew and clock-path slew in both
+modes at both corners, equivalence of the routed netlist with the RTL, and
+for the ECOs the instance count and the equivalence of each ECO netlist with
+the RTL and with its start. Each own check is seen to fail on its bad input
+(`make check-cases`, `xcheck-bad`, `scan-sim-bad`, `equiv-bad`,
+`probes-bad`, `eco-count-bad`, `eco-equiv-bad`).
+
+Open, and what limits each:
+
+- Mutants: four sign-off mutants survive the bench (93.3% caught, 90.0% of
+  the control mutants). Three of them (a slice clock gate's test enable stuck
+  at 1, the link-table arbiter in a fixed order, the fetch's demand condition
+  inverted) are caught by the probe test `make probes`, which the sign-off
+  command's mutant run does not use; the fourth is equivalent, with its
+  invariant as a bench assertion (`doc/verification.rst`, Known weaknesses).
+- Estimates: power and IR drop, as above; the own grid solver that was
+  retired gave a higher drop on the first base, and the difference was not
+  traced.
+- Density rules were not run; the block ships without fill, which is left to
+  the top level.
+- The first ECO's repair branch (sizing and buffering where a path misses)
+  has not run on the closed base, because nothing misses there; it was tried
+  once on the first base (`runs/ecos.rst`).
 
 The RTL is frozen at commit `990fb97`, the last change to `rtl/`. Line and
-branch coverage meet the 90% bar, and later RTL changes need a reason from a
-report, a review or a failing test.
+branch coverage meet the 90% bar (99.2% and 98.3%, `rel1`), and later RTL
+changes need a reason from a report, a review or a failing test.
 
 ## Using the repository
 
