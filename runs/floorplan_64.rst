@@ -152,6 +152,71 @@ One SRAM clock pin came 3 ps later than its read registers after routing
 (scanout buffer 0, port B), which the clock check fails. The tree stage now
 moves an SRAM's clock pin up until it leads its read registers by 0.05 ns.
 
+Violations by class
+-------------------
+
+Counts before the fix that removed each class and on the final base, with the
+cause that was fixed. "Before" is the first run on the new outline that showed
+the class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Before
+     - Final base
+     - Cause and fix
+   * - Global-route overflow
+     - 97 edges (arrangement C)
+     - 0 at both global routes
+     - cells in a dead-end slot, bank6's channel and the directory's ends;
+       the steps of "From C to no overflow"
+   * - Setup, every clock group
+     - none negative (arrangements A to C)
+     - none negative; core +0.155 ns at sign-off
+     - (no miss to fix)
+   * - Hold, fast corner
+     - +0.01 ns on extracted wires, 39 to 65 endpoints under the margin
+     - +0.114 ns at sign-off
+     - repair on global-route wires alone; the route stage now extracts and
+       repairs with a 0.1 ns margin
+   * - Hold, shift mode
+     - +0.022 ns at sign-off on reset-port paths
+     - +0.114 ns
+     - the flow's constraints had cut the reset ports' hold; they are now
+       kept in the flow
+   * - Hold, slow corner
+     - none negative
+     - at least +0.355 ns in every group
+     - (no miss to fix)
+   * - Data slew, capacitance, fanout
+     - 98 pins over the new 1.263 ns slew limit (first base, worst
+       1.722 ns)
+     - 0, 0, 0 (sign-off electrical, 19 of 19)
+     - the limit was missing from the SDCs; synthesis and repair now see it
+   * - Clock-path slew
+     - no limit in the SDCs
+     - 0.192 ns worst against 0.20 ns
+     - the limit was added and is measured by the clock check
+   * - SRAM clock against its read registers
+     - 1 pin 3 ps late (scanout buffer 0, port B)
+     - every SRAM leads its read registers by at least 0.16 ns (slow)
+     - the tree stage now moves an SRAM's clock pin up to a 0.05 ns lead
+   * - DRC
+     - 1 Metal2 short; later 2 M1.e faults at the link table's edge
+     - 0
+     - the short cleared in the routing round after the first antenna
+       repair; for M1.e, router Metal1 is now kept 2 um clear of every macro
+   * - Antennas
+     - 204 nets
+     - 0
+     - diodes had no room once fill was placed; routing now comes before
+       fill, with up to three repair rounds
+   * - Static IR drop
+     - 0.36 % (first base, estimate)
+     - 0.37 % (estimate)
+     - (within the 3 % limit; no fix)
+
 Final base
 ----------
 

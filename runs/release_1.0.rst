@@ -1,0 +1,111 @@
+Release 1.0 runs
+================
+
+These runs built and signed off the base layout on the 3,160 x 1,977 um die
+and the layout after both ECOs, each from a clean clone placed beside the
+locked limits, so that the sign-off command compared the project with the
+lock. Every run used eight threads for the flow and eight sign-off cores,
+unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What
+     - Result
+     - Time
+   * - ``rel1``
+     - ``make signoff``, clean clone of ``e01e755``
+     - 24 of 25 steps; the ECO sign-off failed only its record
+     - 47 min
+   * - ``ci1``
+     - ``.ci/run``, clean clone of ``e01e755``, empty HOME
+     - ``ci: 21 passed, 0 failed``
+     - 34 min
+   * - ``drc_extra2``
+     - the kit's extra DRC rules on the base (``rel1``'s build, 4 cores)
+     - PASS
+     - 47 min
+   * - ``eco_record``
+     - the ECO sign-off with ``--record`` (``rel1``'s build)
+     - SIGNOFF PASS, 17 figures written
+     - 32 min
+   * - ``drc_extra_eco``
+     - the kit's extra DRC rules after both ECOs (``rel1``'s build, 3 cores)
+     - DRC_EXTRA_ECO_RESULT
+     - DRC_EXTRA_ECO_TIME
+   * - ``rel2``
+     - ``make signoff``, clean clone of REL2_COMMIT
+     - REL2_RESULT
+     - REL2_TIME
+
+``rel1``, ``ci1`` and the two DRC runs overlapped on the machine's 15 cores,
+so their times are longer than a run alone.
+
+Base layout
+-----------
+
+The whole sign-off run ``full`` inside ``rel1``::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  rebuilt      4 of 4 items passed, 1 s
+  PASS  gatesim      20 of 20 items passed, 1445 s
+  PASS  drc          3 of 3 items passed, 1508 s
+  PASS  lvs          14 of 14 items passed, 1515 s
+  PASS  ir           2 of 2 items passed, 1654 s
+  PASS  mutants      2 of 2 items passed, 1833 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS psr_engine: 31 passed; not applicable: frozen, levels, faults
+
+Its figures equal the record in ``runs/signoff.csv``, written by a run of the
+same flow on the previous machine: setup +0.155 ns, hold +0.114 ns, cell
+area 1.2075 mm2, wire length 4.72 m, power 49.9 mW (estimate), IR drop
+0.37 % (4.5 mV, estimate). The frozen check has no start database in the
+base configuration, and levels and faults have nothing to judge in this
+one-level block. The views that ``rel1`` built equal, byte for byte, the eight committed
+views, which were built on the previous machine, and the base and ECO DEFs of
+``rel1`` and ``ci1`` are identical; ``ci1``'s layout groups printed the same
+slack figures.
+
+``drc_extra2`` ran ``signoff run signoff/psr_engine_drc_extra.toml --only drc``
+on the base::
+
+  PASS  drc          3 of 3 items passed, 2797 s
+          note: density was not checked
+
+Layout after both ECOs
+----------------------
+
+The whole sign-off run ``eco_full`` inside ``rel1`` passed every check but the
+record, for which ``runs/signoff.csv`` had no row yet::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  rebuilt      4 of 4 items passed, 1 s
+  PASS  frozen       7 of 7 items passed, 557 s
+          note: pins: frozen.except allows 21 changes
+  PASS  gatesim      20 of 20 items passed, 1505 s
+  PASS  ir           2 of 2 items passed, 1575 s
+  PASS  drc          3 of 3 items passed, 1599 s
+  PASS  lvs          14 of 14 items passed, 1643 s
+  PASS  mutants      2 of 2 items passed, 1886 s
+  PASS  goals        3 of 3 items passed, 0 s
+  ERROR record       0 of 1 items passed, 0 s
+          error run: runs/signoff.csv has no row for psr_engine_eco: run once with --record, and commit it
+  SIGNOFF FAIL psr_engine_eco (not signed off): 31 passed; failed: record; not applicable: levels, faults
+
+The frozen check found no change in the ports, logic, clock tree, placement,
+other pins or outline against the base, and counted 21 cells added, none
+removed, resized or moved, and 47 nets rerouted. Its figures: setup
++0.155 ns and hold +0.114 ns (the base's), the worst capture or descriptor
+output +2.516 ns at the 6.85 ns budget (slow corner), cell area 1.2078 mm2,
+wire length 4.73 m, power 49.9 mW and IR drop 0.37 % (estimates).
+
+``eco_record`` ran the same configuration on the same build with
+``--record``, which wrote the ECO configuration's 17 figures into
+``runs/signoff.csv`` beside the base's::
+
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS psr_engine_eco: 31 passed; not applicable: levels, faults, record
+
+REL2_SECTION
