@@ -6,7 +6,7 @@ normal operation, at limits and mode changes, and against its budgets. Each
 fault was worked through a concrete case and is kept only with its failing
 case. The plan was fixed as the table says, and each row names the test or run
 that covers it. The bench runs are described in the verification plan
-(doc/verification.rst). The floorplan rows refer to the first outline of
+(Verification of the PSR frame engine). The floorplan rows refer to the first outline of
 6.99 mm2. The revised floorplan for the 64% outline was read the same way,
 against the track counts of its channels and at placement and global routing,
 and its findings are in the last table.
@@ -143,27 +143,27 @@ and its findings are in the last table.
      - The directory sits under bank6 with its west end 78 um into the
        band, pins down into the pocket above the scanout buffers.
      - placement and global routing of the three arrangements
-       (runs/floorplan_64.rst)
+       (run record Closure at the 64% outline)
    * - With the directory in the band under bank2, the band's east end
        splits into two 246 um channels, and global routing leaves 273 gcell
        edges over capacity round its west end.
      - high
      - Directory under bank6, link table at the band's west end, where
        traffic is light.
-     - arrangement C in runs/floorplan_64.rst: 97 edges, then none
+     - arrangement C in the run record Closure at the 64% outline: 97 edges, then none
    * - Upright scanout buffers in the south-east reach the band only
        through the 61 um gap beside bank5 (1,084 edges).
      - high
      - The scanout buffers are turned to face each other across a channel
        that opens south onto their pins and north onto the pocket.
-     - arrangement B against C in runs/floorplan_64.rst
+     - arrangement B against C in the run record Closure at the 64% outline
    * - Bank6's channel carries bank6's port, the AXI4-Lite pins and the
        timing generator's register copies, about 360 signals, where 120 um
        leaves about 350 tracks.
      - medium
      - North banks 2 um apart, which widens the channel to 136 um; AXI4-Lite
        pins 45 um clear of bank2's corner.
-     - global routing with no edge over capacity (runs/floorplan_64.rst)
+     - global routing with no edge over capacity (run record Closure at the 64% outline)
    * - Turned macros take their supply only from TopMetal1, and a strap grid
        at a fixed offset misses the short VDD! pins along their pin edges.
      - medium

@@ -183,9 +183,9 @@ The same grid and feed points serve both layouts.
 What the block leaves to the top level
 --------------------------------------
 
-- Fill: the block's GDS holds no metal or active fill. Its DRC passes the
-  kit's main rules, and the kit's extra rules on the first base layout; the
-  density rules were not run and are left to the fill that you add at the
+- Fill: the block's GDS holds no metal or active fill. The DRC of both
+  layouts passes the kit's main and extra rules; the density rules were not
+  run and are left to the fill that you add at the
   top level.
 - TopMetal2 and the feed points above, and the 0.15 ns alignment of
   ``clk_axi`` with ``clk_core``.

@@ -3,7 +3,7 @@ PSR frame engine interface
 
 This is what you see at the ports and registers of ``psr_engine``. The
 behaviour behind it (code format, store, merge, scanout and panel timing) is
-in the specification (doc/plan.rst).
+in the PSR frame engine specification.
 
 Ports
 -----

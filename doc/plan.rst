@@ -10,7 +10,7 @@ new columns and encoding the line again. While the source is in panel self
 refresh (PSR) the engine refreshes the panel on its own.
 
 The block is one hardened level in IHP SG13G2 with 13 SRAM macros. Ports and
-registers are specified in the interface specification (doc/interface.rst).
+registers are specified in the PSR frame engine interface.
 
 Clocks, resets and modes
 ------------------------
@@ -312,7 +312,7 @@ Directory and queue order
    old line never waits. The queue frees its oldest entry first, one entry at
    a time. The allocator hands out one segment a cycle, and an allocation
    sees the free list as it stood at the start of that cycle. These rules
-   were checked with the segment protocol models (doc/segment_protocol.rst),
+   were checked with the segment protocol models (Segment protocol models),
    which also show that the scanout guard on freeing and the interlock on the
    directory read are both needed.
 

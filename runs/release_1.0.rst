@@ -32,12 +32,8 @@ unless the table says otherwise.
      - 32 min
    * - ``drc_extra_eco``
      - the kit's extra DRC rules after both ECOs (``rel1``'s build, 3 cores)
-     - DRC_EXTRA_ECO_RESULT
-     - DRC_EXTRA_ECO_TIME
-   * - ``rel2``
-     - ``make signoff``, clean clone of REL2_COMMIT
-     - REL2_RESULT
-     - REL2_TIME
+     - PASS
+     - 50 min
 
 ``rel1``, ``ci1`` and the two DRC runs overlapped on the machine's 15 cores,
 so their times are longer than a run alone.
@@ -108,4 +104,9 @@ wire length 4.73 m, power 49.9 mW and IR drop 0.37 % (estimates).
   N/A   record       17 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS psr_engine_eco: 31 passed; not applicable: levels, faults, record
 
-REL2_SECTION
+``drc_extra_eco`` ran the kit's extra DRC rules on the layout after both
+ECOs (``signoff run signoff/psr_engine_drc_extra.toml -D layout=eco/eco2
+--only drc``)::
+
+  PASS  drc          3 of 3 items passed, 3001 s
+          note: density was not checked

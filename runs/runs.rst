@@ -160,7 +160,7 @@ gcell edges over the adjusted capacity after global routing.
      - 0
      - 1.180
      - 45.6 %
-   * - Floorplan at 64%, arrangement A (``runs/floorplan_64.rst``)
+   * - Floorplan at 64%, arrangement A (Closure at the 64% outline)
      - engine, 64,837 cells
      - global route
      - +0.469

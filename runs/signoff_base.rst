@@ -2,7 +2,7 @@ Sign-off of the base layout
 ===========================
 
 These runs were made on the base layout with single-cut via stacks under the
-core straps (``runs/route_congestion.rst``), built from commit ``f7c3510``. The
+core straps (Global-route overflow south of the directory), built from commit ``f7c3510``. The
 flow scripts have not changed since, and a rebuild from a clean clone gave the
 same figures.
 
@@ -19,7 +19,7 @@ Run            Passed  Failed or open                            Verdict
 
 ``full4`` still used the old bench, whose AXI drive the command's gate-level
 build could not follow. ``gatesim5`` ran the four affected checks with the
-corrected bench (``runs/gate_level_signoff.rst``), and the pending list was
+corrected bench (Gate-level simulation, power and IR drop in sign-off), and the pending list was
 emptied.
 
 ``drc_extra`` ran the kit's extra DRC rules alone, with the configuration

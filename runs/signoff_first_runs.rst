@@ -38,7 +38,7 @@ netlists in the four-state simulator, from X and from random two-state
 starts, so the fault lies in the command's gate-level build, not in the
 netlist. The ``gatesim``, ``power`` and ``ir`` checks are listed as pending
 with reasons that start with ``tool:``, and ``make gatesim-own`` and ``make
-power-own`` stand in (``runs/power_and_gatesim.rst``).
+power-own`` stand in (Gate-level simulation and power of the final layout).
 
 Figures
 -------
@@ -56,7 +56,7 @@ Scanout latency         8         8
 ======================  ========  ========
 
 ``full3`` ran on the layout with the pockets south of the directory blocked
-(``runs/route_congestion.rst``). The kit's extra DRC rules and the density
+(Global-route overflow south of the directory). The kit's extra DRC rules and the density
 rules were not run, and the frozen, rebuilt, levels and faults checks had
 nothing to judge.
 

@@ -9,7 +9,7 @@ slices per line.
 
 Two layouts are delivered: the base layout, and the layout after the two
 ECOs of the specification (capture and descriptor budget raised to 6.85 ns;
-scanout bus moved to the east edge). `doc/integration.rst` says which to take.
+scanout bus moved to the east edge). The integration notes say which to take.
 
 | Base layout | After both ECOs |
 |---|---|
@@ -17,13 +17,16 @@ scanout bus moved to the east edge). `doc/integration.rst` says which to take.
 
 ## Release 1.0
 
-Release 1.0 is the state of RELEASE_COMMIT. Both layouts give `SIGNOFF PASS`
-in both modes (func, shift) at the slow, typical and fast corners, each
-against the locked limits and its own record, and `signoff/pending` is empty.
-`make signoff` in a clean clone of that commit, beside the locked limits,
-rebuilt both layouts and their views and passed all its steps (run
-`RELEASE_RUN`, `runs/release_1.0.rst`). Later commits change only this
-README and the run records.
+Release 1.0 is the flow, the ECOs and the views of commit `e01e755`, with
+the run records and documents of the commits after it. Both layouts give
+`SIGNOFF PASS` in both modes (func, shift) at the slow, typical and fast
+corners, each against the locked limits and its own record, and
+`signoff/pending` is empty. `make signoff` in a clean clone of `e01e755`,
+beside the locked limits, rebuilt both layouts and their views and passed 24
+of its 25 steps (run `rel1`); the 25th, the ECO sign-off, failed only its
+record, since `runs/signoff.csv` had no row for the ECO layout yet. Run
+`eco_record` on the same build wrote that row and gave `SIGNOFF PASS` (run
+record Release 1.0 runs).
 
 To rebuild both databases, their views and their sign-off from a clean
 checkout, run `make signoff` (about 50 minutes on 8 threads). The databases
@@ -55,13 +58,13 @@ and the own checks that it runs. The flow has not changed since `e01e755`.
 | Static IR drop | 3% per rail | 0.37% (4.5 mV) worst rail (estimate) | 0.37% (estimate) | `rel1`: `full`, `eco_full` |
 | Power | | 49.9 mW on the workload (estimate) | 49.9 mW (estimate) | `rel1`: `full`, `eco_full` |
 | Global routing | no overflow | no gcell edge over the adjusted capacity | the ECO's incremental routes: none over | `rel1`: `flow/route.tcl`, `make eco2` |
-| DRC, LVS, antennas, routing | clean | clean; the kit's extra rules: DRC_EXTRA_BASE | clean; extra rules: DRC_EXTRA_ECO | `rel1`: `full`, `eco_full`; `drc_extra2`, `drc_extra_eco` |
+| DRC, LVS, antennas, routing | clean | clean; the kit's extra rules pass | clean; extra rules pass | `rel1`: `full`, `eco_full`; `drc_extra2`, `drc_extra_eco` |
 
 The IR-drop and power figures rest on the SRAMs' typical and abstract views
 and are estimates. Wire length is 4.72 m on the base and 4.73 m after the
 ECOs. The sign-off setup path on both layouts runs in the merge front
 (`u_merge.front_x0[5]` to slice 0's capture address register); the flow's own
-timing reads +0.34 ns on it. `runs/floorplan_64.rst` lists the worst setup
+timing reads +0.34 ns on it. The run record Closure at the 64% outline lists the worst setup
 and hold path of every clock group.
 
 ## Status
@@ -82,7 +85,7 @@ Open, and what limits each:
   at 1, the link-table arbiter in a fixed order, the fetch's demand condition
   inverted) are caught by the probe test `make probes`, which the sign-off
   command's mutant run does not use; the fourth is equivalent, with its
-  invariant as a bench assertion (`doc/verification.rst`, Known weaknesses).
+  invariant as a bench assertion (Verification of the PSR frame engine, Known weaknesses).
 - Estimates: power and IR drop, as above; the own grid solver that was
   retired gave a higher drop on the first base, and the difference was not
   traced.
@@ -90,7 +93,7 @@ Open, and what limits each:
   the top level.
 - The first ECO's repair branch (sizing and buffering where a path misses)
   has not run on the closed base, because nothing misses there; it was tried
-  once on the first base (`runs/ecos.rst`).
+  once on the first base (run record ECOs on the closed base).
 
 The RTL is frozen at commit `990fb97`, the last change to `rtl/`. Line and
 branch coverage meet the 90% bar (99.2% and 98.3%, `rel1`), and later RTL
@@ -103,19 +106,28 @@ The block is built by make from its own checkout and the installed tools:
 | Command | What it does |
 |---|---|
 | `make final` | synthesis, floorplan, scan insertion, placement, clock tree, routing and GDS into `build/psr_engine/` (about 2 minutes on 8 threads) |
-| `make views` | the hand-off views: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and SDC |
+| `make eco1`, `make eco2` | the two ECOs on the routed base, each into its own database in `build/psr_engine/eco/` |
+| `make eco-count`, `eco-equiv`, `eco-checks`, `eco-scan-sim`, `eco-timing` | the ECOs' instance count, equivalence, layout checks, scan shift and timing |
+| `make views` | the hand-off views of both layouts: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC of each mode |
+| `make paths` | the worst setup and hold path of each clock group on the final layout |
 | `make checks` | the project's own utilization, floorplan, scan and clock checks of the layout |
 | `make check-cases` | shows that each own check fails on its bad input in `tests/cases/` |
 | `make xcheck` | four-state simulation of the synthesized netlist: no control output unknown after reset |
 | `make bench` | the testbench on the RTL, through the sign-off command |
+| `make probes` | the probe test: slice clock gates, link-table rotation, bank reads past a stream's end, the fetch invariant |
 | `make model` | the Murphi models of the segment protocol (outside CI, a few minutes) |
 | `make ci` | the landing checks, as `.ci/run` calls them |
-| `make signoff` | rebuilds the block from a clean build folder, runs every own check and the whole sign-off run (about 35 minutes on 8 threads) |
+| `make signoff` | rebuilds both layouts from a clean build folder, runs every own check, writes the views and runs the whole sign-off of each (about 50 minutes on 8 threads) |
 
 The test command is `make ci`. Sign-off is the installed `signoff` command,
 which this project needs: `signoff run signoff/psr_engine.toml` judges the
-built layout against the locked targets in `signoff/psr_engine.limits.toml`,
-and open items stand in `signoff/pending`. The tools behind each flow step,
+base layout against the locked targets in `signoff/psr_engine.limits.toml`,
+`signoff run signoff/psr_engine_eco.toml` judges the layout after both ECOs
+against the same targets, the ECO targets in
+`signoff/psr_engine_eco.limits.toml` and the frozen items of the base, and
+`signoff/psr_engine_drc_extra.toml` runs the kit's extra DRC rules alone (over
+40 minutes; `-D layout=eco/eco2` for the ECO layout). Open items stand in
+`signoff/pending`, which is empty. The tools behind each flow step,
 their versions and their options are described in `tools/README.rst`.
 
 ## Documents
@@ -130,4 +142,6 @@ their versions and their options are described in `tools/README.rst`.
 - `doc/verification.rst`: the testbench runs and what they check.
 - `doc/integration.rst`: what the top level must provide.
 - `runs/`: the table of runs and the record of each run that decided
-  something.
+  something; `runs/release_1.0.rst` holds the release runs,
+  `runs/ecos.rst` the ECOs and `runs/floorplan_64.rst` the closure at the
+  64% outline.
