@@ -34,9 +34,18 @@ unless the table says otherwise.
      - the kit's extra DRC rules after both ECOs (``rel1``'s build, 3 cores)
      - PASS
      - 50 min
+   * - ``rel2``
+     - ``make signoff``, clean clone of ``ae26f74``
+     - 25 of 25 steps; both layouts SIGNOFF PASS against their records
+     - 112 min
+   * - ``ci2``
+     - ``.ci/run``, clean clone of ``ae26f74``, empty HOME
+     - ``ci: 21 passed, 0 failed``
+     - 53 min
 
 ``rel1``, ``ci1`` and the two DRC runs overlapped on the machine's 15 cores,
-so their times are longer than a run alone.
+and so did ``rel2`` and ``ci2`` on the next machine, so their times are
+longer than a run alone.
 
 Base layout
 -----------
@@ -110,3 +119,25 @@ ECOs (``signoff run signoff/psr_engine_drc_extra.toml -D layout=eco/eco2
 
   PASS  drc          3 of 3 items passed, 3001 s
           note: density was not checked
+
+Release commit
+--------------
+
+``rel2`` ran ``make signoff NUM_THREADS=8 SIGNOFF_CORES=8`` in a clean clone
+of commit ``ae26f74`` beside the locked limits, on a new machine whose build
+folder started empty. All 25 steps passed: the flow, the own checks and their
+bad inputs, both ECOs with their count, scan shift and equivalence, the views
+(compared by ``[[rebuilt]]``, and the clone's committed views unchanged), and
+both sign-off runs, each compared with its record::
+
+  SIGNOFF PASS psr_engine: 31 passed; not applicable: frozen, levels, faults
+  PASS  frozen       7 of 7 items passed, 780 s
+          note: pins: frozen.except allows 21 changes
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS psr_engine_eco: 32 passed; not applicable: levels, faults
+  signoff: 25 passed, 0 failed
+
+The ECO run's figures: setup +0.155 ns, hold +0.114 ns, cell area
+1.2078 mm2, wire length 4.73 m, power 49.9 mW (estimate); the base's equal
+its record, which ``rel1`` wrote. Both mutant runs left survivors 4, 28, 99
+and 111, as listed in the verification plan's known weaknesses.

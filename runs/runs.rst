@@ -230,6 +230,26 @@ gcell edges over the adjusted capacity after global routing.
      - 0
      - 1.208
      - 65.0 %
+   * - Sign-off rel2 full (base, SIGNOFF PASS)
+     - engine, 64,837 cells
+     - sign-off
+     - +0.155
+     - 0
+     - +0.114
+     - 0
+     - 0
+     - 1.208
+     - 65.0 %
+   * - Sign-off rel2 eco_full (both ECOs, SIGNOFF PASS)
+     - engine, 64,837 cells
+     - sign-off
+     - +0.155
+     - 0
+     - +0.114
+     - 0
+     - 0
+     - 1.208
+     - 65.0 %
 
 For the arrangements, WNS is the worst core setup after the clock tree on
 estimated wires; the other clock groups of each are in the record. The worst

@@ -17,19 +17,19 @@ scanout bus moved to the east edge). The integration notes say which to take.
 
 ## Release 1.0
 
-Release 1.0 is the flow, the ECOs and the views of commit `e01e755`, with
-the run records and documents of the commits after it. Both layouts give
-`SIGNOFF PASS` in both modes (func, shift) at the slow, typical and fast
-corners, each against the locked limits and its own record, and
-`signoff/pending` is empty. `make signoff` in a clean clone of `e01e755`,
-beside the locked limits, rebuilt both layouts and their views and passed 24
-of its 25 steps (run `rel1`); the 25th, the ECO sign-off, failed only its
-record, since `runs/signoff.csv` had no row for the ECO layout yet. Run
-`eco_record` on the same build wrote that row and gave `SIGNOFF PASS` (run
-record Release 1.0 runs).
+Release 1.0 is commit `ae26f74`. Both layouts give `SIGNOFF PASS` in both
+modes (func, shift) at the slow, typical and fast corners, each against the
+locked limits and its own record, and `signoff/pending` is empty. `make
+signoff` in a clean clone of that commit, beside the locked limits, rebuilt
+both layouts and their views and passed all 25 of its steps (run `rel2`),
+and `.ci/run` on another clean clone passed (run `ci2`; run record Release
+1.0 runs). The flow, the ECOs and the views are those of commit `e01e755`,
+which run `rel1` built with the same figures. Later commits change only this
+README and the run records.
 
 To rebuild both databases, their views and their sign-off from a clean
-checkout, run `make signoff` (about 50 minutes on 8 threads). The databases
+checkout, run `make signoff` (47 and 112 minutes on 8 threads in runs `rel1` and
+`rel2`, each beside other runs). The databases
 are `build/psr_engine/final.*` (base) and `build/psr_engine/eco/eco2.*`
 (after both ECOs), and the views `build/psr_engine/views/base/` and
 `build/psr_engine/views/eco/`.
@@ -39,7 +39,8 @@ are `build/psr_engine/final.*` (base) and `build/psr_engine/eco/eco2.*`
 Figures come from the release runs: `rel1` is `make signoff` in a clean clone
 of commit `e01e755` (the flow, the ECOs and the views as released), with the
 whole sign-off runs `full` (base) and `eco_full` (after both ECOs) inside it,
-and the own checks that it runs. The flow has not changed since `e01e755`.
+and the own checks that it runs. The flow has not changed since `e01e755`, and run `rel2` of the release
+commit gave the same sign-off figures.
 
 | Target | Specification | Base layout | After both ECOs | Source |
 |---|---|---|---|---|
@@ -117,7 +118,7 @@ The block is built by make from its own checkout and the installed tools:
 | `make probes` | the probe test: slice clock gates, link-table rotation, bank reads past a stream's end, the fetch invariant |
 | `make model` | the Murphi models of the segment protocol (outside CI, a few minutes) |
 | `make ci` | the landing checks, as `.ci/run` calls them |
-| `make signoff` | rebuilds both layouts from a clean build folder, runs every own check, writes the views and runs the whole sign-off of each (about 50 minutes on 8 threads) |
+| `make signoff` | rebuilds both layouts from a clean build folder, runs every own check, writes the views and runs the whole sign-off of each (47 to 112 minutes on 8 threads, runs `rel1` and `rel2`) |
 
 The test command is `make ci`. Sign-off is the installed `signoff` command,
 which this project needs: `signoff run signoff/psr_engine.toml` judges the
