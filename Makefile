@@ -58,7 +58,7 @@ $(BUILD_DIR)/synth.v: $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) | $(BUILD_DIR)
 	$(SYNTH_RUN) > $(BUILD_DIR)/synth.log 2>&1 || (tail -20 $(BUILD_DIR)/synth.log; exit 1)
 	@grep -E "FLOW-040|PROOF-001" $(BUILD_DIR)/synth.log || true
 
-$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(SDC_FILE)
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v flow/setup.tcl flow/corner_rc.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(SDC_FILE)
 	$(PNR_RUN) -log $(BUILD_DIR)/floorplan.log flow/floorplan.tcl > /dev/null
 
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl
@@ -96,10 +96,10 @@ endef
 
 views: views-base views-eco
 
-views-base: $(BUILD_DIR)/final.gds flow/views.tcl
+views-base: $(BUILD_DIR)/final.gds flow/views.tcl flow/corner_rc.tcl
 	$(call write_views,base,$(BUILD_DIR)/final.odb,$(BUILD_DIR)/final.spef,$(BUILD_DIR)/final.gds,$(BUILD_DIR)/final.v)
 
-views-eco: $(ECO_DIR)/eco2.gds flow/views.tcl
+views-eco: $(ECO_DIR)/eco2.gds flow/views.tcl flow/corner_rc.tcl
 	$(call write_views,eco,$(ECO_DIR)/eco2.odb,$(ECO_DIR)/eco2.spef,$(ECO_DIR)/eco2.gds,$(ECO_DIR)/eco2.v)
 
 # Committed LEF and Liberty of both layouts, which the sign-off compares with fresh ones

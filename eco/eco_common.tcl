@@ -24,12 +24,12 @@ foreach command $settings {
   eval $command
 }
 
-# Extract the routed wires and read them at both corners
+# Extract the routed wires and read them at both corners, each with its capacitance factor
 proc extract_wires {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+  read_corner_spef $spef slow -corner slow
+  read_corner_spef $spef fast -corner fast
 }
 
 # Worst late slack of the paths through the given ports

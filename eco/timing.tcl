@@ -4,8 +4,8 @@ source flow/setup.tcl
 read_db $::env(LAYOUT)
 set ::clock_tree_built 1
 read_constraints
-read_spef -corner slow $::env(SPEF)
-read_spef -corner fast $::env(SPEF)
+read_corner_spef $::env(SPEF) slow -corner slow
+read_corner_spef $::env(SPEF) fast -corner fast
 puts "timing: [file tail $::env(LAYOUT)] with [file tail $::env(SDC_FILE)]"
 if {[info exists capture_budget_ns]} {
   puts "timing: capture and descriptor budget $capture_budget_ns ns"

@@ -11,13 +11,13 @@ write_def $build/final.def
 write_verilog $build/final.v
 write_sdc $build/final.sdc
 
-# Report the routed design on extracted wires, read for each corner, since the parasitics
-# of one extraction reach only one corner of the session
+# Report the routed design on extracted wires, read for each corner with its capacitance
+# factor, since the parasitics of one extraction reach only one corner of the session
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/final.spef
-read_spef -corner slow $build/final.spef
-read_spef -corner fast $build/final.spef
+read_corner_spef $build/final.spef slow -corner slow
+read_corner_spef $build/final.spef fast -corner fast
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

@@ -5,9 +5,26 @@ set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
 load_design $stage
 set ::clock_tree_built 1
 read_constraints
+# The final layout is timed on its extraction with each corner's capacitance factor.
+# PATHS_SPEF_SLOW and PATHS_SPEF_FAST time it on other corner SPEFs as they are, such as
+# the sign-off command's, to compare extractions
 if {$stage eq "final"} {
-  read_spef -corner slow $build/final.spef
-  read_spef -corner fast $build/final.spef
+  set spef_slow [expr {[info exists ::env(PATHS_SPEF_SLOW)] ? $::env(PATHS_SPEF_SLOW) : "$build/final.spef"}]
+  set spef_fast [expr {[info exists ::env(PATHS_SPEF_FAST)] ? $::env(PATHS_SPEF_FAST) : "$build/final.spef"}]
+  foreach spef [list $spef_slow $spef_fast] {
+    if {![file exists $spef]} { error "paths: no SPEF $spef" }
+  }
+  puts "paths: wires from $spef_slow (slow) and $spef_fast (fast)"
+  if {[info exists ::env(PATHS_SPEF_SLOW)]} {
+    read_spef -corner slow $spef_slow
+  } else {
+    read_corner_spef $spef_slow slow -corner slow
+  }
+  if {[info exists ::env(PATHS_SPEF_FAST)]} {
+    read_spef -corner fast $spef_fast
+  } else {
+    read_corner_spef $spef_fast fast -corner fast
+  }
 } else {
   estimate_parasitics -placement
 }

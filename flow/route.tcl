@@ -64,13 +64,13 @@ proc route_in_detail {} {
 route_in_detail
 
 # Repair hold again on the extracted wires, which the global routes read up to 0.1 ns too
-# kindly, and route the repairs. The same 0.1 ns margin then leaves about that much at
-# sign-off, whose extraction is close to this one.
+# kindly, and route the repairs. Each corner reads the extraction with its capacitance
+# factor, as sign-off does, so the same 0.1 ns margin leaves about that much at sign-off.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/route_repair.spef
-read_spef -corner slow $build/route_repair.spef
-read_spef -corner fast $build/route_repair.spef
+read_corner_spef $build/route_repair.spef slow -corner slow
+read_corner_spef $build/route_repair.spef fast -corner fast
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.1
 detailed_placement

@@ -12,8 +12,8 @@ if {$stage in {route final}} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $build/$stage.spef
-  read_spef -corner slow $build/$stage.spef
-  read_spef -corner fast $build/$stage.spef
+  read_corner_spef $build/$stage.spef slow -corner slow
+  read_corner_spef $build/$stage.spef fast -corner fast
 } else {
   estimate_parasitics -placement
 }

@@ -52,7 +52,8 @@ if {$corner in {func shift}} {
   close $file
   read_sdc $view_sdc
   file delete $view_sdc
-  read_spef $::env(VIEW_SPEF)
+  source flow/corner_rc.tcl
+  read_corner_spef $::env(VIEW_SPEF) $corner
 
   # Write the timing model of this corner
   write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib

@@ -17,7 +17,8 @@ set block [open_layout]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 if {[info exists ::env(SPEF)] && [file exists $::env(SPEF)]} {
-  read_spef $::env(SPEF)
+  source flow/corner_rc.tcl
+  read_corner_spef $::env(SPEF) $corner
 } else {
   source $::env(RC_SETTINGS)
   estimate_parasitics -placement
