@@ -50,12 +50,8 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 source flow/corner_rc.tcl
 
-# Leaves of at most 8 sinks for the kit's fanout limit, which binds clock nets too. The
-# trees aim at 0.17 ns of slew: the SDCs' clock-path limit of 0.20 ns, less the 12% more
-# capacitance of the slow corner than of the tree's own estimate (0.20 / 1.12 = 0.179),
-# less a few picoseconds for the tree's estimate against extraction. Aimed at 0.20 ns, the
-# tree met the limit on nominal wires (0.192 ns) and missed it by 16 ps on the slow corner's.
-set clock_tree_options {-sink_clustering_size 8 -sink_clustering_max_diameter 80 -max_slew 0.17}
+# Leaves of at most 8 sinks for the kit's fanout limit, which binds clock nets too
+set clock_tree_options {-sink_clustering_size 8 -sink_clustering_max_diameter 80}
 
 # Let the tool add options of its own
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
