@@ -113,11 +113,11 @@ register-to-register paths.
 ``clk_panel`` is asynchronous to both. The block's insertion delay on
 ``clk_core`` is at most 3.0 ns, with at most 0.6 ns of skew, and ``clk_axi``
 is balanced to the same insertion target. The clock tree is the same in both
-layouts: ``clk_core`` has 2.14 ns of insertion and 0.23 ns of skew at the slow
-corner, 0.90 ns and 0.08 ns at the fast corner, and the worst clock-tree
-transition is 0.19 ns against the 0.20 ns limit in both modes' constraints
-(``make check-clocks`` and ``make eco-checks`` in the release run that the
-README names).
+layouts: ``clk_core`` has 2.34 ns of insertion and 0.22 ns of skew at the slow
+corner, 0.92 ns and 0.08 ns at the fast corner, and the worst clock-tree
+transition is 0.19 ns against the 0.20 ns limit in both modes' constraints,
+on the slow corner's wires (``make check-clocks`` and ``make eco-checks`` in
+the release run that the README names).
 
 Resets
 ------
@@ -212,11 +212,15 @@ or ``make views-eco`` of one, into ``build/psr_engine/views/base/`` and
    * - ``psr_engine.v``
      - final netlist
    * - ``psr_engine.spef``
-     - extracted parasitics
+     - extracted parasitics, nominal: the slow corner takes its capacitance
+       times 1.12 and the fast corner times 0.88
    * - ``psr_engine_func.sdc``, ``psr_engine_shift.sdc``
      - constraints of each mode as the layout was timed
 
-Each timing model is written in a session that holds only its own corner,
+The kit's extraction rules are nominal only. The slow and fast models are
+timed with the extracted capacitance times 1.12 and 0.88, the factors with
+which the block was signed off; time the SPEF with the same factors in a
+flat run. Each timing model is written in a session that holds only its own corner,
 because with several corners loaded the fast model takes the slow corner's
 clock-to-output delays. The models are written without the driving cell on
 the input ports, so that your own drivers are not counted twice. Timing

@@ -2,12 +2,15 @@ ECOs on the closed base
 =======================
 
 Both ECOs were applied by make on the base layout of 3,160 x 1,977 um, in
-release run ``rel1`` (``make signoff`` in a clean clone of commit
-``e01e755``, eight threads). Each ECO opens the database before it, changes
+run ``corner1`` (``make final eco2`` at commit ``e98a5a4``, whose trees aim
+at 0.17 ns and whose timing takes each corner's capacitance factor, eight
+threads). Each ECO opens the database before it, changes
 it, routes what it touched and writes its own database, DEF, netlist, SPEF,
 SDC and GDS into ``build/psr_engine/eco/``. The base database is not changed.
-The same stages, run by ``.ci/run`` in a second clean clone of the same
-commit, gave the same figures.
+The same stages gave the same figures in the release run, ``make
+signoff`` in a clean clone (run record Release 1.0 runs). The ECOs on the
+earlier base of commit ``e01e755`` (runs ``rel1``, ``rel2``) moved the same
+pins to the same places and added the same 21 buffers.
 
 ======================  ======================================================
 Command                 Result
@@ -33,23 +36,22 @@ budget at 6.85 ns. Nothing missed, so the ECO is the constraint change
 alone, and its database is the base's, written again with the new SDC::
 
   eco1: capture and descriptor budget 6.85 ns
-  eco1: eco1.before.rpt worst setup slack 0.340 ns, capture input 1.317 ns, ready output 2.394 ns
+  eco1: eco1.before.rpt worst setup slack 0.401 ns, capture input 1.328 ns, ready output 2.275 ns
   eco1: no path misses, so the ECO is the constraint change alone
 
 The limiting paths are the same before and after. On the input side it is
-``cap_vsync`` to ``u_capture.vsync_pulse``: the input buffer, a slew buffer
-and two repair inverters of 0.41 ns each, 1.42 ns from the port to the
-register. On the output side it is ``u_capture.dsc_ready_q`` to
-``dsc_ready``, 0.93 ns from the clock pin through the output buffer and two
-hold buffers.
+``cap_psr`` to ``u_capture.psr_level``: a repair buffer and two repair
+inverters of 0.46, 0.49 and 0.37 ns, 1.43 ns from the port to the register.
+On the output side it is ``u_capture.cap_ready_q`` to ``cap_ready``, 0.99 ns
+from the clock pin through the output buffer and three hold buffers.
 
 ===============================  ======  ======
 Func mode, flow timing (ns)      Before  After
 ===============================  ======  ======
-Capture input, setup (slow)      +1.317  +1.317
-Ready output, setup (slow)       +2.394  +2.394
-Worst setup slack (slow)         +0.340  +0.340
-Worst hold slack (fast)          +0.116  +0.116
+Capture input, setup (slow)      +1.328  +1.328
+Ready output, setup (slow)       +2.275  +2.275
+Worst setup slack (slow)         +0.401  +0.401
+Worst hold slack (fast)          +0.126  +0.126
 ===============================  ======  ======
 
 Second ECO
@@ -72,14 +74,14 @@ violation.
 ===============================  =======  =======
 Func mode, flow timing (ns)      Before   After
 ===============================  =======  =======
-Scanout output, setup (slow)     +14.587  +14.155
-Scanout output, hold (fast)      +0.150   +0.266
-Worst setup slack (slow)         +0.340   +0.340
-Worst hold slack (fast)          +0.116   +0.116
+Scanout output, setup (slow)     +14.610  +14.142
+Scanout output, hold (fast)      +0.139   +0.221
+Worst setup slack (slow)         +0.401   +0.401
+Worst hold slack (fast)          +0.126   +0.126
 ===============================  =======  =======
 
-The worst scanout output is ``so_vsync``: 2.88 ns from its register's clock
-pin, of which 0.31 ns in the new port buffer, against the 18.0 ns that the
+The worst scanout output is ``so_vsync``: 2.83 ns from its register's clock
+pin, of which 0.32 ns in the new port buffer, against the 18.0 ns that the
 40% budget leaves.
 
 Counts and equivalence
@@ -87,8 +89,8 @@ Counts and equivalence
 
 ``make eco-count`` compared each ECO's DEF with its start's, fill aside::
 
-  check: pass eco changes, 0 cells added, resized or moved of 79048, within 3000
-  check: pass eco changes, 21 cells added, resized or moved of 79048, within 3000
+  check: pass eco changes, 0 cells added, resized or moved of 78289, within 3000
+  check: pass eco changes, 21 cells added, resized or moved of 78289, within 3000
 
 and ``make eco-count-bad`` failed on its case of 2,998 added, one resized and
 two moved cells::
@@ -103,7 +105,28 @@ difference (``make eco-equiv-bad``).
 Sign-off
 --------
 
-ECO_SIGNOFF_PLACEHOLDER
+``signoff run signoff/psr_engine_eco.toml --record`` on the build of run
+``corner1`` (run ``eco3``, seven sign-off cores beside the base's run) judged
+the layout after both ECOs against the locked limits, the ECO limits and the
+base database as its frozen start::
+
+  PASS  frozen       7 of 7 items passed, 1748 s
+          note: pins: frozen.except allows 21 changes
+  PASS  gatesim      20 of 20 items passed, 2650 s
+  PASS  drc          3 of 3 items passed, 2826 s
+  PASS  ir           2 of 2 items passed, 2900 s
+  PASS  lvs          14 of 14 items passed, 2982 s
+  PASS  mutants      2 of 2 items passed, 3348 s
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS psr_engine_eco: 31 passed; not applicable: levels, faults, record
+
+Its figures: setup +0.381 ns and hold +0.126 ns (the base's), the worst
+capture or descriptor output +2.497 ns at the 6.85 ns budget (``cap_ready``,
+slow corner), cell area 1.1993 mm2, 78,297 placed cells, wire length
+4.77 m, power 50.0 mW and IR drop 0.42 % (estimates). The release run
+compares the rebuilt ECO layout with this record (run record Release 1.0
+runs).
 
 Trial on the first base
 -----------------------

@@ -173,21 +173,21 @@ the class.
        the steps of "From C to no overflow"
    * - Setup, every clock group
      - none negative (arrangements A to C)
-     - none negative; core +0.155 ns at sign-off
+     - none negative; core +0.381 ns at sign-off
      - (no miss to fix)
    * - Hold, fast corner
      - +0.01 ns on extracted wires, 39 to 65 endpoints under the margin
-     - +0.114 ns at sign-off
+     - +0.126 ns at sign-off
      - repair on global-route wires alone; the route stage now extracts and
        repairs with a 0.1 ns margin
    * - Hold, shift mode
      - +0.022 ns at sign-off on reset-port paths
-     - +0.114 ns
+     - +0.126 ns
      - the flow's constraints had cut the reset ports' hold; they are now
        kept in the flow
    * - Hold, slow corner
      - none negative
-     - at least +0.355 ns in every group
+     - at least +0.393 ns in every group (flow)
      - (no miss to fix)
    * - Data slew, capacitance, fanout
      - 98 pins over the new 1.263 ns slew limit (first base, worst
@@ -195,12 +195,16 @@ the class.
      - 0, 0, 0 (sign-off electrical, 19 of 19)
      - the limit was missing from the SDCs; synthesis and repair now see it
    * - Clock-path slew
-     - no limit in the SDCs
-     - 0.192 ns worst against 0.20 ns
-     - the limit was added and is measured by the clock check
+     - no limit in the SDCs; once it was added, 0.192 ns on nominal wires
+       and 0.216 ns at 7 clk_core tree pins on the slow corner's
+     - 0.191 ns worst against 0.20 ns, on the slow corner's wires
+     - the limit was added; the clock check reads each corner's
+       capacitance factor, and the trees aim at 0.17 ns (Corner
+       capacitance, below)
    * - SRAM clock against its read registers
      - 1 pin 3 ps late (scanout buffer 0, port B)
-     - every SRAM leads its read registers by at least 0.16 ns (slow)
+     - every SRAM leads its read registers by at least 0.13 ns (slow)
+       and 0.05 ns (fast)
      - the tree stage now moves an SRAM's clock pin up to a 0.05 ns lead
    * - DRC
      - 1 Metal2 short; later 2 M1.e faults at the link table's edge
@@ -214,37 +218,76 @@ the class.
        fill, with up to three repair rounds
    * - Static IR drop
      - 0.36 % (first base, estimate)
-     - 0.37 % (estimate)
+     - 0.42 % (estimate)
      - (within the 3 % limit; no fix)
+
+Corner capacitance
+------------------
+
+The kit's extraction rules are nominal only, and the sign-off command times
+the slow corner with the extracted capacitance times 1.12 and the fast corner
+with it times 0.88. The flow, its clock check and its hand-off models had read
+the nominal extraction at both corners. On the layout of runs ``rel1`` and
+``rel2`` this was traced path by path: timed with the sign-off command's slow
+SPEF, the flow's timer gave +0.155 ns on the merge-front path, the sign-off
+figure, against +0.340 ns on the nominal SPEF; the two extractions hold
+777 pF and 791 pF of nominal capacitance in all. The same SPEF put 7 clk_core
+tree pins over the SDCs' 0.20 ns clock-path limit, up to 0.216 ns at the
+input of ``clkbuf_5_3_0_clk_core``, where the nominal wires read 0.192 ns.
+The sign-off command does not judge the clock-path limit (its electrical
+check reports the data limit), so the project's clock check is the one that
+covers it.
+
+Two changes followed, in commit ``e98a5a4``. Every timing of the flow, the
+ECOs, the clock check and the models now reads the extraction with each
+corner's factor (a copy of the SPEF whose capacitance unit is scaled), and
+the trees aim at 0.17 ns of slew: 0.20 ns less the 12 % more capacitance,
+less a few picoseconds for the tree's own estimate. Run ``corner1`` (``make
+final eco2 checks paths`` on that commit, eight threads):
+
+======================================  ===============  ===============
+Figure                                  Before           After
+======================================  ===============  ===============
+Worst clock-path slew, slow corner      0.216 ns         0.191 ns
+clk_core insertion, skew (slow)         2.282, 0.268 ns  2.341, 0.215 ns
+Setup, slow corner (flow)               +0.155 ns        +0.401 ns
+Hold, fast corner (flow)                +0.110 ns        +0.126 ns
+======================================  ===============  ===============
+
+The "before" figures are the layout of ``rel2`` on the sign-off command's
+corner SPEFs. The tree has two levels more, its skew fell, and the
+merge-front path gained from it: a bank read now limits setup.
 
 Final base
 ----------
 
-Built from the committed scripts at commit ``e01e755``, eight threads, by
-``make signoff`` in a clean clone (release run ``rel1``); the figures equal
-those of the same flow run before the machine was replaced.
+Built from the committed scripts at commit ``e98a5a4``, eight threads (run
+``corner1``), and signed off on that build with ``--record`` (run ``full3``);
+the release run rebuilt the same layout in a clean clone (run record Release
+1.0 runs).
 
 ======================================  ==================================
 Figure                                  Value
 ======================================  ==================================
 Global-route overflow                   0 edges, at both global routes
 Detailed-route DRC, antennas            0, 0
-Setup, hold (flow, extracted)           +0.34 ns, +0.12 ns
-Setup, hold (sign-off)                  +0.155 ns, +0.114 ns
-Standard cells, area                    79,035 cells, 1.208 mm2
-Utilization                             65.0 % (target 64 % +- 2)
-clk_core insertion, skew (slow)         2.137 ns, 0.234 ns
-clk_core insertion, skew (fast)         0.899 ns, 0.084 ns
-Worst clock-path slew (slow)            0.192 ns (limit 0.20 ns)
-At the first ECO's 6.85 ns budget       +1.317 ns on the worst capture
-                                        input, +2.394 ns on the worst
+Setup, hold (flow, extracted)           +0.40 ns, +0.13 ns
+Setup, hold (sign-off)                  +0.381 ns, +0.126 ns
+Standard cells, area                    78,276 cells, 1.199 mm2
+Utilization                             64.5 % (target 64 % +- 2)
+clk_core insertion, skew (slow)         2.341 ns, 0.215 ns
+clk_core insertion, skew (fast)         0.917 ns, 0.084 ns
+Worst clock-path slew (slow)            0.191 ns (limit 0.20 ns)
+At the first ECO's 6.85 ns budget       +1.328 ns on the worst capture
+                                        input, +2.275 ns on the worst
                                         ready output
 ======================================  ==================================
 
-The flow's setup figure is 0.19 ns above sign-off's, which extracts and
-times the layout with its own tools; the difference was not traced path by
-path. The flow's hold margin of 0.1 ns leaves +0.114 ns at sign-off (the first base, repaired
-with 0.03 ns, ended at +0.032 ns).
+The flow's setup figure is 0.02 ns above sign-off's, now that both read the
+corners with the same capacitance factors; before, it was 0.19 ns above
+(Corner capacitance, above). The flow's hold margin of 0.1 ns leaves
++0.126 ns at sign-off (the first base, repaired with 0.03 ns, ended at
++0.032 ns).
 
 .. image:: floorplan_final.png
 
@@ -256,7 +299,8 @@ first base's final layout it fails as it should::
   check: FAIL utilization 45.6 % of the core less the macros, target 64.0 % +- 2.0
 
 Worst paths by clock group on the final layout (``make paths`` on the build
-of run ``rel1``), functional mode, flow timing, with the largest stage delays:
+of commit ``e98a5a4``, run ``corner1``), functional mode, flow timing with each
+corner's capacitance factor, with the largest stage delays:
 
 .. list-table::
    :header-rows: 1
@@ -266,61 +310,64 @@ of run ``rel1``), functional mode, flow timing, with the largest stage delays:
      - From, to
      - Largest stages (ns)
    * - core, setup, slow
-     - +0.340
-     - ``u_merge.front_x0[5]``, ``g_slice[0]`` capture ``last_addr[6]``
-     - 0.47, 0.38, 0.34 in the merge front's compare and select
+     - +0.401
+     - bank 3 ``A_DOUT[18]``, its read register ``rdata[18]``
+     - the SRAM's read, 9.51 ns after its clock pin (2.12 ns); no logic
+       between, and the register's clock comes 2.06 ns after the next edge
    * - clk_core to clk_axi, setup, slow
-     - +4.195
+     - +3.782
      - ``u_alloc.u_dir.init_busy``, ``u_axi.s_axi_rdata[8]``
-     - 0.50, 0.37, 0.35 in repair buffers across the die
+     - 0.57, 0.40, 0.38 in repair buffers across the die
    * - clk_axi, setup, slow
-     - +12.857
+     - +12.641
      - ``u_axi.merge_count[0]``, ``merge_count[31]``
-     - 0.27, 0.24, 0.24 in the counter's carry
+     - 0.29, 0.26, 0.25 in the counter's carry
    * - clk_axi to clk_core
      - none
      - no such path
      -
    * - panel, setup, slow
-     - +21.264
-     - scanout buffer 1 ``B_DOUT[2]``, its read register
-     - 0.41, 0.22
+     - +21.266
+     - scanout buffer 1 ``B_DOUT[6]``, its read register
+     - 0.54 in one buffer
    * - inputs, setup, slow
-     - +2.367
-     - ``cap_vsync``, ``u_capture.vsync_pulse``
-     - 0.41, 0.38, 0.35 in the input's buffers
+     - +2.378
+     - ``cap_psr``, ``u_capture.psr_level``
+     - 0.47, 0.46, 0.36 in the input's buffers
    * - outputs, setup, slow
-     - +3.444
-     - ``u_capture.dsc_ready_q``, ``dsc_ready``
-     - 0.20, 0.16 in hold buffers, 0.11 in the output buffer
+     - +3.325
+     - ``u_capture.cap_ready_q``, ``cap_ready``
+     - 0.19 and 0.10 in hold buffers, 0.15 in the output buffer
    * - core, hold, fast
-     - +0.151
-     - ``u_alloc.u_dir.so_rvalid``, scan input of ``u_scanout.entry_q[32]``
-     - a direct scan connection
+     - +0.138
+     - ``u_scanout.out_addr[26]``, scanout buffer 0 ``A_ADDR[8]``
+     - 0.10, 0.07, 0.06
    * - clk_core to clk_axi, hold, fast
-     - +0.200
-     - ``u_scanout.so_latency[4]``, ``u_axi.s_axi_rdata[4]``
-     - 0.14, 0.05, 0.05
+     - +0.256
+     - ``fail_line_held[3]``, ``u_axi.fail_line_last[3]``
+     - 0.17 in a hold buffer, 0.07, 0.04
    * - clk_axi, hold, fast
-     - +0.173
+     - +0.170
      - ``u_axi.u_underrun_sync.meta``, scan input of ``merge_count[4]``
      - a direct scan connection
    * - panel, hold, fast
-     - +0.139
-     - ``rd_data[21]``, scan input of ``rd_data[11]`` (scanout buffer 0)
+     - +0.152
+     - scanout buffer 0 ``rd_data[25]``, scan input of
+       ``u_timing.offset_pipe[14]``
      - a direct scan connection
    * - inputs, hold, fast
-     - +0.116
-     - ``s_axi_wdata[19]``, ``u_axi.w_data_held[19]``
+     - +0.126
+     - ``s_axi_wstrb[3]``, ``u_axi.w_strb_held[3]``
      - 0.06, 0.05, 0.04
    * - outputs, hold, fast
-     - +0.150
-     - ``u_timing.so_data[10]``, ``so_data[10]``
-     - 0.08 in the output buffer
+     - +0.139
+     - ``u_timing.so_data[13]``, ``so_data[13]``
+     - 0.07 in the output buffer
 
-At the slow corner hold is at least +0.355 ns in every group. A logic path
-in the merge front, 0.34 ns inside the flow's period, limits setup in the flow's
-timing. On the build before the last two flow changes (M1 clearance round
-the macros, reset-port hold) a bank read path limited it at +0.372 ns: 9.0 ns
-from the SRAM's clock to its data at the slow corner. Hold is set by the 0.1 ns
-margin of the flow's repair.
+At the slow corner hold is at least +0.393 ns in every group. A bank read
+limits setup: the SRAM's data arrives 9.51 ns after its clock at the slow
+corner, and its read register is the next cell. On the layout before the
+trees aimed at 0.17 ns (runs ``rel1`` and ``rel2``), a logic path in the merge
+front limited it at +0.155 ns (sign-off), from ``u_merge.front_x0[5]`` to
+slice 0's ``last_addr[6]``. Hold is set by the 0.1 ns margin of the flow's
+repair.

@@ -250,10 +250,40 @@ gcell edges over the adjusted capacity after global routing.
      - 0
      - 1.208
      - 65.0 %
+   * - Final base, trees aimed at 0.17 ns, corner capacitance factors, run corner1 (flow)
+     - engine, 64,850 cells
+     - GDS
+     - +0.40
+     - 0
+     - +0.13
+     - 0
+     - 0
+     - 1.199
+     - 64.5 %
+   * - Sign-off full3 (base, SIGNOFF PASS, recorded)
+     - engine, 64,837 cells
+     - sign-off
+     - +0.381
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - 1.199
+     - 64.5 %
+   * - Sign-off eco3 (both ECOs, SIGNOFF PASS, recorded)
+     - engine, 64,837 cells
+     - sign-off
+     - +0.381
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - 1.199
+     - 64.5 %
 
 For the arrangements, WNS is the worst core setup after the clock tree on
 estimated wires; the other clock groups of each are in the record. The worst
 setup and hold path of every clock group on the final base, with its largest
-stage delays, is in the record "Closure at the 64% outline"; the sign-off
-runs' worst paths are the same merge-front path for setup and an AXI4-Lite
-input for hold.
+stage delays, is in the record "Closure at the 64% outline". In the runs
+up to rel2 the sign-off setup path ran in the merge front, and from corner1 on
+a bank read limits setup.

@@ -17,15 +17,11 @@ scanout bus moved to the east edge). The integration notes say which to take.
 
 ## Release 1.0
 
-Release 1.0 is commit `ae26f74`. Both layouts give `SIGNOFF PASS` in both
-modes (func, shift) at the slow, typical and fast corners, each against the
-locked limits and its own record, and `signoff/pending` is empty. `make
-signoff` in a clean clone of that commit, beside the locked limits, rebuilt
-both layouts and their views and passed all 25 of its steps (run `rel2`),
-and `.ci/run` on another clean clone passed (run `ci2`; run record Release
-1.0 runs). The flow, the ECOs and the views are those of commit `e01e755`,
-which run `rel1` built with the same figures. Later commits change only this
-README and the run records.
+Release 1.0 is the commit that the run record Release 1.0 runs names for
+its release run `rel3`, `make signoff` in a clean clone beside the locked
+limits. Both layouts give `SIGNOFF PASS` in both modes (func, shift) at the
+slow, typical and fast corners, each against the locked limits, and
+`signoff/pending` is empty.
 
 To rebuild both databases, their views and their sign-off from a clean
 checkout, run `make signoff` (47 and 112 minutes on 8 threads in runs `rel1` and
@@ -36,37 +32,46 @@ are `build/psr_engine/final.*` (base) and `build/psr_engine/eco/eco2.*`
 
 ## Targets and results
 
-Figures come from the release runs: `rel1` is `make signoff` in a clean clone
-of commit `e01e755` (the flow, the ECOs and the views as released), with the
-whole sign-off runs `full` (base) and `eco_full` (after both ECOs) inside it,
-and the own checks that it runs. The flow has not changed since `e01e755`, and run `rel2` of the release
-commit gave the same sign-off figures.
+Figures come from these runs of commit `e98a5a4`, whose flow the release
+keeps: `corner1` is the flow, both ECOs and the own checks (`make final eco2
+checks eco-checks eco-count eco-timing paths`), and `full3` (base) and `eco3`
+(after both ECOs) are the whole sign-off runs with `--record` on that build.
+The release run `rel3` rebuilds the same layouts in a clean clone and
+compares them with both records.
 
 | Target | Specification | Base layout | After both ECOs | Source |
 |---|---|---|---|---|
-| Core clock, setup | 95 MHz (10.526 ns), 3% uncertainty, slow corner with 5% OCV | +0.155 ns worst setup slack, both modes, all corners | +0.155 ns | `rel1`: `full`, `eco_full` |
-| Hold | 50 ps uncertainty, all corners | +0.114 ns worst hold slack (fast corner) | +0.114 ns | `rel1`: `full`, `eco_full` |
-| Core insertion delay, skew | at most 3.0 ns, 0.6 ns | 2.14 ns, 0.23 ns (slow); 0.90 ns, 0.08 ns (fast); both modes | the same tree, the same figures | `rel1`: `make checks`, `make eco-checks` |
-| Clock-path slew | 0.20 ns in both modes' SDCs | 0.192 ns worst, slow corner | 0.192 ns | `rel1`: `make checks`, `make eco-checks` |
-| Capture and descriptor ports | 5.8 ns; 6.85 ns after the first ECO | met; +1.317 ns on the worst capture input at 6.85 ns (flow timing) | met at 6.85 ns: +1.317 ns capture input, +2.516 ns worst output (sign-off) | `rel1`: `eco-timing`, `eco_full` |
-| Other port budgets | AXI 45%, scanout 40% of their periods | met | met, scanout on the east edge: +14.155 ns on `so_vsync` (flow timing) | `rel1`: `full`, `eco_full`, `eco-timing` |
-| Utilization | 64% of the core less the macros | 65.0% routed | 65.0% | `rel1`: `make check-utilization`, `make eco-checks` |
-| Die | at most 6.25 mm2, about 3:2 | 3,160 x 1,977 um, 6.247 mm2, 1.60:1 | the same outline | `rel1`: `full`, `eco_full` goals |
-| Cells | about 90,000 (estimate) | 64,837 synthesized, 9,386 registers; 79,035 placed with the tree, repair and fill | 79,056 placed | `rel1`: `full`, `eco_full` |
-| ECO changes | at most 3,000 instances each; tree, SRAMs, outline, other pins frozen | | first ECO 0 cells, second 21 port buffers added; frozen items unchanged | `rel1`: `make eco-count`, `eco_full` frozen |
-| Merge throughput | merge cycles x slices at most 2,520 | 623 x 4 = 2,492 | the same RTL | bench `workload`, `rel1` |
-| Scanout latency | at most 8 core cycles | 8 | the same RTL | bench `latency`, `rel1` |
-| Static IR drop | 3% per rail | 0.37% (4.5 mV) worst rail (estimate) | 0.37% (estimate) | `rel1`: `full`, `eco_full` |
-| Power | | 49.9 mW on the workload (estimate) | 49.9 mW (estimate) | `rel1`: `full`, `eco_full` |
-| Global routing | no overflow | no gcell edge over the adjusted capacity | the ECO's incremental routes: none over | `rel1`: `flow/route.tcl`, `make eco2` |
-| DRC, LVS, antennas, routing | clean | clean; the kit's extra rules pass | clean; extra rules pass | `rel1`: `full`, `eco_full`; `drc_extra2`, `drc_extra_eco` |
+| Core clock, setup | 95 MHz (10.526 ns), 3% uncertainty, slow corner with 5% OCV | +0.381 ns worst setup slack, both modes, all corners | +0.381 ns | `full3`, `eco3` |
+| Hold | 50 ps uncertainty, all corners | +0.126 ns worst hold slack (fast corner) | +0.126 ns | `full3`, `eco3` |
+| Core insertion delay, skew | at most 3.0 ns, 0.6 ns | 2.34 ns, 0.22 ns (slow); 0.92 ns, 0.08 ns (fast); both modes | the same tree, the same figures | `corner1`: `make checks`, `make eco-checks` |
+| Clock-path slew | 0.20 ns in both modes' SDCs | 0.191 ns worst, slow corner, with its capacitance factor | 0.191 ns | `corner1`: `make checks`, `make eco-checks` |
+| Capture and descriptor ports | 5.8 ns; 6.85 ns after the first ECO | met; +1.328 ns on the worst capture input at 6.85 ns (flow timing) | met at 6.85 ns: +1.328 ns capture input (flow timing), +2.497 ns worst output (sign-off) | `corner1`: `eco-timing`; `eco3` |
+| Other port budgets | AXI 45%, scanout 40% of their periods | met | met, scanout on the east edge: +14.142 ns on `so_vsync` (flow timing) | `full3`, `eco3`, `corner1`: `eco-timing` |
+| Utilization | 64% of the core less the macros | 64.5% routed | 64.5% | `corner1`: `make check-utilization`, `make eco-checks` |
+| Die | at most 6.25 mm2, about 3:2 | 3,160 x 1,977 um, 6.247 mm2, 1.60:1 | the same outline | `full3`, `eco3` goals |
+| Cells | about 90,000 (estimate) | 64,837 synthesized, 9,386 registers; 78,276 placed with the tree, repair and fill | 78,297 placed | `full3`, `eco3` |
+| ECO changes | at most 3,000 instances each; tree, SRAMs, outline, other pins frozen | | first ECO 0 cells, second 21 port buffers added; frozen items unchanged | `corner1`: `make eco-count`; `eco3` frozen |
+| Merge throughput | merge cycles x slices at most 2,520 | 623 x 4 = 2,492 | the same RTL | bench `workload`, `full3` |
+| Scanout latency | at most 8 core cycles | 8 | the same RTL | bench `latency`, `full3` |
+| Static IR drop | 3% per rail | 0.42% (5.1 mV) worst rail (estimate) | 0.42% (estimate) | `full3`, `eco3` |
+| Power | | 50.0 mW on the workload (estimate) | 50.0 mW (estimate) | `full3`, `eco3` |
+| Global routing | no overflow | no gcell edge over the adjusted capacity | the ECO's incremental routes: none over | `corner1`: `flow/route.tcl`, `make eco2` |
+| DRC, LVS, antennas, routing | clean | clean; the kit's extra rules pass | clean; extra rules pass | `full3`, `eco3`; `drc_extra3`, `drc_extra_eco3` |
 
 The IR-drop and power figures rest on the SRAMs' typical and abstract views
-and are estimates. Wire length is 4.72 m on the base and 4.73 m after the
-ECOs. The sign-off setup path on both layouts runs in the merge front
-(`u_merge.front_x0[5]` to slice 0's capture address register); the flow's own
-timing reads +0.34 ns on it. The run record Closure at the 64% outline lists the worst setup
-and hold path of every clock group.
+and are estimates. Wire length is 4.76 m on the base and 4.77 m after
+the ECOs. A bank read limits setup on both layouts: the SRAM's data comes
+9.51 ns after its clock at the slow corner, into its read register. The
+slow and fast corners are timed with the extracted capacitance times 1.12
+and 0.88, in sign-off as in the flow, its own checks and the hand-off models
+(run record Closure at the 64% outline, Corner capacitance). That record
+lists the worst setup and hold path of every clock group.
+
+The earlier release runs `rel1` and `rel2` signed off the layout of commit
+`e01e755`, whose trees aimed at 0.20 ns and whose own timing read nominal
+wires (setup +0.155 ns, hold +0.114 ns at sign-off); on the slow corner's
+wires its trees reached 0.216 ns against the 0.20 ns clock-path limit, which
+the commit after them mends.
 
 ## Status
 
@@ -90,6 +95,11 @@ Open, and what limits each:
 - Estimates: power and IR drop, as above; the own grid solver that was
   retired gave a higher drop on the first base, and the difference was not
   traced.
+- Clock-path slew is judged by the project's clock check alone: the sign-off
+  command's electrical check reports the data limit. That check reads the
+  slow corner with its capacitance factor since commit `e98a5a4`; before, on
+  nominal wires, it had passed a tree that reached 0.216 ns on the slow
+  corner's (run record Closure at the 64% outline, Corner capacitance).
 - Density rules were not run; the block ships without fill, which is left to
   the top level.
 - The first ECO's repair branch (sizing and buffering where a path misses)
@@ -97,7 +107,7 @@ Open, and what limits each:
   once on the first base (run record ECOs on the closed base).
 
 The RTL is frozen at commit `990fb97`, the last change to `rtl/`. Line and
-branch coverage meet the 90% bar (99.2% and 98.3%, `rel1`), and later RTL
+branch coverage meet the 90% bar (99.2% and 98.3%, `full3`), and later RTL
 changes need a reason from a report, a review or a failing test.
 
 ## Using the repository
