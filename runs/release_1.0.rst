@@ -4,7 +4,10 @@ Release 1.0 runs
 These runs built and signed off the base layout on the 3,160 x 1,977 um die
 and the layout after both ECOs, each from a clean clone placed beside the
 locked limits, so that the sign-off command compared the project with the
-lock. Every run used eight threads for the flow and eight sign-off cores,
+lock. ``rel3`` is the release run. ``rel1`` and ``rel2`` signed off the
+layout of commit ``e01e755``, before the trees aimed at 0.17 ns and the
+corners took their capacitance factors (run record Closure at the 64%
+outline, Corner capacitance); their sections below keep what they measured. Every run used eight threads for the flow and eight sign-off cores,
 unless the table says otherwise.
 
 .. list-table::
@@ -42,13 +45,30 @@ unless the table says otherwise.
      - ``.ci/run``, clean clone of ``ae26f74``, empty HOME
      - ``ci: 21 passed, 0 failed``
      - 53 min
+   * - ``rel3``
+     - ``make signoff``, clean clone of ``744ca0b``
+     - 25 of 25 steps; both layouts SIGNOFF PASS against their records
+     - 113 min
+   * - ``ci3``
+     - ``.ci/run``, clean clone of ``744ca0b``, empty HOME
+     - ``ci: 21 passed, 0 failed``
+     - 54 min
+   * - ``drc_extra3``
+     - the kit's extra DRC rules on the base of ``corner1`` (2 cores), whose
+       DEF equals ``rel3``'s byte for byte
+     - not finished at release
+     - over 165 min
+   * - ``drc_extra_eco3``
+     - the same after both ECOs
+     - not finished at release
+     - over 165 min
 
 ``rel1``, ``ci1`` and the two DRC runs overlapped on the machine's 15 cores,
-and so did ``rel2`` and ``ci2`` on the next machine, so their times are
-longer than a run alone.
+and so did ``rel2`` and ``ci2``, and ``rel3``, ``ci3`` and the DRC runs on
+the next machine, so their times are longer than a run alone.
 
-Base layout
------------
+Earlier base, rel1: base layout
+-------------------------------
 
 The whole sign-off run ``full`` inside ``rel1``::
 
@@ -79,8 +99,8 @@ on the base::
   PASS  drc          3 of 3 items passed, 2797 s
           note: density was not checked
 
-Layout after both ECOs
-----------------------
+Earlier base, rel1: layout after both ECOs
+------------------------------------------
 
 The whole sign-off run ``eco_full`` inside ``rel1`` passed every check but the
 record, for which ``runs/signoff.csv`` had no row yet::
@@ -120,8 +140,8 @@ ECOs (``signoff run signoff/psr_engine_drc_extra.toml -D layout=eco/eco2
   PASS  drc          3 of 3 items passed, 3001 s
           note: density was not checked
 
-Release commit
---------------
+Earlier base, rel2
+------------------
 
 ``rel2`` ran ``make signoff NUM_THREADS=8 SIGNOFF_CORES=8`` in a clean clone
 of commit ``ae26f74`` beside the locked limits, on a new machine whose build
@@ -141,3 +161,36 @@ The ECO run's figures: setup +0.155 ns, hold +0.114 ns, cell area
 1.2078 mm2, wire length 4.73 m, power 49.9 mW (estimate); the base's equal
 its record, which ``rel1`` wrote. Both mutant runs left survivors 4, 28, 99
 and 111, as listed in the verification plan's known weaknesses.
+
+Release commit
+--------------
+
+``rel3`` ran ``make signoff NUM_THREADS=8 SIGNOFF_CORES=8`` in a clean clone
+of commit ``744ca0b`` beside the locked limits, with an empty build folder.
+All 25 steps passed: the flow, the own checks and their bad inputs, both ECOs
+with their count, scan shift and equivalence, the views (compared by
+``[[rebuilt]]``; the clone's committed views unchanged), and both sign-off
+runs, each compared with the record that ``full3`` and ``eco3`` wrote::
+
+  SIGNOFF PASS psr_engine: 31 passed; not applicable: frozen, levels, faults
+  PASS  frozen       7 of 7 items passed, 1703 s
+          note: pins: frozen.except allows 21 changes
+  PASS  drc          3 of 3 items passed, 2833 s
+  PASS  mutants      2 of 2 items passed, 2958 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS psr_engine_eco: 32 passed; not applicable: levels, faults
+  signoff: 25 passed, 0 failed
+
+Figures, base and after both ECOs: setup +0.381 ns and hold +0.126 ns, cell
+area 1.1990 and 1.1993 mm2, wire length 4.76 and 4.77 m, power 50.0 mW and
+IR drop 0.42 % (estimates). The base and ECO DEFs of ``rel3`` equal those of
+run ``corner1`` byte for byte. Both mutant runs left survivors 4, 28, 99 and
+111, as listed in the verification plan's known weaknesses. ``ci3`` ran
+``.ci/run`` on another clean clone of the same commit at the same time.
+
+The kit's extra DRC rules (``drc_extra3``, ``drc_extra_eco3``) were started
+on the layouts of run ``corner1`` with two cores each and had not finished
+when the release was recorded: after 165 minutes each was still in the kit's
+maximal deck. On the layout of ``e01e755`` the same configuration passed on
+both layouts (``drc_extra2``, ``drc_extra_eco``). The release layout differs
+from it in its clock tree and the repairs around it.

@@ -17,15 +17,17 @@ scanout bus moved to the east edge). The integration notes say which to take.
 
 ## Release 1.0
 
-Release 1.0 is the commit that the run record Release 1.0 runs names for
-its release run `rel3`, `make signoff` in a clean clone beside the locked
-limits. Both layouts give `SIGNOFF PASS` in both modes (func, shift) at the
-slow, typical and fast corners, each against the locked limits, and
-`signoff/pending` is empty.
+Release 1.0 is commit `744ca0b`. Both layouts give `SIGNOFF PASS` in both
+modes (func, shift) at the slow, typical and fast corners, each against the
+locked limits and its own record, and `signoff/pending` is empty. `make
+signoff` in a clean clone of that commit, beside the locked limits, rebuilt
+both layouts and their views and passed all 25 of its steps (run `rel3`),
+and `.ci/run` on another clean clone passed (run `ci3`; run record Release
+1.0 runs). Later commits change only documents and run records.
 
 To rebuild both databases, their views and their sign-off from a clean
-checkout, run `make signoff` (47 and 112 minutes on 8 threads in runs `rel1` and
-`rel2`, each beside other runs). The databases
+checkout, run `make signoff` (47 to 113 minutes on 8 threads in runs `rel1`
+to `rel3`, each beside other runs). The databases
 are `build/psr_engine/final.*` (base) and `build/psr_engine/eco/eco2.*`
 (after both ECOs), and the views `build/psr_engine/views/base/` and
 `build/psr_engine/views/eco/`.
@@ -36,8 +38,8 @@ Figures come from these runs of commit `e98a5a4`, whose flow the release
 keeps: `corner1` is the flow, both ECOs and the own checks (`make final eco2
 checks eco-checks eco-count eco-timing paths`), and `full3` (base) and `eco3`
 (after both ECOs) are the whole sign-off runs with `--record` on that build.
-The release run `rel3` rebuilds the same layouts in a clean clone and
-compares them with both records.
+The release run `rel3` rebuilt the same layouts, byte for byte, in a clean
+clone and matched both records.
 
 | Target | Specification | Base layout | After both ECOs | Source |
 |---|---|---|---|---|
@@ -56,7 +58,7 @@ compares them with both records.
 | Static IR drop | 3% per rail | 0.42% (5.1 mV) worst rail (estimate) | 0.42% (estimate) | `full3`, `eco3` |
 | Power | | 50.0 mW on the workload (estimate) | 50.0 mW (estimate) | `full3`, `eco3` |
 | Global routing | no overflow | no gcell edge over the adjusted capacity | the ECO's incremental routes: none over | `corner1`: `flow/route.tcl`, `make eco2` |
-| DRC, LVS, antennas, routing | clean | clean; the kit's extra rules pass | clean; extra rules pass | `full3`, `eco3`; `drc_extra3`, `drc_extra_eco3` |
+| DRC, LVS, antennas, routing | clean | clean; the kit's extra rules not finished on this layout (they passed on that of `e01e755`) | clean; the same | `full3`, `eco3`, `rel3`; `drc_extra2`, `drc_extra_eco` |
 
 The IR-drop and power figures rest on the SRAMs' typical and abstract views
 and are estimates. Wire length is 4.76 m on the base and 4.77 m after
@@ -100,6 +102,9 @@ Open, and what limits each:
   slow corner with its capacitance factor since commit `e98a5a4`; before, on
   nominal wires, it had passed a tree that reached 0.216 ns on the slow
   corner's (run record Closure at the 64% outline, Corner capacitance).
+- The kit's extra DRC rules: their runs on the release layouts had not
+  finished at release (over 165 minutes each); they passed on both layouts of
+  commit `e01e755`, which differ in the clock tree and its repairs.
 - Density rules were not run; the block ships without fill, which is left to
   the top level.
 - The first ECO's repair branch (sizing and buffering where a path misses)
@@ -128,7 +133,7 @@ The block is built by make from its own checkout and the installed tools:
 | `make probes` | the probe test: slice clock gates, link-table rotation, bank reads past a stream's end, the fetch invariant |
 | `make model` | the Murphi models of the segment protocol (outside CI, a few minutes) |
 | `make ci` | the landing checks, as `.ci/run` calls them |
-| `make signoff` | rebuilds both layouts from a clean build folder, runs every own check, writes the views and runs the whole sign-off of each (47 to 112 minutes on 8 threads, runs `rel1` and `rel2`) |
+| `make signoff` | rebuilds both layouts from a clean build folder, runs every own check, writes the views and runs the whole sign-off of each (47 to 113 minutes on 8 threads, runs `rel1` to `rel3`) |
 
 The test command is `make ci`. Sign-off is the installed `signoff` command,
 which this project needs: `signoff run signoff/psr_engine.toml` judges the
