@@ -184,11 +184,9 @@ What the block leaves to the top level
 --------------------------------------
 
 - Fill: the block's GDS holds no metal or active fill. The DRC of both
-  layouts passes the kit's main rules. The kit's extra rules passed on both
-  layouts of an earlier build whose clock tree differed; their runs on the
-  delivered layouts had not finished when they were released, so run them
-  on the block in your top-level check. The density rules were not run and
-  are left to the fill that you add at the top level.
+  layouts passes the kit's main and extra rules, with the SRAMs as the kit's
+  black boxes. The density rules were not run and are left to the fill that
+  you add at the top level.
 - TopMetal2 and the feed points above, and the 0.15 ns alignment of
   ``clk_axi`` with ``clk_core``.
 - Seal ring and pads: none in the block.

@@ -56,16 +56,32 @@ unless the table says otherwise.
    * - ``drc_extra3``
      - the kit's extra DRC rules on the base of ``corner1`` (2 cores), whose
        DEF equals ``rel3``'s byte for byte
-     - not finished at release
+     - not finished: still running after 165 min when that machine was
+       replaced
      - over 165 min
    * - ``drc_extra_eco3``
      - the same after both ECOs
-     - not finished at release
+     - not finished, as ``drc_extra3``
      - over 165 min
+   * - ``ci4``
+     - ``.ci/run``, clean clone of ``dc28399`` (the release's flow and
+       checks), empty HOME, on the machine after ``rel3``'s
+     - ``ci: 21 passed, 0 failed``
+     - 49 min
+   * - ``drc_extra4``
+     - the kit's extra DRC rules on the base, built by ``make`` at
+       ``dc28399`` on that machine (4 cores)
+     - PASS
+     - 81 min
+   * - ``drc_extra_eco4``
+     - the same after both ECOs (4 cores)
+     - PASS
+     - 82 min
 
 ``rel1``, ``ci1`` and the two DRC runs overlapped on the machine's 15 cores,
-and so did ``rel2`` and ``ci2``, and ``rel3``, ``ci3`` and the DRC runs on
-the next machine, so their times are longer than a run alone.
+and so did ``rel2`` and ``ci2``, ``rel3``, ``ci3`` and the DRC runs on
+the next machine, and ``ci4`` and the two DRC runs on the one after it, so
+their times are longer than a run alone.
 
 Earlier base, rel1: base layout
 -------------------------------
@@ -191,6 +207,27 @@ run ``corner1`` byte for byte. Both mutant runs left survivors 4, 28, 99 and
 The kit's extra DRC rules (``drc_extra3``, ``drc_extra_eco3``) were started
 on the layouts of run ``corner1`` with two cores each and had not finished
 when the release was recorded: after 165 minutes each was still in the kit's
-maximal deck. On the layout of ``e01e755`` the same configuration passed on
-both layouts (``drc_extra2``, ``drc_extra_eco``). The release layout differs
-from it in its clock tree and the repairs around it.
+maximal deck, and the machine was then replaced.
+
+Extra DRC rules on the release layouts
+--------------------------------------
+
+On the machine of ``ci4`` the base and ECO layouts were built again by ``make
+build/psr_engine/eco/eco2.gds NUM_THREADS=8`` at commit ``dc28399``, whose
+flow, ECO scripts and checks are those of the release commit. Both DEFs equal
+those of ``ci4``, built on the same machine from a clean clone, byte for
+byte, and ``ci4``'s layout groups printed the recorded figures of both
+layouts (setup +0.3815 ns, hold +0.12591 ns, cell area 1.1990 and 1.1993 mm2,
+wire length 4.7582 and 4.7665 m). The DEFs of ``rel3`` and ``corner1`` were
+lost with the earlier machine, so the byte comparison with them was not made. ``drc_extra4`` ran ``signoff run signoff/psr_engine_drc_extra.toml
+--only drc -j 4`` on the base and ``drc_extra_eco4`` the same with ``-D
+layout=eco/eco2``, side by side and beside ``ci4``::
+
+  PASS  drc          3 of 3 items passed, 4865 s
+          note: black boxes, not checked inside: RM_IHPSG13_1P_1024x32_c2_bm_bist, ... (the kit's)
+          note: density was not checked
+
+  PASS  drc          3 of 3 items passed, 4898 s    (after both ECOs)
+
+The SRAMs are checked as the kit's black boxes, and the density rules were
+not run.

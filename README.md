@@ -23,7 +23,10 @@ locked limits and its own record, and `signoff/pending` is empty. `make
 signoff` in a clean clone of that commit, beside the locked limits, rebuilt
 both layouts and their views and passed all 25 of its steps (run `rel3`),
 and `.ci/run` on another clean clone passed (run `ci3`; run record Release
-1.0 runs). Later commits change only documents and run records.
+1.0 runs). Later commits change only documents and run records. On a later
+machine `.ci/run` passed again (run `ci4`), and the kit's extra DRC rules
+passed on both layouts, rebuilt there with the same figures as the records
+(runs `drc_extra4`, `drc_extra_eco4`).
 
 To rebuild both databases, their views and their sign-off from a clean
 checkout, run `make signoff` (47 to 113 minutes on 8 threads in runs `rel1`
@@ -58,7 +61,7 @@ clone and matched both records.
 | Static IR drop | 3% per rail | 0.42% (5.1 mV) worst rail (estimate) | 0.42% (estimate) | `full3`, `eco3` |
 | Power | | 50.0 mW on the workload (estimate) | 50.0 mW (estimate) | `full3`, `eco3` |
 | Global routing | no overflow | no gcell edge over the adjusted capacity | the ECO's incremental routes: none over | `corner1`: `flow/route.tcl`, `make eco2` |
-| DRC, LVS, antennas, routing | clean | clean; the kit's extra rules not finished on this layout (they passed on that of `e01e755`) | clean; the same | `full3`, `eco3`, `rel3`; `drc_extra2`, `drc_extra_eco` |
+| DRC, LVS, antennas, routing | clean | clean, the kit's extra rules too | clean, the kit's extra rules too | `full3`, `eco3`, `rel3`; extra rules `drc_extra4`, `drc_extra_eco4` |
 
 The IR-drop and power figures rest on the SRAMs' typical and abstract views
 and are estimates. Wire length is 4.76 m on the base and 4.77 m after
@@ -102,9 +105,6 @@ Open, and what limits each:
   slow corner with its capacitance factor since commit `e98a5a4`; before, on
   nominal wires, it had passed a tree that reached 0.216 ns on the slow
   corner's (run record Closure at the 64% outline, Corner capacitance).
-- The kit's extra DRC rules: their runs on the release layouts had not
-  finished at release (over 165 minutes each); they passed on both layouts of
-  commit `e01e755`, which differ in the clock tree and its repairs.
 - Density rules were not run; the block ships without fill, which is left to
   the top level.
 - The first ECO's repair branch (sizing and buffering where a path misses)
@@ -141,8 +141,8 @@ base layout against the locked targets in `signoff/psr_engine.limits.toml`,
 `signoff run signoff/psr_engine_eco.toml` judges the layout after both ECOs
 against the same targets, the ECO targets in
 `signoff/psr_engine_eco.limits.toml` and the frozen items of the base, and
-`signoff/psr_engine_drc_extra.toml` runs the kit's extra DRC rules alone (over
-40 minutes; `-D layout=eco/eco2` for the ECO layout). Open items stand in
+`signoff/psr_engine_drc_extra.toml` runs the kit's extra DRC rules alone (47 to
+82 minutes; `-D layout=eco/eco2` for the ECO layout). Open items stand in
 `signoff/pending`, which is empty. The tools behind each flow step,
 their versions and their options are described in `tools/README.rst`.
 
