@@ -138,4 +138,27 @@ second moved the bus to 273.42 to 323.82 um on the east edge and routed clean.
 The repair branch of the first ECO, which neither base needs, was tried there
 once with a budget of 8.8 ns, written outside the build folder: four
 endpoints missed by up to 0.353 ns, timing repair resized five cells, and the
-capture input ended at +0.145 ns. That branch has not run on the closed base.
+capture input ended at +0.145 ns. On the closed base it ran in run ``eco1_trial``, below.
+
+Repair branch on the closed base
+--------------------------------
+
+Run ``eco1_trial`` ran the first ECO's stage on the closed base with a trial
+budget of 8.4 ns in place of 6.85 ns, so that its repair branch has a miss to
+mend, at commit ``c251da6`` on eight threads, with its database written
+outside the build folder (``make /var/cache/eco_trial/eco1.odb
+ECO_DIR=/var/cache/eco_trial ECO_CAPTURE_BUDGET_NS=8.4``)::
+
+  eco1: capture and descriptor budget 8.4 ns
+  eco1: eco1.before.rpt worst setup slack -0.222 ns, capture input -0.222 ns, ready output 0.725 ns
+  eco: 3 cells changed, 5 nets to route again
+  eco: routed with no violation
+  eco1: eco1.after.rpt worst setup slack 0.150 ns, capture input 0.150 ns, ready output 0.725 ns
+
+Two endpoints missed (``u_capture.psr_level`` from ``cap_psr``, -0.222 ns,
+and ``u_capture.vsync_pulse``; total -0.28 ns). Timing repair sized three
+cells up and inserted none, and the ECO routed the five nets that they touch
+in 20 seconds. The worst capture input is then ``cap_vsync`` at +0.150 ns,
+through its input buffer and two repair inverters; hold stays at +0.13 ns
+(flow timing). This trial was not signed off, and the ECO scripts and
+limits keep the 6.85 ns budget of the specification.

@@ -108,8 +108,10 @@ Open, and what limits each:
 - Density rules were not run; the block ships without fill, which is left to
   the top level.
 - The first ECO's repair branch (sizing and buffering where a path misses)
-  has not run on the closed base, because nothing misses there; it was tried
-  once on the first base (run record ECOs on the closed base).
+  is not used at 6.85 ns, because nothing misses there. At a trial budget of
+  8.4 ns on the closed base it sized three cells and took the worst capture
+  input from -0.222 to +0.150 ns, routed clean (run `eco1_trial`, not signed
+  off; run record ECOs on the closed base).
 
 The RTL is frozen at commit `990fb97`, the last change to `rtl/`. Line and
 branch coverage meet the 90% bar (99.2% and 98.3%, `full3`), and later RTL
