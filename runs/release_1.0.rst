@@ -77,6 +77,11 @@ unless the table says otherwise.
      - the same after both ECOs (4 cores)
      - PASS
      - 82 min
+   * - ``rel4``
+     - ``make signoff``, clean clone of ``6bb4dc7`` (the release's flow and
+       checks), on the machine of ``ci4``, alone on it
+     - 25 of 25 steps; both layouts SIGNOFF PASS against their records
+     - 110 min
 
 ``rel1``, ``ci1`` and the two DRC runs overlapped on the machine's 15 cores,
 and so did ``rel2`` and ``ci2``, ``rel3``, ``ci3`` and the DRC runs on
@@ -231,3 +236,19 @@ layout=eco/eco2``, side by side and beside ``ci4``::
 
 The SRAMs are checked as the kit's black boxes, and the density rules were
 not run.
+
+``rel4`` then ran ``make signoff NUM_THREADS=8 SIGNOFF_CORES=8`` in a clean
+clone of commit ``6bb4dc7``, which differs from the release commit only in
+documents and run records, alone on the same machine. All 25 steps passed,
+and the clone's committed views were unchanged::
+
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS psr_engine: 31 passed; not applicable: frozen, levels, faults
+  PASS  frozen       7 of 7 items passed, 773 s
+          note: pins: frozen.except allows 21 changes
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS psr_engine_eco: 32 passed; not applicable: levels, faults
+  signoff: 25 passed, 0 failed
+
+Its base and ECO DEFs equal those of ``ci4`` and of the build that
+``drc_extra4`` and ``drc_extra_eco4`` checked, byte for byte.

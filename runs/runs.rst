@@ -290,6 +290,16 @@ gcell edges over the adjusted capacity after global routing.
      - 0
      - 1.199
      - 64.5 %
+   * - Release run rel4, make signoff in a clean clone on the next machine (both SIGNOFF PASS, records matched)
+     - engine, 64,837 cells
+     - sign-off
+     - +0.381
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - 1.199
+     - 64.5 %
 
 For the arrangements, WNS is the worst core setup after the clock tree on
 estimated wires; the other clock groups of each are in the record. The worst

@@ -26,11 +26,12 @@ and `.ci/run` on another clean clone passed (run `ci3`; run record Release
 1.0 runs). Later commits change only documents and run records. On a later
 machine `.ci/run` passed again (run `ci4`), and the kit's extra DRC rules
 passed on both layouts, rebuilt there with the same figures as the records
-(runs `drc_extra4`, `drc_extra_eco4`).
+(runs `drc_extra4`, `drc_extra_eco4`); `make signoff` in a clean clone
+there passed all 25 steps again, both records matched (run `rel4`).
 
 To rebuild both databases, their views and their sign-off from a clean
 checkout, run `make signoff` (47 to 113 minutes on 8 threads in runs `rel1`
-to `rel3`, each beside other runs). The databases
+to `rel4`; 110 minutes alone in `rel4`). The databases
 are `build/psr_engine/final.*` (base) and `build/psr_engine/eco/eco2.*`
 (after both ECOs), and the views `build/psr_engine/views/base/` and
 `build/psr_engine/views/eco/`.
@@ -135,7 +136,7 @@ The block is built by make from its own checkout and the installed tools:
 | `make probes` | the probe test: slice clock gates, link-table rotation, bank reads past a stream's end, the fetch invariant |
 | `make model` | the Murphi models of the segment protocol (outside CI, a few minutes) |
 | `make ci` | the landing checks, as `.ci/run` calls them |
-| `make signoff` | rebuilds both layouts from a clean build folder, runs every own check, writes the views and runs the whole sign-off of each (47 to 113 minutes on 8 threads, runs `rel1` to `rel3`) |
+| `make signoff` | rebuilds both layouts from a clean build folder, runs every own check, writes the views and runs the whole sign-off of each (47 to 113 minutes on 8 threads, runs `rel1` to `rel4`) |
 
 The test command is `make ci`. Sign-off is the installed `signoff` command,
 which this project needs: `signoff run signoff/psr_engine.toml` judges the
