@@ -25,7 +25,7 @@ report_budget $eco_out.before.rpt
 
 # Size and buffer the paths that miss. The budget moves only late checks, so hold stays.
 if {[worst_slack -max] < 0} {
-  remove_fillers
+  remove_plain_fill
   global_route -start_incremental
   set before [cell_places]
   hold_clock_network

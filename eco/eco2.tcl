@@ -66,7 +66,7 @@ set bus [get_ports $bus_ports]
 report_checks -to $bus -path_delay max -digits 3 > $eco_out.before.rpt
 puts [format "eco2: before, worst setup slack %.3f ns, scanout bus %.3f ns" [worst_slack -max] [port_slack -to $bus]]
 
-remove_fillers
+remove_plain_fill
 global_route -start_incremental
 set before [cell_places]
 

@@ -77,7 +77,7 @@ proc hold_clock_network {} {
   }
 }
 
-# Lift the holds before the database is written
+# Lift the holds before the database is written, all but those of the spare cells
 proc release_all {} {
   foreach inst [[ord::get_db_block] getInsts] {
     $inst setDoNotTouch 0
@@ -85,6 +85,7 @@ proc release_all {} {
   foreach net [[ord::get_db_block] getNets] {
     $net setDoNotTouch 0
   }
+  hold_spares
 }
 
 # Legalize the changed cells among the others and route the nets that they or the moved
@@ -146,7 +147,7 @@ proc route_changes {before pin_nets} {
   }
   puts "eco: routed with no violation"
 
-  # Fill the rows again and check the result
+  # Fill the rows again with plain fill, around the decaps, and check the result
   filler_placement $::fill_cells
   global_connect
   check_placement -verbose

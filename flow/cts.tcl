@@ -7,8 +7,10 @@ set_dont_use $dont_use
 
 # Build the trees
 estimate_parasitics -placement
+hold_spare_flops 0
 clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
   {*}$clock_tree_options
+hold_spare_flops 1
 set_propagated_clock [all_clocks]
 
 # Count port budgets from the built tree

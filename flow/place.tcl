@@ -12,9 +12,14 @@ source flow/scan.tcl
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
 
+# Fix the spare clusters on their grid before the chains are stitched, so that their
+# flip-flops join the chains of their domains
+place_spares $build/spares.txt
+
 # Place once by wire length alone, to stitch the scan chains by location
 global_placement -density 0.70 -skip_io
 stitch_scan_chains $build/scan_chains.txt
+hold_spare_flops 1
 
 # Place again with the chains, by timing and routes, leaving a tenth of each gcell's
 # routing capacity free, since the band runs at 64% and its east end is crowded

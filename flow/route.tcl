@@ -51,6 +51,10 @@ global_route -start_incremental
 global_route -end_incremental
 check_overflow $congestion_report
 
+# Put the decaps in before detailed routing, so that the router keeps its Metal1 clear of
+# theirs, and leave part of each gap for the cells placed after routing
+place_decaps
+
 # Route in detail, then repair the antennas that the detailed routes break and route the
 # repairs, for up to three rounds
 proc route_in_detail {} {
@@ -78,7 +82,7 @@ global_route -end_incremental
 route_in_detail
 check_antennas
 
-# Fill the rows last, with plain fill because decap cells break rule M1.b
+# Fill what the decaps and repairs left with plain fill
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

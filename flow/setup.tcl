@@ -49,6 +49,8 @@ set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 source flow/corner_rc.tcl
+source flow/spares.tcl
+source flow/decaps.tcl
 
 # Leaves of at most 8 sinks for the kit's fanout limit, which binds clock nets too
 set clock_tree_options {-sink_clustering_size 8 -sink_clustering_max_diameter 80}
