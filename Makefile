@@ -61,13 +61,13 @@ $(BUILD_DIR)/synth.v: $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) | $(BUILD_DIR)
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v flow/setup.tcl flow/corner_rc.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(SDC_FILE)
 	$(PNR_RUN) -log $(BUILD_DIR)/floorplan.log flow/floorplan.tcl > /dev/null
 
-$(BUILD_DIR)/place.odb: $(BUILD_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl flow/spares.tcl
 	$(PNR_RUN) -log $(BUILD_DIR)/place.log flow/place.tcl > /dev/null
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl $(PNR_HOOKS)
 	$(PNR_RUN) -log $(BUILD_DIR)/cts.log flow/cts.tcl > /dev/null
 
-$(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl flow/decaps.tcl
 	$(PNR_RUN) -log $(BUILD_DIR)/route.log flow/route.tcl > /dev/null
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/route.odb flow/final.tcl flow/merge_gds.py flow/picture.tcl
@@ -122,10 +122,30 @@ CHECK_PLACED ?= $(BUILD_DIR)/final.odb
 CHECK_CLOCKS ?= $(BUILD_DIR)/final.odb
 CHECK_SPEF ?= $(BUILD_DIR)/final.spef
 
-checks: check-utilization check-floorplan check-clocks
+checks: check-utilization check-floorplan check-clocks check-spares
 
 check-utilization:
 	LAYOUT=$(CHECK_PLACED) $(PNR_RUN) scripts/utilization.tcl | grep -E '^check:|^Error'
+
+# Spare cells against the place stage's list and the plan, decaps by region; the base's
+# decap list is kept for the ECO layouts' checks
+SPARE_LIST ?= $(BUILD_DIR)/spares.txt
+DECAP_LIST ?= $(BUILD_DIR)/decaps.txt
+
+check-spares:
+	LAYOUT=$(CHECK_PLACED) SPARE_LIST=$(SPARE_LIST) DECAP_LIST=$(DECAP_LIST) DECAP_START=$(DECAP_START) \
+	  $(PNR_RUN) scripts/check_spares.tcl | grep -E '^check:|^Error'
+
+# The spares of bank6's channel taken out of a copy of the layout: the check must fail
+spares-bad: $(BUILD_DIR)/final.odb
+	@echo "spares-bad: the spare clusters of bank6's channel removed"
+	LAYOUT=$(BUILD_DIR)/final.odb BAD_LAYOUT=$(BUILD_DIR)/spares_bad.odb $(PNR_RUN) tests/spares/remove_spares.tcl \
+	  | grep -E '^spares-bad|^Error'
+	@if $(MAKE) --no-print-directory check-spares CHECK_PLACED=$(BUILD_DIR)/spares_bad.odb DECAP_LIST= \
+	  > $(BUILD_DIR)/spares_bad.log 2>&1; then grep '^check:' $(BUILD_DIR)/spares_bad.log; \
+	  echo "spares-bad: the check passed its bad input"; exit 1; fi
+	@grep 'FAIL' $(BUILD_DIR)/spares_bad.log | head -8
+	@grep -q 'FAIL.*clk_axi' $(BUILD_DIR)/spares_bad.log && echo "spares-bad: failed as expected"
 
 check-floorplan:
 	LAYOUT=$(CHECK_PLACED) $(PNR_RUN) scripts/check_floorplan.tcl | grep -E '^check:|^Error'
@@ -245,7 +265,7 @@ probes-bad:
 	@echo "probes-bad: each fault failed the probe test"
 
 # Landing checks: the flow at full size, own checks and the sign-off groups that CI runs
-CI_STEPS ?= final checks check-cases xcheck xcheck-bad probes probes-bad scan-sim scan-sim-bad equiv \
+CI_STEPS ?= final checks check-cases spares-bad xcheck xcheck-bad probes probes-bad scan-sim scan-sim-bad equiv \
   equiv-layout ci-function early layout-signoff eco2 eco-checks eco-count eco-count-bad eco-scan-sim \
   eco-equiv eco-layout-signoff
 
@@ -253,7 +273,7 @@ ci-function:
 	$(MAKE) bench FUNCTION_CHECKS=lock,design,bench,coverage,mutants
 
 # Sign-off from a clean build: the whole flow, every sign-off check and the own checks
-SIGNOFF_STEPS ?= clean-flow final checks check-cases xcheck xcheck-bad probes probes-bad scan-sim \
+SIGNOFF_STEPS ?= clean-flow final checks check-cases spares-bad xcheck xcheck-bad probes probes-bad scan-sim \
   scan-sim-bad equiv equiv-layout equiv-bad power-sources eco2 eco-checks eco-count eco-count-bad \
   eco-scan-sim eco-equiv eco-equiv-bad eco-timing views full-signoff eco-signoff
 

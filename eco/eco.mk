@@ -3,7 +3,7 @@
 ECO_DIR := $(BUILD_DIR)/eco
 ECO_CAPTURE_BUDGET_NS := 6.85
 ECO_CHANGE_LIMIT := 3000
-ECO_SCRIPTS := eco/eco_common.tcl flow/setup.tcl flow/corner_rc.tcl flow/route.tcl $(SDC_FILE)
+ECO_SCRIPTS := eco/eco_common.tcl flow/setup.tcl flow/corner_rc.tcl flow/spares.tcl flow/decaps.tcl flow/route.tcl $(SDC_FILE)
 ECO_SIGNOFF_CONFIG := signoff/psr_engine_eco.toml
 ECO_LAYOUT_CHECKS ?= placement,macros,grid,routing,antenna,timing,frozen
 
@@ -68,6 +68,9 @@ eco-checks: $(ECO_DIR)/eco2.odb
 	$(MAKE) --no-print-directory check-utilization CHECK_PLACED=$(ECO_DIR)/eco2.odb
 	ECO_PINS=1 $(MAKE) --no-print-directory check-floorplan CHECK_PLACED=$(ECO_DIR)/eco2.odb
 	$(MAKE) --no-print-directory check-clocks CHECK_CLOCKS=$(ECO_DIR)/eco2.odb CHECK_SPEF=$(ECO_DIR)/eco2.spef
+	$(MAKE) --no-print-directory check-spares CHECK_PLACED=$(BUILD_DIR)/final.odb
+	$(MAKE) --no-print-directory check-spares CHECK_PLACED=$(ECO_DIR)/eco2.odb DECAP_LIST=$(ECO_DIR)/decaps.txt \
+	  DECAP_START=$(BUILD_DIR)/decaps.txt
 
 # Scan shift through every chain of the ECO netlist
 eco-scan-sim: $(ECO_DIR)/eco2.odb
