@@ -304,6 +304,10 @@ ci:
 runs/psr_engine_layout.png: $(BUILD_DIR)/final.def flow/picture.tcl
 	PICTURE=$@ PICTURE_UM_PER_PIXEL=5 $(VIEWER_RUN) -log $(BUILD_DIR)/readme_picture.log flow/picture.tcl > /dev/null
 
+# Map of the spare clusters and decaps of the final layout
+runs/psr_engine_spares.png: $(BUILD_DIR)/final.def scripts/spare_map.py scripts/density_map.py
+	python3 scripts/spare_map.py --def $< --lef $(CELL_LEF) $(MACRO_LEFS) --bin 5 --out $@
+
 # The same picture of the layout after both ECOs
 runs/psr_engine_eco_layout.png: $(ECO_DIR)/eco2.odb flow/picture.tcl
 	STAGE=eco/eco2 PICTURE=$@ PICTURE_UM_PER_PIXEL=5 $(VIEWER_RUN) -log $(ECO_DIR)/readme_picture.log flow/picture.tcl > /dev/null

@@ -7,10 +7,8 @@ set_dont_use $dont_use
 
 # Build the trees
 estimate_parasitics -placement
-hold_spare_flops 0
 clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
   {*}$clock_tree_options
-hold_spare_flops 1
 set_propagated_clock [all_clocks]
 
 # Count port budgets from the built tree
@@ -65,7 +63,10 @@ proc earliest {pins} {
 # before the registers that take its read data, at both ends of the corners. The read data
 # leaves a bank 9.0 ns after its clock, so a late SRAM clock costs that path directly, and
 # the routed wires move these arrivals by a few picoseconds against the estimate here.
+# A move stops where the upper net would give the pin more than the trees' 0.17 ns of slew:
+# a wide net near the tree's root reached 0.23 ns at the link table, over the SDCs' 0.20 ns.
 set sram_clock_lead 0.05
+set sram_clock_slew 0.17
 set block [ord::get_db_block]
 set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
 foreach macro $macros {
@@ -95,11 +96,20 @@ foreach macro $macros {
       if {[llength [$parent getITerms]] > 8} break
       $clock_term disconnect
       $clock_term connect $parent
+      estimate_parasitics -placement
+      set slew [get_property [get_pins "[$macro getName]/${port}_CLK"] slew_max]
+      if {$slew > $sram_clock_slew} {
+        $clock_term disconnect
+        $clock_term connect $leaf
+        estimate_parasitics -placement
+        puts [format "clock: %s/%s_CLK stays on %s, since %s would give it %.3f ns of slew" \
+                [$macro getName] $port [$leaf getName] [$parent getName] $slew]
+        break
+      }
       if {[llength [$leaf getITerms]] == 1} {
         odb::dbInst_destroy $driver
         odb::dbNet_destroy $leaf
       }
-      estimate_parasitics -placement
       puts "clock: [$macro getName]/${port}_CLK moved up to [$parent getName]"
     }
   }

@@ -8,9 +8,13 @@ set decap_reserve_share 0.30
 set decap_reserve_least 4.32
 set decap_least_gap 9.6
 
+# Strip at the core's east edge where the second ECO puts the scanout bus's port buffers
+set decap_keep_clear_width 20.0
+set decap_keep_clear_height 100.0
+
 # Fill each gap of every row with decaps from its west end, keeping the reserve free and
-# leaving the blockages empty, among them the strip of the second ECO's port buffers. The
-# decaps are fixed, so that later legalization places new cells around them.
+# leaving the blockages and the strip of the second ECO's port buffers empty. The decaps
+# are fixed, so that later legalization places new cells around them.
 proc place_decaps {} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -21,6 +25,9 @@ proc place_decaps {} {
   }
   set least_gap [expr {round($::decap_least_gap * $dbu)}]
   set least_reserve [expr {round($::decap_reserve_least * $dbu)}]
+  set core [$block getCoreArea]
+  set clear_x [expr {[$core xMax] - round($::decap_keep_clear_width * $dbu)}]
+  set clear_y [expr {[$core yMin] + round($::decap_keep_clear_height * $dbu)}]
 
   # Cells and blockages by row height
   set taken [dict create]
@@ -48,6 +55,9 @@ proc place_decaps {} {
       if {$by0 < [$box yMax] && $by1 > $y} {
         lappend cuts [list $bx0 $bx1]
       }
+    }
+    if {$y < $clear_y} {
+      lappend cuts [list $clear_x [$core xMax]]
     }
     set cuts [lsort -integer -index 0 $cuts]
     lappend cuts [list [$box xMax] [$box xMax]]

@@ -149,11 +149,6 @@ place_all $link_table [list [list $link_x $link_y MX]]
 # Keep cells out of the dead-end slot between bank5 and scanout buffer 0
 create_blockage -region [list $south_end $south $scanout_x $band_south]
 
-# Keep global placement out of the strip at the core's east edge where the second ECO puts
-# the scanout bus's port buffers, 20 um wide and 100 um up from the core's south edge. The
-# blockage is soft, so legalization can still put a cell there.
-create_blockage -region [list [expr {$core_east - 20.0}] $core_south $core_east [expr {$core_south + 100.0}]] -soft
-
 # Fix the macros
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -19,7 +19,6 @@ place_spares $build/spares.txt
 # Place once by wire length alone, to stitch the scan chains by location
 global_placement -density 0.70 -skip_io
 stitch_scan_chains $build/scan_chains.txt
-hold_spare_flops 1
 
 # Place again with the chains, by timing and routes, leaving a tenth of each gcell's
 # routing capacity free, since the band runs at 64% and its east end is crowded

@@ -293,8 +293,8 @@ proc place_spares {report} {
     }
   }
 
-  # Hold the gates and ties; the flip-flops wait for the chains
-  hold_spares 0
+  # Hold the gates and ties
+  hold_spares
 
   # Write the list: name, cell, cluster, role, place and orientation
   set file [open $report w]
@@ -308,22 +308,14 @@ proc place_spares {report} {
   puts "spares: $cluster clusters, [llength $lines] cells"
 }
 
-# Hold the spare flip-flops against repair, or free them for the tree builder, which
-# stops at a don't-touch register
-proc hold_spare_flops {hold} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match spare_*_flop_* [$inst getName]]} {
-      $inst setDoNotTouch $hold
-    }
-  }
-}
-
-# Set the spare cells and tie nets don't-touch, or again after a stage has lifted its holds
-proc hold_spares {{flops 1}} {
+# Set the spare gates, ties and tie nets don't-touch, or again after a stage has lifted its
+# holds. The flip-flops stay free: the tree builder stops at a don't-touch register, and
+# the repairs must be able to buffer the scan path from its output.
+proc hold_spares {} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match spare_* $name] && ($flops || ![string match spare_*_flop_* $name])} {
+    if {[string match spare_* $name] && ![string match spare_*_flop_* $name]} {
       $inst setDoNotTouch 1
     }
   }

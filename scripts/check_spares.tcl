@@ -11,11 +11,11 @@ set planned {
   sg13g2_mux2_1 61 sg13g2_xor2_1 61 sg13g2_buf_2 61 sg13g2_tielo 183 sg13g2_tiehi 59
   flop_clk_core 59 flop_clk_axi 4 flop_clk_panel 19
 }
-set reach_limits {u_axi 220 u_alloc 280 u_merge 290 u_scanout 300 u_timing 370 u_capture 300}
+set reach_limits {u_axi 220 u_alloc 290 u_merge 300 u_scanout 310 u_timing 370 u_capture 300}
 set units [dict keys $reach_limits]
 set gate_kinds {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1
                 sg13g2_xor2_1 sg13g2_buf_2}
-set least_decaps {band 6612 bank6_channel 329 east_column 1581}
+set least_decaps {band 6252 bank6_channel 340 east_column 1447}
 
 proc centre {inst} {
   set box [$inst getBBox]

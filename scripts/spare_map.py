@@ -60,15 +60,20 @@ def main():
         line = min(int((y + height / 2) / args.bin), lines - 1)
         area[kind][line][column] += width * height
 
-    # Grey for cells, green for decaps, blue for macros, red over any bin with a spare
+    # Grey for cells, green for decaps, blue for macros, and a red mark three bins wide over
+    # any bin with a spare, so that a cluster shows at this scale
     pixels = [[(0, 0, 0)] * columns for _ in range(lines)]
     for line in range(lines):
         for column in range(columns):
             grey = min(200, int(200 * area["cell"][line][column] / full))
             green = min(255, int(255 * area["decap"][line][column] / full))
             pixels[line][column] = (grey, max(grey, green), grey)
+    for line in range(lines):
+        for column in range(columns):
             if area["spare"][line][column] > 0:
-                pixels[line][column] = (255, 40, 40)
+                for near_line in range(max(0, line - 1), min(lines, line + 2)):
+                    for near_column in range(max(0, column - 1), min(columns, column + 2)):
+                        pixels[near_line][near_column] = (255, 40, 40)
     for x, y, width, height in macros:
         for line in range(int(y / args.bin), min(lines, int((y + height) / args.bin) + 1)):
             for column in range(int(x / args.bin), min(columns, int((x + width) / args.bin) + 1)):
