@@ -352,7 +352,8 @@ scan-sim-bad: scan-sim
 	@grep -q 'SCAN FAIL, 2 of 16' $(SCAN_DIR)/bad/scan_sim.log && echo "scan-sim-bad: failed as expected"
 
 # Equivalence in functional mode, in the real folder under the build link: the RTL
-# against the routed netlist, and the synthesized netlist against it register by register
+# against the routed netlist, and the synthesized netlist against it register by register,
+# with the spare flip-flops tied off in the copy, since they have no partner there
 EQUIV_NETLIST ?= $(SCAN_DIR)/final.v
 EQUIV_DIR ?= $(shell readlink -f build)/scan/equiv
 
@@ -378,7 +379,8 @@ equiv-layout: $(SCAN_DIR)/final.v
 	rm -rf $(EQUIV_DIR)/layout
 	mkdir -p $(EQUIV_DIR)/layout/in
 	tclsh scripts/remove_scan_out.tcl $(SCAN_DIR)/synth.v $(EQUIV_DIR)/layout/in/synth.v
-	tclsh scripts/remove_scan_out.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/layout/in/final.v
+	tclsh scripts/remove_scan_out.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/layout/final_scan.v
+	tclsh scripts/remove_spare_flops.tcl $(EQUIV_DIR)/layout/final_scan.v $(EQUIV_DIR)/layout/in/final.v
 	$(EQUIV_JOB) $(EQUIV_DIR)/layout/job.yaml netlist in/synth.v in/final.v $(EQUIV_LIBS)
 	$(call run_equiv,$(EQUIV_DIR)/layout,equiv-layout)
 
