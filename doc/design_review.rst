@@ -9,7 +9,11 @@ that covers it. The bench runs are described in the verification plan
 (Verification of the PSR frame engine). The floorplan rows refer to the first outline of
 6.99 mm2. The revised floorplan for the 64% outline was read the same way,
 against the track counts of its channels and at placement and global routing,
-and its findings are in the last table.
+and its findings are in the third table. The plan for spare cells and decaps
+of release 1.1 was read against the requirements and the specification, with
+a fix in the AXI4-Lite registers, one in the allocator and one in the timing
+generator worked through it gate by gate, and its findings are in the last
+table.
 
 .. list-table:: Findings on the plan
    :header-rows: 1
@@ -177,3 +181,89 @@ and its findings are in the last table.
      - Hold is repaired again on the extracted wires with a 0.1 ns margin,
        and SRAM clock pins lead their read registers by 0.05 ns.
      - make checks (clock report) and sign-off slack
+
+.. list-table:: Findings on the spare cells and decaps
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Decaps are spacer cells to the placer. The second ECO's script removed
+       all fill and refilled plain fill, so the database after both ECOs would
+       ship with no decaps, and rows full of decaps would leave no room for
+       the hold repair after routing (about 1,000 cells), antenna diodes or
+       the second ECO's 21 port buffers.
+     - high
+     - Every stage after the decaps, the ECOs included, removes plain fill
+       alone, by cell name. Each gap keeps 30% of its width, and at least
+       4.32 um, free of decaps.
+     - own spare check on both layouts: 8,522 decaps of the base all in
+       place after both ECOs; route stage placing 1,056 hold cells after the
+       decaps
+   * - A spare flip-flop tied off, or placed after the chains are stitched,
+       is a clock sink that the tree does not have and a register on no
+       chain, in a full-scan block.
+     - high
+     - Spare flip-flops take their domain's clock and scan enable when they
+       are placed, before stitching, with ``D`` tied low and ``RESET_B``
+       tied high, and join their domain's chain.
+     - scan shift through all 16 chains of both layouts; own spare check
+       (clock, ties and chain of each spare flip-flop)
+   * - The placement script paired each row segment with the next entry of
+       its row list, so a row that a macro splits found no row above it: 32
+       clusters of 66, none in the timing-generator channel, and the timing
+       generator's output registers 788 um from a spare.
+     - high
+     - The row above is looked up by its height.
+     - own spare check (distance of every listed unit's registers)
+   * - The change of the next release (SLVERR for unmapped addresses and a
+       new ``ID``) needs about 30 gates, a ``clk_axi`` flip-flop with a hold
+       mux and two port buffers near the AXI4-Lite registers, and only one
+       cluster lay within 230 um of them.
+     - high
+     - Two clusters under the AXI4-Lite pins, 100 um apart, each with two
+       gate sets and two ``clk_axi`` flip-flops: 58 gates, 4 buffers and
+       4 flip-flops of the AXI domain.
+     - own spare check: AXI4-Lite registers within 211 um of every spare
+       kind
+   * - The capture port registers stand in a strip 62.88 um wide west of
+       capture buffer 0, narrower than the 67.2 um that every cluster
+       reserved for four flip-flops, so the nearest spare was 264 um away.
+     - medium
+     - Each cluster reserves only what it holds: 34 um for one gate set and
+       its ties, 16.8 um a flip-flop.
+     - own spare check
+   * - A late fix that rewrites a 10-bit or 11-bit counter compare of the
+       timing generator needs 10 or 11 XOR gates near the counters, and a
+       cluster has one.
+     - medium
+     - None. The two clusters under the AXI4-Lite pins hold four XOR gates
+       near the counters, which covers a change of a few compare bits. A
+       whole new compare is a change of the base layers.
+     - none
+   * - Nineteen scanout flip-flops of release 1.0 reach into the strip at
+       the core's east edge where the second ECO puts its 21 port buffers,
+       and decaps would leave no room for them to move aside.
+     - low
+     - A soft placement blockage keeps global placement out of the strip,
+       20 um wide and 100 um high, and no decap or spare goes there.
+     - make eco2 (21 buffers placed and routed)
+   * - Clusters in bank6's channel, the floorplan's tightest, pushed its logic
+       into the band's north-east corner, and global routing overflowed by
+       one or two tracks at the directory's west corners or bank2's corner.
+     - medium
+     - Bank6's channel takes clusters only under the AXI4-Lite pins, and
+       clusters keep 150 um apart. Registers in the channel's middle are then
+       up to 364 um from a spare, which a fix there bridges with a cluster's
+       buffer.
+     - route stage: no gcell edge over capacity; own spare check limits
+   * - Release 1.0 left the rows to plain fill because decaps would break
+       the kit's Metal1 spacing rule (M1.b), a case that no run showed.
+     - low
+     - Tested on release 1.0's layout with 20,538 decaps placed after
+       detailed routing: no violation in the router's check or the kit's
+       Metal1 rules. The decaps are placed before detailed routing anyway.
+     - trial in the run record of release 1.1; sign-off DRC and routing of
+       both layouts

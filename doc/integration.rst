@@ -67,7 +67,7 @@ Both layouts put their pins on the die edge, on Metal2 to Metal4:
      - x = 2,733.12 to 2,798.40
    * - ``so_*`` (ECO layout)
      - east, Metal3
-     - x = 3,159.64, y = 18.90 to 69.30, in the order below
+     - x = 3,159.64, y = 31.50 to 81.90, in the order below
 
 The LEF of each layout gives every pin's exact shape.
 
@@ -87,13 +87,13 @@ to the timing generator beside the two scanout buffers.
    * - Pins, south to north
      - Height of the pin's centre (um)
    * - ``so_data[0]`` to ``so_data[17]``
-     - 18.90 + 2.52 n for ``so_data[n]``
+     - 31.50 + 2.52 n for ``so_data[n]``
    * - ``so_de``
-     - 64.26
+     - 76.86
    * - ``so_hsync``
-     - 66.78
+     - 79.38
    * - ``so_vsync``
-     - 69.30
+     - 81.90
 
 ``clk_panel`` and ``rst_panel_n`` stay on the south edge in both layouts.
 

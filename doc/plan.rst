@@ -595,6 +595,245 @@ east edge is free for the second ECO. Signals route on Metal2 to Metal5 (cell
 pins on Metal1), the grid is on Metal5 and TopMetal1, and TopMetal2 belongs
 to the top level.
 
+Spare cells
+```````````
+
+From release 1.1 the base layers hold spare cells, so that a late fix can be
+made in Metal1 to Metal5 and their vias alone once the chip's base layers are
+fixed. They stand in 59 clusters on a grid over the band and the channels.
+Every cell of a cluster is named with the prefix ``spare_``, has its inputs
+tied and its outputs open, and is fixed in place. No later stage, the ECOs
+included, removes, resizes or moves one.
+
+A cluster holds what a late fix in the control logic most often needs: the
+gates of a changed decode or enable, a mux to hold a value, a compare bit, a
+buffer to drive a longer wire or a port, a register of the local clock, and
+constants. The two clusters under the AXI4-Lite pins hold two gate sets each,
+since a change to the register map is the likeliest late fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a cluster
+     - In the block
+     - Use
+   * - NAND, NOR
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - 122 each
+     - decodes and enables
+   * - Inverter
+     - ``sg13g2_inv_1``
+     - 2
+     - 122
+     - polarity
+   * - AOI, OAI
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - 61 each
+     - and-or terms of a decode or a next-state equation
+   * - Multiplexer
+     - ``sg13g2_mux2_1``
+     - 1
+     - 61
+     - a hold path (load enable) for a spare flip-flop, or a select
+   * - XOR
+     - ``sg13g2_xor2_1``
+     - 1
+     - 61
+     - compares and parity
+   * - Buffer
+     - ``sg13g2_buf_2``
+     - 1
+     - 61
+     - a longer wire, or a new driver for an output port
+   * - Scan flip-flop with reset
+     - ``sg13g2_sdfrbpq_1``
+     - 1 of ``clk_core``; 1 of ``clk_panel`` east of the band; 2 of
+       ``clk_axi`` under the AXI4-Lite pins
+     - 59, 19 and 4
+     - a new register of that domain
+   * - Tie
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 3 to 6 low, 1 high
+     - 183 and 59
+     - tie the cluster's inputs, eight pins at most each, and give a fix
+       its constants
+
+A gate set (the first six rows) is 15 cells and 100 um2. The 995 spare
+cells take 13,051 um2, 1.08% of the standard-cell area. Utilization, as the
+project's check measures it, rises from 64.5% in release 1.0 to 65.7%: the
+spares add 0.7 points, and the rest is repair and hold cells of the new
+placement.
+
+The spare flip-flops take their domain's clock from the start and sit on
+that domain's scan chain, with ``D`` tied low and ``RESET_B`` tied high.
+A fix that uses one therefore changes neither the clock tree's sinks nor the
+chains: it takes the flip-flop's ``D``, and its ``Q`` as well as the scan
+path it already drives. A flip-flop tied off instead would be a sink that the
+clock tree does not have and a register on no chain. So they are placed and
+fixed before the chains are stitched. The domains lie where the floorplan
+puts their logic. The core domain is everywhere. The panel domain lies east of
+the band: the timing generator's output registers sit in its channel and in
+the strip between the directory and bank6, and its counters in bank6's
+channel beside the AXI4-Lite registers that hold the panel timing. The AXI
+domain lies in bank6's channel under the AXI4-Lite pins.
+
+The cluster pitch follows from how far a spare can drive an ECO wire at
+95 MHz without a buffer. The weakest spare outputs, ``sg13g2_a21oi_1`` and
+``sg13g2_xor2_1``, reach an output slew of 0.63 ns, half the 1.263 ns data
+limit, at about 48 fF at the slow corner. Wires on Metal2 to Metal5 carry
+about 0.19 fF per um there (the kit's 0.173 fF per um times the slow
+corner's 1.12), so with 3 fF of pin load a spare can drive about 230 um of
+wire. It then adds about 0.45 ns, under 5% of the core period. The buffer of
+a cluster (``sg13g2_buf_2``) reaches the same slew at about 100 fF, about
+500 um. The clusters stand on a 200 um grid from the core's south-west
+corner, so that in open rows every point is within 200 um of a cluster,
+counted along x and y as wires run. A grid point that falls on a macro, its
+halo or the blocked slot beside bank5 moves to the nearest rows, within
+150 um, that have room for the cluster's gate row and, above it, its
+flip-flop row. A point that then lies within 150 um of a cluster already
+placed is dropped, so that two points moved off one macro do not both take
+a cluster.
+
+Bank6's channel, the tightest of the floorplan, takes clusters only at its
+north end, under the AXI4-Lite pins, on a 100 um pitch. Global routing of this
+floorplan has no margin at the directory's west corners, and trials with
+clusters further south in the channel, or with 100 um between clusters, left
+one to four gcell edges over capacity there. With 100 um between clusters, no
+register of the listed units would lie further than about 200 um from a
+spare. The registers further away lie in bank6's channel south of the AXI
+group and beside the link table's west edge. A fix there drives its longer
+wires through a cluster's buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Farthest register from a spare gate of every kind (um)
+     - From a spare flip-flop of its domain (um)
+     - Limit (um)
+   * - AXI4-Lite registers (``u_axi``)
+     - 199
+     - 210
+     - 207
+     - 220
+   * - Allocator with the directory and link-table control (``u_alloc``)
+     - 514
+     - 283
+     - 274
+     - 290
+   * - Merge control (``u_merge``)
+     - 320
+     - 290
+     - 281
+     - 300
+   * - Scanout control (``u_scanout``)
+     - 553
+     - 299
+     - 289
+     - 310
+   * - Timing generator (``u_timing``)
+     - 246
+     - 361
+     - 347
+     - 370
+   * - Capture (``u_capture``)
+     - 686
+     - 292
+     - 271
+     - 300
+
+Distances run from cell centre to cell centre along x and y. The limits are
+the project's spare check's, and every layout that ships must meet them.
+
+The gates and tie cells of each cluster are set don't-touch from the start,
+and so are the tie nets, so that no repair resizes, buffers or removes them.
+The flip-flops are not. The tree builder stops at a don't-touch register,
+whose clock pin it must connect to a leaf, and a don't-touch register also
+keeps the repairs from buffering its output: a chain that ended on a spare
+got no buffer at its scan output. The flip-flops are held by their fixed
+placement, and no repair has cause to resize a register that drives one scan
+input. The spare check compares every spare of the final layouts, gates and
+flip-flops, with the list that the placement stage writes.
+
+Decoupling capacitance
+``````````````````````
+
+From release 1.1 the rows also hold the kit's decoupling cells
+(``sg13g2_decap_8`` and ``sg13g2_decap_4``), so that a switching edge draws
+part of its charge from beside it and not through the grid. The decaps are
+placed once placement, the clock tree and the repairs on global routes are
+done, and before detailed routing, so the router sees their Metal1 and
+routes around it. Each decap is fixed, and later legalization places new
+cells around it.
+
+Each gap between placed cells in a row takes decaps from its west end. At
+its east end it keeps 30% of its width, and at least 4.32 um, free for the
+cells that come after the decaps: the hold repair on extracted wires (1,068
+delay cells in release 1.1, each 3.84 or 4.32 um wide), antenna diodes
+(1.44 um) and the second ECO's 21 port buffers. Gaps under 9.6 um are left
+free. No decap is placed in the strip at the core's east edge where the
+second ECO puts the port buffers of the scanout bus, 20 um wide and 100 um
+up from the core's south edge, so that the cells there can move aside for
+them. What is left of every gap at the end is plain fill. Every stage after
+the decaps, the ECOs included, removes and refills plain fill alone, by cell
+name, and keeps every decap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Decaps
+     - Decap area (um2)
+     - Standard cells beside them (um2)
+     - Decap area against cell area
+   * - Central band, with the capture, link-table and pocket rows west of
+       the band's east end
+     - 6,252
+     - 74,463
+     - 903,152
+     - 8.2%
+   * - Bank6's channel
+     - 340
+     - 4,008
+     - 55,715
+     - 7.2%
+   * - East column: pocket, timing-generator channel, strips around the
+       directory
+     - 1,447
+     - 17,072
+     - 262,527
+     - 6.5%
+   * - Whole block
+     - 8,039
+     - 95,543
+     - 1,221,394
+     - 7.8%
+
+The decaps sit in the gaps that placement leaves, so they follow the free
+space, not the switching activity. The band, where the slices and the
+crossbar switch most, gets the most decap area, both in total and against its
+cells. Of the 637,000 um2 of free row area, decaps take 15% and plain fill
+the rest. At the point where
+the decaps are placed, cells stand at about 64% in every part of the band, and
+most gaps are narrower than 9.6 um. Those are left as plain fill, because the
+hold repair after routing and the antenna diodes need room spread over the
+whole block, close to the pins they serve.
+
+Release 1.0 filled the rows with plain fill alone, on the ground that decaps
+break the kit's Metal1 spacing rule (M1.b). That was tested on release 1.0's
+routed layout: with 20,538 decaps placed after detailed routing in every gap,
+the router's own check and the kit's Metal1 rules (M1.a to M1.i) found no
+violation. The router's Metal1 (about 50,000 short segments) serves pin
+access and stays on the cells' pins, so it does not reach into the gaps. The
+decaps still go in before detailed routing, so that the router sees them in
+any case, and so that the cells placed after routing are legalized around
+them with the reserve above.
+
 Test
 ----
 
@@ -658,23 +897,24 @@ every output still leaves the block through a buffer beside its pin.
      - Height on the base layout (um)
    * - ``so_data[0]`` to ``so_data[17]``
      - 2.52 n for ``so_data[n]``
-     - 18.90 + 2.52 n
+     - 31.50 + 2.52 n
    * - ``so_de``
      - 45.36
-     - 64.26
+     - 76.86
    * - ``so_hsync``
      - 47.88
-     - 66.78
+     - 79.38
    * - ``so_vsync``
      - 50.40
-     - 69.30
+     - 81.90
 
-On the base layout of 3,160 x 1,977 um the registers' median height is
-30.24 um, since the timing generator sits in the core's south-east corner
-beside the two scanout buffers. The centre less ten pitches would fall below
-the core, so the bus starts on the first Metal3 track at the core's south
-edge and spans 18.90 um to 69.30 um at x = 3,159.64 um, east of scanout
-buffer 1. Because the positions follow from the outline and the placed
+On the base layout of release 1.1 (3,160 x 1,977 um) the registers' median
+height is 56.70 um, since the timing generator sits in the core's south-east
+corner beside the two scanout buffers. The bus starts on the Metal3 track at
+the centre less ten pitches, 31.50 um, and spans 31.50 um to 81.90 um at
+x = 3,159.64 um, east of scanout buffer 1. On release 1.0 the median was
+30.24 um, and the bus started on the first track at the core's south edge and
+spanned 18.90 um to 69.30 um. Because the positions follow from the outline and the placed
 registers, the same rule places the bus on another floorplan.
 The layer, the pitch, the order and the port buffer are set in one place at
 the top of the second ECO's script.
