@@ -22,25 +22,33 @@ def read_lef_sizes(paths):
     return sizes
 
 
-def read_def(path, sizes):
+def read_placed(path, sizes):
+    """Die box and every placed component as (name, master, x, y, width, height) in um."""
     with open(path) as handle:
         text = handle.read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
     section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-    cells, macros = [], []
-    pattern = r"- \S+ (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)"
-    for master, x, y, orient in re.findall(pattern, section):
+    placed = []
+    pattern = r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)"
+    for name, master, x, y, orient in re.findall(pattern, section):
         if master not in sizes:
             continue
         width, height = sizes[master]
         if orient in ("W", "E", "FW", "FE"):
             width, height = height, width
-        box = (float(x) / units, float(y) / units, width, height)
+        placed.append((name, master, float(x) / units, float(y) / units, width, height))
+    return die, placed
+
+
+def read_def(path, sizes):
+    die, placed = read_placed(path, sizes)
+    cells, macros = [], []
+    for name, master, x, y, width, height in placed:
         if master.startswith("RM_IHPSG13"):
-            macros.append(box)
+            macros.append((x, y, width, height))
         elif not re.match(r"sg13g2_(fill|decap)", master):
-            cells.append(box)
+            cells.append((x, y, width, height))
     return die, cells, macros
 
 

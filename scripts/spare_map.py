@@ -4,23 +4,13 @@
 import argparse
 import re
 
-from density_map import read_lef_sizes, write_png
+from density_map import read_lef_sizes, read_placed, write_png
 
 
 def read_cells(path, sizes):
-    with open(path) as handle:
-        text = handle.read()
-    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
-    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    die, placed = read_placed(path, sizes)
     found = []
-    pattern = r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)"
-    for name, master, x, y, orient in re.findall(pattern, section):
-        if master not in sizes:
-            continue
-        width, height = sizes[master]
-        if orient in ("W", "E", "FW", "FE"):
-            width, height = height, width
+    for name, master, x, y, width, height in placed:
         if master.startswith("RM_IHPSG13"):
             kind = "macro"
         elif name.startswith("spare_"):
@@ -31,7 +21,7 @@ def read_cells(path, sizes):
             continue
         else:
             kind = "cell"
-        found.append((kind, float(x) / units, float(y) / units, width, height))
+        found.append((kind, x, y, width, height))
     return die, found
 
 
