@@ -224,7 +224,7 @@ table.
        cluster lay within 230 um of them.
      - high
      - Two clusters under the AXI4-Lite pins, 100 um apart, each with two
-       gate sets and two ``clk_axi`` flip-flops: 58 gates, 4 buffers and
+       gate sets and two ``clk_axi`` flip-flops: 40 gates, 4 buffers and
        4 flip-flops of the AXI domain.
      - own spare check: AXI4-Lite registers within 211 um of every spare
        kind
@@ -247,16 +247,19 @@ table.
        the core's east edge where the second ECO puts its 21 port buffers,
        and decaps would leave no room for them to move aside.
      - low
-     - A soft placement blockage keeps global placement out of the strip,
-       20 um wide and 100 um high, and no decap or spare goes there.
-     - make eco2 (21 buffers placed and routed)
-   * - Clusters in bank6's channel, the floorplan's tightest, pushed its logic
-       into the band's north-east corner, and global routing overflowed by
-       one or two tracks at the directory's west corners or bank2's corner.
+     - No decap goes into the strip, 20 um wide and 100 um high, so the
+       cells there can move aside. A soft placement blockage over it was
+       tried and dropped, because it moved the placement enough for global
+       routing to end over capacity.
+     - make eco2 (21 buffers placed and routed, no router violation)
+   * - Global routing of the 64% floorplan has no margin: small changes of
+       the placement (clusters in bank6's channel, 100 um between clusters,
+       a soft blockage at the east edge) left one to four gcell edges one or
+       two tracks over, mostly at the directory's west corners.
      - medium
      - Bank6's channel takes clusters only under the AXI4-Lite pins, and
        clusters keep 150 um apart. Registers in the channel's middle are then
-       up to 364 um from a spare, which a fix there bridges with a cluster's
+       up to 361 um from a spare, which a fix there bridges with a cluster's
        buffer.
      - route stage: no gcell edge over capacity; own spare check limits
    * - Release 1.0 left the rows to plain fill because decaps would break

@@ -64,7 +64,7 @@ Both layouts put their pins on the die edge, on Metal2 to Metal4:
      - x = 2,705.28
    * - ``so_*`` (base layout)
      - south, Metal2 and Metal4
-     - x = 2,733.12 to 2,798.40
+     - x = 2,735.04 to 2,799.36
    * - ``so_*`` (ECO layout)
      - east, Metal3
      - x = 3,159.64, y = 31.50 to 81.90, in the order below
@@ -113,11 +113,12 @@ register-to-register paths.
 ``clk_panel`` is asynchronous to both. The block's insertion delay on
 ``clk_core`` is at most 3.0 ns, with at most 0.6 ns of skew, and ``clk_axi``
 is balanced to the same insertion target. The clock tree is the same in both
-layouts: ``clk_core`` has 2.34 ns of insertion and 0.22 ns of skew at the slow
-corner, 0.92 ns and 0.08 ns at the fast corner, and the worst clock-tree
-transition is 0.19 ns against the 0.20 ns limit in both modes' constraints,
+layouts: ``clk_core`` has 1.87 ns of insertion and 0.20 ns of skew at the slow
+corner, 0.75 ns and 0.10 ns at the fast corner, and the worst clock-tree
+transition is 0.185 ns against the 0.20 ns limit in both modes' constraints,
 on the slow corner's wires (``make check-clocks`` and ``make eco-checks`` in
-the release run that the README names).
+the release run that the README names). Release 1.0's tree had 2.34 ns and
+0.22 ns at the slow corner.
 
 Resets
 ------
@@ -179,6 +180,32 @@ strap of the same net (251 for VDD, 225 for VSS). The points are listed in the
 sign-off configuration's power sources, and ``make power-sources`` generates
 them from the layout. The drop above those points is part of your own budget.
 The same grid and feed points serve both layouts.
+
+Spare cells and decaps
+----------------------
+
+From release 1.1 both layouts carry 995 spare cells in 59 clusters and 8,039
+decaps (``sg13g2_decap_8`` and ``sg13g2_decap_4``), placed as the
+specification says (Floorplan, Spare cells and Decoupling capacitance). A
+later fix to this block can then be made in Metal1 to Metal5 and their vias
+alone, with base layers unchanged. The spares are named ``spare_*``, have
+their inputs tied and their outputs open, and their flip-flops are sinks of
+their domain's clock tree and sit on its scan chain, so the scan chains'
+lengths include them (chain 14 has 205 flip-flops, chain 15 331). In the
+netlist they show as cells that drive nothing, and the spare flip-flops as
+registers whose only load is a scan input; an equivalence run of your own on
+the block's netlist must let them stand unmatched.
+
+Release 1.1 against 1.0
+-----------------------
+
+The outline, the SRAMs' places, the grid, the feed points, the pin regions
+and every pin's edge and layer are those of release 1.0. The placement and
+the clock tree were built again, so 213 of the 280 signal pins stand at other
+places within their regions, the clock tree's insertion delay is lower, and
+the second ECO's bus spans 31.50 to 81.90 um in place of 18.90 to 69.30 um.
+Take the LEF and Liberty views of 1.1; a top level built on 1.0's LEF must
+take the new pin places.
 
 What the block leaves to the top level
 --------------------------------------

@@ -662,7 +662,7 @@ since a change to the register map is the likeliest late fix.
      - tie the cluster's inputs, eight pins at most each, and give a fix
        its constants
 
-A gate set (the first six rows) is 15 cells and 100 um2. The 995 spare
+A gate set (the first six rows) is 11 cells and 100 um2. The 995 spare
 cells take 13,051 um2, 1.08% of the standard-cell area. Utilization, as the
 project's check measures it, rises from 64.5% in release 1.0 to 65.7%: the
 spares add 0.7 points, and the rest is repair and hold cells of the new

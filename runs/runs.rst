@@ -300,6 +300,46 @@ gcell edges over the adjusted capacity after global routing.
      - 0
      - 1.199
      - 64.5 %
+   * - Spare and decap trials t1 to t4, vA to vM, P1 to P3, T1, T2 (record Release 1.1)
+     - engine, 57 to 83 spare clusters
+     - global route, most stopped there
+     - .
+     - .
+     - .
+     - 0 to 4
+     - .
+     - .
+     - .
+   * - Release 1.1 build, build11 (flow, both ECOs, own checks)
+     - engine, 64,837 cells, 995 spares, 8,039 decaps
+     - GDS
+     - +0.30
+     - 0
+     - +0.12
+     - 0
+     - 0
+     - 1.221
+     - 65.7 %
+   * - Sign-off full11 (base, SIGNOFF PASS, recorded)
+     - engine, 64,837 cells, 995 spares, 8,039 decaps
+     - sign-off
+     - +0.287
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 1.221
+     - 65.7 %
+   * - Sign-off eco11 (both ECOs, SIGNOFF PASS, recorded)
+     - engine, 64,837 cells, 995 spares, 8,039 decaps
+     - sign-off
+     - +0.287
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - 1.222
+     - 65.7 %
 
 For the arrangements, WNS is the worst core setup after the clock tree on
 estimated wires; the other clock groups of each are in the record. The worst
