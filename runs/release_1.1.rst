@@ -153,6 +153,59 @@ of the base and the spare check fails with 84 failures, among them::
     check: FAIL u_axi      no clk_axi spare flip-flop, over 220
     check: FAIL u_timing    246 registers, farthest gate spare 500 um (sg13g2_buf_2, ...), over 370
 
+Sign-off and release runs
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What
+     - Result
+     - Time
+   * - ``full11``
+     - whole sign-off of the base, ``--record`` (build of ``4e722e0``, whose
+       layout ``804639b`` keeps)
+     - SIGNOFF PASS, 30 checks, record written
+     - 54 min, beside ``eco11``
+   * - ``eco11``
+     - whole sign-off after both ECOs, ``--record``
+     - SIGNOFF PASS, 31 checks, frozen 7 of 7 (21 pin changes and 21 cells
+       added, none moved, resized or removed)
+     - 55 min
+   * - ``rel11``
+     - ``make signoff``, clean clone of ``804639b`` beside the locked
+       limits, empty HOME
+     - 26 of 26 steps; both layouts SIGNOFF PASS against their records
+       (record 19 of 19 each); base and ECO DEFs equal to those of
+       ``full11`` and ``eco11`` byte for byte
+     - 121 min, beside the next three
+   * - ``ci11``
+     - ``.ci/run``, clean clone of ``511d5aa``, empty HOME, ``CI=true``
+     - ``ci: 22 passed, 0 failed``
+     - 65 min
+   * - ``drc_extra11``
+     - the kit's extra DRC rules on the base (``--only drc``, 3 cores)
+     - PASS, 3 of 3
+     - 97 min
+   * - ``drc_extra_eco11``
+     - the kit's extra DRC rules after both ECOs (``-D layout=eco/eco2``)
+     - PASS, 3 of 3
+     - 96 min
+
+A first start of the two extra-rule runs without ``--only drc`` ran the
+whole configuration, which holds no crossing entries, and failed its
+crossing check after 13 minutes; it was stopped and started again with
+``--only drc``. Commits after ``804639b`` change documents, run records and
+the two picture scripts (``scripts/density_map.py``,
+``scripts/spare_map.py``, whose pictures stay the same byte for byte); the
+flow, the constraints, the checks and the committed views are those of the
+release. From ``rel11``'s log::
+
+    SIGNOFF PASS psr_engine: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS psr_engine_eco: 32 passed; not applicable: levels, faults
+    signoff: 26 passed, 0 failed
+
 Figures before and after
 ------------------------
 

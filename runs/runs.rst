@@ -340,6 +340,16 @@ gcell edges over the adjusted capacity after global routing.
      - 0
      - 1.222
      - 65.7 %
+   * - Release run rel11, make signoff in a clean clone of 804639b (both SIGNOFF PASS, records matched)
+     - engine, 64,837 cells, 995 spares, 8,039 decaps
+     - sign-off
+     - +0.287
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 1.221
+     - 65.7 %
 
 For the arrangements, WNS is the worst core setup after the clock tree on
 estimated wires; the other clock groups of each are in the record. The worst

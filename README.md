@@ -36,13 +36,20 @@ made in metal and vias alone, and re-closes both layouts with them:
 
 Both layouts give `SIGNOFF PASS` in both modes at the slow, typical and fast
 corners against the locked limits, with their records renewed (runs `full11`
-and `eco11`), and `signoff/pending` is empty. The release run `rel11` is
-`make signoff` in a clean clone of `804639b` beside the locked limits (run
+and `eco11`), and `signoff/pending` is empty. The release run `rel11`,
+`make signoff` in a clean clone of `804639b` beside the locked limits,
+rebuilt both layouts (their DEFs equal those of `full11` and `eco11` byte for
+byte) and passed all 26 of its steps, both layouts `SIGNOFF PASS` against
+their records. The kit's extra DRC rules pass on both layouts
+(`drc_extra11`, `drc_extra_eco11`), and `.ci/run` passed in a clean clone of
+`511d5aa` with an empty HOME (`ci11`, 22 passed in 65 minutes). Later
+commits change only documents, run records and the two picture scripts (run
 record Release 1.1). Release 1.0 was commit `744ca0b` (run record Release 1.0
 runs).
 
 To rebuild both databases, their views and their sign-off from a clean
-checkout, run `make signoff`. The databases are
+checkout, run `make signoff` (121 minutes on 8 threads in `rel11`, beside
+other runs). The databases are
 `build/psr_engine/final.*` (base) and `build/psr_engine/eco/eco2.*` (after
 both ECOs), and the views `build/psr_engine/views/base/` and
 `build/psr_engine/views/eco/`.
@@ -75,7 +82,7 @@ in the run record Release 1.1, beside these.
 | Static IR drop | 3% per rail | 0.43% (5.1 mV) worst rail (estimate) | 0.43% (estimate) | `full11`, `eco11` |
 | Power | | 50.4 mW on the workload (estimate) | 50.4 mW (estimate) | `full11`, `eco11` |
 | Global routing | no overflow | no gcell edge over the adjusted capacity | the ECO's incremental routes: none over | `build11`: `flow/route.tcl`, `make eco2` |
-| DRC, LVS, antennas, routing | clean | clean | clean | `full11`, `eco11`; the kit's extra rules in the run record Release 1.1 |
+| DRC, LVS, antennas, routing | clean | clean, the kit's extra rules too | clean, the kit's extra rules too | `full11`, `eco11`, `rel11`; extra rules `drc_extra11`, `drc_extra_eco11` |
 
 The IR-drop and power figures rest on the SRAMs' typical and abstract views
 and are estimates. Wire length is 4.74 m on the base and 4.75 m after the
@@ -144,7 +151,7 @@ The block is built by make from its own checkout and the installed tools:
 | `make probes` | the probe test: slice clock gates, link-table rotation, bank reads past a stream's end, the fetch invariant |
 | `make model` | the Murphi models of the segment protocol (outside CI, a few minutes) |
 | `make ci` | the landing checks, as `.ci/run` calls them |
-| `make signoff` | rebuilds both layouts from a clean build folder, runs every own check, writes the views and runs the whole sign-off of each (47 to 113 minutes on 8 threads, runs `rel1` to `rel4`) |
+| `make signoff` | rebuilds both layouts from a clean build folder, runs every own check, writes the views and runs the whole sign-off of each (121 minutes on 8 threads, run `rel11`) |
 
 The test command is `make ci`. Sign-off is the installed `signoff` command,
 which this project needs: `signoff run signoff/psr_engine.toml` judges the
@@ -152,8 +159,9 @@ base layout against the locked targets in `signoff/psr_engine.limits.toml`,
 `signoff run signoff/psr_engine_eco.toml` judges the layout after both ECOs
 against the same targets, the ECO targets in
 `signoff/psr_engine_eco.limits.toml` and the frozen items of the base, and
-`signoff/psr_engine_drc_extra.toml` runs the kit's extra DRC rules alone (47 to
-82 minutes; `-D layout=eco/eco2` for the ECO layout). Open items stand in
+`signoff/psr_engine_drc_extra.toml` runs the kit's extra DRC rules with
+`--only drc` (97 minutes on 3 cores in `drc_extra11`; `-D layout=eco/eco2`
+for the ECO layout). Open items stand in
 `signoff/pending`, which is empty. The tools behind each flow step,
 their versions and their options are described in `tools/README.rst`.
 
@@ -169,6 +177,7 @@ their versions and their options are described in `tools/README.rst`.
 - `doc/verification.rst`: the testbench runs and what they check.
 - `doc/integration.rst`: what the top level must provide.
 - `runs/`: the table of runs and the record of each run that decided
-  something; `runs/release_1.0.rst` holds the release runs,
+  something; `runs/release_1.1.rst` holds the spare and decap work and the
+  release runs of 1.1, `runs/release_1.0.rst` those of 1.0,
   `runs/ecos.rst` the ECOs and `runs/floorplan_64.rst` the closure at the
   64% outline.
