@@ -119,11 +119,23 @@ AXI4-Lite
 The slave takes one write and one read at a time. It accepts the write
 address and the write data independently, writes the register when it holds
 both, and answers on the B channel in the next cycle. It answers a read on
-the R channel in the cycle after it accepts the address. Every response is
-OKAY. An unmapped address reads as zero, and a write to it or to a read-only
-register has no effect. ``s_axi_awprot`` and ``s_axi_arprot`` are ignored.
-``s_axi_wstrb`` selects the bytes written, also for write-one-to-clear bits.
-The address bits 1:0 are ignored.
+the R channel in the cycle after it accepts the address. An access to a
+listed register answers OKAY (2'b00), read-only registers included, and a
+write to a read-only register has no effect. An access whose word address
+(bits 11:2) names no register, offsets 0x034 to 0xFFC, answers SLVERR (2'b10)
+on B or R. Such a read returns zero and such a write has no effect. Bit 0 of
+``s_axi_bresp`` and ``s_axi_rresp`` is always 0. ``s_axi_awprot`` and
+``s_axi_arprot`` are ignored. ``s_axi_wstrb`` selects the bytes written, also
+for write-one-to-clear bits. The address bits 1:0 are ignored, and the
+response does not depend on ``s_axi_wstrb``.
+
+The response of a write is taken from the address of that write, whether
+the address came before the data, with it or after it. A read and a write
+accepted in the same cycle answer independently.
+
+Release 1.1 and earlier answered OKAY at every address and read ``ID`` as
+0x50535201. Release 1.2 makes the change above in metal and vias alone, on
+the base layers of release 1.1.
 
 Registers
 ---------
@@ -139,8 +151,8 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x50535201
-     - block identifier and version
+     - 0x50535202
+     - block identifier and revision
    * - 0x004
      - ``CTRL``
      - RW
