@@ -40,6 +40,7 @@ export SHIFT_SDC_FILE := constraints/psr_engine_shift.sdc
 
 # ECOs on the routed base
 include eco/eco.mk
+include eco/rev2.mk
 
 .PHONY: synth floorplan place cts route final views views-base views-eco commit-views timing paths checks check-utilization check-floorplan check-clocks \
         check-cases clean-flow
@@ -134,7 +135,7 @@ DECAP_LIST ?= $(BUILD_DIR)/decaps.txt
 
 check-spares:
 	LAYOUT=$(CHECK_PLACED) SPARE_LIST=$(SPARE_LIST) DECAP_LIST=$(DECAP_LIST) DECAP_START=$(DECAP_START) \
-	  $(PNR_RUN) scripts/check_spares.tcl | grep -E '^check:|^Error'
+	  USED_SPARES=$(USED_SPARES) $(PNR_RUN) scripts/check_spares.tcl | grep -E '^check:|^Error'
 
 # The spares of bank6's channel taken out of a copy of the layout: the check must fail
 spares-bad: $(BUILD_DIR)/final.odb

@@ -45,6 +45,18 @@ foreach line [split [string trim [read $file]] "\n"] {
 close $file
 puts "check: [dict size $listed] spare cells listed by the place stage"
 
+# Spares that a metal-only change has put to use, where its list is given
+set used [dict create]
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+  set file [open $::env(USED_SPARES) r]
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {[string match #* $line]} continue
+    dict set used [lindex $line 0] [lindex $line 1]
+  }
+  close $file
+  puts "check: [dict size $used] spare cells in use by the change"
+}
+
 # Every listed spare is there, unchanged, and nothing else is named spare_
 set found [dict create]
 set counts [dict create]
@@ -90,8 +102,22 @@ dict for {kind count} $planned {
   }
 }
 
-# Gates and ties: inputs on a spare tie, outputs open
+# Gates and ties: inputs on a spare tie, outputs open; a gate in use drives a net and has
+# no input left on a tie
 foreach inst [concat {*}[lmap kind $gate_kinds { expr {[dict exists $by_kind $kind] ? [dict get $by_kind $kind] : {}} }]] {
+  if {[dict exists $used [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {$net eq "NULL"} {
+        fail "$pin of a spare in use is open"
+      } elseif {[$iterm isInputSignal] && [driver_of $net] ne "" && [string match spare_*_tie* [[driver_of $net] getName]]} {
+        fail "$pin of a spare in use is still tied"
+      }
+    }
+    continue
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} continue
     set net [$iterm getNet]
@@ -118,6 +144,12 @@ foreach domain {clk_core clk_axi clk_panel} {
     }
     foreach {pin tie} {D sg13g2_tielo RESET_B sg13g2_tiehi} {
       set driver [driver_of [[$inst findITerm $pin] getNet]]
+      if {$pin eq "D" && [dict exists $used $name]} {
+        if {$driver eq "" || [[$driver getMaster] getName] eq $tie} {
+          fail "$name is in use and its D is not driven by the change"
+        }
+        continue
+      }
       if {$driver eq "" || [[$driver getMaster] getName] ne $tie} {
         fail "$name/$pin is not on a $tie"
       }
@@ -299,6 +331,13 @@ if {[info exists ::env(DECAP_LIST)] && $::env(DECAP_LIST) ne ""} {
   set file [open $::env(DECAP_LIST) w]
   puts $file [join $decap_names "\n"]
   close $file
+}
+
+# Every spare in use is a listed spare of its master
+dict for {name master} $used {
+  if {![dict exists $listed $name] || [lindex [dict get $listed $name] 0] ne $master} {
+    fail "$name is in use as $master but is no listed spare of that master"
+  }
 }
 
 verdict spares

@@ -1,0 +1,151 @@
+# Release 1.2: metal-only change on the spare cells of both release 1.1 databases
+
+REV_DIR := $(BUILD_DIR)/rev2
+REV_SRC := $(REV_DIR)/src
+REV_PATCH := eco/rev2/slverr.patch
+REV_RTL_FILES = $(patsubst $(RTL_DIR)/%,$(REV_SRC)/rtl/%,$(RTL_FILES))
+REV_TB_FILES := $(wildcard tb/*.sv tb/cells/*.sv)
+REV_SPARE_MASTERS := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1 \
+  sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_2
+REV_INPUTS := eco/rev2/taps.txt eco/rev2/targets.txt eco/rev2/slverr_patch.sv eco/rev2/find_taps.py
+REV_REAL_DIR = $(shell readlink -f $(BUILD_DIR))/rev2
+
+.PHONY: rev2-source rev2-synth rev2-compare rev2 rev2-base rev2-eco
+
+rev2: rev2-base rev2-eco
+rev2-source: $(REV_SRC)/patched
+rev2-synth: $(REV_DIR)/synth.v
+rev2-compare: $(REV_DIR)/compare/changes.txt
+rev2-base: $(REV_DIR)/base.gds
+rev2-eco: $(REV_DIR)/eco.gds
+
+# Copy the release 1.1 RTL and testbench and apply the change to the copy
+$(REV_SRC)/patched: $(REV_PATCH) $(RTL_FILES) $(REV_TB_FILES)
+	rm -rf $(REV_SRC)
+	mkdir -p $(REV_SRC)
+	cp -r $(RTL_DIR) $(REV_SRC)/rtl
+	cp -r tb $(REV_SRC)/tb
+	patch -p1 --no-backup-if-mismatch -d $(REV_SRC) < $(REV_PATCH)
+	touch $@
+
+# Synthesize the revised RTL as the base was
+$(REV_DIR)/synth.v: $(REV_SRC)/patched $(SDC_FILE) $(SYNTH_SCRIPT)
+	BUILD_DIR=$(REV_DIR) RTL_FILES="$(REV_RTL_FILES)" $(SYNTH_RUN) > $(REV_DIR)/synth.log 2>&1 || \
+	  (tail -20 $(REV_DIR)/synth.log; exit 1)
+	@grep -E "FLOW-040|PROOF-001" $(REV_DIR)/synth.log || true
+
+# Compare the revised netlist with release 1.1's, register by register: the points that
+# differ must be those that the patch drives, and the unpaired registers its flip-flops
+$(REV_DIR)/compare/changes.txt: $(REV_DIR)/synth.v $(BUILD_DIR)/synth.v eco/rev2/changes.txt
+	$(call netlist_job,$(BUILD_DIR)/synth.v,$(REV_DIR)/synth.v,$(REV_REAL_DIR)/compare)
+	cd $(REV_REAL_DIR)/compare && $(EQUIV_RUN) job.yaml > run.log 2>&1; test $$? -eq 1 || \
+	  (echo "rev2: the comparison found no difference or did not finish"; tail run.log; exit 1)
+	tclsh tools/eqcheck_changes.tcl $(REV_DIR)/compare/run.log eco/rev2/changes.txt $(REV_DIR)/compare/changes.txt
+
+# Patch one database: taps in its netlist, the patch mapped onto spare masters, then the
+# spares reconnected and the touched nets routed again
+define rev_patch
+$(REV_DIR)/$(1)/patch.v: $(2).v $(2).def $(REV_INPUTS) tools/patch_synth.tcl $(REV_DIR)/compare/changes.txt
+	mkdir -p $(REV_DIR)/$(1)
+	python3 eco/rev2/find_taps.py --netlist $(2).v --def $(2).def --liberty $(CELL_SLOW_LIB) $(MACRO_SLOW_LIBS) \
+	  --taps eco/rev2/taps.txt --targets eco/rev2/targets.txt --hold scan_en=0 test_mode=0 \
+	  --patch eco/rev2/slverr_patch.sv --out $(REV_DIR)/$(1)/taps.txt --wrapper $(REV_DIR)/$(1)/patch_top.sv
+	SPARE_MASTERS="$(REV_SPARE_MASTERS)" PATCH_TOP=slverr_patch_top PATCH_NETLIST=$$@ \
+	  PATCH_FILES="eco/rev2/slverr_patch.sv $(REV_DIR)/$(1)/patch_top.sv" \
+	  $(PATCH_SYNTH_RUN) > $(REV_DIR)/$(1)/patch_synth.log 2>&1 || (tail -20 $(REV_DIR)/$(1)/patch_synth.log; exit 1)
+	@grep -E "FLOW-040|PROOF-001" $(REV_DIR)/$(1)/patch_synth.log
+
+$(REV_DIR)/$(1).odb: $(REV_DIR)/$(1)/patch.v $(2).odb eco/metal_eco.tcl $(ECO_SCRIPTS)
+	ECO_START=$(2).odb ECO_OUT=$(REV_DIR)/$(1) PATCH_PREFIX=rev2_ PATCH_NETLIST=$(REV_DIR)/$(1)/patch.v \
+	  PATCH_TAPS=$(REV_DIR)/$(1)/taps.txt PATCH_TARGETS=eco/rev2/targets.txt SPARE_LIST=$(BUILD_DIR)/spares.txt \
+	  $(3) $(PNR_RUN) -log $(REV_DIR)/$(1).log eco/metal_eco.tcl > /dev/null || (tail -20 $(REV_DIR)/$(1).log; exit 1)
+	@grep -E '^(eco|Error)' $(REV_DIR)/$(1).log
+endef
+
+$(eval $(call rev_patch,base,$(BUILD_DIR)/final,))
+$(eval $(call rev_patch,eco,$(ECO_DIR)/eco2,CAPTURE_BUDGET_NS=$(ECO_CAPTURE_BUDGET_NS)))
+
+$(REV_DIR)/%.gds: $(REV_DIR)/%.odb flow/merge_gds.py
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd in_def=$(REV_DIR)/$*.def -rd out_gds=$@ -rd tech_file=$(LAYER_MAP) \
+	  -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd gds_files="$(CELL_GDS) $(MACRO_GDS)" \
+	  > $(REV_DIR)/$*_merge.log 2>&1 || (tail $(REV_DIR)/$*_merge.log; exit 1)
+
+# Each revised netlist against the revised RTL, with the stages of the revised RTL's
+# synthesis as hints, whose names are those of the release 1.1 netlist's registers
+define rev_equiv
+	rm -rf $(REV_REAL_DIR)/equiv/$(1)
+	mkdir -p $(REV_REAL_DIR)/equiv/$(1)/in
+	$(EQUIV_REF_RUN) -o $(REV_REAL_DIR)/equiv/$(1)/in/ref.v --findings $(REV_REAL_DIR)/equiv/$(1)/in/ref.findings \
+	  $(REV_RTL_FILES) > $(REV_REAL_DIR)/equiv/$(1)/ref.log 2>&1 || (tail $(REV_REAL_DIR)/equiv/$(1)/ref.log; exit 1)
+	cp -r $(REV_DIR)/synth_stages $(REV_REAL_DIR)/equiv/$(1)/in/stages
+	tclsh scripts/remove_scan_out.tcl $(2) $(REV_REAL_DIR)/equiv/$(1)/in/final.v
+	$(EQUIV_JOB) $(REV_REAL_DIR)/equiv/$(1)/job.yaml rtl in/ref.v in/final.v $(EQUIV_LIBS)
+	$(call run_equiv,$(REV_REAL_DIR)/equiv/$(1),rev2-equiv)
+endef
+
+.PHONY: rev2-equiv rev2-equiv-base rev2-equiv-eco
+rev2-equiv: rev2-equiv-base rev2-equiv-eco
+
+rev2-equiv-base: $(REV_DIR)/base.odb
+	$(call rev_equiv,base,$(REV_DIR)/base.v)
+
+rev2-equiv-eco: $(REV_DIR)/eco.odb
+	$(call rev_equiv,eco,$(REV_DIR)/eco.v)
+
+# Own layout checks of both revised databases, the spares in use taken from each change's list
+.PHONY: rev2-checks rev2-scan-sim rev2-xcheck
+rev2-checks: $(REV_DIR)/base.odb $(REV_DIR)/eco.odb
+	$(MAKE) --no-print-directory check-utilization CHECK_PLACED=$(REV_DIR)/base.odb
+	$(MAKE) --no-print-directory check-floorplan CHECK_PLACED=$(REV_DIR)/base.odb
+	$(MAKE) --no-print-directory check-clocks CHECK_CLOCKS=$(REV_DIR)/base.odb CHECK_SPEF=$(REV_DIR)/base.spef
+	$(MAKE) --no-print-directory check-spares CHECK_PLACED=$(REV_DIR)/base.odb DECAP_LIST= \
+	  DECAP_START=$(BUILD_DIR)/decaps.txt USED_SPARES=$(REV_DIR)/base.spares.txt
+	$(MAKE) --no-print-directory check-utilization CHECK_PLACED=$(REV_DIR)/eco.odb
+	ECO_PINS=1 $(MAKE) --no-print-directory check-floorplan CHECK_PLACED=$(REV_DIR)/eco.odb
+	$(MAKE) --no-print-directory check-clocks CHECK_CLOCKS=$(REV_DIR)/eco.odb CHECK_SPEF=$(REV_DIR)/eco.spef
+	$(MAKE) --no-print-directory check-spares CHECK_PLACED=$(REV_DIR)/eco.odb DECAP_LIST= \
+	  DECAP_START=$(ECO_DIR)/decaps.txt USED_SPARES=$(REV_DIR)/eco.spares.txt
+
+# Scan shift through every chain of both revised netlists
+rev2-scan-sim: $(REV_DIR)/base.odb $(REV_DIR)/eco.odb
+	$(MAKE) --no-print-directory scan-sim SCAN_DIR=build/scan_rev2_base SCAN_SOURCE=$(REV_DIR)/base.v
+	$(MAKE) --no-print-directory scan-sim SCAN_DIR=build/scan_rev2_eco SCAN_SOURCE=$(REV_DIR)/eco.v
+
+# Four-state simulation of both revised netlists: no control output unknown after reset
+rev2-xcheck: $(REV_DIR)/base.odb $(REV_DIR)/eco.odb
+	@for netlist in base eco; do \
+	  $(SIM_FOUR_STATE) --top psr_engine_xcheck_tb $(REV_DIR)/$$netlist.v $(filter-out $(BUILD_DIR)/synth.v,$(XCHECK_FILES)) \
+	    > $(REV_DIR)/xcheck_$$netlist.log 2>&1 || { tail -20 $(REV_DIR)/xcheck_$$netlist.log; exit 1; }; \
+	  echo "rev2-xcheck: $$netlist"; grep '^XCHECK' $(REV_DIR)/xcheck_$$netlist.log; \
+	  grep -q '^XCHECK PASS' $(REV_DIR)/xcheck_$$netlist.log || exit 1; \
+	done
+
+# Timing of both revised databases and of their starts, in both modes: worst path into each
+# clock, and every path through a spare in use
+.PHONY: rev2-timing
+REV_TIMING_RUNS := $(BUILD_DIR)/final:: $(REV_DIR)/base::$(REV_DIR)/base.spares.txt \
+  $(ECO_DIR)/eco2:$(ECO_CAPTURE_BUDGET_NS): $(REV_DIR)/eco:$(ECO_CAPTURE_BUDGET_NS):$(REV_DIR)/eco.spares.txt
+
+rev2-timing: $(REV_DIR)/base.odb $(REV_DIR)/eco.odb
+	@for run in $(REV_TIMING_RUNS); do IFS=: read layout budget used <<< "$$run"; \
+	  for sdc in $(SDC_FILE) $(SHIFT_SDC_FILE); do \
+	  name=$$(basename $$layout)_$$(basename $$sdc .sdc); \
+	  echo "rev2-timing: $$layout with $$sdc"; \
+	  env LAYOUT=$$layout.odb SPEF=$$layout.spef SDC_FILE=$$sdc USED_SPARES=$$used \
+	    $${budget:+CAPTURE_BUDGET_NS=$$budget} \
+	    $(PNR_RUN) -log $(REV_DIR)/timing_$$name.log eco/timing.tcl | grep -E '^(timing|Error)' || exit 1; \
+	done; done
+
+# Hand-off views of both revised databases, and their committed LEF and Liberty
+.PHONY: views-rev2 views-rev2-base views-rev2-eco commit-views-rev2
+views-rev2: views-rev2-base views-rev2-eco
+
+views-rev2-base: $(REV_DIR)/base.gds flow/views.tcl flow/corner_rc.tcl
+	$(call write_views,rev2_base,$(REV_DIR)/base.odb,$(REV_DIR)/base.spef,$(REV_DIR)/base.gds,$(REV_DIR)/base.v)
+
+views-rev2-eco: $(REV_DIR)/eco.gds flow/views.tcl flow/corner_rc.tcl
+	$(call write_views,rev2_eco,$(REV_DIR)/eco.odb,$(REV_DIR)/eco.spef,$(REV_DIR)/eco.gds,$(REV_DIR)/eco.v)
+
+commit-views-rev2: views-rev2
+	for set in rev2_base rev2_eco; do mkdir -p views/$$set; \
+	  cp $(VIEWS_DIR)/$$set/$(DESIGN).lef $(VIEWS_DIR)/$$set/$(DESIGN)_*.lib views/$$set/; done
