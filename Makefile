@@ -268,15 +268,19 @@ probes-bad:
 # Landing checks: the flow at full size, own checks and the sign-off groups that CI runs
 CI_STEPS ?= final checks check-cases spares-bad xcheck xcheck-bad probes probes-bad scan-sim scan-sim-bad equiv \
   equiv-layout ci-function early layout-signoff eco2 eco-checks eco-count eco-count-bad eco-scan-sim \
-  eco-equiv eco-layout-signoff
+  eco-equiv rev2 rev2-checks rev2-spares-bad rev2-scan-sim rev2-xcheck rev2-equiv rev2-function \
+  rev2-layout-signoff
 
 ci-function:
 	$(MAKE) bench FUNCTION_CHECKS=lock,design,bench,coverage,mutants
 
-# Sign-off from a clean build: the whole flow, every sign-off check and the own checks
+# Sign-off from a clean build: the release 1.1 layouts rebuilt and matched to their
+# digests, the revision 2 change on both, every sign-off check of the two revised databases
+# and the own checks
 SIGNOFF_STEPS ?= clean-flow final checks check-cases spares-bad xcheck xcheck-bad probes probes-bad scan-sim \
-  scan-sim-bad equiv equiv-layout equiv-bad power-sources eco2 eco-checks eco-count eco-count-bad \
-  eco-scan-sim eco-equiv eco-equiv-bad eco-timing views full-signoff eco-signoff
+  scan-sim-bad equiv equiv-layout equiv-bad power-sources eco2 release-1.1-check eco-checks eco-count \
+  eco-count-bad eco-scan-sim eco-equiv eco-equiv-bad eco-timing rev2-bench-old rev2 rev2-checks \
+  rev2-spares-bad rev2-scan-sim rev2-xcheck rev2-equiv rev2-timing views-rev2 rev2-signoff
 
 full-signoff: $(BUILD_DIR)/final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full

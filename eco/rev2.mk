@@ -149,3 +149,64 @@ views-rev2-eco: $(REV_DIR)/eco.gds flow/views.tcl flow/corner_rc.tcl
 commit-views-rev2: views-rev2
 	for set in rev2_base rev2_eco; do mkdir -p views/$$set; \
 	  cp $(VIEWS_DIR)/$$set/$(DESIGN).lef $(VIEWS_DIR)/$$set/$(DESIGN)_*.lib views/$$set/; done
+
+# The revised bench on the RTL of release 1.1 must fail its slverr run with a mismatch of
+# the response or of ID, and pass on the revised RTL
+REV_BENCH_FILES = $(REV_SRC)/tb/psr_model_pkg.sv $(REV_SRC)/tb/psr_tb_pkg.sv $(REV_SRC)/tb/psr_axi_if.sv \
+  $(REV_SRC)/tb/psr_engine_tb.sv
+.PHONY: rev2-bench-old
+rev2-bench-old: $(REV_SRC)/patched
+	mkdir -p $(REV_DIR)/bench
+	printf '%s\n' $(SRAM_MODELS) tb/cells/sg13g2_slgcp_1.sv $(RTL_FILES) $(REV_BENCH_FILES) > $(REV_DIR)/bench/old.f
+	printf '%s\n' $(SRAM_MODELS) tb/cells/sg13g2_slgcp_1.sv $(REV_RTL_FILES) $(REV_BENCH_FILES) > $(REV_DIR)/bench/new.f
+	@echo "rev2-bench-old: slverr on the RTL of release 1.1"
+	@if timeout 600 $(REV_BENCH_SIM) -f $(REV_DIR)/bench/old.f +test=slverr > $(REV_DIR)/bench/old.log 2>&1; then \
+	  grep '^BENCH' $(REV_DIR)/bench/old.log; echo "rev2-bench-old: the bench passed the RTL of release 1.1"; exit 1; fi
+	@grep -m 3 '^MISMATCH' $(REV_DIR)/bench/old.log
+	@grep -q '^MISMATCH slverr.*\(answered\|5053520\)' $(REV_DIR)/bench/old.log && echo "rev2-bench-old: failed as expected"
+	@echo "rev2-bench-old: slverr on the revised RTL"
+	timeout 600 $(REV_BENCH_SIM) -f $(REV_DIR)/bench/new.f +test=slverr > $(REV_DIR)/bench/new.log 2>&1; \
+	  status=$$?; grep '^BENCH' $(REV_DIR)/bench/new.log; test $$status -eq 0
+	@grep -q '^BENCH PASS' $(REV_DIR)/bench/new.log
+
+# The release 1.1 layout with the change's list of spares in use: the spare check must find
+# them still tied
+.PHONY: rev2-spares-bad
+rev2-spares-bad: $(REV_DIR)/base.odb
+	@echo "rev2-spares-bad: release 1.1's layout checked as if the change had used its spares"
+	@if $(MAKE) --no-print-directory check-spares CHECK_PLACED=$(BUILD_DIR)/final.odb DECAP_LIST= \
+	  USED_SPARES=$(REV_DIR)/base.spares.txt > $(REV_DIR)/spares_bad.log 2>&1; then \
+	  grep '^check:' $(REV_DIR)/spares_bad.log; echo "rev2-spares-bad: the check passed its bad input"; exit 1; fi
+	@grep 'FAIL' $(REV_DIR)/spares_bad.log | head -4
+	@grep -q 'FAIL.*in use and its D is not driven' $(REV_DIR)/spares_bad.log && \
+	  grep -q 'FAIL.*of a spare in use is still tied' $(REV_DIR)/spares_bad.log && echo "rev2-spares-bad: failed as expected"
+
+# Sign-off of both revised databases: the function group for landing checks, the layout
+# groups with frozen while working, and both whole runs side by side
+REV_SIGNOFF_CONFIG := signoff/psr_engine_rev2.toml
+REV_ECO_SIGNOFF_CONFIG := signoff/psr_engine_eco_rev2.toml
+REV_SIGNOFF_CORES ?= 7
+.PHONY: rev2-function rev2-layout-signoff rev2-signoff
+rev2-function: $(REV_SRC)/patched
+	$(SIGNOFF) run $(REV_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/rev2_function
+
+rev2-layout-signoff: $(REV_DIR)/eco.gds $(REV_DIR)/synth.v
+	$(SIGNOFF) run $(REV_ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(ECO_LAYOUT_CHECKS) --out build/signoff/rev2_eco_layout
+
+rev2-signoff: $(REV_DIR)/base.gds $(REV_DIR)/eco.gds $(REV_DIR)/synth.v
+	$(SIGNOFF) run $(REV_SIGNOFF_CONFIG) -j $(REV_SIGNOFF_CORES) --out build/signoff/rev2_full > build/rev2_full.log 2>&1 & \
+	base=$$!; \
+	$(SIGNOFF) run $(REV_ECO_SIGNOFF_CONFIG) -j $(REV_SIGNOFF_CORES) --out build/signoff/rev2_eco_full > build/rev2_eco_full.log 2>&1; \
+	eco=$$?; wait $$base; base=$$?; \
+	tail -n 1 build/rev2_full.log build/rev2_eco_full.log; test $$base -eq 0 && test $$eco -eq 0
+
+# The release 1.1 layouts that make rebuilds, against their digests in the release record
+RELEASE_11_DIGESTS := runs/release_1.1.sha256
+.PHONY: release-1.1-check release-1.1-digests
+release-1.1-check: $(BUILD_DIR)/final.gds $(ECO_DIR)/eco2.odb
+	grep -v '^#' $(RELEASE_11_DIGESTS) | sha256sum --check --strict -
+
+release-1.1-digests: $(BUILD_DIR)/final.gds $(ECO_DIR)/eco2.odb
+	echo "# Release 1.1 layouts, written by make release-1.1-digests from the build of 804639b" > $(RELEASE_11_DIGESTS)
+	sha256sum $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(ECO_DIR)/eco2.def $(ECO_DIR)/eco2.v >> $(RELEASE_11_DIGESTS)
