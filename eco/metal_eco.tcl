@@ -308,6 +308,21 @@ foreach target $targets {
 close $report
 puts "eco: [dict size $used] spares used, list in $eco_out.spares.txt"
 
+# Report the spare farthest from the cells that the patch serves
+set farthest 0.0
+set farthest_name ""
+foreach name [dict keys $used] {
+  lassign [centre_of [find_inst $name]] x y
+  foreach anchor $anchors {
+    set distance [microns [expr {abs($x - [lindex $anchor 0]) + abs($y - [lindex $anchor 1])}]]
+    if {$distance > $farthest} {
+      set farthest $distance
+      set farthest_name $name
+    }
+  }
+}
+puts [format "eco: farthest spare in use %s, %.0f um from a cell that the patch serves" $farthest_name $farthest]
+
 # No cell may have been added, moved, resized or removed, fill included
 proc check_places {} {
   set now [all_places]

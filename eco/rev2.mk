@@ -5,9 +5,12 @@ REV_SRC := $(REV_DIR)/src
 REV_PATCH := eco/rev2/slverr.patch
 REV_RTL_FILES = $(patsubst $(RTL_DIR)/%,$(REV_SRC)/rtl/%,$(RTL_FILES))
 REV_TB_FILES := $(wildcard tb/*.sv tb/cells/*.sv)
-REV_SPARE_MASTERS := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1 \
-  sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_2
-REV_INPUTS := eco/rev2/taps.txt eco/rev2/targets.txt eco/rev2/slverr_patch.sv eco/rev2/find_taps.py
+# The patch is mapped without sg13g2_o21ai_1. With every spare kind it takes nine NAND2,
+# one more than the two clusters under the AXI4-Lite pins hold, and the ninth came from
+# cluster 42, 600 um south; without o21ai its 23 cells fit in those two clusters.
+REV_SPARE_MASTERS := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_mux2_1 \
+  sg13g2_xor2_1 sg13g2_buf_2
+REV_INPUTS := eco/rev2/taps.txt eco/rev2/targets.txt eco/rev2/slverr_patch.sv eco/rev2/find_taps.py eco/rev2.mk
 REV_REAL_DIR = $(shell readlink -f $(BUILD_DIR))/rev2
 
 .PHONY: rev2-source rev2-synth rev2-compare rev2 rev2-base rev2-eco
