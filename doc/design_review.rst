@@ -12,8 +12,10 @@ against the track counts of its channels and at placement and global routing,
 and its findings are in the third table. The plan for spare cells and decaps
 of release 1.1 was read against the requirements and the specification, with
 a fix in the AXI4-Lite registers, one in the allocator and one in the timing
-generator worked through it gate by gate, and its findings are in the last
-table.
+generator worked through it gate by gate, and its findings are in the fourth
+table. The metal-only change of release 1.2 was read the same way against the
+release 1.1 databases and the sign-off configurations, and its findings, with
+two faults found while building it, are in the last table.
 
 .. list-table:: Findings on the plan
    :header-rows: 1
@@ -270,3 +272,58 @@ table.
        Metal1 rules. The decaps are placed before detailed routing anyway.
      - trial in the run record of release 1.1; sign-off DRC and routing of
        both layouts
+
+.. list-table:: Findings on the metal-only change of release 1.2
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - The change put into ``rtl/`` makes a clean ``make signoff`` rebuild
+       the release 1.1 base from the revised RTL, so the metal-only start is
+       not the released layout, and the 1.1 configurations' RTL and
+       gate-level checks compare 1.1 netlists against the revised RTL and
+       bench.
+     - high
+     - ``rtl/``, ``tb/`` and ``design.json`` stay on release 1.1. The change
+       is a patch in ``eco/rev2/`` that make applies to a copy in the build
+       folder, and the two revised configurations name the design file
+       ``eco/rev2/design.json`` of that copy.
+     - ``make signoff`` in a clean clone: the rebuilt 1.1 layouts and
+       netlists equal their digests in the release record
+       (``release-1.1-check``), and the revised ones are built from them
+   * - SLVERR is 2'b10, so bit 0 of ``s_axi_bresp`` and ``s_axi_rresp``
+       stays tied low, and dropping the whole constant-output allowance
+       fails the structure check, while keeping it would hide a stuck bit 1.
+     - medium
+     - The revised configurations allow ``s_axi_bresp[0]`` and
+       ``s_axi_rresp[0]`` alone, with that reason.
+     - sign-off structure of both revised databases
+   * - The revised ECO database judged against the locked limits alone
+       holds the capture and descriptor ports to 5.8 ns instead of ECO 1's
+       6.85 ns, about 1.05 ns too kind.
+     - medium
+     - The revised ECO configuration includes ECO 1's and ECO 2's targets
+       ahead of the locked limits and sets the 6.85 ns budget in ``func``,
+       as the ECO database's configuration of release 1.1 does.
+     - sign-off of the revised ECO database
+   * - The first tap of ``read_index == 0`` equalled that decode on 2,048
+       fair random patterns but was an AOI that also took ``MERGE_COUNT``
+       bit 30 in another decode. The patched netlist differed from the
+       revised RTL on a read of ``MERGE_COUNT``, a case that the bench does
+       not reach, and the netlist comparison did not prove it.
+     - high
+     - Patterns in eight parts, four of them with every input leaning one
+       way, and each chosen tap proved over every value of the free nets
+       that it and its function read. The two nearer candidates were
+       refuted.
+     - ``rev2-equiv``: both revised netlists equivalent to the revised RTL
+   * - With every spare kind the patch mapped to nine NAND2, one more than
+       the two clusters under the AXI4-Lite pins hold, and the ninth came from
+       cluster 42, 600 um south of the ``s_axi_rdata[1]`` register it drives.
+     - low
+     - The patch is mapped without ``o21ai``: 23 cells, all in clusters 43
+       and 44, the farthest 164 um from a cell that the patch serves.
+     - make stage ``rev2`` (spares in use and their distance)

@@ -10,22 +10,30 @@ targets.
 Which database to take
 ----------------------
 
+Release 1.2 ships revision 2 of both layouts: release 1.1's two databases with
+the change of the interface specification (SLVERR for unmapped AXI4-Lite word
+addresses, ``ID`` 0x50535202) made in metal and vias alone.
+
 .. list-table::
    :header-rows: 1
 
    * - Database
      - Take it for
      - Differs from the other in
-   * - Base layout (``build/psr_engine/final.*``, views in
-       ``build/psr_engine/views/base/``)
+   * - Base layout, revision 2 (``build/psr_engine/rev2/base.*``, views in
+       ``build/psr_engine/views/rev2_base/``)
      - the current top-level floorplan, with the panel on the south side of
        the block
      - scanout bus on the south edge; capture and descriptor budget 5.8 ns
-   * - ECO layout (``build/psr_engine/eco/eco2.*``, views in
-       ``build/psr_engine/views/eco/``)
+   * - ECO layout, revision 2 (``build/psr_engine/rev2/eco.*``, views in
+       ``build/psr_engine/views/rev2_eco/``)
      - the revised top-level floorplan, with the panel on the east side
      - scanout bus on the east edge (second ECO); capture and descriptor
        budget 6.85 ns (first ECO)
+
+Release 1.1's layouts (``build/psr_engine/final.*`` and
+``build/psr_engine/eco/eco2.*``, views in ``views/base/`` and ``views/eco/``)
+are still built, as the start of revision 2, and are not for integration.
 
 The ECO layout is the base with the two ECOs of the specification (section
 ECOs) applied. Its outline, SRAMs, clock tree and every pin other than the 21
@@ -196,6 +204,31 @@ netlist they show as cells that drive nothing, and the spare flip-flops as
 registers whose only load is a scan input; an equivalence run of your own on
 the block's netlist must let them stand unmatched.
 
+Release 1.2 against 1.1
+-----------------------
+
+For software, an AXI4-Lite write or read of a word address that names no
+register (0x034 to 0xFFC) now answers SLVERR (2'b10) on B or R, and ``ID``
+reads 0x50535202. Every listed register still answers OKAY, read-only ones
+included. The read data of an unmapped address stays zero and such a write has
+no effect, as before. A driver that probes past the register table must take
+the error.
+
+For the top level, ``s_axi_bresp[1]`` and ``s_axi_rresp[1]`` are no longer
+tied low: each comes from a register of the AXI domain through the same output
+buffer as before, with the same budget as the other AXI4-Lite outputs, and the
+Liberty views have arcs for them. Bit 0 of both stays low. The die, the pins,
+the grid and its feed points, the SRAMs and the clock tree are those of
+release 1.1, and the LEF of each revised layout equals release 1.1's byte for
+byte, so a top level placed with 1.1's LEF needs no change of floorplan. Take
+the revised Liberty views for timing.
+
+The change uses 23 spare gates and 2 spare flip-flops of ``clk_axi`` in the
+two clusters under the AXI4-Lite pins (specification, section ECOs, Revision 2
+in metal). Those flip-flops now hold the response bits and stay on chain 14,
+so the chains' lengths are unchanged. The other 970 spares are still tied and
+open.
+
 Release 1.1 against 1.0
 -----------------------
 
@@ -221,9 +254,11 @@ What the block leaves to the top level
 Views
 -----
 
-``make views`` writes the hand-off views of both layouts, ``make views-base``
-or ``make views-eco`` of one, into ``build/psr_engine/views/base/`` and
-``build/psr_engine/views/eco/``:
+``make views-rev2`` writes the hand-off views of both revised layouts,
+``make views-rev2-base`` or ``make views-rev2-eco`` of one, into
+``build/psr_engine/views/rev2_base/`` and ``build/psr_engine/views/rev2_eco/``
+(``make views`` writes those of release 1.1 into ``views/base/`` and
+``views/eco/`` of the build folder):
 
 .. list-table::
    :header-rows: 1
@@ -255,5 +290,7 @@ exceptions with a ``-to`` point are not carried into the models. All of
 them are internal clock-domain crossings, so the port arcs are complete.
 
 The LEF and the three Liberty models of each layout are also kept in the
-repository under ``views/base/`` and ``views/eco/``, as generated files; the
-sign-off run compares them with freshly built ones.
+repository under ``views/rev2_base/`` and ``views/rev2_eco/`` (release 1.1's
+under ``views/base/`` and ``views/eco/``), as generated files written by
+``make commit-views-rev2`` and ``make commit-views``; the sign-off run
+compares them with freshly built ones.

@@ -918,3 +918,104 @@ spanned 18.90 um to 69.30 um. Because the positions follow from the outline and 
 registers, the same rule places the bus on another floorplan.
 The layer, the pitch, the order and the port buffer are set in one place at
 the top of the second ECO's script.
+
+Revision 2 in metal
+```````````````````
+
+Release 1.2 answers SLVERR (2'b10) to an AXI4-Lite access of an unmapped word
+address and reads ``ID`` as 0x50535202, as the interface specification states
+in its section AXI4-Lite. The base layers of release 1.1 are kept: the change
+is made in Metal1 to Metal5 and their vias alone, on both databases that ship,
+the base and the database after both ECOs. No cell is added, moved, resized or
+removed, fill and decaps included. The RTL, the reference model and the bench
+of the change are a patch in ``eco/rev2/`` that make applies to a copy of
+``rtl/`` and ``tb/`` in the build folder, so ``make`` still builds the
+release 1.1 databases, and the change starts from them.
+
+The revised RTL adds two registers of the AXI domain, ``write_error`` and
+``read_error``. Each is cleared by the domain's synchronous reset, loads the
+unmapped decode of its address with the transfer (``do_write`` or the read
+address acceptance) and holds it while the response waits, and drives bit 1 of
+``s_axi_bresp`` or ``s_axi_rresp``. Bit 0 of both stays tied low. A word
+address is unmapped when bits 9:4 of the word index are not all zero, or bits
+3:2 are both one and bits 1:0 not both zero (indices 13 to 15). ``ID`` changes
+in bits 1:0 only, so the patch clears bit 0 and sets bit 1 of the read data
+register's next value when the read of index 0 is accepted.
+
+The make stage ``rev2`` builds the change on each database in four steps.
+
+1. The revised RTL is synthesized as the base was and compared with the
+   release 1.1 netlist register by register. The points that differ must be
+   exactly the two response bits, the next values of ``s_axi_rdata[0]`` and
+   ``s_axi_rdata[1]``, and the two new registers (``eco/rev2/changes.txt``).
+2. The patch logic (``eco/rev2/slverr_patch.sv``) reads 20 taps, each given
+   as a function of the release 1.1 registers and ports
+   (``eco/rev2/taps.txt``). The tap finder simulates the database's netlist
+   on random patterns with every register and SRAM output free and the scan
+   controls at 0, takes the nets whose value equals a tap's or its
+   complement, and proves the nearest one over every value of the free nets
+   that it and the tap read. A register pin's tap is that pin's own net, so a
+   hold buffer ahead of the pin stays in the path.
+3. The patch is mapped onto the masters of the spare gates. The o21ai is
+   left out of the mapping because with it the patch needs nine NAND2 and the
+   two clusters under the AXI4-Lite pins hold eight.
+4. Each cell of the patch goes to the free spare of its master nearest to
+   the points it connects to, the spare flip-flops of ``clk_axi`` nearest to
+   the two response port buffers take ``write_error`` and ``read_error``, and
+   those buffers move from the tie that held them low to the flip-flops'
+   outputs. The nets whose pins changed are routed again, globally and in
+   detail, on Metal1 to Metal5.
+
+The spares in use are the same on both databases (build ``build12``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Used
+     - Cluster 43 (y 1,818 um)
+     - Cluster 44 (y 1,920 um)
+     - Left free in the two clusters
+   * - ``sg13g2_nand2_1``
+     - 7
+     - 3
+     - 4
+     - 1
+   * - ``sg13g2_nor2_1``
+     - 8
+     - 4
+     - 4
+     - 0
+   * - ``sg13g2_inv_1``
+     - 5
+     - 2
+     - 3
+     - 3
+   * - ``sg13g2_a21oi_1``
+     - 3
+     - 1
+     - 2
+     - 1
+   * - ``sg13g2_sdfrbpq_1`` (``clk_axi``)
+     - 2
+     - 0
+     - 2
+     - 2
+   * - ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``,
+       ``sg13g2_buf_2``
+     - 0
+     - 0
+     - 0
+     - 4 each
+
+The farthest spare in use lies 164 um from a cell that the patch serves.
+73 pin connections change on 52 nets, each listed with its pins in the
+stage's ``*.nets.txt``, and every spare in use, with its function pins, in
+``*.spares.txt``. Both spare flip-flops keep their clock leaf, their scan
+enable and their place on chain 14. In shift they pass the chain's data as
+before. In capture they take the response bits that the patch gives them, so
+a test pattern now sees the unmapped decode at their ``D``.
+
+A later change near the AXI4-Lite registers finds one NAND2 and no NOR2
+left in the two clusters. The next ones in bank6's channel are in cluster 42
+at y 1,217 um, 600 um south, beyond the 230 um that a spare drives alone.

@@ -140,8 +140,11 @@ What is checked in every run
        after ``rst_axi_n`` falls to the second edge after it rises.
    * - AXI4-Lite
      - R follows the accepted address in the next cycle, B within two cycles
-       of the later of address and data, responses are OKAY, and a held
-       response does not change.
+       of the later of address and data, and a held response does not change.
+       The response is OKAY for a listed register and, from revision 2,
+       SLVERR for an unmapped word address, as the model's response map gives
+       it for the accepted address. Release 1.1's bench expects OKAY
+       everywhere.
    * - Store
      - After each batch of rectangles, ``MERGE_COUNT``, ``FREE_COUNT``, the
        sticky bits of ``STATUS`` and ``FAIL_LINE`` equal the model's.
@@ -237,6 +240,19 @@ Runs
        event against its clear (the bit is lost only if it was never seen),
        and ``UNDERRUN`` while the core is held in reset.
      -
+   * - ``+test=slverr`` (revision 2)
+     - ``ID`` reads 0x50535202. Every unmapped word address from 0x034 to
+       0xFFC written with ones and read back (zero data, SLVERR), with address
+       bits 1:0 and the strobes varied, each followed by a read and a write of
+       a listed register (OKAY, no change), and all 13 registers checked after
+       the sweep. Address before data, data before address and both together;
+       a write and a read accepted in the same cycle (listed and unmapped in
+       both orders, a read-only register with an unmapped address, both
+       unmapped); and a write and a read offered in the first AXI cycle after
+       each reset alone and all together. While a valid is low the master
+       shows an address of the other kind on its bus, so a response taken
+       from anything but the accepted address is wrong.
+     -
    * - ``+test=dsc``
      - Ten invalid descriptors (odd edges, empty and reversed ranges, edges past
        800 and 480), each setting ``DSC_ERR`` with no pixels taken, reserved
@@ -245,6 +261,29 @@ Runs
        of one line in a row and two of another, and random valid gaps on both
        channels with invalid descriptors in between.
      -
+
+Revision 2 bench
+----------------
+
+The bench of revision 2 is the patch ``eco/rev2/slverr.patch`` applied, with
+the RTL change, to a copy of ``tb/`` in ``build/psr_engine/rev2/src/``. It adds
+the model's response map (``axi_response``, with its own check at the start of
+``regs``), the master's response checks and the ``slverr`` run, and changes
+``ID_VALUE``. The revised sign-off configurations run it, with every run of the
+table, on the revised RTL and netlists (design file ``eco/rev2/design.json``).
+``make rev2-bench-old`` runs ``slverr`` on the RTL of release 1.1 in the
+simulator and must see it fail, and then pass on the revised RTL. On release
+1.1 it fails first on ``ID`` and then on the first unmapped write::
+
+    MISMATCH slverr at 5732.407 ns (core cycle 545): ID: register 000 reads 50535201, expected 50535202 (mask ffffffff)
+    MISMATCH slverr at 73855.679 ns (core cycle 7016): write to 034 answered 0, expected 2
+
+Eight faults put into the ports of a copy of the bench's DUT connection (the
+response taken from the live address bus on either channel, bit 0 set with
+SLVERR, address bit 11 ignored, the response of the previous write, the read
+channel always OKAY, unmapped writes reaching a register and unmapped reads
+returning a register's data) were each caught by ``slverr``. That copy is not
+kept in the repository.
 
 Segment protocol cases
 ----------------------
