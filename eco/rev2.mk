@@ -213,3 +213,12 @@ release-1.1-check: $(BUILD_DIR)/final.gds $(ECO_DIR)/eco2.odb
 release-1.1-digests: $(BUILD_DIR)/final.gds $(ECO_DIR)/eco2.odb
 	echo "# Release 1.1 layouts, written by make release-1.1-digests from the build of 804639b" > $(RELEASE_11_DIGESTS)
 	sha256sum $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(ECO_DIR)/eco2.def $(ECO_DIR)/eco2.v >> $(RELEASE_11_DIGESTS)
+
+
+# Pictures of both revised layouts for the README, drawn as those of release 1.1
+.PHONY: rev2-pictures
+rev2-pictures: $(REV_DIR)/base.odb $(REV_DIR)/eco.odb flow/picture.tcl
+	STAGE=rev2/base PICTURE=runs/psr_engine_layout.png PICTURE_UM_PER_PIXEL=5 \
+	  $(VIEWER_RUN) -log $(REV_DIR)/picture_base.log flow/picture.tcl > /dev/null
+	STAGE=rev2/eco PICTURE=runs/psr_engine_eco_layout.png PICTURE_UM_PER_PIXEL=5 \
+	  $(VIEWER_RUN) -log $(REV_DIR)/picture_eco.log flow/picture.tcl > /dev/null
