@@ -31,12 +31,21 @@ proc find_net {name} {
   return $net
 }
 
-# Cell that drives a net, or its port
-proc driver_point {net} {
+# Cell that drives a net, or ""
+proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [centre_of [$iterm getInst]]
+      return [$iterm getInst]
     }
+  }
+  return ""
+}
+
+# Place of a net's driver, or of its port
+proc driver_point {net} {
+  set driver [driver_of $net]
+  if {$driver ne ""} {
+    return [centre_of $driver]
   }
   foreach bterm [$net getBTerms] {
     lassign [$bterm getFirstPinLocation] found x y
@@ -154,13 +163,7 @@ foreach target $targets {
   switch [lindex $target 0] {
     flop {
       lassign $target kind name patch_port role output
-      set port_net [find_net $output]
-      set buffer ""
-      foreach iterm [$port_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set buffer [$iterm getInst]
-        }
-      }
+      set buffer [driver_of [find_net $output]]
       if {$buffer eq ""} {
         error "eco: no cell drives $output"
       }
@@ -294,15 +297,11 @@ foreach target $targets {
   if {[lindex $target 0] eq "flop"} {
     set name [lindex $target 1]
     set net [find_net [lindex [dict get $taps tap_$name] 0]]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set inst [$iterm getInst]
-        lassign [centre_of $inst] x y
-        set d_net [[$inst findITerm D] getNet]
-        puts $report [format "%s sg13g2_sdfrbpq_1 %.2f %.2f %s D=%s,Q=%s" [$inst getName] \
-                        [microns $x] [microns $y] $name [$d_net getName] [$net getName]]
-      }
-    }
+    set inst [driver_of $net]
+    lassign [centre_of $inst] x y
+    set d_net [[$inst findITerm D] getNet]
+    puts $report [format "%s sg13g2_sdfrbpq_1 %.2f %.2f %s D=%s,Q=%s" [$inst getName] \
+                    [microns $x] [microns $y] $name [$d_net getName] [$net getName]]
   }
 }
 close $report
