@@ -350,6 +350,36 @@ gcell edges over the adjusted capacity after global routing.
      - 0
      - 1.221
      - 65.7 %
+   * - Release 1.2 build, build12 (revision 2 on both 1.1 databases, own checks)
+     - engine, 1.1 netlist with 23 spare gates and 2 spare flip-flops in use
+     - GDS
+     - +0.30
+     - 0
+     - +0.12
+     - 0
+     - 0
+     - 1.221
+     - 65.7 %
+   * - Sign-off full12 (revised base, SIGNOFF PASS, recorded)
+     - engine, revision 2
+     - sign-off
+     - +0.287
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 1.221
+     - 65.7 %
+   * - Sign-off eco12 (revised ECO database, SIGNOFF PASS, recorded)
+     - engine, revision 2
+     - sign-off
+     - +0.287
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - 1.222
+     - 65.7 %
 
 For the arrangements, WNS is the worst core setup after the clock tree on
 estimated wires; the other clock groups of each are in the record. The worst
