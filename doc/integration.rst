@@ -124,9 +124,9 @@ is balanced to the same insertion target. The clock tree is the same in both
 layouts: ``clk_core`` has 1.87 ns of insertion and 0.20 ns of skew at the slow
 corner, 0.75 ns and 0.10 ns at the fast corner, and the worst clock-tree
 transition is 0.185 ns against the 0.20 ns limit in both modes' constraints,
-on the slow corner's wires (``make check-clocks`` and ``make eco-checks`` in
-the release run that the README names). Release 1.0's tree had 2.34 ns and
-0.22 ns at the slow corner.
+on the slow corner's wires (``make rev2-checks`` in the release run that the
+README names). Revision 2 leaves the tree as release 1.1 built it. Release
+1.0's tree had 2.34 ns and 0.22 ns at the slow corner.
 
 Resets
 ------
