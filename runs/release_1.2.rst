@@ -345,6 +345,48 @@ shift through all 16 chains (``rev2-scan-sim``), the four-state check
 (``rev2-xcheck``, 9,640 cycles, no unknown control output) and equivalence
 with the revised RTL (``rev2-equiv``).
 
+Release runs
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What
+     - Result
+     - Time
+   * - ``full12``
+     - whole sign-off of the revised base, ``--record``
+     - SIGNOFF PASS, 31 checks, record written
+     - 63 min, beside ``eco12``
+   * - ``eco12``
+     - whole sign-off of the revised ECO database, ``--record``
+     - SIGNOFF PASS, 31 checks, record written
+     - 63 min
+   * - ``rel12``
+     - ``make signoff``, clean clone of ``6355bda`` beside the locked
+       limits, empty HOME
+     - 34 of 34 steps; the 1.1 layouts and netlists equal their digests;
+       both revised layouts SIGNOFF PASS against their records (record 19 of
+       19 each), their DEFs equal to those of ``full12`` and ``eco12`` byte
+       for byte
+     - 82 min, beside ``ci12``
+   * - ``ci12``
+     - ``.ci/run``, clean clone of ``789c3cb``, empty HOME, ``CI=true``
+     - ``ci: 29 passed, 0 failed``
+     - 113 min, beside the three runs above
+
+``ci12`` ran on ``789c3cb``. Until the release commit ``6355bda`` the flow
+then changed only in the rule that draws the README's pictures and in the
+metal-only change script, where a net's driver is found in one place; the
+revised DEFs stayed equal byte for byte. From ``rel12``'s log::
+
+    rel12: start 09:40:35
+    SIGNOFF PASS psr_engine_rev2: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS psr_engine_eco_rev2: 32 passed; not applicable: levels, faults
+    signoff: 34 passed, 0 failed
+    rel12: end 11:02:51 exit 0
+
 Not done
 --------
 

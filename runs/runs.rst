@@ -380,6 +380,16 @@ gcell edges over the adjusted capacity after global routing.
      - 0
      - 1.222
      - 65.7 %
+   * - Release run rel12, make signoff in a clean clone of 6355bda (1.1 digests matched, both revised SIGNOFF PASS, records matched)
+     - engine, revision 2
+     - sign-off
+     - +0.287
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 1.221
+     - 65.7 %
 
 For the arrangements, WNS is the worst core setup after the clock tree on
 estimated wires; the other clock groups of each are in the record. The worst

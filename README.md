@@ -43,7 +43,14 @@ typical and fast corners, with records (runs `full12` and `eco12`): the base
 against the locked limits, the ECO database with ECO 1's and ECO 2's targets
 ahead of them, each with `[frozen]` base layers, ports, pins, outline and
 clock tree against its 1.1 start. `signoff/pending` is empty.
-RELEASE_RUNS
+The release run `rel12`, `make signoff` in a clean clone of `6355bda`
+beside the locked limits with an empty HOME, rebuilt the 1.1 layouts to their
+digests, made revision 2 on both and passed all 34 of its steps in 82
+minutes, both revised layouts `SIGNOFF PASS` against their records (their
+DEFs equal those of `full12` and `eco12` byte for byte). `.ci/run` passed in a
+clean clone of `789c3cb` (`ci12`, 29 passed in 113 minutes, beside the two
+sign-off runs and `rel12`). Later commits change only documents and run
+records (run record Release 1.2).
 Release 1.1 was commit `804639b` (run record Release 1.1), release 1.0
 commit `744ca0b`.
 
@@ -166,7 +173,7 @@ The block is built by make from its own checkout and the installed tools:
 | `make probes` | the probe test: slice clock gates, link-table rotation, bank reads past a stream's end, the fetch invariant |
 | `make model` | the Murphi models of the segment protocol (outside CI, a few minutes) |
 | `make ci` | the landing checks, as `.ci/run` calls them |
-| `make signoff` | rebuilds the 1.1 layouts from a clean build folder and checks their digests, makes revision 2 on both, runs every own check, writes the views and signs off both revised layouts side by side (REL_TIME) |
+| `make signoff` | rebuilds the 1.1 layouts from a clean build folder and checks their digests, makes revision 2 on both, runs every own check, writes the views and signs off both revised layouts side by side (82 minutes on 8 threads in `rel12`) |
 
 The test command is `make ci`. Sign-off is the installed `signoff` command,
 which this project needs: `signoff run signoff/psr_engine_rev2.toml` judges
