@@ -43,6 +43,7 @@ typical and fast corners, with records (runs `full12` and `eco12`): the base
 against the locked limits, the ECO database with ECO 1's and ECO 2's targets
 ahead of them, each with `[frozen]` base layers, ports, pins, outline and
 clock tree against its 1.1 start. `signoff/pending` is empty.
+
 The release run `rel12`, `make signoff` in a clean clone of `6355bda`
 beside the locked limits with an empty HOME, rebuilt the 1.1 layouts to their
 digests, made revision 2 on both and passed all 34 of its steps in 82
@@ -50,8 +51,7 @@ minutes, both revised layouts `SIGNOFF PASS` against their records (their
 DEFs equal those of `full12` and `eco12` byte for byte). `.ci/run` passed in a
 clean clone of `789c3cb` (`ci12`, 29 passed in 113 minutes, beside the two
 sign-off runs and `rel12`). Later commits change only documents and run
-records (run record Release 1.2).
-Release 1.1 was commit `804639b` (run record Release 1.1), release 1.0
+records (run record Release 1.2). Release 1.1 was commit `804639b` (run record Release 1.1), release 1.0
 commit `744ca0b`.
 
 To rebuild from a clean checkout, run `make signoff`: it rebuilds the 1.1
