@@ -268,7 +268,7 @@ probes-bad:
 # Landing checks: the flow at full size, own checks and the sign-off groups that CI runs
 CI_STEPS ?= final checks check-cases spares-bad xcheck xcheck-bad probes probes-bad scan-sim scan-sim-bad equiv \
   equiv-layout ci-function early layout-signoff eco2 eco-checks eco-count eco-count-bad eco-scan-sim \
-  eco-equiv rev2 rev2-checks rev2-spares-bad rev2-scan-sim rev2-xcheck rev2-equiv rev2-function \
+  eco-equiv rev2 rev2-checks rev2-spares-bad rev2-bad rev2-scan-sim rev2-xcheck rev2-equiv rev2-function \
   rev2-layout-signoff
 
 ci-function:
@@ -280,7 +280,7 @@ ci-function:
 SIGNOFF_STEPS ?= clean-flow final checks check-cases spares-bad xcheck xcheck-bad probes probes-bad scan-sim \
   scan-sim-bad equiv equiv-layout equiv-bad power-sources eco2 release-1.1-check eco-checks eco-count \
   eco-count-bad eco-scan-sim eco-equiv eco-equiv-bad eco-timing rev2-bench-old rev2 rev2-checks \
-  rev2-spares-bad rev2-scan-sim rev2-xcheck rev2-equiv rev2-timing views-rev2 rev2-signoff
+  rev2-spares-bad rev2-bad rev2-scan-sim rev2-xcheck rev2-equiv rev2-timing views-rev2 rev2-signoff
 
 full-signoff: $(BUILD_DIR)/final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full

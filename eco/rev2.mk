@@ -222,3 +222,23 @@ rev2-pictures: $(REV_DIR)/base.odb $(REV_DIR)/eco.odb flow/picture.tcl
 	  $(VIEWER_RUN) -log $(REV_DIR)/picture_base.log flow/picture.tcl > /dev/null
 	STAGE=rev2/eco PICTURE=runs/psr_engine_eco_layout.png PICTURE_UM_PER_PIXEL=5 \
 	  $(VIEWER_RUN) -log $(REV_DIR)/picture_eco.log flow/picture.tcl > /dev/null
+
+# The change's own checks on bad inputs: the comparison against a plan that leaves out a
+# changed point, and the tap finder on a tap that an AOI matches on every random pattern
+# but not in its truth table
+.PHONY: rev2-bad
+rev2-bad: $(REV_DIR)/compare/changes.txt
+	@echo "rev2-bad: the change's comparison against a plan without s_axi_rdata[1]"
+	@if tclsh tools/eqcheck_changes.tcl $(REV_DIR)/compare/run.log tests/cases/rev2_changes_short.txt \
+	  $(REV_DIR)/compare/changes_bad.txt > $(REV_DIR)/changes_bad.log 2>&1; then \
+	  cat $(REV_DIR)/changes_bad.log; echo "rev2-bad: the comparison passed its bad plan"; exit 1; fi
+	@grep FAIL $(REV_DIR)/changes_bad.log
+	@grep -q 'FAIL differs u_axi.s_axi_rdata\[1\].*is not in the plan' $(REV_DIR)/changes_bad.log
+	@echo "rev2-bad: a tap that only random patterns match"
+	@if python3 eco/rev2/find_taps.py --netlist $(BUILD_DIR)/final.v --def $(BUILD_DIR)/final.def \
+	  --liberty $(CELL_SLOW_LIB) $(MACRO_SLOW_LIBS) --taps tests/cases/rev2_taps_near.txt --targets eco/rev2/targets.txt \
+	  --hold scan_en=0 test_mode=0 --patch eco/rev2/slverr_patch.sv --out $(REV_DIR)/taps_bad.txt \
+	  --wrapper $(REV_DIR)/taps_bad.sv > $(REV_DIR)/taps_bad.log 2>&1; then \
+	  cat $(REV_DIR)/taps_bad.log; echo "rev2-bad: the tap finder passed its bad tap"; exit 1; fi
+	@grep FAIL $(REV_DIR)/taps_bad.log
+	@grep -q 'FAIL rare_read: none of .* refuted' $(REV_DIR)/taps_bad.log && echo "rev2-bad: both failed as expected"

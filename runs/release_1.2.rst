@@ -345,6 +345,21 @@ shift through all 16 chains (``rev2-scan-sim``), the four-state check
 (``rev2-xcheck``, 9,640 cycles, no unknown control output) and equivalence
 with the revised RTL (``rev2-equiv``).
 
+Checks of the change on bad inputs
+``````````````````````````````````
+
+``make rev2-bad``, added after the release commit and run in ``make ci`` and
+``make signoff``, gives the comparison a plan without ``s_axi_rdata[1]`` and
+the tap finder a tap that the wrong AOI of the first fault matches on every
+random pattern, widened by a read that no pattern hits. Both fail::
+
+    changes: FAIL differs u_axi.s_axi_rdata[1]$_DFFE_PP_:data is not in the plan
+    taps: FAIL rare_read: none of 3 candidates is proved, 1 refuted
+    rev2-bad: both failed as expected
+
+Of the three candidates, the AOI was refuted and two were not decided, since
+they and the tap read more than 22 free nets.
+
 Release runs
 ------------
 

@@ -50,8 +50,9 @@ digests, made revision 2 on both and passed all 34 of its steps in 82
 minutes, both revised layouts `SIGNOFF PASS` against their records (their
 DEFs equal those of `full12` and `eco12` byte for byte). `.ci/run` passed in a
 clean clone of `789c3cb` (`ci12`, 29 passed in 113 minutes, beside the two
-sign-off runs and `rel12`). Later commits change only documents and run
-records (run record Release 1.2). Release 1.1 was commit `804639b` (run record Release 1.1), release 1.0
+sign-off runs and `rel12`). Later commits add the bad-input test `make
+rev2-bad` of the change's comparison and tap finder to `make ci` and `make
+signoff`, and change documents and run records (run record Release 1.2). Release 1.1 was commit `804639b` (run record Release 1.1), release 1.0
 commit `744ca0b`.
 
 To rebuild from a clean checkout, run `make signoff`: it rebuilds the 1.1
@@ -112,7 +113,7 @@ slew in both modes at both corners, the spare and decap check with the spares
 in use, and equivalence of each revised netlist with the revised RTL. The
 change's comparison with the 1.1 netlist finds exactly its planned points, and
 the 1.1 layouts rebuild to their digests. Each own check is seen to fail on
-its bad input (`make check-cases`, `spares-bad`, `rev2-spares-bad`,
+its bad input (`make check-cases`, `spares-bad`, `rev2-spares-bad`, `rev2-bad`,
 `xcheck-bad`, `scan-sim-bad`, `equiv-bad`, `probes-bad`, `eco-count-bad`,
 `eco-equiv-bad`, and `rev2-bench-old` for the revised bench).
 
@@ -163,7 +164,7 @@ The block is built by make from its own checkout and the installed tools:
 | `make eco-count`, `eco-equiv`, `eco-checks`, `eco-scan-sim`, `eco-timing` | the ECOs' instance count, equivalence, layout checks, scan shift and timing |
 | `make rev2` | revision 2 on both 1.1 databases into `build/psr_engine/rev2/`: the revised RTL synthesized and compared with 1.1's netlist, the patch mapped onto spares, the touched nets routed again |
 | `make rev2-checks`, `rev2-equiv`, `rev2-scan-sim`, `rev2-xcheck`, `rev2-timing` | the own layout checks, equivalence with the revised RTL, scan shift, four-state check and timing of both revised databases |
-| `make rev2-bench-old`, `rev2-spares-bad` | the revised bench failing on the 1.1 RTL, and the spare check failing on the 1.1 layout taken as if its spares were in use |
+| `make rev2-bench-old`, `rev2-spares-bad`, `rev2-bad` | the revised bench failing on the 1.1 RTL, the spare check failing on the 1.1 layout taken as if its spares were in use, and the change's comparison and tap finder failing on a short plan and a tap that only random patterns match |
 | `make views-rev2` | the hand-off views of both revised layouts: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC of each mode (`make views` for those of 1.1) |
 | `make paths` | the worst setup and hold path of each clock group on the final layout |
 | `make checks` | the project's own utilization, floorplan, scan, clock, spare and decap checks of the layout |
