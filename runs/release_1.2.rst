@@ -405,8 +405,11 @@ revised DEFs stayed equal byte for byte. From ``rel12``'s log::
 Not done
 --------
 
-- The kit's extra DRC rules were not run on the revised layouts. The change
-  adds wires on Metal1 to Metal5 only, which the main deck checks.
+- The kit's extra DRC rules pass on the revised base (``drc_extra12``,
+  ``--only drc`` with ``-D layout=rev2/base``, 3 cores, 103 minutes,
+  ``PASS drc 3 of 3``). The same run on the revised ECO layout
+  (``drc_extra_eco12``) had not ended when this record was written, so it is
+  not counted; the main deck of ``eco12`` passes there.
 - The remaining spares near the AXI4-Lite registers are one NAND2, no NOR2,
   three inverters, one AOI, four each of OAI, mux, XOR and buffer, and two
   ``clk_axi`` flip-flops (specification, Revision 2 in metal).
