@@ -391,6 +391,11 @@ Release runs
      - ``ci: 29 passed, 0 failed``
      - 113 min, beside the three runs above
 
+The kit's extra DRC rules pass on both revised layouts: ``drc_extra12``
+(``--only drc``, ``-D layout=rev2/base``, 3 cores, 103 minutes, ``PASS drc 3
+of 3``) and ``drc_extra_eco12`` (``-D layout=rev2/eco``, 101 minutes, ``PASS
+drc 3 of 3``), side by side with each other.
+
 ``ci12`` ran on ``789c3cb``. Until the release commit ``6355bda`` the flow
 then changed only in the rule that draws the README's pictures and in the
 metal-only change script, where a net's driver is found in one place; the
@@ -405,11 +410,7 @@ revised DEFs stayed equal byte for byte. From ``rel12``'s log::
 Not done
 --------
 
-- The kit's extra DRC rules pass on the revised base (``drc_extra12``,
-  ``--only drc`` with ``-D layout=rev2/base``, 3 cores, 103 minutes,
-  ``PASS drc 3 of 3``). The same run on the revised ECO layout
-  (``drc_extra_eco12``) had not ended when this record was written, so it is
-  not counted; the main deck of ``eco12`` passes there.
+- Density rules were not run, as in release 1.1.
 - The remaining spares near the AXI4-Lite registers are one NAND2, no NOR2,
   three inverters, one AOI, four each of OAI, mux, XOR and buffer, and two
   ``clk_axi`` flip-flops (specification, Revision 2 in metal).

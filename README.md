@@ -52,7 +52,8 @@ DEFs equal those of `full12` and `eco12` byte for byte). `.ci/run` passed in a
 clean clone of `789c3cb` (`ci12`, 29 passed in 113 minutes, beside the two
 sign-off runs and `rel12`). Later commits add the bad-input test `make
 rev2-bad` of the change's comparison and tap finder to `make ci` and `make
-signoff`, and change documents and run records (run record Release 1.2). Release 1.1 was commit `804639b` (run record Release 1.1), release 1.0
+signoff`, and change documents and run records (run record Release 1.2). The kit's extra DRC rules pass on both
+revised layouts (`drc_extra12`, `drc_extra_eco12`). Release 1.1 was commit `804639b` (run record Release 1.1), release 1.0
 commit `744ca0b`.
 
 To rebuild from a clean checkout, run `make signoff`: it rebuilds the 1.1
@@ -92,7 +93,7 @@ record Release 1.2, and those of 1.0 in the run record Release 1.1.
 | Scanout latency | at most 8 core cycles | 8 | the same RTL | bench `latency`, `full12` |
 | Static IR drop | 3% per rail | 0.43% (5.1 mV) worst rail (estimate) | 0.43% (estimate) | `full12`, `eco12` |
 | Power | | 50.4 mW on the workload (estimate) | 50.4 mW (estimate) | `full12`, `eco12` |
-| DRC, LVS, antennas, routing | clean | clean, the kit's extra rules too | clean; the kit's extra rules on 1.1's ECO layout | `full12`, `eco12`; extra rules `drc_extra12` (revised base), `drc_extra_eco11` |
+| DRC, LVS, antennas, routing | clean | clean, the kit's extra rules too | clean, the kit's extra rules too | `full12`, `eco12`; extra rules `drc_extra12`, `drc_extra_eco12` |
 
 The IR-drop and power figures rest on the SRAMs' typical and abstract views
 and are estimates. Wire length is 4.74 m on the base and 4.75 m after the
@@ -124,10 +125,6 @@ Open, and what limits each:
   `clk_axi` flip-flops are left in the two clusters under the pins; the next
   NAND2 and NOR2 in bank6's channel are 600 um south (specification, Revision
   2 in metal).
-- The kit's extra DRC rules pass on the revised base (`drc_extra12`, 103
-  minutes on 3 cores); on the revised ECO layout they were still running when
-  this release was recorded (`drc_extra_eco12`), so there they stand on 1.1's
-  ECO layout only.
 - Spare reach: in bank6's channel south of the AXI4-Lite pins and beside the
   link table's west edge, registers of five control units lie 283 to 361 um
   from the nearest spare, beyond the 230 um that a spare gate drives alone; a
