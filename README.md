@@ -185,7 +185,7 @@ the locked targets and the frozen items of the 1.1 ECO layout,
 `signoff/psr_engine.toml` and `signoff/psr_engine_eco.toml` judge the two
 release 1.1 layouts, and
 `signoff/psr_engine_drc_extra.toml` runs the kit's extra DRC rules with
-`--only drc` (97 minutes on 3 cores in `drc_extra11`; `-D layout=eco/eco2`
+`--only drc` (103 minutes on 3 cores in `drc_extra12` with `-D layout=rev2/base`; `-D layout=rev2/eco`
 for the ECO layout). Open items stand in
 `signoff/pending`, which is empty. The tools behind each flow step,
 their versions and their options are described in `tools/README.rst`.
