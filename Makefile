@@ -40,7 +40,6 @@ export SHIFT_SDC_FILE := constraints/psr_engine_shift.sdc
 
 # ECOs on the routed base
 include eco/eco.mk
-include eco/rev2.mk
 
 .PHONY: synth floorplan place cts route final views views-base views-eco commit-views timing paths checks check-utilization check-floorplan check-clocks \
         check-cases clean-flow
@@ -186,7 +185,7 @@ clean-flow:
 	rm -rf $(BUILD_DIR)
 
 # Segment protocol models, outside CI
-.PHONY: model bench early layout-signoff xcheck xcheck-bad signoff ci ci-function full-signoff
+.PHONY: model bench early layout-signoff xcheck xcheck-bad signoff ci ci-function full-signoff signoff-both
 
 model:
 	$(MAKE) -C model
@@ -267,23 +266,30 @@ probes-bad:
 
 # Landing checks: the flow at full size, own checks and the sign-off groups that CI runs
 CI_STEPS ?= final checks check-cases spares-bad xcheck xcheck-bad probes probes-bad scan-sim scan-sim-bad equiv \
-  equiv-layout ci-function early layout-signoff eco2 eco-checks eco-count eco-count-bad eco-scan-sim \
-  eco-equiv rev2 rev2-checks rev2-spares-bad rev2-bad rev2-scan-sim rev2-xcheck rev2-equiv rev2-function \
-  rev2-layout-signoff
+  equiv-layout ci-function early layout-signoff eco2 eco-checks eco-count eco-count-bad eco-scan-sim eco-equiv \
+  eco-layout-signoff
 
 ci-function:
 	$(MAKE) bench FUNCTION_CHECKS=lock,design,bench,coverage,mutants
 
-# Sign-off from a clean build: the release 1.1 layouts rebuilt and matched to their
-# digests, the revision 2 change on both, every sign-off check of the two revised databases
-# and the own checks
+# Sign-off from a clean build: the base and both ECOs, every own check, the views and
+# every sign-off check of the base and of the layout after both ECOs
 SIGNOFF_STEPS ?= clean-flow final checks check-cases spares-bad xcheck xcheck-bad probes probes-bad scan-sim \
-  scan-sim-bad equiv equiv-layout equiv-bad power-sources eco2 release-1.1-check eco-checks eco-count \
-  eco-count-bad eco-scan-sim eco-equiv eco-equiv-bad eco-timing rev2-bench-old rev2 rev2-checks \
-  rev2-spares-bad rev2-bad rev2-scan-sim rev2-xcheck rev2-equiv rev2-timing views-rev2 rev2-signoff
+  scan-sim-bad equiv equiv-layout equiv-bad power-sources eco2 eco-checks eco-count eco-count-bad eco-scan-sim \
+  eco-equiv eco-equiv-bad eco-timing views signoff-both
 
 full-signoff: $(BUILD_DIR)/final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full
+
+# Both whole sign-off runs side by side, each on half the cores
+SIGNOFF_BOTH_CORES ?= 7
+
+signoff-both: $(BUILD_DIR)/final.gds $(ECO_DIR)/eco2.gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_BOTH_CORES) --out build/signoff/full > build/signoff_full.log 2>&1 & \
+	base=$$!; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_BOTH_CORES) --out build/signoff/eco_full > build/signoff_eco_full.log 2>&1; \
+	eco=$$?; wait $$base; base=$$?; \
+	tail -n 1 build/signoff_full.log build/signoff_eco_full.log; test $$base -eq 0 && test $$eco -eq 0
 
 signoff:
 	@passed=0; failed=0; \

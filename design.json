@@ -88,7 +88,8 @@
       "+test=resets",
       "+test=fill",
       "+test=regs",
-      "+test=dsc"
+      "+test=dsc",
+      "+test=slverr"
     ],
     "timescale": "1ns/1ps"
   },

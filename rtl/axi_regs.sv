@@ -66,7 +66,7 @@ module axi_regs
   localparam logic [9:0] REG_V_SYNC      = 10'h00B;
   localparam logic [9:0] REG_CONFIG      = 10'h00C;
 
-  localparam logic [31:0] BLOCK_ID = 32'h5053_5201;
+  localparam logic [31:0] BLOCK_ID = 32'h5053_5202;
 
   // Write channel state
   logic        aw_held;
@@ -84,12 +84,16 @@ module axi_regs
   logic [9:0]  write_index;
   logic [31:0] write_data;
   logic [3:0]  write_strb;
+  logic        write_unmapped;
+  logic        write_error;
 
   // Read channel state
   logic        ar_take;
   logic        read_response_next;
   logic [9:0]  read_index;
   logic [31:0] read_value;
+  logic        read_unmapped;
+  logic        read_error;
 
   // Registers
   logic [2:0]  status_sticky;
@@ -156,7 +160,18 @@ module axi_regs
     end
   end
 
-  assign s_axi_bresp = 2'b00;
+  // Answer SLVERR for a word address past the last register
+  assign write_unmapped = write_index > REG_CONFIG;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_error <= 1'b0;
+    end else if (do_write) begin
+      write_error <= write_unmapped;
+    end
+  end
+
+  assign s_axi_bresp = {write_error, 1'b0};
 
   // Decode the write
   for (genvar i = 0; i < 4; i++) begin : g_byte_mask
@@ -309,6 +324,16 @@ module axi_regs
     end
   end
 
-  assign s_axi_rresp = 2'b00;
+  assign read_unmapped = read_index > REG_CONFIG;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_error <= 1'b0;
+    end else if (ar_take) begin
+      read_error <= read_unmapped;
+    end
+  end
+
+  assign s_axi_rresp = {read_error, 1'b0};
 
 endmodule

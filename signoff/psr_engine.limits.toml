@@ -84,3 +84,19 @@ max = 2520
 [[goal]]
 figure = "bench_scanout_latency_cycles"
 max = 8
+
+# Power on the sustained workload, typical corner, averaged over the whole run
+[power]
+mode = "func"
+corner = "typ_1p20V_25C"
+workload = "+test=workload"
+from_ns = 0
+
+[[goal]]
+figure = "power_mw"
+max = 38.0
+
+# Length of the workload run, 4,287,732 ns in release 1.2, so that no window shortens it
+[[goal]]
+figure = "workload_ns"
+min = 4100000

@@ -90,8 +90,8 @@ reason = "no writable register field uses these bits"
 
 [[allow]]
 what = "constant_output"
-names = ["s_axi_bresp", "s_axi_rresp"]
-reason = "every AXI4-Lite response is OKAY"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "bit 0 of every AXI4-Lite response is 0, since the slave answers only OKAY (2'b00) or SLVERR (2'b10)"
 
 # Crossings to and from the panel clock
 [[crossing]]

@@ -21,6 +21,24 @@ package psr_model_pkg;
 
   typedef enum int {MERGE_OK, MERGE_FAIL, MERGE_UNDECIDED} merge_outcome_t;
 
+  // AXI4-Lite responses
+  localparam bit [1:0] RESP_OKAY = 2'b00;
+  localparam bit [1:0] RESP_SLVERR = 2'b10;
+  localparam int REGISTER_WORDS = 13;
+
+  // register words 0 to 12
+  function automatic int register_word(bit [11:0] address);
+    return int'(address[11:2]);
+  endfunction
+
+  function automatic bit register_listed(bit [11:0] address);
+    return register_word(address) < REGISTER_WORDS;
+  endfunction
+
+  function automatic bit [1:0] axi_response(bit [11:0] address);
+    return register_listed(address) ? RESP_OKAY : RESP_SLVERR;
+  endfunction
+
   // pixel fields
   function automatic int component(pixel_t pixel, int colour);
     return int'((pixel >> (12 - 6 * colour)) & 18'h3F);
@@ -542,6 +560,13 @@ package psr_model_pkg;
         expect_true(words.size() == 1 && words[0] == 64'hC47B_1400_0000_0000,
                     $sformatf("word packing of one red step: %h", words[0]));
       end
+
+      // check the response map
+      expect_true(axi_response(12'h000) == RESP_OKAY && axi_response(12'h030) == RESP_OKAY &&
+                  axi_response(12'h033) == RESP_OKAY, "listed registers answer OKAY");
+      expect_true(axi_response(12'h034) == RESP_SLVERR && axi_response(12'h035) == RESP_SLVERR &&
+                  axi_response(12'h800) == RESP_SLVERR && axi_response(12'hFFF) == RESP_SLVERR,
+                  "unmapped words answer SLVERR");
 
       // check segment sizes
       for (int x = 0; x < COLUMNS; x++) line[x] = make_pixel(10, 20, 30);

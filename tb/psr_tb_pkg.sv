@@ -27,6 +27,7 @@ package psr_tb_pkg;
     virtual psr_axi_if bus;
     bit busy;
     bit aborted;
+    bit decoy_addresses;
     longint last_write_cycle;
     longint last_read_cycle;
 
@@ -34,8 +35,18 @@ package psr_tb_pkg;
       bus = bus_value;
       busy = 0;
       aborted = 0;
+      decoy_addresses = 0;
       last_write_cycle = 0;
       last_read_cycle = 0;
+    endfunction
+
+    // With decoy_addresses, an address bus whose valid is low shows an address
+    // of the other kind, so that a response taken from anything but the
+    // accepted address shows up as a wrong response.
+    function bit [11:0] shown_address(bit [11:0] address, bit valid);
+      if (valid || !decoy_addresses) return address;
+      if (psr_model_pkg::register_listed(address)) return address | 12'h800;
+      return 12'(address % 12'h034);
     endfunction
 
     task acquire();
@@ -52,8 +63,11 @@ package psr_tb_pkg;
       bit b_seen;
       int cycle;
       int b_wait;
+      bit [1:0] expected_resp;
+      bit [1:0] first_resp;
       acquire();
       epoch = bus.reset_epoch;
+      expected_resp = psr_model_pkg::axi_response(address);
       aw_done = 0;
       w_done = 0;
       cycle = 0;
@@ -64,7 +78,7 @@ package psr_tb_pkg;
       // address and data, each after its own delay
       forever begin
         bus.awvalid = !aw_done && cycle >= aw_delay;
-        bus.awaddr = address;
+        bus.awaddr = shown_address(address, bus.awvalid);
         bus.wvalid = !w_done && cycle >= w_delay;
         bus.wdata = data;
         bus.wstrb = strobe;
@@ -85,12 +99,14 @@ package psr_tb_pkg;
       end
       last_write_cycle = core_cycle;
       bus.awvalid = 1'b0;
+      bus.awaddr = shown_address(address, 1'b0);
       bus.wvalid = 1'b0;
       bus.bready = (b_delay == 0);
 
-      // response in the next cycle or the one after
+      // response in the next cycle or the one after, from this write's address
       b_wait = 0;
       b_seen = 0;
+      first_resp = '0;
       while (!aborted) begin
         @(posedge bus.clk);
         b_wait++;
@@ -99,12 +115,15 @@ package psr_tb_pkg;
           break;
         end
         if (b_seen && !bus.bvalid) fail("bvalid fell before bready");
+        if (b_seen && bus.bvalid && bus.bresp != first_resp) fail("bresp changed while bvalid waited for bready");
         if (bus.bvalid && !b_seen) begin
           b_seen = 1;
+          first_resp = bus.bresp;
           if (b_wait > 2) fail($sformatf("B response %0d cycles after the write to %03h was accepted", b_wait, address));
         end
         if (bus.bvalid && bus.bready) begin
-          if (bus.bresp != 2'b00) fail($sformatf("write to %03h answered %0d", address, bus.bresp));
+          if (bus.bresp != expected_resp)
+            fail($sformatf("write to %03h answered %0d, expected %0d", address, bus.bresp, expected_resp));
           break;
         end
         if (b_wait > 1000) begin
@@ -127,8 +146,11 @@ package psr_tb_pkg;
       int r_wait;
       bit r_seen;
       bit [31:0] first_data;
+      bit [1:0] expected_resp;
+      bit [1:0] first_resp;
       acquire();
       epoch = bus.reset_epoch;
+      expected_resp = psr_model_pkg::axi_response(address);
       cycle = 0;
       data = '0;
       aborted = 0;
@@ -152,12 +174,14 @@ package psr_tb_pkg;
       last_read_cycle = core_cycle;
       #(DRIVE);
       bus.arvalid = 1'b0;
+      bus.araddr = shown_address(address, 1'b0);
       bus.rready = (r_delay == 0);
 
-      // data in the cycle after the address was taken, held until rready
+      // data and response in the cycle after the address was taken, held until rready
       r_wait = 0;
       r_seen = 0;
       first_data = '0;
+      first_resp = '0;
       while (!aborted) begin
         @(posedge bus.clk);
         r_wait++;
@@ -167,14 +191,17 @@ package psr_tb_pkg;
         end
         if (r_seen && !bus.rvalid) fail("rvalid fell before rready");
         if (r_seen && bus.rvalid && bus.rdata != first_data) fail("rdata changed while rvalid waited for rready");
+        if (r_seen && bus.rvalid && bus.rresp != first_resp) fail("rresp changed while rvalid waited for rready");
         if (bus.rvalid && !r_seen) begin
           r_seen = 1;
           first_data = bus.rdata;
+          first_resp = bus.rresp;
           if (r_wait != 1) fail($sformatf("R response %0d cycles after the read of %03h was accepted", r_wait, address));
         end
         if (bus.rvalid && bus.rready) begin
           data = bus.rdata;
-          if (bus.rresp != 2'b00) fail($sformatf("read of %03h answered %0d", address, bus.rresp));
+          if (bus.rresp != expected_resp)
+            fail($sformatf("read of %03h answered %0d, expected %0d", address, bus.rresp, expected_resp));
           break;
         end
         if (r_wait > 1000) begin
@@ -190,30 +217,35 @@ package psr_tb_pkg;
       busy = 0;
     endtask
 
-    // Offer a write and a read of one register together; order is the read's
-    // acceptance cycle less the write's.
-    task write_read(bit [11:0] address, bit [31:0] data, int read_delay,
-                    output bit [31:0] read_data, output int order);
+    // Offer a write and a read together; order is the read's acceptance cycle
+    // less the write's. With at_once, the call follows a clock edge and
+    // drives in that cycle.
+    task write_read(bit [11:0] write_address, bit [31:0] data, bit [11:0] read_address, int read_delay,
+                    output bit [31:0] read_data, output int order, input bit at_once = 0);
       int aw_edge;
       int w_edge;
       int ar_edge;
       int edge_count;
       bit b_done;
       bit r_done;
+      bit [1:0] expected_bresp;
+      bit [1:0] expected_rresp;
       acquire();
       aw_edge = -1;
       w_edge = -1;
       ar_edge = -1;
       edge_count = 0;
-      @(posedge bus.clk);
+      expected_bresp = psr_model_pkg::axi_response(write_address);
+      expected_rresp = psr_model_pkg::axi_response(read_address);
+      if (!at_once) @(posedge bus.clk);
       #(DRIVE);
-      bus.awaddr = address;
       bus.wdata = data;
       bus.wstrb = 4'hF;
-      bus.araddr = address;
       bus.awvalid = 1'b1;
       bus.wvalid = 1'b1;
       bus.arvalid = (read_delay == 0);
+      bus.awaddr = write_address;
+      bus.araddr = shown_address(read_address, bus.arvalid);
       while ((aw_edge < 0 || w_edge < 0 || ar_edge < 0) && edge_count < 100) begin
         @(posedge bus.clk);
         edge_count++;
@@ -224,6 +256,8 @@ package psr_tb_pkg;
         bus.awvalid = aw_edge < 0;
         bus.wvalid = w_edge < 0;
         bus.arvalid = ar_edge < 0 && edge_count >= read_delay;
+        bus.awaddr = shown_address(write_address, bus.awvalid);
+        bus.araddr = shown_address(read_address, bus.arvalid);
       end
       bus.bready = 1'b1;
       bus.rready = 1'b1;
@@ -233,10 +267,18 @@ package psr_tb_pkg;
       while ((!b_done || !r_done) && edge_count < 200) begin
         @(posedge bus.clk);
         edge_count++;
-        if (bus.bvalid) b_done = 1;
+        if (bus.bvalid && !b_done) begin
+          b_done = 1;
+          if (bus.bresp != expected_bresp)
+            fail($sformatf("write to %03h with a read of %03h answered %0d, expected %0d", write_address,
+                           read_address, bus.bresp, expected_bresp));
+        end
         if (bus.rvalid && !r_done) begin
           r_done = 1;
           read_data = bus.rdata;
+          if (bus.rresp != expected_rresp)
+            fail($sformatf("read of %03h with a write to %03h answered %0d, expected %0d", read_address,
+                           write_address, bus.rresp, expected_rresp));
         end
         #(DRIVE);
         bus.bready = !b_done;

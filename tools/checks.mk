@@ -18,6 +18,3 @@ EQUIV_DIFFERENCE := NOT-EQUIVALENT
 PROBE_THREADS ?= 4
 PROBE_SIM = $(SIM) sim -DFUNCTIONAL -DPSR_PROBES --timescale 1ns/1ps --top psr_engine_tb \
   --threads $(PROBE_THREADS) --seed 1
-
-# Revision 2 bench runs in the simulator, on at most four threads
-REV_BENCH_SIM = $(SIM) sim -DFUNCTIONAL --timescale 1ns/1ps --top psr_engine_tb --threads 4 --seed 1

@@ -5,9 +5,6 @@ SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 
-# Patch of a metal-only change, mapped onto the spare cells' masters
-PATCH_SYNTH_RUN = $(SYNTH) tools/patch_synth.tcl
-
 # Placement, clock tree and routing
 PNR := laypnr
 PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(NUM_THREADS)

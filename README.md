@@ -9,60 +9,31 @@ slices per line.
 
 Two layouts are delivered: the base layout, and the layout after the two
 ECOs of the specification (capture and descriptor budget raised to 6.85 ns;
-scanout bus moved to the east edge), each in revision 2. The integration
-notes say which to take.
+scanout bus moved to the east edge). The integration notes say which to take.
 
-| Base layout, revision 2 | After both ECOs, revision 2 |
+| Base layout | After both ECOs |
 |---|---|
 | ![Layout of psr_engine](runs/psr_engine_layout.png) | ![Layout of psr_engine after both ECOs](runs/psr_engine_eco_layout.png) |
 
-## Release 1.2
+## Releases
 
-Release 1.2 is commit `6355bda`. It makes one functional change, revision 2,
-in Metal1 to Metal5 and their vias alone, on both release 1.1 databases:
+| Release | Commit | What it holds |
+|---|---|---|
+| 1.0 | `744ca0b` | the base closed at the 64% outline, both ECOs |
+| 1.1 | `804639b` | spare cells and decaps, both layouts closed again |
+| 1.2 | `6355bda` | revision 2 (SLVERR for unmapped AXI4-Lite addresses, `ID` 0x50535202) made in metal on spare cells of both 1.1 layouts |
 
-- An AXI4-Lite write or read of a word address that names no register
-  (0x034 to 0xFFC) answers SLVERR (2'b10) on B or R; every listed register
-  answers OKAY, the read data of an unmapped address stays zero and such a
-  write has no effect. `ID` reads 0x50535202 (interface specification,
-  AXI4-Lite).
-- The change is built from 23 spare gates and 2 spare `clk_axi` flip-flops
-  of the two clusters under the AXI4-Lite pins, by the make stage `rev2`
-  (specification, ECOs, Revision 2 in metal). No cell is added, moved,
-  resized or removed, fill and decaps included; 73 pin connections change on
-  52 nets. The pins, the grid, the outline and the clock tree are those of
-  1.1, and the LEFs equal 1.1's byte for byte.
-- `rtl/`, `tb/` and `design.json` stay on release 1.1, so make still builds
-  the 1.1 databases as the change's start. The RTL, model and bench change
-  is the patch `eco/rev2/slverr.patch`, applied to a copy in the build
-  folder and named by `eco/rev2/design.json`. The revised bench fails on the
-  1.1 RTL (`make rev2-bench-old`).
+Each release rebuilds from its own commit with `make signoff` in a clean
+clone. The latest release is 1.2, commit `6355bda`; its figures and runs are
+in the run record Release 1.2.
 
-Both revised databases give `SIGNOFF PASS` in both modes at the slow,
-typical and fast corners, with records (runs `full12` and `eco12`): the base
-against the locked limits, the ECO database with ECO 1's and ECO 2's targets
-ahead of them, each with `[frozen]` base layers, ports, pins, outline and
-clock tree against its 1.1 start. `signoff/pending` is empty.
-
-The release run `rel12`, `make signoff` in a clean clone of `6355bda`
-beside the locked limits with an empty HOME, rebuilt the 1.1 layouts to their
-digests, made revision 2 on both and passed all 34 of its steps in 82
-minutes, both revised layouts `SIGNOFF PASS` against their records (their
-DEFs equal those of `full12` and `eco12` byte for byte). `.ci/run` passed in a
-clean clone of `789c3cb` (`ci12`, 29 passed in 113 minutes, beside the two
-sign-off runs and `rel12`). Later commits add the bad-input test `make
-rev2-bad` of the change's comparison and tap finder to `make ci` and `make
-signoff`, and change documents and run records (run record Release 1.2). The kit's extra DRC rules pass on both
-revised layouts (`drc_extra12`, `drc_extra_eco12`). Release 1.1 was commit `804639b` (run record Release 1.1), release 1.0
-commit `744ca0b`.
-
-To rebuild from a clean checkout, run `make signoff`: it rebuilds the 1.1
-databases and checks them against their digests
-(`runs/release_1.1.sha256`), makes revision 2 on both, runs every own check
-and writes the views, and signs off both revised databases side by side.
-The databases are `build/psr_engine/rev2/base.*` and
-`build/psr_engine/rev2/eco.*`, and the views
-`build/psr_engine/views/rev2_base/` and `build/psr_engine/views/rev2_eco/`.
+main now holds revision 2 in the source: the SLVERR answer is part of `rtl/`,
+the testbench and reference model check it (`slverr` run), and the metal-only
+stage, its configurations and views are gone. `make signoff` builds the base
+and the layout after both ECOs from this source. The work on main toward
+release 2.0 gates the clocks to cut the power on the sustained workload to at
+most 38.0 mW (specification, Power); until that release the figures below are
+those of release 1.2.
 
 ## Targets and results
 
@@ -161,10 +132,6 @@ The block is built by make from its own checkout and the installed tools:
 | `make final` | synthesis, floorplan, scan insertion, placement, clock tree, routing and GDS into `build/psr_engine/` (about 2 minutes on 8 threads) |
 | `make eco1`, `make eco2` | the two ECOs on the routed base, each into its own database in `build/psr_engine/eco/` |
 | `make eco-count`, `eco-equiv`, `eco-checks`, `eco-scan-sim`, `eco-timing` | the ECOs' instance count, equivalence, layout checks, scan shift and timing |
-| `make rev2` | revision 2 on both 1.1 databases into `build/psr_engine/rev2/`: the revised RTL synthesized and compared with 1.1's netlist, the patch mapped onto spares, the touched nets routed again |
-| `make rev2-checks`, `rev2-equiv`, `rev2-scan-sim`, `rev2-xcheck`, `rev2-timing` | the own layout checks, equivalence with the revised RTL, scan shift, four-state check and timing of both revised databases |
-| `make rev2-bench-old`, `rev2-spares-bad`, `rev2-bad` | the revised bench failing on the 1.1 RTL, the spare check failing on the 1.1 layout taken as if its spares were in use, and the change's comparison and tap finder failing on a short plan and a tap that only random patterns match |
-| `make views-rev2` | the hand-off views of both revised layouts: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC of each mode (`make views` for those of 1.1) |
 | `make paths` | the worst setup and hold path of each clock group on the final layout |
 | `make checks` | the project's own utilization, floorplan, scan, clock, spare and decap checks of the layout |
 | `make check-cases`, `make spares-bad` | show that each own check fails on its bad input in `tests/cases/`, and the spare check on a layout without bank6's channel's spares |
@@ -173,22 +140,19 @@ The block is built by make from its own checkout and the installed tools:
 | `make probes` | the probe test: slice clock gates, link-table rotation, bank reads past a stream's end, the fetch invariant |
 | `make model` | the Murphi models of the segment protocol (outside CI, a few minutes) |
 | `make ci` | the landing checks, as `.ci/run` calls them |
-| `make signoff` | rebuilds the 1.1 layouts from a clean build folder and checks their digests, makes revision 2 on both, runs every own check, writes the views and signs off both revised layouts side by side (82 minutes on 8 threads in `rel12`) |
+| `make views` | the hand-off views of both layouts: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC of each mode |
+| `make signoff` | builds the base and both ECOs from a clean build folder, runs every own check, writes the views and signs off both layouts side by side |
 
 The test command is `make ci`. Sign-off is the installed `signoff` command,
-which this project needs: `signoff run signoff/psr_engine_rev2.toml` judges
-the revised base against the locked targets in
-`signoff/psr_engine.limits.toml` and the frozen items of the 1.1 base,
-`signoff run signoff/psr_engine_eco_rev2.toml` judges the revised layout after
-both ECOs against the ECO targets in `signoff/psr_engine_eco.limits.toml`,
-the locked targets and the frozen items of the 1.1 ECO layout,
-`signoff/psr_engine.toml` and `signoff/psr_engine_eco.toml` judge the two
-release 1.1 layouts, and
-`signoff/psr_engine_drc_extra.toml` runs the kit's extra DRC rules with
-`--only drc` (103 minutes on 3 cores in `drc_extra12` with `-D layout=rev2/base`; `-D layout=rev2/eco`
-for the ECO layout). Open items stand in
-`signoff/pending`, which is empty. The tools behind each flow step,
-their versions and their options are described in `tools/README.rst`.
+which this project needs: `signoff run signoff/psr_engine.toml` judges the
+base against the locked targets in `signoff/psr_engine.limits.toml`, and
+`signoff run signoff/psr_engine_eco.toml` judges the layout after both ECOs
+against the ECO targets in `signoff/psr_engine_eco.limits.toml`, the locked
+targets and the frozen items of the base. `signoff/psr_engine_drc_extra.toml`
+runs the kit's extra DRC rules with `--only drc` (`-D layout=eco/eco2` for
+the ECO layout). Open items stand in `signoff/pending`. The tools behind each
+flow step, their versions and their options are described in
+`tools/README.rst`.
 
 ## Documents
 
