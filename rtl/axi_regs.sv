@@ -5,6 +5,7 @@ module axi_regs
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // AXI4-Lite slave
   input  logic        s_axi_awvalid,

@@ -5,6 +5,7 @@ module bank_xbar
 (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       scan_en,
 
   // merge decoder reads
   input  logic [SLICES-1:0]          mr_req,

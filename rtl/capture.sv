@@ -5,6 +5,7 @@ module capture
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      scan_en,
   input  logic                      init_done,
 
   // capture stream and sideband pins

@@ -1,4 +1,4 @@
-// Slice clock gate
+// Clock gate
 
 module clock_gate (
   input  logic clk,

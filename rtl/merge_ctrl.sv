@@ -5,6 +5,7 @@ module merge_ctrl
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      scan_en,
 
   // line jobs from capture
   input  logic                      job_valid,

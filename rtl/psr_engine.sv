@@ -205,6 +205,7 @@ module psr_engine
   capture u_capture (
     .clk             (clk_core),
     .rst             (rst_core),
+    .scan_en         (scan_en),
     .init_done       (!init_busy),
     .cap_valid       (cap_valid),
     .cap_ready       (cap_ready),
@@ -237,6 +238,7 @@ module psr_engine
   merge_ctrl u_merge (
     .clk               (clk_core),
     .rst               (rst_core),
+    .scan_en           (scan_en),
     .job_valid         (job_valid),
     .job_ready         (job_ready),
     .job_line          (job_line),
@@ -285,6 +287,7 @@ module psr_engine
   seg_alloc u_alloc (
     .clk           (clk_core),
     .rst           (rst_core),
+    .scan_en       (scan_en),
     .init_busy     (init_busy),
     .free_count    (free_count),
     .so_dir_req    (so_dir_req),
@@ -334,6 +337,7 @@ module psr_engine
   bank_xbar u_xbar (
     .clk       (clk_core),
     .rst       (rst_core),
+    .scan_en   (scan_en),
     .mr_req    (mr_req),
     .mr_seg    (mr_seg),
     .mr_word   (mr_word),
@@ -434,6 +438,7 @@ module psr_engine
   scanout_ctrl u_scanout (
     .clk            (clk_core),
     .rst            (rst_core),
+    .scan_en        (scan_en),
     .line_req       (line_req),
     .line_req_num   (line_req_num),
     .line_ack       (line_ack),
@@ -533,6 +538,7 @@ module psr_engine
   axi_regs u_axi (
     .clk                    (clk_axi),
     .rst                    (rst_axi),
+    .scan_en                (scan_en),
     .s_axi_awvalid          (s_axi_awvalid),
     .s_axi_awready          (s_axi_awready),
     .s_axi_awaddr           (s_axi_awaddr),
@@ -575,6 +581,7 @@ module psr_engine
   timing_gen u_timing (
     .clk               (clk_panel),
     .rst               (rst_panel),
+    .scan_en           (scan_en),
     .so_enable_async   (so_enable),
     .h_total           (h_total),
     .h_sync_start      (h_sync_start),

@@ -5,6 +5,7 @@ module scanout_ctrl
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      scan_en,
 
   // line request from the panel domain
   input  logic                      line_req,

@@ -5,6 +5,7 @@ module seg_alloc
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      scan_en,
   output logic                      init_busy,
   output logic [10:0]               free_count,
 

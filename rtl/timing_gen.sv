@@ -5,6 +5,7 @@ module timing_gen
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // configuration from the AXI clock
   input  logic        so_enable_async,
