@@ -7,6 +7,7 @@ module bank_port
 ) (
   input  logic                         clk,
   input  logic                         rst,
+  input  logic                         scan_en,
 
   // requests that target this bank
   input  logic [PORTS-1:0]             hit,
@@ -84,6 +85,7 @@ module bank_port
 
   sram_bank u_sram (
     .clk   (clk),
+    .scan_en (scan_en),
     .en    (bank_en),
     .we    (bank_we),
     .addr  (bank_addr),

@@ -98,6 +98,7 @@ module bank_xbar
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     bank_port u_port (
       .clk   (clk),
+      .scan_en (scan_en),
       .rst   (rst),
       .hit   (bank_hit[b]),
       .addr  (port_addr),

@@ -443,6 +443,7 @@ module capture
 
     sram_capture u_sram (
       .clk   (clk),
+      .scan_en (scan_en),
       .en    (en),
       .we    (write),
       .addr  (addr),

@@ -467,6 +467,7 @@ module psr_engine
   for (genvar b = 0; b < 2; b++) begin : g_scanout
     sram_scanout u_buffer (
       .wr_clk  (clk_core),
+      .scan_en (scan_en),
       .wr_en   (so_wr_en[b]),
       .wr_addr (so_wr_addr),
       .wr_data (so_wr_data),

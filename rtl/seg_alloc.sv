@@ -124,6 +124,7 @@ module seg_alloc
   // Directory
   seg_dir u_dir (
     .clk            (clk),
+    .scan_en        (scan_en),
     .rst            (rst),
     .init_busy      (init_busy),
     .so_req         (so_dir_req),
@@ -151,6 +152,7 @@ module seg_alloc
 
   seg_link u_link (
     .clk       (clk),
+    .scan_en   (scan_en),
     .rst       (rst),
     .own_req   (own_req),
     .own_we    (own_we),

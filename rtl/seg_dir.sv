@@ -3,6 +3,7 @@
 module seg_dir (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   output logic        init_busy,
 
   // scanout read
@@ -76,6 +77,7 @@ module seg_dir (
 
   sram_dir u_sram (
     .clk   (clk),
+    .scan_en (scan_en),
     .en    (en),
     .we    (we),
     .addr  (addr),

@@ -5,6 +5,7 @@ module seg_link
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      scan_en,
 
   // allocator access, always served first
   input  logic                      own_req,
@@ -106,6 +107,7 @@ module seg_link
 
   sram_link u_sram (
     .clk   (clk),
+    .scan_en (scan_en),
     .en    (en),
     .we    (we),
     .addr  (seg[10:1]),

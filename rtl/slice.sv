@@ -178,6 +178,7 @@ module slice
     .DEPTH (3)
   ) u_merge_decoder (
     .clk            (gclk),
+    .scan_en        (scan_en),
     .rst            (rst),
     .start_valid    (merge_accept),
     .start_ready    (merge_decoder_ready),
@@ -209,6 +210,7 @@ module slice
     .DEPTH (3)
   ) u_capture (
     .clk          (gclk),
+    .scan_en      (scan_en),
     .rst          (rst),
     .start        (merge_accept),
     .start_first  (x0_clamped),
@@ -229,6 +231,7 @@ module slice
   // substitute the rectangle's columns
   slice_merge u_merge (
     .clk         (gclk),
+    .scan_en     (scan_en),
     .rst         (rst),
     .start       (merge_accept),
     .start_x0    (x0_relative),
@@ -253,6 +256,7 @@ module slice
     .INDEX (INDEX)
   ) u_encoder (
     .clk           (gclk),
+    .scan_en       (scan_en),
     .rst           (rst),
     .line_valid    (pending),
     .line_head     (pending_head),
@@ -287,6 +291,7 @@ module slice
     .DEPTH (2)
   ) u_scanout_decoder (
     .clk            (gclk),
+    .scan_en        (scan_en),
     .rst            (rst),
     .start_valid    (so_start_valid & ~rst),
     .start_ready    (scanout_ready),

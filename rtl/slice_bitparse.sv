@@ -3,6 +3,7 @@
 module slice_bitparse (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        start,
   input  logic        start_read,

@@ -5,6 +5,7 @@ module slice_capture_reader #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        start,
   input  logic [9:0]  start_first,

@@ -6,6 +6,7 @@ module slice_decoder #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        start_valid,
   output logic        start_ready,
@@ -69,6 +70,7 @@ module slice_decoder #(
     .DEPTH (DEPTH)
   ) u_fetch (
     .clk            (clk),
+    .scan_en        (scan_en),
     .rst            (rst),
     .start          (start & start_read),
     .start_head     (start_head),
@@ -97,6 +99,7 @@ module slice_decoder #(
 
   slice_bitparse u_parse (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rst           (rst),
     .start         (start),
     .start_read    (start_read),
@@ -120,6 +123,7 @@ module slice_decoder #(
 
   slice_expander u_expand (
     .clk          (clk),
+    .scan_en      (scan_en),
     .rst          (rst),
     .start        (start),
     .busy         (expand_busy),

@@ -7,6 +7,7 @@ module slice_encoder
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        line_valid,
   input  logic [10:0] line_head,
@@ -275,6 +276,7 @@ module slice_encoder
 
   slice_packer u_pack (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rst           (rst),
     .begin_line    (begin_line),
     .chunk_valid   (chunk_valid),
@@ -295,6 +297,7 @@ module slice_encoder
     .INDEX (INDEX)
   ) u_write (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rst           (rst),
     .begin_line    (begin_line),
     .head_seg      (head_seg),

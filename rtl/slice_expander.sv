@@ -3,6 +3,7 @@
 module slice_expander (
   input  logic       clk,
   input  logic       rst,
+  input  logic       scan_en,
 
   input  logic       start,
   output logic       busy,

@@ -8,6 +8,7 @@ module slice_fetch
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        start,
   input  logic [10:0] start_head,

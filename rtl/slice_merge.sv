@@ -5,6 +5,7 @@ module slice_merge
 (
   input  logic       clk,
   input  logic       rst,
+  input  logic       scan_en,
 
   input  logic       start,
   input  logic [7:0] start_x0,

@@ -3,6 +3,7 @@
 module slice_packer (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        begin_line,
 

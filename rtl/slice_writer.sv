@@ -7,6 +7,7 @@ module slice_writer
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        begin_line,
   input  logic [10:0] head_seg,

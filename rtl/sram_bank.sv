@@ -2,6 +2,7 @@
 
 module sram_bank (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        en,
   input  logic        we,
   input  logic [10:0] addr,

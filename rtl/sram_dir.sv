@@ -2,6 +2,7 @@
 
 module sram_dir (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        en,
   input  logic        we,
   input  logic [8:0]  addr,

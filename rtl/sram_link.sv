@@ -2,6 +2,7 @@
 
 module sram_link (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        en,
   input  logic        we,
   input  logic [9:0]  addr,

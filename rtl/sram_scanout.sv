@@ -2,6 +2,7 @@
 
 module sram_scanout (
   input  logic        wr_clk,
+  input  logic        scan_en,
   input  logic        wr_en,
   input  logic [8:0]  wr_addr,
   input  logic [31:0] wr_data,
