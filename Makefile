@@ -41,7 +41,7 @@ export SHIFT_SDC_FILE := constraints/psr_engine_shift.sdc
 # ECOs on the routed base
 include eco/eco.mk
 
-.PHONY: synth floorplan place cts route final views views-base views-eco commit-views timing paths checks check-utilization check-floorplan check-clocks \
+.PHONY: synth floorplan place cts route final views views-base views-eco commit-views timing paths checks check-utilization check-floorplan check-clocks check-gates \
         check-cases clean-flow
 
 synth: $(BUILD_DIR)/synth.v
@@ -122,7 +122,7 @@ CHECK_PLACED ?= $(BUILD_DIR)/final.odb
 CHECK_CLOCKS ?= $(BUILD_DIR)/final.odb
 CHECK_SPEF ?= $(BUILD_DIR)/final.spef
 
-checks: check-utilization check-floorplan check-clocks check-spares
+checks: check-utilization check-floorplan check-clocks check-spares check-gates
 
 check-utilization:
 	LAYOUT=$(CHECK_PLACED) $(PNR_RUN) scripts/utilization.tcl | grep -E '^check:|^Error'
@@ -138,14 +138,19 @@ check-spares:
 
 # The spares of bank6's channel taken out of a copy of the layout: the check must fail
 spares-bad: $(BUILD_DIR)/final.odb
-	@echo "spares-bad: the spare clusters of bank6's channel removed"
+	@echo "spares-bad: the spare clusters of bank6's channel removed, a spare flop behind a clock gate"
 	LAYOUT=$(BUILD_DIR)/final.odb BAD_LAYOUT=$(BUILD_DIR)/spares_bad.odb $(PNR_RUN) tests/spares/remove_spares.tcl \
 	  | grep -E '^spares-bad|^Error'
 	@if $(MAKE) --no-print-directory check-spares CHECK_PLACED=$(BUILD_DIR)/spares_bad.odb DECAP_LIST= \
 	  > $(BUILD_DIR)/spares_bad.log 2>&1; then grep '^check:' $(BUILD_DIR)/spares_bad.log; \
 	  echo "spares-bad: the check passed its bad input"; exit 1; fi
 	@grep 'FAIL' $(BUILD_DIR)/spares_bad.log | head -8
-	@grep -q 'FAIL.*clk_axi' $(BUILD_DIR)/spares_bad.log && echo "spares-bad: failed as expected"
+	@grep -q 'FAIL.*clk_axi' $(BUILD_DIR)/spares_bad.log && grep -q 'FAIL.*clocked through the clock gate' \
+	  $(BUILD_DIR)/spares_bad.log && echo "spares-bad: failed as expected"
+
+# Clock gates by unit and the flip-flops behind them
+check-gates:
+	LAYOUT=$(CHECK_PLACED) $(PNR_RUN) scripts/clock_gate_report.tcl | grep -E '^check:|^Error'
 
 check-floorplan:
 	LAYOUT=$(CHECK_PLACED) $(PNR_RUN) scripts/check_floorplan.tcl | grep -E '^check:|^Error'
@@ -179,6 +184,9 @@ check-cases: | $(BUILD_DIR)
 	$(call expect_failure,clock pins over a clock-path slew limit of 0.06 ns,FAIL slew .* at u_first/CLK,\
 	  DESIGN=clock_late SDC_FILE=tests/cases/clock_slew.sdc CORNER=slow LAYOUT=tests/cases/clock_late.v \
 	  $(PNR_RUN) scripts/clock_report.tcl)
+	$(call expect_failure,clock gates without a test enable and without loads,FAIL u_held_gate/SCE is not on scan_en,\
+	  DESIGN=gate_unscanned LAYOUT=tests/cases/gate_unscanned.v $(PNR_RUN) scripts/clock_gate_report.tcl)
+	@grep -q 'FAIL u_idle_gate clocks no register' $(BUILD_DIR)/check_case.log
 	@echo "check-cases: each check failed on its bad input"
 
 clean-flow:

@@ -5,7 +5,11 @@ load_design place
 read_constraints
 set_dont_use $dont_use
 
-# Build the trees
+# Put each clock gate at the centre of its loads
+place_clock_gates
+detailed_placement
+
+# Build the trees, below every gate too
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
   {*}$clock_tree_options

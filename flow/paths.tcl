@@ -5,12 +5,12 @@ set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
 load_design $stage
 set ::clock_tree_built 1
 read_constraints
-# The final layout is timed on its extraction with each corner's capacitance factor.
+# A routed layout is timed on its extraction with each corner's capacitance factor.
 # PATHS_SPEF_SLOW and PATHS_SPEF_FAST time it on other corner SPEFs as they are, such as
 # the sign-off command's, to compare extractions
-if {$stage eq "final"} {
-  set spef_slow [expr {[info exists ::env(PATHS_SPEF_SLOW)] ? $::env(PATHS_SPEF_SLOW) : "$build/final.spef"}]
-  set spef_fast [expr {[info exists ::env(PATHS_SPEF_FAST)] ? $::env(PATHS_SPEF_FAST) : "$build/final.spef"}]
+if {$stage eq "final" || [file exists $build/$stage.spef]} {
+  set spef_slow [expr {[info exists ::env(PATHS_SPEF_SLOW)] ? $::env(PATHS_SPEF_SLOW) : "$build/$stage.spef"}]
+  set spef_fast [expr {[info exists ::env(PATHS_SPEF_FAST)] ? $::env(PATHS_SPEF_FAST) : "$build/$stage.spef"}]
   foreach spef [list $spef_slow $spef_fast] {
     if {![file exists $spef]} { error "paths: no SPEF $spef" }
   }
@@ -77,4 +77,12 @@ foreach {check corner} {setup slow hold fast hold slow} {
   report_group panel $check $corner -from [registers_of clk_panel] -to [registers_of clk_panel]
   report_group inputs $check $corner -from [all_inputs]
   report_group outputs $check $corner -to [all_outputs]
+  foreach clock {clk_core clk_axi clk_panel} {
+    set enables [clock_gate_enables $clock]
+    if {![llength $enables]} {
+      puts "paths: enable_$clock $check $corner none"
+      continue
+    }
+    report_group enable_$clock $check $corner -to $enables
+  }
 }

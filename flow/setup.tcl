@@ -51,6 +51,7 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 source flow/corner_rc.tcl
 source flow/spares.tcl
 source flow/decaps.tcl
+source flow/clock_gates.tcl
 
 # Leaves of at most 8 sinks for the kit's fanout limit, which binds clock nets too
 set clock_tree_options {-sink_clustering_size 8 -sink_clustering_max_diameter 80}

@@ -132,7 +132,26 @@ foreach inst [concat {*}[lmap kind $gate_kinds { expr {[dict exists $by_kind $ki
   }
 }
 
-# Flip-flops: the domain's clock, D low, reset high, scan enable and a place on a chain
+# The first clock gate above a clock net, through buffers and inverters, or ""
+proc clock_gate_above {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_*gcp_* $master]} {
+      return [$driver getName]
+    }
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+      return ""
+    }
+    set net [[$driver getFirstInput] getNet]
+  }
+  return ""
+}
+
+# Flip-flops: the domain's clock, D low, reset high, an ungated leaf, scan enable and a place on a chain
 foreach domain {clk_core clk_axi clk_panel} {
   set kind flop_$domain
   if {![dict exists $by_kind $kind]} continue
@@ -141,6 +160,10 @@ foreach domain {clk_core clk_axi clk_panel} {
     set clock [source_port [[$inst findITerm CLK] getNet]]
     if {$clock ne $domain} {
       fail "$name is clocked from '$clock', not $domain"
+    }
+    set gate [clock_gate_above [[$inst findITerm CLK] getNet]]
+    if {$gate ne ""} {
+      fail "$name is clocked through the clock gate $gate, not from an ungated leaf"
     }
     foreach {pin tie} {D sg13g2_tielo RESET_B sg13g2_tiehi} {
       set driver [driver_of [[$inst findITerm $pin] getNet]]

@@ -7,8 +7,8 @@ set faults [dict create]
 
 # slice 0's clock gate held open through its test enable
 dict set faults gate_open file slice.sv
-dict set faults gate_open from "    .test_enable (scan_en),\n"
-dict set faults gate_open to "    .test_enable (scan_en | (INDEX == 0)),\n"
+dict set faults gate_open from "  clock_gate u_gate (\n    .clk         (clk),\n    .enable      (enable),\n    .test_enable (scan_en),\n"
+dict set faults gate_open to "  clock_gate u_gate (\n    .clk         (clk),\n    .enable      (enable),\n    .test_enable (scan_en | (INDEX == 0)),\n"
 
 # link table arbiter: mask kept while the ports request, so the order is fixed
 dict set faults fixed_order file seg_link.sv

@@ -40,14 +40,26 @@ package psr_probes_pkg;
   // attachment
   int gates_found = 0;
   int gates_astray = 0;
+  int gates_other = 0;
   int banks_found = 0;
   int link_tables_found = 0;
   int directories_found = 0;
   int fetches_found = 0;
   string gate_path [SLICES_MAX] = '{"", "", "", ""};
 
+  function automatic bit path_has(string path, string key);
+    for (int i = 0; i + key.len() <= path.len(); i++)
+      if (path.substr(i, i + key.len() - 1) == key) return 1;
+    return 0;
+  endfunction
+
+  // Slice gates are found by their instance name; every other gate is only counted.
   function automatic int gate_attach(string path);
     int slice;
+    if (!path_has(path, ".u_slice.u_gate.")) begin
+      gates_other++;
+      return -1;
+    end
     slice = path_index(path, "g_slice");
     if (slice < 0 || slice >= SLICES_MAX || gate_path[slice] != "") begin
       gates_astray++;
@@ -382,8 +394,8 @@ package psr_probes_pkg;
     endcase
     edges = "";
     for (int s = 0; s < slices; s++) edges = {edges, $sformatf(" %0d", gate_edges[s])};
-    $display("PROBE gates: %0d found, %0d idle and %0d busy windows judged, edges of each slice%s", gates_found,
-             idle_windows, busy_windows, edges);
+    $display("PROBE gates: %0d slice gates found and %0d other gates, %0d idle and %0d busy windows judged, edges of each slice%s",
+             gates_found, gates_other, idle_windows, busy_windows, edges);
     $display("PROBE banks: %0d found, %0d reads, %0d judged against %0d commits", banks_found, bank_reads,
              reads_judged, commits_seen);
     $display("PROBE link table: %0d link reads, %0d line starts checked, %0d rotated", link_reads, order_checked,

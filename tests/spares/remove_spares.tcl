@@ -1,4 +1,4 @@
-# Spare clusters of bank6's channel removed
+# Spare clusters of bank6's channel removed, one spare flop moved behind a clock gate
 
 read_db $::env(LAYOUT)
 source flow/spares.tcl
@@ -19,4 +19,24 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "spares-bad: $removed spare cells removed from bank6's channel"
+
+# Clock the first core spare flop from a slice's gated clock
+set block [ord::get_db_block]
+set flop ""
+set gate ""
+foreach inst [$block getInsts] {
+  if {$flop eq "" && [string match spare_*_flop_core* [$inst getName]]} {
+    set flop $inst
+  }
+  if {$gate eq "" && [string match *u_slice.u_gate.u_cell [$inst getName]]} {
+    set gate $inst
+  }
+}
+if {$flop eq "" || $gate eq ""} {
+  error "spares-bad: no core spare flop or no slice clock gate"
+}
+set clock_pin [$flop findITerm CLK]
+$clock_pin disconnect
+$clock_pin connect [[$gate findITerm GCLK] getNet]
+puts "spares-bad: [$flop getName] clocked from [[[$gate findITerm GCLK] getNet] getName] behind [$gate getName]"
 write_db $::env(BAD_LAYOUT)
