@@ -48,6 +48,7 @@ module bank_xbar
   logic [READS-1:0][63:0]    ret_data;
   logic [READS-1:0]          ret_valid_q;
   logic [READS-1:0][63:0]    ret_data_q;
+  logic [READS-1:0]          return_clk;
 
   // Bank of a segment. Octal digits add up modulo 7 because 8 = 1 mod 7.
   function automatic logic [2:0] seg_bank(input logic [10:0] seg);
@@ -144,10 +145,16 @@ module bank_xbar
   end
 
   for (genvar r = 0; r < READS; r++) begin : g_return
-    always_ff @(posedge clk) begin
-      if (ret_valid[r]) begin
-        ret_data_q[r] <= ret_data[r];
-      end
+    // gate each return word at its valid
+    clock_gate u_return_gate (
+      .clk         (clk),
+      .enable      (ret_valid[r]),
+      .test_enable (scan_en),
+      .gclk        (return_clk[r])
+    );
+
+    always_ff @(posedge return_clk[r]) begin
+      ret_data_q[r] <= ret_data[r];
     end
   end
 
