@@ -30,6 +30,7 @@ module bank_port
   logic [2*SLICES-1:0] read_onehot;
   logic [2*SLICES-1:0] tag_q1;
   logic [2*SLICES-1:0] tag_q2;
+  logic mask_clk;
 
   // pick the first request at or above the rotating mask
   always_comb begin
@@ -39,10 +40,17 @@ module bank_port
   end
 
   // rotate past the granted port
-  always_ff @(posedge clk) begin
+  clock_gate u_mask_gate (
+    .clk         (clk),
+    .enable      (rst | (hit != '0)),
+    .test_enable (scan_en),
+    .gclk        (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
     if (rst) begin
       mask_q <= '1;
-    end else if (hit != '0) begin
+    end else begin
       mask_q <= ~(gnt | (gnt - 1'b1));
     end
   end
