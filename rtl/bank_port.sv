@@ -94,6 +94,7 @@ module bank_port
   sram_bank u_sram (
     .clk   (clk),
     .scan_en (scan_en),
+    .capture (tag_q1 != '0),
     .en    (bank_en),
     .we    (bank_we),
     .addr  (bank_addr),
