@@ -32,9 +32,27 @@ module sram_capture (
     .A_BIST_BM   (32'd0)
   );
 
+  // remember a read for the next cycle
+  logic read_issued;
+  logic read_clk;
+
+  always_ff @(posedge clk) begin
+    read_issued <= en & ~we;
+  end
+
+  // Load the read data only in the cycle after a read. The macro holds its
+  // output between reads, and capture takes the word only with its return
+  // tag (tag_q2).
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_issued),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
   // Capture read data at the macro edge, since its clock-to-output leaves
   // no time for logic in the same cycle.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     rdata <= dout;
   end
 

@@ -53,8 +53,26 @@ module sram_scanout (
     .B_BIST_BM   (32'd0)
   );
 
-  // Capture read data at the macro edge
+  // remember a read for the next panel cycle
+  logic read_issued;
+  logic read_clk;
+
   always_ff @(posedge rd_clk) begin
+    read_issued <= rd_en;
+  end
+
+  // Load the read data only in the panel cycle after a read. The macro holds
+  // its output between reads, and the timing generator takes the word only
+  // with its read flag (read_pipe).
+  clock_gate u_read_gate (
+    .clk         (rd_clk),
+    .enable      (read_issued),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  // Capture read data at the macro edge
+  always_ff @(posedge read_clk) begin
     rd_data <= rd_dout;
   end
 
