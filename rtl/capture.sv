@@ -56,11 +56,36 @@ module capture
 
   always_ff @(posedge clk) begin
     cap_valid_q <= cap_valid;
-    cap_data_q  <= cap_data;
     dsc_valid_q <= dsc_valid;
-    dsc_data_q  <= dsc_data;
     vsync_pulse <= cap_vsync;
     psr_level   <= cap_psr;
+  end
+
+  // Load the pin data only on a handshake. Each word is used only with its
+  // registered handshake (cap_in, dsc_in), one cycle later.
+  logic capture_clk;
+  logic descriptor_clk;
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (cap_valid & cap_ready_q),
+    .test_enable (scan_en),
+    .gclk        (capture_clk)
+  );
+
+  clock_gate u_descriptor_gate (
+    .clk         (clk),
+    .enable      (dsc_valid & dsc_ready_q),
+    .test_enable (scan_en),
+    .gclk        (descriptor_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    cap_data_q <= cap_data;
+  end
+
+  always_ff @(posedge descriptor_clk) begin
+    dsc_data_q <= dsc_data;
   end
 
   always_ff @(posedge clk) begin
@@ -117,12 +142,22 @@ module capture
   logic [8:0] head_y0;
   logic [8:0] head_y1;
 
-  always_ff @(posedge clk) begin
-    if (dsc_push) begin
-      queue_x0[queue_wr] <= dsc_x0[9:1];
-      queue_x1[queue_wr] <= dsc_x1[9:1];
-      queue_y0[queue_wr] <= dsc_y0;
-      queue_y1[queue_wr] <= dsc_y1;
+  for (genvar i = 0; i < 4; i++) begin : g_queue
+    logic queue_clk;
+
+    // gate each entry at its push
+    clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (dsc_push && queue_wr == 2'(i)),
+      .test_enable (scan_en),
+      .gclk        (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      queue_x0[i] <= dsc_x0[9:1];
+      queue_x1[i] <= dsc_x1[9:1];
+      queue_y0[i] <= dsc_y0;
+      queue_y1[i] <= dsc_y1;
     end
   end
 
@@ -164,11 +199,34 @@ module capture
   logic [19:0] owed;
   logic [19:0] owed_next;
   logic        cap_in;
+  logic        size_clk;
+  logic        beats_clk;
+  logic        owed_clk;
 
-  always_ff @(posedge clk) begin
+  // Work out the size only for an arriving descriptor (dsc_in) and the
+  // product only after a push (add_q1). owed takes the product only with
+  // add_q2, so the values in between are never used.
+  clock_gate u_size_gate (
+    .clk         (clk),
+    .enable      (dsc_in),
+    .test_enable (scan_en),
+    .gclk        (size_clk)
+  );
+
+  clock_gate u_beats_gate (
+    .clk         (clk),
+    .enable      (add_q1),
+    .test_enable (scan_en),
+    .gclk        (beats_clk)
+  );
+
+  always_ff @(posedge size_clk) begin
     add_width_q  <= dsc_x1[9:1] - dsc_x0[9:1];
     add_height_q <= dsc_y1 - dsc_y0;
-    add_beats_q  <= add_width_q * add_height_q;
+  end
+
+  always_ff @(posedge beats_clk) begin
+    add_beats_q <= add_width_q * add_height_q;
   end
 
   always_ff @(posedge clk) begin
@@ -184,7 +242,15 @@ module capture
   assign cap_in = cap_valid_q && cap_ready_d;
   assign owed_next = owed + (add_q2 ? 20'(add_beats_q) : 20'd0) - 20'(cap_in);
 
-  always_ff @(posedge clk) begin
+  // update the count only when it changes
+  clock_gate u_owed_gate (
+    .clk         (clk),
+    .enable      (rst | add_q2 | cap_in),
+    .test_enable (scan_en),
+    .gclk        (owed_clk)
+  );
+
+  always_ff @(posedge owed_clk) begin
     if (rst) begin
       owed <= '0;
     end else begin
@@ -210,9 +276,19 @@ module capture
   assign skid_pop = beat_take && skid_count != 2'd0;
   assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
 
-  always_ff @(posedge clk) begin
-    if (skid_push) begin
-      skid_data[skid_wr] <= cap_data_q;
+  for (genvar i = 0; i < 2; i++) begin : g_skid
+    logic skid_clk;
+
+    // gate each entry at its push
+    clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (skid_push && skid_wr == 1'(i)),
+      .test_enable (scan_en),
+      .gclk        (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      skid_data[i] <= cap_data_q;
     end
   end
 
@@ -337,40 +413,87 @@ module capture
   end
 
   // Track the beat, the line and the partial word
+  logic beat_in;
+  logic job_load;
+  logic column_clk;
+  logic low_clk;
+  logic address_clk;
+  logic line_clk;
+  logic job_clk;
+
+  assign beat_in = (state == PACK_BEATS) && beat_avail;
+  assign job_load = (state == PACK_JOB) && !job_valid;
+
+  // flag the last beat of the line
   always_ff @(posedge clk) begin
-    case (state)
-      PACK_WAIT: begin
-        cur_beat <= head_x0;
-        low_word <= '0;
-        line_end <= 1'b0;
-        if (first_line) begin
-          cur_line <= head_y0;
-        end
-      end
-      PACK_BEATS: begin
-        if (beat_avail) begin
-          low_word <= beat_shifted[63:32];
-          next_addr <= beat_addr + 9'd1;
-          line_end <= last_beat;
-          if (!last_beat) begin
-            cur_beat <= cur_beat + 9'd1;
-          end
-        end
-      end
-      PACK_EXTRA: begin
-        low_word <= '0;
-      end
-      PACK_JOB: begin
-        if (!job_valid) begin
-          job_line <= cur_line;
-          job_x0 <= {head_x0, 1'b0};
-          job_x1 <= {head_x1, 1'b0};
-          job_buf <= fill_buf;
-          cur_line <= cur_line + 9'd1;
-        end
-      end
-      default: ;
-    endcase
+    if (state == PACK_WAIT) begin
+      line_end <= 1'b0;
+    end else if (beat_in) begin
+      line_end <= last_beat;
+    end
+  end
+
+  // step the beat
+  clock_gate u_column_gate (
+    .clk         (clk),
+    .enable      ((state == PACK_WAIT) || (beat_in && !last_beat)),
+    .test_enable (scan_en),
+    .gclk        (column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
+    cur_beat <= (state == PACK_WAIT) ? head_x0 : cur_beat + 9'd1;
+  end
+
+  // carry the partial word
+  clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      ((state == PACK_WAIT) || (state == PACK_EXTRA) || beat_in),
+    .test_enable (scan_en),
+    .gclk        (low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    low_word <= (state == PACK_BEATS) ? beat_shifted[63:32] : '0;
+  end
+
+  // point past the word just written
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (beat_in),
+    .test_enable (scan_en),
+    .gclk        (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    next_addr <= beat_addr + 9'd1;
+  end
+
+  // step the line
+  clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (((state == PACK_WAIT) && first_line) || job_load),
+    .test_enable (scan_en),
+    .gclk        (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    cur_line <= (state == PACK_WAIT) ? head_y0 : cur_line + 9'd1;
+  end
+
+  // hand the line to the merge
+  clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (job_load),
+    .test_enable (scan_en),
+    .gclk        (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    job_line <= cur_line;
+    job_x0 <= {head_x0, 1'b0};
+    job_x1 <= {head_x1, 1'b0};
+    job_buf <= fill_buf;
   end
 
   // Buffers stay held from the first write until the merge releases them
@@ -471,10 +594,18 @@ module capture
   end
 
   for (genvar s = 0; s < SLICES; s++) begin : g_return
-    always_ff @(posedge clk) begin
-      if (ret_valid[s]) begin
-        cb_rdata[s] <= ret_data[s];
-      end
+    logic return_clk;
+
+    // load the word returned to this slice
+    clock_gate u_return_gate (
+      .clk         (clk),
+      .enable      (ret_valid[s]),
+      .test_enable (scan_en),
+      .gclk        (return_clk)
+    );
+
+    always_ff @(posedge return_clk) begin
+      cb_rdata[s] <= ret_data[s];
     end
   end
 
