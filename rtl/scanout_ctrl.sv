@@ -150,13 +150,30 @@ module scanout_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == LINE_IDLE) begin
-      line_num <= line_req_num;
-    end
-    if (state == LINE_DATA && dir_rvalid) begin
-      entry_q <= dir_rdata[STORED_BIT:0];
-    end
+  // gate the line number and the entry at their loads
+  logic line_clk;
+  logic entry_clk;
+
+  clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (state == LINE_IDLE),
+    .test_enable (scan_en),
+    .gclk        (line_clk)
+  );
+
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (state == LINE_DATA && dir_rvalid),
+    .test_enable (scan_en),
+    .gclk        (entry_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    line_num <= line_req_num;
+  end
+
+  always_ff @(posedge entry_clk) begin
+    entry_q <= dir_rdata[STORED_BIT:0];
   end
 
   assign busy_valid = (state != LINE_IDLE) && (state != LINE_ACK);
@@ -208,6 +225,11 @@ module scanout_ctrl
     logic [31:0] merged;
     logic        complete;
     logic [5:0]  offset_sum;
+    logic        pixel_end;
+    logic        out_load;
+    logic        pixel_clk;
+    logic        word_clk;
+    logic        out_clk;
 
     assign is_first = (comp == 2'd0) && (pixel == 8'd0);
     assign last_pixel = (pixel == 8'(SLICE_COLUMNS - 1));
@@ -235,6 +257,8 @@ module scanout_ctrl
     assign out_mask[s] = (out_kind[s] == 2'd1) ? BASE_MASK : (out_kind[s] == 2'd2) ? END_MASK : 32'hFFFF_FFFF;
 
     assign accept = so_comp_valid[s] && so_comp_ready[s];
+    assign pixel_end = accept && comp[1];
+    assign out_load = !line_start && (pixel_end || (!accept && flush && !out_valid[s]));
     assign slice_done[s] = !active && !flush && !out_valid[s];
 
     always_ff @(posedge clk) begin
@@ -264,10 +288,6 @@ module scanout_ctrl
     always_ff @(posedge clk) begin
       if (line_start) begin
         comp <= 2'd0;
-        pixel <= 8'd0;
-        offset <= BASE_OFFSET;
-        word <= BASE_WORD;
-        low <= '0;
       end else if (accept) begin
         case (comp)
           2'd0: begin
@@ -280,21 +300,57 @@ module scanout_ctrl
           end
           default: begin
             comp <= 2'd0;
-            pixel <= pixel + 8'd1;
-            offset <= offset_sum[4:0];
-            out_addr[s] <= word;
-            out_data[s] <= merged;
-            out_kind[s] <= (word == BASE_WORD) ? 2'd1 : 2'd0;
-            if (complete) begin
-              word <= word + 9'd1;
-              low <= 32'(shifted[47:32]);
-            end else begin
-              low <= merged;
-            end
           end
         endcase
-      end else if (flush && !out_valid[s]) begin
-        out_addr[s] <= word;
+      end
+    end
+
+    // step the pixel and the partial word
+    clock_gate u_pixel_gate (
+      .clk         (clk),
+      .enable      (line_start || pixel_end),
+      .test_enable (scan_en),
+      .gclk        (pixel_clk)
+    );
+
+    always_ff @(posedge pixel_clk) begin
+      if (line_start) begin
+        pixel <= 8'd0;
+        offset <= BASE_OFFSET;
+        low <= '0;
+      end else begin
+        pixel <= pixel + 8'd1;
+        offset <= offset_sum[4:0];
+        low <= complete ? 32'(shifted[47:32]) : merged;
+      end
+    end
+
+    // step the word address
+    clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (line_start || (pixel_end && complete)),
+      .test_enable (scan_en),
+      .gclk        (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= line_start ? BASE_WORD : word + 9'd1;
+    end
+
+    // load the outgoing word
+    clock_gate u_out_gate (
+      .clk         (clk),
+      .enable      (out_load),
+      .test_enable (scan_en),
+      .gclk        (out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+      out_addr[s] <= word;
+      if (accept) begin
+        out_data[s] <= merged;
+        out_kind[s] <= (word == BASE_WORD) ? 2'd1 : 2'd0;
+      end else begin
         out_data[s] <= low;
         out_kind[s] <= 2'd2;
       end
@@ -341,27 +397,50 @@ module scanout_ctrl
   // Latency from the registered request to the first buffer write
   logic [7:0] elapsed;
   logic       measured;
+  logic       latency_load;
+  logic       latency_clk;
+  logic       elapsed_clk;
+
+  assign latency_load = !line_start && write && !measured;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      so_latency <= '0;
       measured <= 1'b1;
     end else begin
       if (line_start) begin
         measured <= 1'b0;
-      end else if (write && !measured) begin
+      end else if (latency_load) begin
         measured <= 1'b1;
-        so_latency <= elapsed + 8'd1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (line_start) begin
-      elapsed <= '0;
-    end else if (elapsed != 8'hFF) begin
-      elapsed <= elapsed + 8'd1;
+  // record the count at the first write
+  clock_gate u_latency_gate (
+    .clk         (clk),
+    .enable      (rst | latency_load),
+    .test_enable (scan_en),
+    .gclk        (latency_clk)
+  );
+
+  always_ff @(posedge latency_clk) begin
+    if (rst) begin
+      so_latency <= '0;
+    end else begin
+      so_latency <= elapsed + 8'd1;
     end
+  end
+
+  // stop the count once it saturates
+  clock_gate u_elapsed_gate (
+    .clk         (clk),
+    .enable      (line_start || elapsed != 8'hFF),
+    .test_enable (scan_en),
+    .gclk        (elapsed_clk)
+  );
+
+  always_ff @(posedge elapsed_clk) begin
+    elapsed <= line_start ? 8'd0 : elapsed + 8'd1;
   end
 
 endmodule
