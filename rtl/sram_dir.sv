@@ -11,6 +11,8 @@ module sram_dir (
 );
 
   logic [63:0] dout;
+  logic        read_q;
+  logic        read_clk;
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -32,9 +34,23 @@ module sram_dir (
     .A_BIST_BM   (64'd0)
   );
 
+  // remember a read for the cycle its data appears
+  always_ff @(posedge clk) begin
+    read_q <= en & ~we;
+  end
+
+  // Clock the read data only after a read. Scanout and merge take it only
+  // with their read valid (so_rvalid, mg_rvalid), so a held word is never used.
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_q),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
   // Capture read data at the macro edge, since its clock-to-output leaves
   // no time for logic in the same cycle.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     rdata <= dout;
   end
 

@@ -12,6 +12,8 @@ module sram_link (
 );
 
   logic [31:0] dout;
+  logic        read_q;
+  logic        read_clk;
 
   RM_IHPSG13_1P_1024x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -33,9 +35,24 @@ module sram_link (
     .A_BIST_BM   (32'd0)
   );
 
+  // remember a read for the cycle its data appears
+  always_ff @(posedge clk) begin
+    read_q <= en & ~we;
+  end
+
+  // Clock the read data only after a read. The slice returns load it only
+  // with their tag (tag_q2) and the allocator only in POP_DATA and WALK_DATA,
+  // so a held word is never used.
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_q),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
   // Capture read data at the macro edge, since its clock-to-output leaves
   // no time for logic in the same cycle.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     rdata <= dout;
   end
 
