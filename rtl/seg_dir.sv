@@ -29,6 +29,7 @@ module seg_dir (
 );
 
   logic [8:0] init_addr;
+  logic       clear_clk;
   logic       en;
   logic       we;
   logic [8:0] addr;
@@ -40,12 +41,26 @@ module seg_dir (
   always_ff @(posedge clk) begin
     if (rst) begin
       init_busy <= 1'b1;
-      init_addr <= '0;
     end else if (init_busy) begin
-      init_addr <= init_addr + 9'd1;
       if (init_addr == 9'd511) begin
         init_busy <= 1'b0;
       end
+    end
+  end
+
+  // gate the clear address while it counts
+  clock_gate u_clear_gate (
+    .clk         (clk),
+    .enable      (rst | init_busy),
+    .test_enable (scan_en),
+    .gclk        (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk) begin
+    if (rst) begin
+      init_addr <= '0;
+    end else begin
+      init_addr <= init_addr + 9'd1;
     end
   end
 

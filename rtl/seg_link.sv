@@ -142,10 +142,18 @@ module seg_link
   end
 
   for (genvar r = 0; r < READS; r++) begin : g_return
-    always_ff @(posedge clk) begin
-      if (tag_q2[r]) begin
-        ret_data_q[r] <= entry;
-      end
+    logic return_clk;
+
+    // gate each return word at its read
+    clock_gate u_return_gate (
+      .clk         (clk),
+      .enable      (tag_q2[r]),
+      .test_enable (scan_en),
+      .gclk        (return_clk)
+    );
+
+    always_ff @(posedge return_clk) begin
+      ret_data_q[r] <= entry;
     end
   end
 
