@@ -82,10 +82,20 @@ module seg_alloc
   assign queue_ready = (queue_count != 2'd0)
                     && !(busy_valid && busy_line == queue_line[queue_rd]);
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_line[queue_wr] <= commit_line;
-      queue_entry[queue_wr] <= commit_old[ENTRY_BITS-1:0];
+  for (genvar i = 0; i < 2; i++) begin : g_queue
+    logic queue_clk;
+
+    // gate each slot at its push
+    clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (queue_push && queue_wr == 1'(i)),
+      .test_enable (scan_en),
+      .gclk        (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      queue_line[i] <= commit_line;
+      queue_entry[i] <= commit_old[ENTRY_BITS-1:0];
     end
   end
 
@@ -105,6 +115,7 @@ module seg_alloc
   logic                  fail_valid;
   logic [ENTRY_BITS-1:0] fail_q;
   logic                  fail_done;
+  logic                  fail_clk;
 
   assign fail_gnt = fail_req && !fail_valid;
 
@@ -116,9 +127,18 @@ module seg_alloc
     end else if (fail_done) begin
       fail_valid <= 1'b0;
     end
-    if (fail_gnt) begin
-      fail_q <= fail_entry[ENTRY_BITS-1:0];
-    end
+  end
+
+  // gate the failed entry at its grant
+  clock_gate u_fail_gate (
+    .clk         (clk),
+    .enable      (fail_gnt),
+    .test_enable (scan_en),
+    .gclk        (fail_clk)
+  );
+
+  always_ff @(posedge fail_clk) begin
+    fail_q <= fail_entry[ENTRY_BITS-1:0];
   end
 
   // Directory
@@ -183,6 +203,12 @@ module seg_alloc
   logic             avail_push;
   logic [10:0]      avail_in;
   logic             avail_take;
+  logic             avail0_load;
+  logic             avail1_load;
+  logic             free_head_clk;
+  logic             fresh_clk;
+  logic             avail0_clk;
+  logic             avail1_clk;
 
   typedef enum logic [1:0] {
     POP_IDLE,
@@ -195,6 +221,7 @@ module seg_alloc
   logic        pop_issue;
   logic        fresh_take;
   logic        need;
+  logic        pop_seg_clk;
 
   // Walker over the chains of a freed line
   typedef enum logic [2:0] {
@@ -218,6 +245,10 @@ module seg_alloc
   logic [5:0]            walk_len;
   logic                  walk_write;
   logic                  walk_read;
+  logic                  walk_start;
+  logic                  walk_step;
+  logic                  walk_first_clk;
+  logic                  walk_cur_clk;
 
   assign walk_entry = walk_fail ? fail_q : queue_entry[queue_rd];
   assign walk_ovf = (32'(walk_slice) == SLICES) ? SEG_NONE : walk_entry[11 + 11*walk_slice +: 11];
@@ -244,26 +275,59 @@ module seg_alloc
   always_ff @(posedge clk) begin
     if (rst) begin
       pop <= POP_IDLE;
-      free_head <= SEG_NONE;
-      fresh <= '0;
     end else begin
       case (pop)
         POP_IDLE: if (pop_issue) pop <= POP_WAIT;
         POP_WAIT: pop <= POP_DATA;
         default:  pop <= POP_IDLE;
       endcase
-      if (pop == POP_DATA) begin
-        free_head <= own_rdata;
-      end else if (walk_write) begin
-        free_head <= (walk == WALK_HEAD) ? walk_entry[10:0] : walk_first;
-      end
-      if (fresh_take) begin
-        fresh <= fresh + 11'd1;
-      end
     end
-    if (pop_issue) begin
-      pop_seg <= free_head;
+  end
+
+  // gate the list head at a pop or a splice
+  clock_gate u_free_head_gate (
+    .clk         (clk),
+    .enable      (rst | (pop == POP_DATA) | walk_write),
+    .test_enable (scan_en),
+    .gclk        (free_head_clk)
+  );
+
+  always_ff @(posedge free_head_clk) begin
+    if (rst) begin
+      free_head <= SEG_NONE;
+    end else if (pop == POP_DATA) begin
+      free_head <= own_rdata;
+    end else begin
+      free_head <= (walk == WALK_HEAD) ? walk_entry[10:0] : walk_first;
     end
+  end
+
+  // gate the fresh count at each take
+  clock_gate u_fresh_gate (
+    .clk         (clk),
+    .enable      (rst | fresh_take),
+    .test_enable (scan_en),
+    .gclk        (fresh_clk)
+  );
+
+  always_ff @(posedge fresh_clk) begin
+    if (rst) begin
+      fresh <= '0;
+    end else begin
+      fresh <= fresh + 11'd1;
+    end
+  end
+
+  // gate the popped segment at its issue
+  clock_gate u_pop_seg_gate (
+    .clk         (clk),
+    .enable      (pop_issue),
+    .test_enable (scan_en),
+    .gclk        (pop_seg_clk)
+  );
+
+  always_ff @(posedge pop_seg_clk) begin
+    pop_seg <= free_head;
   end
 
   assign avail_push = (pop == POP_DATA) || fresh_take;
@@ -275,14 +339,33 @@ module seg_alloc
     end else begin
       avail_count <= avail_count + 2'(avail_push) - 2'(avail_take);
     end
-    if (avail_take) begin
-      avail[0] <= (avail_count == 2'd2) ? avail[1] : avail_in;
-      if (avail_push && avail_count == 2'd2) begin
-        avail[1] <= avail_in;
-      end
-    end else if (avail_push) begin
-      avail[avail_count[0]] <= avail_in;
-    end
+  end
+
+  // A take shifts the second segment down, a push fills the first free place
+  assign avail0_load = avail_take || (avail_push && !avail_count[0]);
+  assign avail1_load = avail_push && (avail_take ? (avail_count == 2'd2) : avail_count[0]);
+
+  // gate each prefetched segment at its load
+  clock_gate u_avail0_gate (
+    .clk         (clk),
+    .enable      (avail0_load),
+    .test_enable (scan_en),
+    .gclk        (avail0_clk)
+  );
+
+  clock_gate u_avail1_gate (
+    .clk         (clk),
+    .enable      (avail1_load),
+    .test_enable (scan_en),
+    .gclk        (avail1_clk)
+  );
+
+  always_ff @(posedge avail0_clk) begin
+    avail[0] <= (avail_take && avail_count == 2'd2) ? avail[1] : avail_in;
+  end
+
+  always_ff @(posedge avail1_clk) begin
+    avail[1] <= avail_in;
   end
 
   // walk the head, then every overflow chain, then splice it onto the list
@@ -312,9 +395,6 @@ module seg_alloc
           end else if (walk_ovf == SEG_NONE) begin
             walk_slice <= walk_slice + 1'b1;
           end else begin
-            walk_first <= walk_ovf;
-            walk_cur <= walk_ovf;
-            walk_len <= 6'd1;
             walk <= WALK_READ;
           end
         end
@@ -330,8 +410,6 @@ module seg_alloc
           if (own_rdata == SEG_NONE) begin
             walk <= WALK_SPLICE;
           end else begin
-            walk_cur <= own_rdata;
-            walk_len <= walk_len + 6'd1;
             walk <= WALK_READ;
           end
         end
@@ -345,6 +423,40 @@ module seg_alloc
           walk <= WALK_IDLE;
         end
       endcase
+    end
+  end
+
+  // start a chain at its overflow head, or step to the next link
+  assign walk_start = !rst && (walk == WALK_SCAN) && (32'(walk_slice) != SLICES) && (walk_ovf != SEG_NONE);
+  assign walk_step = !rst && (walk == WALK_DATA) && (own_rdata != SEG_NONE);
+
+  // gate the chain head at its start
+  clock_gate u_walk_first_gate (
+    .clk         (clk),
+    .enable      (walk_start),
+    .test_enable (scan_en),
+    .gclk        (walk_first_clk)
+  );
+
+  always_ff @(posedge walk_first_clk) begin
+    walk_first <= walk_ovf;
+  end
+
+  // gate the chain position and length at each step
+  clock_gate u_walk_cur_gate (
+    .clk         (clk),
+    .enable      (walk_start | walk_step),
+    .test_enable (scan_en),
+    .gclk        (walk_cur_clk)
+  );
+
+  always_ff @(posedge walk_cur_clk) begin
+    if (walk_start) begin
+      walk_cur <= walk_ovf;
+      walk_len <= 6'd1;
+    end else begin
+      walk_cur <= own_rdata;
+      walk_len <= walk_len + 6'd1;
     end
   end
 
