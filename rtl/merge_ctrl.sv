@@ -110,6 +110,9 @@ module merge_ctrl
   logic              accept;
   logic              launch;
   logic              head_failed;
+  logic              head_taken;
+  logic              job_clk;
+  logic              front_head_clk;
 
   // Take the next head only once the older line has stopped allocating, and
   // let an allocation fail only for the oldest line in flight. Otherwise the
@@ -127,7 +130,8 @@ module merge_ctrl
   assign dir_req = (front == FRONT_READ) && !blocked;
   assign dir_line = front_line;
   assign head_req = (front == FRONT_ALLOC) && older_done;
-  assign head_failed = head_req && head_gnt && head_fail;
+  assign head_taken = head_req && head_gnt;
+  assign head_failed = head_taken && head_fail;
   assign started_next = started | (merge_start_valid & merge_start_ready);
   assign launch = (front == FRONT_START) && (started_next == '1);
 
@@ -146,16 +150,31 @@ module merge_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      front_line <= job_line;
-      front_x0 <= job_x0;
-      front_x1 <= job_x1;
-      front_buf <= job_buf;
-    end
-    if (head_req && head_gnt) begin
-      front_head <= head_seg;
-    end
+  // gate the job fields at the accept
+  clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gclk        (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    front_line <= job_line;
+    front_x0 <= job_x0;
+    front_x1 <= job_x1;
+    front_buf <= job_buf;
+  end
+
+  // gate the new head at its grant
+  clock_gate u_front_head_gate (
+    .clk         (clk),
+    .enable      (head_taken),
+    .test_enable (scan_en),
+    .gclk        (front_head_clk)
+  );
+
+  always_ff @(posedge front_head_clk) begin
+    front_head <= head_seg;
   end
 
   always_ff @(posedge clk) begin
@@ -188,6 +207,7 @@ module merge_ctrl
   logic back_pop;
   logic [63:0] new_entry;
   logic [63:0] new_segments;
+  logic        fail_line_clk;
 
   assign back_ready = (ctx_count != 2'd0) && ctx_launched[back_ctx] && (ctx_done[back_ctx] == '1);
   assign back_fail = ctx_fail[back_ctx] || ctx_nohead[back_ctx];
@@ -230,21 +250,20 @@ module merge_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      ctx_line[front_ctx ^ (ctx_count == 2'd1)] <= job_line;
-      ctx_buf[front_ctx ^ (ctx_count == 2'd1)] <= job_buf;
-    end
-    if (front == FRONT_WAIT && dir_rvalid) begin
-      ctx_old[front_ctx] <= dir_rdata[STORED_BIT:0];
-    end
-    if (head_req && head_gnt) begin
-      ctx_head[front_ctx] <= head_seg;
-      ctx_nohead[front_ctx] <= head_fail;
+  // A done pulse belongs to the oldest line whose slice is not yet done
+  logic [1:0][SLICES-1:0] done_take;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        done_take[c][s] = !(accept && 1'(c) == (front_ctx ^ (ctx_count == 2'd1)))
+                       && !(head_failed && 1'(c) == front_ctx)
+                       && merge_done_valid[s]
+                       && 1'(c) == (ctx_done[back_ctx][s] ? !back_ctx : back_ctx);
+      end
     end
   end
 
-  // A done pulse belongs to the oldest line whose slice is not yet done
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
       if (accept && 1'(c) == (front_ctx ^ (ctx_count == 2'd1))) begin
@@ -254,15 +273,73 @@ module merge_ctrl
         ctx_done[c] <= '1;
       end else begin
         for (int s = 0; s < SLICES; s++) begin
-          if (merge_done_valid[s]
-              && 1'(c) == (ctx_done[back_ctx][s] ? !back_ctx : back_ctx)) begin
+          if (done_take[c][s]) begin
             ctx_done[c][s] <= 1'b1;
-            ctx_ovf[c][s] <= merge_done_ovf[s];
             if (merge_done_fail[s]) begin
               ctx_fail[c] <= 1'b1;
             end
           end
         end
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_context
+    logic line_clk;
+    logic old_clk;
+    logic head_clk;
+
+    // gate the line number at the accept into this context
+    clock_gate u_line_gate (
+      .clk         (clk),
+      .enable      (accept && 1'(c) == (front_ctx ^ (ctx_count == 2'd1))),
+      .test_enable (scan_en),
+      .gclk        (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      ctx_line[c] <= job_line;
+      ctx_buf[c] <= job_buf;
+    end
+
+    // gate the old entry at its directory read
+    clock_gate u_old_gate (
+      .clk         (clk),
+      .enable      (front == FRONT_WAIT && dir_rvalid && 1'(c) == front_ctx),
+      .test_enable (scan_en),
+      .gclk        (old_clk)
+    );
+
+    always_ff @(posedge old_clk) begin
+      ctx_old[c] <= dir_rdata[STORED_BIT:0];
+    end
+
+    // gate the new head at its grant
+    clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (head_taken && 1'(c) == front_ctx),
+      .test_enable (scan_en),
+      .gclk        (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      ctx_head[c] <= head_seg;
+      ctx_nohead[c] <= head_fail;
+    end
+
+    // gate each overflow head at its done pulse
+    for (genvar s = 0; s < SLICES; s++) begin : g_ovf
+      logic ovf_clk;
+
+      clock_gate u_ovf_gate (
+        .clk         (clk),
+        .enable      (done_take[c][s]),
+        .test_enable (scan_en),
+        .gclk        (ovf_clk)
+      );
+
+      always_ff @(posedge ovf_clk) begin
+        ctx_ovf[c][s] <= merge_done_ovf[s];
       end
     end
   end
@@ -284,9 +361,18 @@ module merge_ctrl
     if (back_pop) begin
       release_buf <= ctx_buf[back_ctx];
     end
-    if (back_pop && back_fail) begin
-      fail_line <= ctx_line[back_ctx];
-    end
+  end
+
+  // gate the failed line number at its report
+  clock_gate u_fail_line_gate (
+    .clk         (clk),
+    .enable      (back_pop && back_fail),
+    .test_enable (scan_en),
+    .gclk        (fail_line_clk)
+  );
+
+  always_ff @(posedge fail_line_clk) begin
+    fail_line <= ctx_line[back_ctx];
   end
 
 endmodule
