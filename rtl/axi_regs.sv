@@ -75,6 +75,8 @@ module axi_regs
   logic [9:0]  aw_index_held;
   logic [31:0] w_data_held;
   logic [3:0]  w_strb_held;
+  logic        address_held_clk;
+  logic        data_held_clk;
 
   logic        aw_take;
   logic        w_take;
@@ -95,6 +97,7 @@ module axi_regs
   logic [31:0] read_value;
   logic        read_unmapped;
   logic        read_error;
+  logic        read_data_clk;
 
   // Registers
   logic [2:0]  status_sticky;
@@ -102,6 +105,9 @@ module axi_regs
   logic [8:0]  fail_line_first;
   logic [8:0]  fail_line_last;
   logic [31:0] merge_count;
+  logic        fail_line_first_clk;
+  logic        fail_line_last_clk;
+  logic        merge_count_clk;
 
   // Underrun crossing
   logic        underrun_sync;
@@ -119,6 +125,10 @@ module axi_regs
   logic [31:0] byte_mask;
   logic [2:0]  status_clear;
   logic [2:0]  status_set;
+  logic        h_total_clk;
+  logic        h_sync_clk;
+  logic        v_total_clk;
+  logic        v_sync_clk;
 
   // Accept address and data independently, one write at a time
   assign aw_take = s_axi_awvalid & s_axi_awready;
@@ -151,14 +161,28 @@ module axi_regs
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (aw_take) begin
-      aw_index_held <= s_axi_awaddr[11:2];
-    end
-    if (w_take) begin
-      w_data_held <= s_axi_wdata;
-      w_strb_held <= s_axi_wstrb;
-    end
+  // Gate the held address and data at their transfers
+  clock_gate u_address_held_gate (
+    .clk         (clk),
+    .enable      (aw_take),
+    .test_enable (scan_en),
+    .gclk        (address_held_clk)
+  );
+
+  always_ff @(posedge address_held_clk) begin
+    aw_index_held <= s_axi_awaddr[11:2];
+  end
+
+  clock_gate u_data_held_gate (
+    .clk         (clk),
+    .enable      (w_take),
+    .test_enable (scan_en),
+    .gclk        (data_held_clk)
+  );
+
+  always_ff @(posedge data_held_clk) begin
+    w_data_held <= s_axi_wdata;
+    w_strb_held <= s_axi_wstrb;
   end
 
   // Answer SLVERR for a word address past the last register
@@ -187,17 +211,11 @@ module axi_regs
   assign write_v_total = do_write & (write_index == REG_V_TOTAL);
   assign write_v_sync = do_write & (write_index == REG_V_SYNC);
 
-  // Control and timing registers
+  // Control registers
   always_ff @(posedge clk) begin
     if (rst) begin
       so_enable <= 1'b0;
       irq_enable <= '0;
-      h_total <= 11'd1056;
-      h_sync_start <= 11'd840;
-      h_sync_end <= 11'd968;
-      v_total <= 10'd525;
-      v_sync_start <= 10'd490;
-      v_sync_end <= 10'd492;
     end else begin
       if (write_ctrl & write_strb[0]) begin
         so_enable <= write_data[0];
@@ -205,20 +223,71 @@ module axi_regs
       if (write_irq_en & write_strb[0]) begin
         irq_enable <= write_data[2:0];
       end
-      if (write_h_total) begin
-        h_total <= (h_total & ~byte_mask[10:0]) | (write_data[10:0] & byte_mask[10:0]);
-      end
-      if (write_h_sync) begin
-        h_sync_start <= (h_sync_start & ~byte_mask[10:0]) | (write_data[10:0] & byte_mask[10:0]);
-        h_sync_end <= (h_sync_end & ~byte_mask[26:16]) | (write_data[26:16] & byte_mask[26:16]);
-      end
-      if (write_v_total) begin
-        v_total <= (v_total & ~byte_mask[9:0]) | (write_data[9:0] & byte_mask[9:0]);
-      end
-      if (write_v_sync) begin
-        v_sync_start <= (v_sync_start & ~byte_mask[9:0]) | (write_data[9:0] & byte_mask[9:0]);
-        v_sync_end <= (v_sync_end & ~byte_mask[25:16]) | (write_data[25:16] & byte_mask[25:16]);
-      end
+    end
+  end
+
+  // Gate each timing register at its write
+  clock_gate u_h_total_gate (
+    .clk         (clk),
+    .enable      (rst | write_h_total),
+    .test_enable (scan_en),
+    .gclk        (h_total_clk)
+  );
+
+  always_ff @(posedge h_total_clk) begin
+    if (rst) begin
+      h_total <= 11'd1056;
+    end else begin
+      h_total <= (h_total & ~byte_mask[10:0]) | (write_data[10:0] & byte_mask[10:0]);
+    end
+  end
+
+  clock_gate u_h_sync_gate (
+    .clk         (clk),
+    .enable      (rst | write_h_sync),
+    .test_enable (scan_en),
+    .gclk        (h_sync_clk)
+  );
+
+  always_ff @(posedge h_sync_clk) begin
+    if (rst) begin
+      h_sync_start <= 11'd840;
+      h_sync_end <= 11'd968;
+    end else begin
+      h_sync_start <= (h_sync_start & ~byte_mask[10:0]) | (write_data[10:0] & byte_mask[10:0]);
+      h_sync_end <= (h_sync_end & ~byte_mask[26:16]) | (write_data[26:16] & byte_mask[26:16]);
+    end
+  end
+
+  clock_gate u_v_total_gate (
+    .clk         (clk),
+    .enable      (rst | write_v_total),
+    .test_enable (scan_en),
+    .gclk        (v_total_clk)
+  );
+
+  always_ff @(posedge v_total_clk) begin
+    if (rst) begin
+      v_total <= 10'd525;
+    end else begin
+      v_total <= (v_total & ~byte_mask[9:0]) | (write_data[9:0] & byte_mask[9:0]);
+    end
+  end
+
+  clock_gate u_v_sync_gate (
+    .clk         (clk),
+    .enable      (rst | write_v_sync),
+    .test_enable (scan_en),
+    .gclk        (v_sync_clk)
+  );
+
+  always_ff @(posedge v_sync_clk) begin
+    if (rst) begin
+      v_sync_start <= 10'd490;
+      v_sync_end <= 10'd492;
+    end else begin
+      v_sync_start <= (v_sync_start & ~byte_mask[9:0]) | (write_data[9:0] & byte_mask[9:0]);
+      v_sync_end <= (v_sync_end & ~byte_mask[25:16]) | (write_data[25:16] & byte_mask[25:16]);
     end
   end
 
@@ -252,23 +321,48 @@ module axi_regs
   end
 
   // Record failed lines, the first one only while STORE_ERR was clear
-  always_ff @(posedge clk) begin
+  clock_gate u_fail_line_first_gate (
+    .clk         (clk),
+    .enable      (rst | (core_store_error_event & ~status_sticky[0])),
+    .test_enable (scan_en),
+    .gclk        (fail_line_first_clk)
+  );
+
+  always_ff @(posedge fail_line_first_clk) begin
     if (rst) begin
       fail_line_first <= '0;
+    end else begin
+      fail_line_first <= core_fail_line;
+    end
+  end
+
+  clock_gate u_fail_line_last_gate (
+    .clk         (clk),
+    .enable      (rst | core_store_error_event),
+    .test_enable (scan_en),
+    .gclk        (fail_line_last_clk)
+  );
+
+  always_ff @(posedge fail_line_last_clk) begin
+    if (rst) begin
       fail_line_last <= '0;
-    end else if (core_store_error_event) begin
+    end else begin
       fail_line_last <= core_fail_line;
-      if (!status_sticky[0]) begin
-        fail_line_first <= core_fail_line;
-      end
     end
   end
 
   // Count commits
-  always_ff @(posedge clk) begin
+  clock_gate u_merge_count_gate (
+    .clk         (clk),
+    .enable      (rst | core_commit_event),
+    .test_enable (scan_en),
+    .gclk        (merge_count_clk)
+  );
+
+  always_ff @(posedge merge_count_clk) begin
     if (rst) begin
       merge_count <= '0;
-    end else if (core_commit_event) begin
+    end else begin
       merge_count <= merge_count + 32'd1;
     end
   end
@@ -319,10 +413,16 @@ module axi_regs
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ar_take) begin
-      s_axi_rdata <= read_value;
-    end
+  // Gate the read data at the accepted address
+  clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (ar_take),
+    .test_enable (scan_en),
+    .gclk        (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    s_axi_rdata <= read_value;
   end
 
   assign read_unmapped = read_index > REG_CONFIG;
