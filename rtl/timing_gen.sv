@@ -57,6 +57,7 @@ module timing_gen
   logic [9:0]  v_total_held;
   logic [9:0]  v_sync_start_held;
   logic [9:0]  v_sync_end_held;
+  logic        timing_copy_clk;
 
   // Counters
   logic        running;
@@ -68,6 +69,7 @@ module timing_gen
   logic [9:0]  v_next;
   logic        h_wrap;
   logic        v_wrap;
+  logic        line_count_clk;
 
   // Line requests
   logic        request_due;
@@ -77,6 +79,9 @@ module timing_gen
   logic        request_duplicate;
   logic        filled_valid;
   logic [8:0]  filled_line;
+  logic        pending_line_clk;
+  logic        line_number_clk;
+  logic        filled_line_clk;
 
   // Display of the current line
   logic        active;
@@ -103,6 +108,7 @@ module timing_gen
   logic [47:0]           window;
   logic [31:0]           read_word;
   logic [17:0]           pixel;
+  logic                  window_clk;
 
   // Synchronize the inputs from other clocks
   sync_2ff u_enable_sync (
@@ -147,15 +153,20 @@ module timing_gen
 
   // Load the timing registers only while stopped, because they cross
   // from the AXI clock without synchronization.
-  always_ff @(posedge clk) begin
-    if (!running) begin
-      h_total_held <= h_total;
-      h_sync_start_held <= h_sync_start;
-      h_sync_end_held <= h_sync_end;
-      v_total_held <= v_total;
-      v_sync_start_held <= v_sync_start;
-      v_sync_end_held <= v_sync_end;
-    end
+  clock_gate u_timing_copy_gate (
+    .clk         (clk),
+    .enable      (~running),
+    .test_enable (scan_en),
+    .gclk        (timing_copy_clk)
+  );
+
+  always_ff @(posedge timing_copy_clk) begin
+    h_total_held <= h_total;
+    h_sync_start_held <= h_sync_start;
+    h_sync_end_held <= h_sync_end;
+    v_total_held <= v_total;
+    v_sync_start_held <= v_sync_start;
+    v_sync_end_held <= v_sync_end;
   end
 
   // Count pixels and lines
@@ -173,14 +184,26 @@ module timing_gen
   end
 
   always_ff @(posedge clk) begin
-    if (frame_start | ~running) begin
+    if (frame_start | ~running | h_wrap) begin
       h <= '0;
-      v <= v_total_held - 10'd1;
-    end else if (h_wrap) begin
-      h <= '0;
-      v <= v_wrap ? 10'd0 : v_next;
     end else begin
       h <= h_next;
+    end
+  end
+
+  // Gate the line count, which moves once a line
+  clock_gate u_line_count_gate (
+    .clk         (clk),
+    .enable      (frame_start | ~running | h_wrap),
+    .test_enable (scan_en),
+    .gclk        (line_count_clk)
+  );
+
+  always_ff @(posedge line_count_clk) begin
+    if (frame_start | ~running) begin
+      v <= v_total_held - 10'd1;
+    end else begin
+      v <= v_wrap ? 10'd0 : v_next;
     end
   end
 
@@ -205,10 +228,16 @@ module timing_gen
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (request_due & ~request_duplicate) begin
-      request_pending_line <= request_line;
-    end
+  // Gate the waiting line number at its request
+  clock_gate u_pending_line_gate (
+    .clk         (clk),
+    .enable      (request_due & ~request_duplicate),
+    .test_enable (scan_en),
+    .gclk        (pending_line_clk)
+  );
+
+  always_ff @(posedge pending_line_clk) begin
+    request_pending_line <= request_line;
   end
 
   // Run the four-phase handshake, which also finishes while stopped
@@ -224,10 +253,16 @@ module timing_gen
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!line_req & request_pending & !ack_sync) begin
-      line_req_num <= request_pending_line;
-    end
+  // Gate the requested line number at the rising request
+  clock_gate u_line_number_gate (
+    .clk         (clk),
+    .enable      (~line_req & request_pending & ~ack_sync),
+    .test_enable (scan_en),
+    .gclk        (line_number_clk)
+  );
+
+  always_ff @(posedge line_number_clk) begin
+    line_req_num <= request_pending_line;
   end
 
   // Track the last line filled, forgetting it when a frame starts
@@ -241,10 +276,16 @@ module timing_gen
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (line_req & ack_sync) begin
-      filled_line <= line_req_num;
-    end
+  // Gate the filled line at the acknowledge
+  clock_gate u_filled_line_gate (
+    .clk         (clk),
+    .enable      (line_req & ack_sync),
+    .test_enable (scan_en),
+    .gclk        (filled_line_clk)
+  );
+
+  always_ff @(posedge filled_line_clk) begin
+    filled_line <= line_req_num;
   end
 
   // Decide at the start of each active line whether it is shown
@@ -307,10 +348,16 @@ module timing_gen
   // half of the word before it
   assign read_word = buffer_pipe[DEPTH-2] ? buf1_rd_data : buf0_rd_data;
 
-  always_ff @(posedge clk) begin
-    if (read_pipe[DEPTH-2]) begin
-      window <= {read_word, window[47:32]};
-    end
+  // Gate the window at each returned word
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (read_pipe[DEPTH-2]),
+    .test_enable (scan_en),
+    .gclk        (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    window <= {read_word, window[47:32]};
   end
 
   // Select the pixel from the window. Pixels start on even bits, and one
