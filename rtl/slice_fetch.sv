@@ -45,6 +45,7 @@ module slice_fetch
   localparam int POINTER_BITS = $clog2(DEPTH);
 
   logic [63:0] slot_word [DEPTH];
+  logic [DEPTH-1:0] slot_clk;
   logic [POINTER_BITS-1:0] head;
   logic [POINTER_BITS-1:0] tail;
   logic [POINTER_BITS-1:0] head_next;
@@ -74,6 +75,15 @@ module slice_fetch
   logic        chase_after;
   logic        chase_next;
   logic        take_data;
+
+  logic        segment_clk;
+  logic        next_clk;
+  logic        after_clk;
+  logic        link_clk;
+  logic        segment_load;
+  logic        next_load;
+  logic        after_load;
+  logic        link_load;
 
   // expose the two oldest words to the parser, with returning data passed straight on
   assign head_next = (head == POINTER_BITS'(DEPTH - 1)) ? '0 : head + 1'b1;
@@ -105,13 +115,22 @@ module slice_fetch
 
   assign take_data = rd_rvalid & active & ~stop;
 
-  // write returned data at the tail and retire words at the head
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (take_data && tail == POINTER_BITS'(i)) begin
-        slot_word[i] <= rd_rdata;
-      end
+  // write returned data at the tail
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (take_data & (tail == POINTER_BITS'(i))),
+      .test_enable (scan_en),
+      .gclk        (slot_clk[i])
+    );
+
+    always_ff @(posedge slot_clk[i]) begin
+      slot_word[i] <= rd_rdata;
     end
+  end
+
+  // retire words at the head
+  always_ff @(posedge clk) begin
     if (rst || start || stop) begin
       head <= '0;
       tail <= '0;
@@ -159,12 +178,30 @@ module slice_fetch
     end
   end
 
-  // track position in the chain and the parser's demand
-  always_ff @(posedge clk) begin
+  // step to the next segment of the chain
+  assign segment_load = start | move;
+
+  clock_gate u_segment_gate (
+    .clk         (clk),
+    .enable      (segment_load),
+    .test_enable (scan_en),
+    .gclk        (segment_clk)
+  );
+
+  always_ff @(posedge segment_clk) begin
     if (start) begin
       in_head <= 1'b1;
-      seg_word <= 4'd1;
       seg_current <= start_head;
+    end else begin
+      in_head <= 1'b0;
+      seg_current <= seg_next;
+    end
+  end
+
+  // track the word within the segment and the parser's demand
+  always_ff @(posedge clk) begin
+    if (start) begin
+      seg_word <= 4'd1;
       issued <= 7'd1;
       demand <= 7'd0;
       consumed <= 7'd0;
@@ -174,9 +211,7 @@ module slice_fetch
         issued <= issued + 7'd1;
       end
       if (move) begin
-        in_head <= 1'b0;
         seg_word <= 4'd0;
-        seg_current <= seg_next;
       end
       if ((need_now || need_next) && consumed + 7'd1 > demand) begin
         demand <= consumed + 7'd1;
@@ -195,11 +230,9 @@ module slice_fetch
       next_known <= 1'b0;
       after_known <= 1'b0;
     end else if (start) begin
-      seg_next <= start_overflow;
       next_known <= 1'b1;
       after_known <= 1'b0;
       lk_req <= start_overflow != SEG_NONE;
-      lk_seg <= start_overflow;
       link_to_next <= 1'b0;
     end else begin
       if (lk_req && lk_gnt) begin
@@ -210,28 +243,78 @@ module slice_fetch
         link_flight <= 1'b0;
       end
       if (move) begin
-        seg_next <= (lk_rvalid && !link_to_next) ? lk_rdata : seg_after;
         next_known <= (lk_rvalid && !link_to_next) | after_known;
         after_known <= 1'b0;
         link_to_next <= 1'b1;
       end else if (lk_rvalid && link_to_next) begin
-        seg_next <= lk_rdata;
         next_known <= 1'b1;
       end else if (lk_rvalid) begin
-        seg_after <= lk_rdata;
         after_known <= 1'b1;
       end
       if (active && !stop && !lk_req && !link_flight && !move) begin
         if (chase_next && !in_head) begin
           lk_req <= 1'b1;
-          lk_seg <= seg_current;
           link_to_next <= 1'b1;
         end else if (chase_after) begin
           lk_req <= 1'b1;
-          lk_seg <= seg_next;
           link_to_next <= 1'b0;
         end
       end
+    end
+  end
+
+  // load the next segment at a start, a move or its link's return
+  assign next_load = ~rst & (start | move | (lk_rvalid & link_to_next));
+
+  clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (next_load),
+    .test_enable (scan_en),
+    .gclk        (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    if (start) begin
+      seg_next <= start_overflow;
+    end else if (move) begin
+      seg_next <= (lk_rvalid && !link_to_next) ? lk_rdata : seg_after;
+    end else begin
+      seg_next <= lk_rdata;
+    end
+  end
+
+  // hold a link that returns one segment ahead
+  assign after_load = ~rst & ~start & ~move & lk_rvalid & ~link_to_next;
+
+  clock_gate u_after_gate (
+    .clk         (clk),
+    .enable      (after_load),
+    .test_enable (scan_en),
+    .gclk        (after_clk)
+  );
+
+  always_ff @(posedge after_clk) begin
+    seg_after <= lk_rdata;
+  end
+
+  // address the link read at its request
+  assign link_load = ~rst & (start | (active & ~stop & ~lk_req & ~link_flight & ~move &
+                                      ((chase_next & ~in_head) | chase_after)));
+
+  clock_gate u_link_gate (
+    .clk         (clk),
+    .enable      (link_load),
+    .test_enable (scan_en),
+    .gclk        (link_clk)
+  );
+
+  always_ff @(posedge link_clk) begin
+    if (start) begin
+      lk_seg <= start_overflow;
+    end else if (chase_next && !in_head) begin
+      lk_seg <= seg_current;
+    end else begin
+      lk_seg <= seg_next;
     end
   end
 
