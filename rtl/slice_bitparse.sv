@@ -41,6 +41,8 @@ module slice_bitparse (
   logic        hold;
   logic [4:0]  decay_count;
   logic        token_fresh;
+  logic [2:0]  accumulator_clk;
+  logic [2:0]  accumulator_load;
 
   logic [2:0]  k;
   logic        red;
@@ -247,7 +249,6 @@ module slice_bitparse (
       hold <= 1'b0;
       decay_count <= 5'd0;
       for (int c = 0; c < 3; c++) begin
-        accumulator[c] <= 8'd0;
         parameter_k[c] <= 3'd0;
       end
     end else begin
@@ -260,15 +261,6 @@ module slice_bitparse (
         hold <= 1'b0;
       end
       for (int c = 0; c < 3; c++) begin
-        logic [7:0] once;
-        logic [7:0] twice;
-        once = accumulator[c] - {2'd0, accumulator[c][7:2]};
-        twice = once - {2'd0, once[7:2]};
-        if (decay_count != 5'd0) begin
-          accumulator[c] <= (decay_count == 5'd1) ? once : twice;
-        end else if (token_fresh && !token_run && token_colour == 2'(c)) begin
-          accumulator[c] <= once + {2'd0, token_value[5:0]};
-        end
         if (accumulator[c] < 8'd8) begin
           parameter_k[c] <= 3'd0;
         end else if (accumulator[c] < 8'd16) begin
@@ -280,6 +272,35 @@ module slice_bitparse (
         end else begin
           parameter_k[c] <= 3'd4;
         end
+      end
+    end
+  end
+
+  // gate each accumulator at its decay or its colour's fresh code
+  for (genvar c = 0; c < 3; c++) begin : g_accumulator
+    logic [7:0] once;
+    logic [7:0] twice;
+
+    assign accumulator_load[c] = ~rst & (start | (decay_count != 5'd0) |
+                                         (token_fresh & ~token_run & (token_colour == 2'(c))));
+
+    clock_gate u_accumulator_gate (
+      .clk         (clk),
+      .enable      (accumulator_load[c]),
+      .test_enable (scan_en),
+      .gclk        (accumulator_clk[c])
+    );
+
+    assign once = accumulator[c] - {2'd0, accumulator[c][7:2]};
+    assign twice = once - {2'd0, once[7:2]};
+
+    always_ff @(posedge accumulator_clk[c]) begin
+      if (start) begin
+        accumulator[c] <= 8'd0;
+      end else if (decay_count != 5'd0) begin
+        accumulator[c] <= (decay_count == 5'd1) ? once : twice;
+      end else begin
+        accumulator[c] <= once + {2'd0, token_value[5:0]};
       end
     end
   end
