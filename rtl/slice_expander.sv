@@ -34,6 +34,8 @@ module slice_expander (
   logic       run_end;
   logic       emit;
   logic       skip;
+  logic       pixels_clk;
+  logic       pixels_load;
 
   // map the residual back to a signed difference
   assign difference = {token_value[0], token_value[5:1] ^ {5{token_value[0]}}};
@@ -60,20 +62,13 @@ module slice_expander (
   always_ff @(posedge clk) begin
     if (rst || start) begin
       run_colour <= 2'd0;
-      run_pixels <= 8'd0;
       for (int c = 0; c < 3; c++) begin
         prediction[c] <= 6'd0;
       end
-    end else if (skip) begin
-      run_pixels <= run_end ? 8'd0 : run_pixels + 8'd1;
     end else if (emit) begin
       if (token_run) begin
-        if (run_last) begin
+        if (run_colour == 2'd2) begin
           run_colour <= 2'd0;
-          run_pixels <= 8'd0;
-        end else if (run_colour == 2'd2) begin
-          run_colour <= 2'd0;
-          run_pixels <= run_pixels + 8'd1;
         end else begin
           run_colour <= run_colour + 2'd1;
         end
@@ -84,6 +79,28 @@ module slice_expander (
           end
         end
       end
+    end
+  end
+
+  // count run pixels at each skip and at the blue component of each repeat
+  assign pixels_load = rst | start | skip | (emit & token_run & (run_colour == 2'd2));
+
+  clock_gate u_pixels_gate (
+    .clk         (clk),
+    .enable      (pixels_load),
+    .test_enable (scan_en),
+    .gclk        (pixels_clk)
+  );
+
+  always_ff @(posedge pixels_clk) begin
+    if (rst || start) begin
+      run_pixels <= 8'd0;
+    end else if (skip) begin
+      run_pixels <= run_end ? 8'd0 : run_pixels + 8'd1;
+    end else if (run_last) begin
+      run_pixels <= 8'd0;
+    end else begin
+      run_pixels <= run_pixels + 8'd1;
     end
   end
 
