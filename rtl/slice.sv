@@ -94,6 +94,7 @@ module slice
   logic [7:0]  count;
   logic        pending;
   logic [10:0] pending_head;
+  logic        pending_head_clk;
 
   logic [9:0]  x0_clamped;
   logic [9:0]  x1_clamped;
@@ -166,10 +167,21 @@ module slice
       pending <= 1'b0;
     end else if (merge_accept) begin
       pending <= 1'b1;
-      pending_head <= merge_new_head;
     end else if (line_take) begin
       pending <= 1'b0;
     end
+  end
+
+  // load the new head at its accept
+  clock_gate u_pending_head_gate (
+    .clk         (gclk),
+    .enable      (merge_accept),
+    .test_enable (scan_en),
+    .gclk        (pending_head_clk)
+  );
+
+  always_ff @(posedge pending_head_clk) begin
+    pending_head <= merge_new_head;
   end
 
   // decode the old row
