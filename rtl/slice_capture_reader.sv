@@ -61,6 +61,12 @@ module slice_capture_reader #(
   logic [19:0] shift_2;
   logic [17:0] extracted;
 
+  logic [DEPTH-1:0] slot_clk;
+  logic        address_clk;
+  logic        start_clk;
+  logic        count_clk;
+  logic        pixel_clk;
+
   // locate the first and last words of the columns
   assign bit_first = 14'(start_first) * 14'd18;
   assign bit_end = (14'(start_first) + 14'(start_count)) * 14'd18;
@@ -82,16 +88,10 @@ module slice_capture_reader #(
       if (start) begin
         fetching <= start_count != 8'd0;
         cb_req <= start_count != 8'd0;
-        cb_addr <= bit_first[13:5];
-        cb_buf <= start_buffer;
-        next_addr <= bit_first[13:5] + 9'd1;
-        last_addr <= bit_last[13:5];
         credits <= 3'(DEPTH - 1);
       end else begin
         if (issue) begin
           cb_req <= 1'b1;
-          cb_addr <= next_addr;
-          next_addr <= next_addr + 9'd1;
         end
         if (next_addr > last_addr && (!cb_req || cb_gnt)) begin
           fetching <= 1'b0;
@@ -102,13 +102,53 @@ module slice_capture_reader #(
     end
   end
 
-  // write returned data at the tail and retire words at the head
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (cb_rvalid && tail == POINTER_BITS'(i)) begin
-        slot_word[i] <= cb_rdata;
-      end
+  // gate the word addresses at a start or an issue
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (~rst & (start | issue)),
+    .test_enable (scan_en),
+    .gclk        (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    if (start) begin
+      cb_addr <= bit_first[13:5];
+      next_addr <= bit_first[13:5] + 9'd1;
+    end else begin
+      cb_addr <= next_addr;
+      next_addr <= next_addr + 9'd1;
     end
+  end
+
+  // gate the last address and buffer at a start
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (~rst & start),
+    .test_enable (scan_en),
+    .gclk        (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    last_addr <= bit_last[13:5];
+    cb_buf <= start_buffer;
+  end
+
+  // gate each slot word at its return
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (cb_rvalid & (tail == POINTER_BITS'(i))),
+      .test_enable (scan_en),
+      .gclk        (slot_clk[i])
+    );
+
+    always_ff @(posedge slot_clk[i]) begin
+      slot_word[i] <= cb_rdata;
+    end
+  end
+
+  // move the tail and head
+  always_ff @(posedge clk) begin
     if (rst || start) begin
       head <= '0;
       tail <= '0;
@@ -150,18 +190,14 @@ module slice_capture_reader #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pixels_left <= 8'd0;
       pixel_valid <= 1'b0;
     end else if (start) begin
-      pixels_left <= start_count;
       offset <= bit_first[4:0];
       pixel_valid <= 1'b0;
       colour <= 2'd0;
     end else begin
       if (extract) begin
-        pixels_left <= pixels_left - 8'd1;
         offset <= offset_next[4:0];
-        pixel <= extracted;
       end
       if (pixel_valid && out_ready) begin
         colour <= (colour == 2'd2) ? 2'd0 : colour + 2'd1;
@@ -172,6 +208,36 @@ module slice_capture_reader #(
         pixel_valid <= 1'b0;
       end
     end
+  end
+
+  // gate the pixel count at a start or an extract
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (rst | start | extract),
+    .test_enable (scan_en),
+    .gclk        (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (rst) begin
+      pixels_left <= 8'd0;
+    end else if (start) begin
+      pixels_left <= start_count;
+    end else begin
+      pixels_left <= pixels_left - 8'd1;
+    end
+  end
+
+  // gate the pixel at an extract
+  clock_gate u_pixel_gate (
+    .clk         (clk),
+    .enable      (~rst & ~start & extract),
+    .test_enable (scan_en),
+    .gclk        (pixel_clk)
+  );
+
+  always_ff @(posedge pixel_clk) begin
+    pixel <= extracted;
   end
 
   // send red, green and blue in turn
