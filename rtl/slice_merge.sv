@@ -43,6 +43,10 @@ module slice_merge
   logic       enc_move;
   logic       dec_move;
 
+  logic       start_clk;
+  logic       encode_clk;
+  logic       decode_clk;
+
   // classify the columns at both heads
   assign enc_inside = (enc_column >= x0) & (enc_column < x1);
   assign dec_inside = (dec_column >= x0) & (dec_column < x1);
@@ -64,18 +68,12 @@ module slice_merge
       active <= 1'b0;
     end else if (start) begin
       active <= 1'b1;
-      x0 <= start_x0;
-      x1 <= start_x1;
-      limit <= start_limit;
-      enc_column <= 8'd0;
       enc_colour <= 2'd0;
-      dec_column <= 8'd0;
       dec_colour <= 2'd0;
     end else begin
       if (enc_move) begin
         if (enc_colour == 2'd2) begin
           enc_colour <= 2'd0;
-          enc_column <= enc_column + 8'd1;
           if (enc_column == 8'(SLICE_COLUMNS - 1)) begin
             active <= 1'b0;
           end
@@ -83,16 +81,59 @@ module slice_merge
           enc_colour <= enc_colour + 2'd1;
         end
       end
-      if (dec_skip && dec_run) begin
-        dec_column <= dec_column + 8'd1;
-      end else if (dec_move) begin
+      if (dec_move) begin
         if (dec_colour == 2'd2) begin
           dec_colour <= 2'd0;
-          dec_column <= dec_column + 8'd1;
         end else begin
           dec_colour <= dec_colour + 2'd1;
         end
       end
+    end
+  end
+
+  // gate the rectangle at a start
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (~rst & start),
+    .test_enable (scan_en),
+    .gclk        (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    x0 <= start_x0;
+    x1 <= start_x1;
+    limit <= start_limit;
+  end
+
+  // gate the encoder column at a start or a whole pixel
+  clock_gate u_encode_gate (
+    .clk         (clk),
+    .enable      (~rst & (start | (enc_move & (enc_colour == 2'd2)))),
+    .test_enable (scan_en),
+    .gclk        (encode_clk)
+  );
+
+  always_ff @(posedge encode_clk) begin
+    if (start) begin
+      enc_column <= 8'd0;
+    end else begin
+      enc_column <= enc_column + 8'd1;
+    end
+  end
+
+  // gate the decoder column at a start, a skipped run pixel or a whole pixel
+  clock_gate u_decode_gate (
+    .clk         (clk),
+    .enable      (~rst & (start | (dec_skip & dec_run) | (dec_move & (dec_colour == 2'd2)))),
+    .test_enable (scan_en),
+    .gclk        (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk) begin
+    if (start) begin
+      dec_column <= 8'd0;
+    end else begin
+      dec_column <= dec_column + 8'd1;
     end
   end
 
