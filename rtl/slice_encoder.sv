@@ -95,6 +95,15 @@ module slice_encoder
   logic        allocate;
   logic        finish;
 
+  logic [7:0]  accumulator_next;
+  logic        head_clk;
+  logic        gather_clk;
+  logic        pixel_clk;
+  logic        chunk_clk;
+  logic        red_clk;
+  logic        green_clk;
+  logic        blue_clk;
+
   // start a line in the cycle that reports the previous one
   assign begin_line = line_valid & (~line_active | done_valid) & ~writer_busy;
   assign line_take = begin_line;
@@ -104,10 +113,21 @@ module slice_encoder
       line_active <= 1'b0;
     end else if (begin_line) begin
       line_active <= 1'b1;
-      head_seg <= line_head;
     end else if (done_valid) begin
       line_active <= 1'b0;
     end
+  end
+
+  // gate the head segment at a line start
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (~rst & begin_line),
+    .test_enable (scan_en),
+    .gclk        (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_seg <= line_head;
   end
 
   // gather red, green and blue into one pixel
@@ -120,7 +140,6 @@ module slice_encoder
   always_ff @(posedge clk) begin
     if (begin_line) begin
       gather_colour <= 2'd0;
-      gather_pixels <= 8'd0;
     end else if (in_fire) begin
       if (gather_colour == 2'd0) begin
         gather_red <= in_data;
@@ -130,10 +149,25 @@ module slice_encoder
       end
       if (gather_colour == 2'd2) begin
         gather_colour <= 2'd0;
-        gather_pixels <= gather_pixels + 8'd1;
       end else begin
         gather_colour <= gather_colour + 2'd1;
       end
+    end
+  end
+
+  // gate the pixel count at a line start or a whole pixel
+  clock_gate u_gather_gate (
+    .clk         (clk),
+    .enable      (begin_line | (in_fire & (gather_colour == 2'd2))),
+    .test_enable (scan_en),
+    .gclk        (gather_clk)
+  );
+
+  always_ff @(posedge gather_clk) begin
+    if (begin_line) begin
+      gather_pixels <= 8'd0;
+    end else begin
+      gather_pixels <= gather_pixels + 8'd1;
     end
   end
 
@@ -223,6 +257,8 @@ module slice_encoder
   assign chunk_free = ~chunk_valid | chunk_take;
   assign slot_go = pixel_valid & chunk_free;
 
+  assign accumulator_next = current_a - {2'd0, current_a[7:2]} + (pixel_equal ? 8'd0 : {2'd0, mapped});
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pixel_valid <= 1'b0;
@@ -231,47 +267,109 @@ module slice_encoder
       pixel_valid <= 1'b0;
       chunk_valid <= 1'b0;
       slot <= 2'd0;
-      run_count <= 8'd0;
-      for (int c = 0; c < 3; c++) begin
-        previous[c] <= 6'd0;
-        accumulator[c] <= 8'd0;
-      end
     end else begin
       if (chunk_take) begin
         chunk_valid <= 1'b0;
       end
       if (slot_go) begin
         chunk_valid <= 1'b1;
-        chunk_data <= slot_data;
-        chunk_length <= slot_length;
-        chunk_last <= pixel_last & (slot == 2'd2);
-        for (int c = 0; c < 3; c++) begin
-          if (slot == 2'(c)) begin
-            accumulator[c] <= current_a - {2'd0, current_a[7:2]} + (pixel_equal ? 8'd0 : {2'd0, mapped});
-          end
-        end
-        if (slot == 2'd0) begin
-          run_count <= run_count_next;
-        end
         if (slot == 2'd2) begin
           slot <= 2'd0;
           pixel_valid <= 1'b0;
-          for (int c = 0; c < 3; c++) begin
-            previous[c] <= pixel[c];
-          end
         end else begin
           slot <= slot + 2'd1;
         end
       end
       if (in_fire && gather_colour == 2'd2) begin
         pixel_valid <= 1'b1;
-        pixel[0] <= gather_red;
-        pixel[1] <= gather_green;
-        pixel[2] <= in_data;
-        pixel_equal <= arriving == left;
-        pixel_last <= gather_pixels == 8'(SLICE_COLUMNS - 1);
       end
     end
+  end
+
+  // gate the chunk at each coded slot
+  clock_gate u_chunk_gate (
+    .clk         (clk),
+    .enable      (~rst & ~begin_line & slot_go),
+    .test_enable (scan_en),
+    .gclk        (chunk_clk)
+  );
+
+  always_ff @(posedge chunk_clk) begin
+    chunk_data <= slot_data;
+    chunk_length <= slot_length;
+    chunk_last <= pixel_last & (slot == 2'd2);
+  end
+
+  // gate the red state at a line start or a red slot
+  clock_gate u_red_gate (
+    .clk         (clk),
+    .enable      (~rst & (begin_line | (slot_go & (slot == 2'd0)))),
+    .test_enable (scan_en),
+    .gclk        (red_clk)
+  );
+
+  always_ff @(posedge red_clk) begin
+    if (begin_line) begin
+      accumulator[0] <= 8'd0;
+      run_count <= 8'd0;
+    end else begin
+      accumulator[0] <= accumulator_next;
+      run_count <= run_count_next;
+    end
+  end
+
+  // gate the green state at a line start or a green slot
+  clock_gate u_green_gate (
+    .clk         (clk),
+    .enable      (~rst & (begin_line | (slot_go & (slot == 2'd1)))),
+    .test_enable (scan_en),
+    .gclk        (green_clk)
+  );
+
+  always_ff @(posedge green_clk) begin
+    if (begin_line) begin
+      accumulator[1] <= 8'd0;
+    end else begin
+      accumulator[1] <= accumulator_next;
+    end
+  end
+
+  // gate the blue state and the left pixel at a line start or a blue slot
+  clock_gate u_blue_gate (
+    .clk         (clk),
+    .enable      (~rst & (begin_line | (slot_go & (slot == 2'd2)))),
+    .test_enable (scan_en),
+    .gclk        (blue_clk)
+  );
+
+  always_ff @(posedge blue_clk) begin
+    if (begin_line) begin
+      accumulator[2] <= 8'd0;
+      for (int c = 0; c < 3; c++) begin
+        previous[c] <= 6'd0;
+      end
+    end else begin
+      accumulator[2] <= accumulator_next;
+      for (int c = 0; c < 3; c++) begin
+        previous[c] <= pixel[c];
+      end
+    end
+  end
+
+  // gate the gathered pixel as it completes
+  clock_gate u_pixel_gate (
+    .clk         (clk),
+    .enable      (~rst & ~begin_line & in_fire & (gather_colour == 2'd2)),
+    .test_enable (scan_en),
+    .gclk        (pixel_clk)
+  );
+
+  always_ff @(posedge pixel_clk) begin
+    pixel[0] <= gather_red;
+    pixel[1] <= gather_green;
+    pixel[2] <= in_data;
+    pixel_equal <= arriving == left;
+    pixel_last <= gather_pixels == 8'(SLICE_COLUMNS - 1);
   end
 
   slice_packer u_pack (
