@@ -65,6 +65,13 @@ module slice_writer
   logic        move;
   logic        drop;
   logic        closing;
+  logic        granted;
+
+  logic        queue_clk;
+  logic        latest_clk;
+  logic        first_clk;
+  logic        link_clk;
+  logic        done_clk;
 
   // resolve the segment of the queued word
   assign segment_start = ~queue_head & (queue_position == 3'd0);
@@ -77,17 +84,13 @@ module slice_writer
   // accept a word when the queue is empty or certain to empty now
   assign space = ~queue_valid | failed | (~ew_req & resolved);
 
-  // queue one word and hold the write request
+  // Queue one word and hold the write request. The request registers stay on the slice clock,
+  // because their load follows ew_gnt, which arrives late from the bank arbiters.
   always_ff @(posedge clk) begin
     if (rst || begin_line) begin
       queue_valid <= 1'b0;
       ew_req <= 1'b0;
     end else begin
-      if (word_valid) begin
-        queue_data <= word_data;
-        queue_head <= word_head;
-        queue_position <= word_position;
-      end
       queue_valid <= (queue_valid & ~pop) | word_valid;
       if (move) begin
         ew_req <= 1'b1;
@@ -107,7 +110,23 @@ module slice_writer
     end
   end
 
+  // gate the queued word at its arrival
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (~rst & ~begin_line & word_valid),
+    .test_enable (scan_en),
+    .gclk        (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    queue_data <= word_data;
+    queue_head <= word_head;
+    queue_position <= word_position;
+  end
+
   // allocate overflow segments and chain them
+  assign granted = alloc_req & alloc_gnt & ~alloc_fail;
+
   always_ff @(posedge clk) begin
     if (rst || begin_line) begin
       alloc_wanted <= 1'b0;
@@ -125,16 +144,10 @@ module slice_writer
         alloc_wanted <= 1'b0;
         if (alloc_fail) begin
           failed <= 1'b1;
+        end else if (has_overflow) begin
+          el_req <= 1'b1;
         end else begin
-          latest_seg <= alloc_seg;
-          if (has_overflow) begin
-            el_req <= 1'b1;
-            el_seg <= latest_seg;
-            el_next <= alloc_seg;
-          end else begin
-            first_seg <= alloc_seg;
-            has_overflow <= 1'b1;
-          end
+          has_overflow <= 1'b1;
         end
       end else if (!alloc_req && alloc_wanted && !el_req) begin
         alloc_req <= 1'b1;
@@ -144,10 +157,49 @@ module slice_writer
       end
       if (closing && has_overflow && !final_sent) begin
         el_req <= 1'b1;
-        el_seg <= latest_seg;
-        el_next <= SEG_NONE;
         final_sent <= 1'b1;
       end
+    end
+  end
+
+  // gate the latest segment at each allocation
+  clock_gate u_latest_gate (
+    .clk         (clk),
+    .enable      (~rst & ~begin_line & granted),
+    .test_enable (scan_en),
+    .gclk        (latest_clk)
+  );
+
+  always_ff @(posedge latest_clk) begin
+    latest_seg <= alloc_seg;
+  end
+
+  // gate the first overflow segment at its allocation
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (~rst & ~begin_line & granted & ~has_overflow),
+    .test_enable (scan_en),
+    .gclk        (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_seg <= alloc_seg;
+  end
+
+  // gate the link fields at a chained or final link
+  clock_gate u_link_gate (
+    .clk         (clk),
+    .enable      (~rst & ~begin_line & has_overflow & (granted | (closing & ~final_sent))),
+    .test_enable (scan_en),
+    .gclk        (link_clk)
+  );
+
+  always_ff @(posedge link_clk) begin
+    el_seg <= latest_seg;
+    if (closing && !final_sent) begin
+      el_next <= SEG_NONE;
+    end else begin
+      el_next <= alloc_seg;
     end
   end
 
@@ -166,10 +218,22 @@ module slice_writer
       if (closing && (final_sent || !has_overflow) && !queue_valid && !word_valid && (!ew_req || ew_gnt)) begin
         finishing <= 1'b0;
         done_valid <= 1'b1;
-        done_overflow <= has_overflow ? first_seg : SEG_NONE;
-        done_fail <= failed;
       end
     end
+  end
+
+  // Gate the report while the row is finishing, so that ew_gnt stays off the enable. The report
+  // is read only with done_valid and still loads in the cycle that sets it.
+  clock_gate u_done_gate (
+    .clk         (clk),
+    .enable      (finishing),
+    .test_enable (scan_en),
+    .gclk        (done_clk)
+  );
+
+  always_ff @(posedge done_clk) begin
+    done_overflow <= has_overflow ? first_seg : SEG_NONE;
+    done_fail <= failed;
   end
 
   assign busy = queue_valid | ew_req | el_req | alloc_req | alloc_wanted | finishing;
