@@ -415,8 +415,6 @@ module capture
   // Track the beat, the line and the partial word
   logic beat_in;
   logic job_load;
-  logic column_clk;
-  logic low_clk;
   logic address_clk;
   logic line_clk;
   logic job_clk;
@@ -433,28 +431,15 @@ module capture
     end
   end
 
-  // step the beat
-  clock_gate u_column_gate (
-    .clk         (clk),
-    .enable      ((state == PACK_WAIT) || (beat_in && !last_beat)),
-    .test_enable (scan_en),
-    .gclk        (column_clk)
-  );
-
-  always_ff @(posedge column_clk) begin
-    cur_beat <= (state == PACK_WAIT) ? head_x0 : cur_beat + 9'd1;
-  end
-
-  // carry the partial word
-  clock_gate u_low_gate (
-    .clk         (clk),
-    .enable      ((state == PACK_WAIT) || (state == PACK_EXTRA) || beat_in),
-    .test_enable (scan_en),
-    .gclk        (low_clk)
-  );
-
-  always_ff @(posedge low_clk) begin
-    low_word <= (state == PACK_BEATS) ? beat_shifted[63:32] : '0;
+  // step the beat and carry the partial word; both load in every idle cycle of the
+  // packer, so a gate would stop them in few cycles, and they keep their enables
+  always_ff @(posedge clk) begin
+    if ((state == PACK_WAIT) || (beat_in && !last_beat)) begin
+      cur_beat <= (state == PACK_WAIT) ? head_x0 : cur_beat + 9'd1;
+    end
+    if ((state == PACK_WAIT) || (state == PACK_EXTRA) || beat_in) begin
+      low_word <= (state == PACK_BEATS) ? beat_shifted[63:32] : '0;
+    end
   end
 
   // point past the word just written

@@ -36,7 +36,7 @@ module slice_bitparse (
   logic [5:0]  pointer;
   logic [1:0]  position;
   logic [7:0]  remaining;
-  logic [7:0]  accumulator [3];
+  logic [2:0][7:0]  accumulator;
   logic [2:0]  parameter_k [3];
   logic        hold;
   logic [4:0]  decay_count;

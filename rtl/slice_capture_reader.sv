@@ -37,7 +37,7 @@ module slice_capture_reader #(
 
   localparam int POINTER_BITS = $clog2(DEPTH);
 
-  logic [31:0] slot_word [DEPTH];
+  logic [DEPTH-1:0][31:0] slot_word;
   logic [POINTER_BITS-1:0] head;
   logic [POINTER_BITS-1:0] tail;
   logic [POINTER_BITS-1:0] head_next;

@@ -55,8 +55,8 @@ module slice_encoder
   logic        pixel_equal;
   logic        pixel_last;
   logic [1:0]  slot;
-  logic [5:0]  previous [3];
-  logic [7:0]  accumulator [3];
+  logic [2:0][5:0]  previous;
+  logic [2:0][7:0]  accumulator;
   logic [7:0]  run_count;
   logic        pixel_free;
   logic        slot_go;
@@ -99,7 +99,6 @@ module slice_encoder
   logic        head_clk;
   logic        gather_clk;
   logic        pixel_clk;
-  logic        chunk_clk;
   logic        red_clk;
   logic        green_clk;
   logic        blue_clk;
@@ -286,18 +285,14 @@ module slice_encoder
     end
   end
 
-  // gate the chunk at each coded slot
-  clock_gate u_chunk_gate (
-    .clk         (clk),
-    .enable      (~rst & ~begin_line & slot_go),
-    .test_enable (scan_en),
-    .gclk        (chunk_clk)
-  );
-
-  always_ff @(posedge chunk_clk) begin
-    chunk_data <= slot_data;
-    chunk_length <= slot_length;
-    chunk_last <= pixel_last & (slot == 2'd2);
+  // load the chunk at each coded slot; it loads in most cycles of a line, so it keeps
+  // its enable on the slice clock
+  always_ff @(posedge clk) begin
+    if (!rst && !begin_line && slot_go) begin
+      chunk_data <= slot_data;
+      chunk_length <= slot_length;
+      chunk_last <= pixel_last & (slot == 2'd2);
+    end
   end
 
   // gate the red state at a line start or a red slot
@@ -374,7 +369,6 @@ module slice_encoder
 
   slice_packer u_pack (
     .clk           (clk),
-    .scan_en       (scan_en),
     .rst           (rst),
     .begin_line    (begin_line),
     .chunk_valid   (chunk_valid),

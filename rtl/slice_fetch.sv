@@ -44,7 +44,7 @@ module slice_fetch
 
   localparam int POINTER_BITS = $clog2(DEPTH);
 
-  logic [63:0] slot_word [DEPTH];
+  logic [DEPTH-1:0][63:0] slot_word;
   logic [DEPTH-1:0] slot_clk;
   logic [POINTER_BITS-1:0] head;
   logic [POINTER_BITS-1:0] tail;

@@ -3,7 +3,6 @@
 module slice_packer (
   input  logic        clk,
   input  logic        rst,
-  input  logic        scan_en,
 
   input  logic        begin_line,
 
@@ -36,8 +35,6 @@ module slice_packer (
   logic        current_first;
   logic        following_first;
 
-  logic        collect_clk;
-
   // place the chunk behind the bits already collected
   assign placed = {chunk_data, 64'd0} >> fill;
   assign total = {1'b0, fill} + {2'd0, chunk_length};
@@ -64,14 +61,24 @@ module slice_packer (
       flush <= 1'b0;
       closed <= 1'b1;
     end else if (begin_line) begin
+      collect <= 64'd0;
+      fill <= 6'd0;
       in_head <= 1'b1;
       position <= 3'd0;
       flush <= 1'b0;
       closed <= 1'b0;
     end else begin
-      if (chunk_take && chunk_last) begin
-        closed <= 1'b1;
-        flush <= total[5:0] != 6'd0;
+      if (chunk_take) begin
+        fill <= total[5:0];
+        if (complete) begin
+          collect <= {placed[23:0], 40'd0};
+        end else begin
+          collect <= merged;
+        end
+        if (chunk_last) begin
+          closed <= 1'b1;
+          flush <= total[5:0] != 6'd0;
+        end
       end
       if (flush && space) begin
         flush <= 1'b0;
@@ -83,28 +90,6 @@ module slice_packer (
         end else begin
           position <= position + 3'd1;
         end
-      end
-    end
-  end
-
-  // gate the collected bits at a line start or a taken chunk
-  clock_gate u_collect_gate (
-    .clk         (clk),
-    .enable      (~rst & (begin_line | chunk_take)),
-    .test_enable (scan_en),
-    .gclk        (collect_clk)
-  );
-
-  always_ff @(posedge collect_clk) begin
-    if (begin_line) begin
-      collect <= 64'd0;
-      fill <= 6'd0;
-    end else begin
-      fill <= total[5:0];
-      if (complete) begin
-        collect <= {placed[23:0], 40'd0};
-      end else begin
-        collect <= merged;
       end
     end
   end
