@@ -64,10 +64,10 @@ $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v flow/setup.tcl flow/corner_rc.t
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl flow/spares.tcl
 	$(PNR_RUN) -log $(BUILD_DIR)/place.log flow/place.tcl > /dev/null
 
-$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl $(PNR_HOOKS)
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl flow/clock_gates.tcl $(PNR_HOOKS)
 	$(PNR_RUN) -log $(BUILD_DIR)/cts.log flow/cts.tcl > /dev/null
 
-$(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl flow/decaps.tcl
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl flow/decaps.tcl flow/clock_gates.tcl
 	$(PNR_RUN) -log $(BUILD_DIR)/route.log flow/route.tcl > /dev/null
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/route.odb flow/final.tcl flow/merge_gds.py flow/picture.tcl
@@ -318,6 +318,14 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Power of a sign-off run by group, unit and register group, with each group's load rate
+POWER_RUN ?= build/signoff/full
+.PHONY: power-report
+power-report:
+	python3 scripts/power_breakdown.py --power $(POWER_RUN)/power/instances.tsv \
+	  --activity $(POWER_RUN)/activity/activity.tcl --netlist $(POWER_RUN)/layout/final.v \
+	  --out $(POWER_RUN)/power_breakdown.txt
 
 # Small layout picture for the README, made from the final layout
 runs/psr_engine_layout.png: $(BUILD_DIR)/final.def flow/picture.tcl

@@ -101,3 +101,120 @@ proc clock_gate_enables {clock} {
   }
   return $pins
 }
+
+# The clock gate that a clock pin's net comes from, through tree buffers, or ""
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {$master eq $::clock_gate_master} {
+      return $driver
+    }
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      return ""
+    }
+    set net [[$driver getFirstInput] getNet]
+  }
+  return ""
+}
+
+# Clock nets: those that a clock buffer or a clock gate drives
+proc clock_tree_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq $::clock_gate_master || ([string match clkbuf_* [$inst getName]] && \
+        [string match sg13g2_buf_* $master])} {
+      set net [[$inst getFirstOutput] getNet]
+      if {$net ne "NULL"} {
+        lappend nets [list $net $inst]
+      }
+    }
+  }
+  return $nets
+}
+
+# Strengthen the drivers of clock nets whose worst sink slew, with the slow corner's 12%
+# more capacitance, passes the limit: a tree buffer takes the next size, and a gate gets a
+# strong buffer at its output, since the kit has one gate size only
+set clock_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+proc repair_clock_slew {limit} {
+  set scale [dict get $::corner_cap_scale slow]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set resized 0
+  set buffered 0
+  foreach item [clock_tree_nets] {
+    lassign $item net driver
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    # Slew grows about in step with the load
+    if {$worst * $scale <= $limit} continue
+    set master [[$driver getMaster] getName]
+    if {$master eq $::clock_gate_master} {
+      lassign [$driver getLocation] x y
+      incr buffered
+      insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 \
+        -buffer_name [$driver getName]_drive -net_name [$net getName]_drive \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    } else {
+      set next [lindex $::clock_buffer_sizes [expr {[lsearch -exact $::clock_buffer_sizes $master] + 1}]]
+      if {$next eq ""} continue
+      replace_cell [get_cells [$driver getName]] $next
+      incr resized
+    }
+  }
+  puts [format "clock slew: %d tree buffers sized up, %d gates buffered, limit %.3f ns with the slow corner's capacitance" \
+          $resized $buffered $limit]
+  expr {$resized + $buffered}
+}
+
+# Delay each spare flip-flop that arrives early, by buffers in front of its clock pin. The
+# tree builder gives the scattered spares short branches of their own, and the slew repair
+# speeds them up further, so that they set the tree's skew. A buffer adds about 0.1 ns.
+proc delay_early_spares {clock window} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set time [get_property $pin arrival_max_rise]
+    if {$time ne ""} {
+      lappend arrivals $time
+    }
+  }
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set added 0
+  foreach flop [$block getInsts] {
+    if {![string match spare_*_flop_* [$flop getName]]} continue
+    set name [$flop getName]
+    set pin [get_pins "$name/CLK"]
+    if {[lsearch -exact [lmap item [get_property $pin clocks] { get_name $item }] $clock] < 0} continue
+    set time [get_property $pin arrival_max_rise]
+    if {$time eq "" || $time >= $latest - $window} continue
+    set count [expr {min(6, int(ceil(($latest - $window - $time) / 0.1)))}]
+    lassign [$flop getLocation] x y
+    for {set stage 1} {$stage <= $count} {incr stage} {
+      insert_buffer -load_pins [get_pins "$name/CLK"] -buffer_cell sg13g2_buf_2 \
+        -buffer_name clock_delay_${name}_$stage -net_name clock_delay_${name}_$stage \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      incr added
+    }
+    puts [format "clock: %s at %.3f ns, latest %.3f ns: %d delay buffers" $name $time $latest $count]
+  }
+  puts "clock: $added delay buffers in front of early spare flip-flops of $clock"
+  return $added
+}

@@ -15,6 +15,17 @@ clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_bu
   {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 
+# Drive the core clock's run of about 1,000 um from its pin to the root buffer with a buffer
+# halfway along it: the port's driver alone gave the root's input 0.23 ns of slew
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set clock_net [$block findNet clk_core]
+lassign [[$block findBTerm clk_core] getFirstPinLocation] found pin_x pin_y
+set root [[lindex [$clock_net getITerms] 0] getInst]
+lassign [$root getLocation] root_x root_y
+insert_buffer -net clk_core -buffer_cell sg13g2_buf_8 -buffer_name clk_core_pin_drive -net_name clk_core_pin_drive \
+  -location [list [expr {($pin_x + $root_x) / 2.0 / $dbu}] [expr {($pin_y + $root_y) / 2.0 / $dbu}]]
+
 # Count port budgets from the built tree
 set ::clock_tree_built 1
 read_constraints
@@ -85,6 +96,44 @@ foreach macro $macros {
     }
     if {![llength $readers]} continue
     lassign [earliest $readers] readers_early readers_late
+
+    # Read registers behind one clock gate: the gate's own clock net comes before them by
+    # the gate's delay, so the SRAM takes that net where it has room for one more sink
+    set gates [lsort -unique [lmap pin $readers {
+      clock_gate_of [[$block findInst [file dirname $pin]] findITerm CLK]
+    }]]
+    lassign [earliest [list "[$macro getName]/${port}_CLK"]] early late
+    if {[llength $gates] == 1 && [lindex $gates 0] ne "" && \
+        !($early <= $readers_early - $sram_clock_lead && $late <= $readers_late - $sram_clock_lead)} {
+      set gate_net [[[lindex $gates 0] findITerm CLK] getNet]
+      set leaf [$clock_term getNet]
+      if {[llength [$gate_net getITerms]] <= 8 && $gate_net ne $leaf} {
+        set driver ""
+        foreach iterm [$leaf getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        $clock_term disconnect
+        $clock_term connect $gate_net
+        estimate_parasitics -placement
+        set slew [get_property [get_pins "[$macro getName]/${port}_CLK"] slew_max]
+        if {$slew > $sram_clock_slew} {
+          $clock_term disconnect
+          $clock_term connect $leaf
+          estimate_parasitics -placement
+          puts [format "clock: %s/%s_CLK stays on %s, since its gate's clock %s would give it %.3f ns of slew" \
+                  [$macro getName] $port [$leaf getName] [$gate_net getName] $slew]
+        } else {
+          if {$driver ne "" && [llength [$leaf getITerms]] == 1} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $leaf
+          }
+          puts "clock: [$macro getName]/${port}_CLK moved to [$gate_net getName], the clock of its read registers' gate"
+        }
+      }
+    }
+
     for {set level 0} {$level < 3} {incr level} {
       lassign [earliest [list "[$macro getName]/${port}_CLK"]] early late
       if {$early <= $readers_early - $sram_clock_lead && $late <= $readers_late - $sram_clock_lead} break

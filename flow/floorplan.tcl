@@ -124,8 +124,12 @@ place_all $scanout_buffer [list [list $scanout_x $south R90] [list $timing_east 
 # 38 um wider than the space east of the rows, so its west end reaches into the band, clear
 # of bank5. It stands 40 um off the east edge and 50 um below bank6, so that wires between
 # the pocket and the channel beside bank6 can pass at its east end as well as its west end.
-set directory_x [expr {$east - 40.0 - $directory_width}]
-set directory_y [expr {$bank6_y - 50.0 - $directory_height}]
+# Both corners on its west end lie on the global router's 7.2 um gcell grid, so that the
+# gcells beside the end are free of the macro and keep their full capacity for the wires
+# that turn round it
+set gcell 7.2
+set directory_x [expr {ceil(($east - 40.0 - $directory_width) / $gcell) * $gcell}]
+set directory_y [expr {floor(($bank6_y - 50.0 - $directory_height) / $gcell) * $gcell}]
 place_all $directory [list [list $directory_x $directory_y R0]]
 
 # Capture buffers at the west end of the band, turned to face each other across the
@@ -148,6 +152,24 @@ place_all $link_table [list [list $link_x $link_y MX]]
 
 # Keep cells out of the dead-end slot between bank5 and scanout buffer 0
 create_blockage -region [list $south_end $south $scanout_x $band_south]
+
+# Thin the placement beside the directory's west end and bank2's south-east corner. Wires
+# between the band and the two pockets of the east column turn round these corners, where
+# the macro and its halo take part of every gcell, and global routing overflowed there by
+# one to three tracks, on nets of the band's own logic.
+set thin_density 40
+set halo 10.0
+set directory_west [expr {$directory_x - $halo}]
+create_blockage -region [list [expr {$directory_west - 40.0}] [expr {$directory_y - $halo - 40.0}] \
+                              $directory_west [expr {$directory_y + $directory_height + $halo + 40.0}]] \
+  -max_density $thin_density
+create_blockage -region [list $directory_west [expr {$directory_y - $halo - 40.0}] \
+                              [expr {$directory_x + 40.0}] [expr {$directory_y - $halo}]] \
+  -max_density $thin_density
+set bank2_east $north_end
+create_blockage -region [list [expr {$bank2_east - 60.0}] [expr {$band_north - $halo - 40.0}] \
+                              [expr {$bank2_east + 60.0}] [expr {$band_north + 20.0}]] \
+  -max_density $thin_density
 
 # Fix the macros
 foreach inst [[ord::get_db_block] getInsts] {

@@ -9,11 +9,12 @@ set_dont_use $dont_use
 # Route signals and clocks on Metal2 to Metal5, so that Metal1 serves only the cells' pins
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# Leave room on the lower layers for the cells' and macros' pins: half of Metal2 and 40% of
-# Metal3, a tenth above. At 64% utilization the band needs the rest; detailed routing stays
-# clean and takes under a minute.
+# Leave room on the lower layers for the cells' and macros' pins: half of Metal2, 35% of
+# Metal3 and a tenth above. At 64% utilization the band needs the rest; detailed routing
+# stays clean and takes under a minute. With 40% of Metal3 held back, single horizontal
+# edges at the macro corners beside the directory and bank6 stayed one track over.
 set_global_routing_layer_adjustment Metal2 0.50
-set_global_routing_layer_adjustment Metal3 0.40
+set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.10
 set_global_routing_layer_adjustment Metal5 0.10
 
@@ -34,6 +35,15 @@ proc check_overflow {report} {
 global_route -critical_nets_percentage 0 -congestion_report_file $congestion_report
 check_overflow $congestion_report
 repair_antennas sg13g2_antennanp -ratio_margin 30
+detailed_placement
+
+# Strengthen the clock drivers that the global routes slow past the clock-path limit. The
+# tree builder's estimate read a buffer's 230 um run to three leaf buffers, and a gate's
+# output, well under the 0.17 ns it aims at, and the routed slow corner gave 0.24 ns.
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -global_routing
+  if {![repair_clock_slew 0.17]} break
+}
 detailed_placement
 
 # Repair timing on the global routes
@@ -76,6 +86,7 @@ write_spef $build/route_repair.spef
 read_corner_spef $build/route_repair.spef slow -corner slow
 read_corner_spef $build/route_repair.spef fast -corner fast
 global_route -start_incremental
+delay_early_spares clk_core 0.4
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental
