@@ -289,13 +289,17 @@ SIGNOFF_STEPS ?= clean-flow final checks check-cases spares-bad xcheck xcheck-ba
 full-signoff: $(BUILD_DIR)/final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full
 
-# Both whole sign-off runs side by side, each on half the cores
+# Both whole sign-off runs side by side, each on half the cores. SIGNOFF_RECORD=--record
+# writes the runs' figures to runs/signoff.csv instead of comparing them.
 SIGNOFF_BOTH_CORES ?= 7
+SIGNOFF_RECORD ?=
 
 signoff-both: $(BUILD_DIR)/final.gds $(ECO_DIR)/eco2.gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_BOTH_CORES) --out build/signoff/full > build/signoff_full.log 2>&1 & \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_BOTH_CORES) $(SIGNOFF_RECORD) --out build/signoff/full \
+	  > build/signoff_full.log 2>&1 & \
 	base=$$!; \
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_BOTH_CORES) --out build/signoff/eco_full > build/signoff_eco_full.log 2>&1; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_BOTH_CORES) $(SIGNOFF_RECORD) --out build/signoff/eco_full \
+	  > build/signoff_eco_full.log 2>&1; \
 	eco=$$?; wait $$base; base=$$?; \
 	tail -n 1 build/signoff_full.log build/signoff_eco_full.log; test $$base -eq 0 && test $$eco -eq 0
 
