@@ -15,7 +15,14 @@ a fix in the AXI4-Lite registers, one in the allocator and one in the timing
 generator worked through it gate by gate, and its findings are in the fourth
 table. The metal-only change of release 1.2 was read the same way against the
 release 1.1 databases and the sign-off configurations, and its findings, with
-two faults found while building it, are in the last table.
+two faults found while building it, are in the fifth table. The plan for
+release 2.0 (revision 2 in the source and clock gating) was read by one
+reader with no part in it, against the requirements, the specification, the
+RTL, the flow and the power data of release 1.2, with a slice stage idle in
+mid-line, a register read only with its valid flag, a gate in scan capture,
+an enable path at the slow corner and a reset of one domain alone worked
+through it. Its findings, the five of the plan's own review and three faults
+found in the flow are in the last table.
 
 .. list-table:: Findings on the plan
    :header-rows: 1
@@ -327,3 +334,101 @@ two faults found while building it, are in the last table.
      - The patch is mapped without ``o21ai``: 23 cells, all in clusters 43
        and 44, the farthest 164 um from a cell that the patch serves.
      - make stage ``rev2`` (spares in use and their distance)
+
+.. list-table:: Findings on the clock gating of release 2.0
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Power window not locked: with the window cut to reset and the blank
+       frame (3% of the run), the unchanged release 1.2 base read 28.7 mW and
+       passed a 38 mW goal with no design change.
+     - high
+     - The power run starts at 0 and a goal holds its length to at least
+       4,100,000 ns (the run is 4,287,732 ns).
+     - sign-off goals on both databases
+   * - A pending row ``*`` in the testbench's list seemed to let the locked
+       bench itself be listed, so an edited workload could land.
+     - none
+     - The sign-off command refuses such a row, and a changed locked file
+       fails ``lock`` whatever the list holds.
+     - sign-off ``lock`` in the landing checks
+   * - The goal's derivation gave 38.4 mW from its own figures and put
+       5.5 mW in the clock buffers where the report has 12.4 mW.
+     - low
+     - Restated from the measured split; registers of eight bits or more are
+       gated. Measured: 28.0 mW or less on both databases (figure in the run
+       record Release 2.0).
+     - sign-off power and goals
+   * - A figure from the ``psr`` run would need an own copy of the power
+       check, and self-refresh is 8% of that run.
+     - low
+     - Dropped from the figures.
+     - none
+   * - A gate held open on a register read only with its valid flag changes
+       no output, and the probe test failed as soon as a gate was added
+       outside a slice, since it expected exactly one gate per slice.
+     - low
+     - Such registers are listed in the specification (Power and clock
+       gating); the probe test finds the slice gates by instance name and
+       counts the others apart.
+     - ``make probes``, ``probes-bad``; sign-off mutants
+   * - Utilization. Gating every register of eight bits or more removes
+       about 17 um2 of hold logic a flip-flop. With 7,600 flip-flops behind
+       gates the routed base fell to about 61.5%, under the 62% floor, and
+       the outline is frozen.
+     - medium
+     - The groups that load in most cycles (the packer's collected bits,
+       the encoder's chunk, capture's beat count and partial word, 82% to
+       99.9% of the cycles) keep their multiplexers, since a gate would stop
+       them in few cycles: 62.3% routed.
+     - ``make check-utilization`` on the base and the ECO layout
+   * - Gate count and power estimate not reproducible from the rule: the
+       rule as written covers about 7,150 flip-flops on about 300 enables,
+       not 4,300 on 138, and 468 flip-flops of the table were left out.
+     - low
+     - The count and the share behind a gate are measured on the layout
+       (``make check-gates``) and the power by sign-off on the gated
+       netlist, with the breakdown by group and unit.
+     - ``make check-gates``; sign-off power
+   * - Enable budget: a gate's clock pin runs 0.4 to 0.9 ns ahead of its
+       registers, more for wide and nested gates, and the latch needs 0.1 to
+       0.3 ns of setup, so the plan's 0.5 ns undercounts the outer gates.
+     - low
+     - Every enable is timed against its own gate's clock pin, as a class
+       of its own; no enable with a long or SRAM-fed path was gated (the
+       slice write request and the parser's pointer keep their
+       multiplexers). Worst enable +1.71 ns in the flow's timing.
+     - ``make paths`` enable groups; sign-off slack
+   * - Open-gate mutants: a gate stuck open on a register read only with its
+       valid flag, or a test enable stuck, changes no port, so the locked
+       bench cannot catch it and each gate adds such sites.
+     - low
+     - No change; survivors of this kind are listed, and the probe test
+       checks the slice gates by name.
+     - sign-off mutants on the gated RTL
+   * - The tree builder's slew estimate read a buffer's 230 um run to three
+       leaf buffers, and a gate's output, under its 0.17 ns aim; routed at
+       the slow corner they reached 0.24 ns.
+     - medium
+     - After global routing, every clock net whose sink slew passes 0.17 ns
+       with the slow corner's capacitance gets its driver sized up, or a
+       strong buffer after a gate; the wire from the clock pin to the root
+       buffer is buffered.
+     - ``make check-clocks`` in both modes at both corners
+   * - The tree builder and the slew repair gave the scattered spare
+       flip-flops short, fast branches: 0.64 ns of skew.
+     - medium
+     - Each early spare flip-flop is moved onto the nearest leaf of the
+       ungated tree with room that arrives near the mean.
+     - ``make check-clocks``; spare check (ungated leaf, chain)
+   * - Global routing overflowed by one to three tracks at the directory's
+       west corners and at bank2's south-east corner, where the macros took
+       part of each gcell that the turning wires needed.
+     - low
+     - The directory's west corners lie on the 7.2 um gcell grid, and the
+       placement beside those corners is thinned to 40%.
+     - route stage (stops on any overflow)

@@ -428,6 +428,92 @@ read data is therefore captured by a register row along its pin edge, with
 nothing between pin and flip-flop, and the SRAM's clock must not arrive later
 than the clock of those flip-flops.
 
+Power and clock gating
+----------------------
+
+Most of the block's power is clock power. On the sustained workload of
+release 1.2 the 9,468 flip-flops drew 31.0 mW of 50.4 mW and the clock
+buffers 12.4 mW, because nearly every flip-flop took every edge of its clock
+while most of them load in under 1% of the cycles (run record Release 2.0).
+The power target is 38.0 mW on that workload, averaged over the whole run at
+the typical corner.
+
+Grouping
+   A register of eight bits or more, together with the registers that load
+   under exactly the same condition, is clocked through its own clock gate,
+   and the gate's enable is that load condition. The gate is the kit's
+   latch-based integrated clock gate behind the ``clock_gate`` wrapper, so
+   the enable is taken in the same cycle and no cycle count changes. A gated
+   register has no enable multiplexer: it loads on every edge of its gated
+   clock. Gates inside a slice sit below the slice's own gate and take its
+   gated clock.
+
+Test and reset
+   Every gate's test enable is ``scan_en``, so every gate is open during
+   shift. A capture cycle clocks through the functional enables, which come
+   from scan flip-flops and ports. A gate over registers with a reset has the
+   domain's synchronized reset in its enable, so the reset reaches them on
+   the same edge as before, and in ``test_mode`` the reset port opens it
+   directly. Registers without a reset behave as they did behind their
+   multiplexer.
+
+Registers read only with a valid flag
+   Some gates open on a narrower condition than the register's old load,
+   because the register is read only together with a flag that is set in
+   the same cycles. A gate held open on such a register changes no output.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Register
+        - Gate opens on
+        - Read only with
+      * - SRAM read data of every bank, the directory, the link table and
+          the capture and scanout buffers (``rdata``, ``rd_data``)
+        - a read issued in the cycle before
+        - the read's return tag; the macros hold their output between reads
+      * - capture pin registers ``cap_data_q``, ``dsc_data_q``
+        - the accepted beat or descriptor
+        - ``cap_in``, ``dsc_in``
+      * - descriptor size and beat product ``add_width_q``,
+          ``add_height_q``, ``add_beats_q``
+        - the descriptor step that computes them
+        - the next step of the same descriptor
+      * - slice row report ``done_overflow``, ``done_fail``
+        - the encoder's last cycle of a row
+        - ``merge_done_valid``
+
+Left clocked
+   Registers under eight bits, counters and pipelines that move on every
+   cycle (``h``, ``offset_pipe``, ``so_data``, the tag pipelines), the
+   synchronizers and the spare flip-flops stay on the free-running clocks.
+   Four groups of eight bits or more keep their multiplexers for timing or
+   because they load in most cycles:
+
+   * the write request of each slice (``ew_wdata``, ``ew_seg``, ``ew_word``,
+     ``write_seg``), whose load waits for the crossbar's grant at the end of
+     the block's longest path;
+   * the bit parser's pointer and token registers, whose load depends on the
+     code end found in the same cycle;
+   * the packer's collected bits and the encoder's chunk (``collect``,
+     ``fill``, ``chunk_*``), and capture's beat count and partial word
+     (``cur_beat``, ``low_word``), which load in 82% to 99.9% of the cycles;
+   * the link-table arbiter's mask (``mask_q``), whose hold branch the probe
+     test's fault model names.
+
+   Keeping the multiplexers of the third group also keeps utilization at or
+   above 62%: gating every register of eight bits or more removed about
+   0.07 mm2 of hold logic, and the outline is frozen.
+
+Physical
+   Each gate is placed at the centre of its registers before the clock tree
+   is built, and the tree is built below every gate. An enable is timed to
+   its gate's clock pin, which comes earlier in the tree than the registers,
+   so enable paths form a timing class of their own (``make paths``). An
+   SRAM whose read registers sit behind one gate takes its clock from that
+   gate's input net, which comes before them by the gate's delay. Spare
+   flip-flops stay on ungated leaves.
+
 Sizes and budgets
 -----------------
 
@@ -497,9 +583,10 @@ edge faces a channel.
      - Flush with the north-east corner; its pins face bank6's channel
    * - Line directory
      - R0, pins south
-     - x 2315.68, y 932.22
-     - Under bank6, 50 um below it and 40 um off the east edge, pins into
-       the pocket above the scanout buffers, where the allocator sits
+     - x 2318.40, y 928.80
+     - Under bank6, 53 um below it and 37 um off the east edge, pins into
+       the pocket above the scanout buffers, where the allocator sits; its
+       west corners lie on the global router's 7.2 um gcell grid
    * - Link table
      - MX, pins north
      - x 638, y 820.79
@@ -717,38 +804,42 @@ wires through a cluster's buffer.
      - From a spare flip-flop of its domain (um)
      - Limit (um)
    * - AXI4-Lite registers (``u_axi``)
-     - 199
-     - 210
-     - 207
+     - 201
+     - 198
+     - 194
      - 220
    * - Allocator with the directory and link-table control (``u_alloc``)
-     - 514
-     - 283
-     - 274
-     - 290
+     - 516
+     - 310
+     - 289
+     - 320
    * - Merge control (``u_merge``)
      - 320
-     - 290
-     - 281
+     - 287
+     - 267
      - 300
    * - Scanout control (``u_scanout``)
      - 553
-     - 299
-     - 289
+     - 293
+     - 283
      - 310
    * - Timing generator (``u_timing``)
      - 246
-     - 361
+     - 365
      - 347
      - 370
    * - Capture (``u_capture``)
-     - 686
-     - 292
-     - 271
+     - 688
+     - 291
+     - 272
      - 300
 
-Distances run from cell centre to cell centre along x and y. The limits are
-the project's spare check's, and every layout that ships must meet them.
+Distances run from cell centre to cell centre along x and y, on the base of
+release 2.0. The limits are the project's spare check's, and every layout that
+ships must meet them. The allocator's limit was 290 um up to release 1.2; with
+the clock gates its free count lies in bank6's channel, 310 um from the
+nearest spare gate, so a change there drives its wire through a cluster's
+buffer, as for the timing generator.
 
 The gates and tie cells of each cluster are set don't-touch from the start,
 and so are the tie nets, so that no repair resizes, buffers or removes them.
@@ -839,9 +930,9 @@ Test
 
 The block has full scan with 16 chains: 14 in the core domain, one in the AXI
 domain and one in the panel domain, so no chain crosses a clock. No chain ends
-on a synchronizer's first stage. Every slice has a clock gate whose test
-enable is ``scan_en``. In ``test_mode`` every reset synchronizer passes its
-port straight through.
+on a synchronizer's first stage. Every clock gate's test enable is
+``scan_en``, so every gated register shifts. In ``test_mode`` every reset
+synchronizer passes its port straight through.
 
 ECOs
 ----
@@ -921,6 +1012,10 @@ the top of the second ECO's script.
 
 Revision 2 in metal
 ```````````````````
+
+From release 2.0 on, revision 2 is part of the RTL and the bench, and the
+layouts are built with it from the source. This section describes how release
+1.2 made it in metal on the release 1.1 databases.
 
 Release 1.2 answers SLVERR (2'b10) to an AXI4-Lite access of an unmapped word
 address and reads ``ID`` as 0x50535202, as the interface specification states

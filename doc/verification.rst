@@ -265,25 +265,16 @@ Runs
 Revision 2 bench
 ----------------
 
-The bench of revision 2 is the patch ``eco/rev2/slverr.patch`` applied, with
-the RTL change, to a copy of ``tb/`` in ``build/psr_engine/rev2/src/``. It adds
-the model's response map (``axi_response``, with its own check at the start of
-``regs``), the master's response checks and the ``slverr`` run, and changes
-``ID_VALUE``. The revised sign-off configurations run it, with every run of the
-table, on the revised RTL and netlists (design file ``eco/rev2/design.json``).
-``make rev2-bench-old`` runs ``slverr`` on the RTL of release 1.1 in the
-simulator and must see it fail, and then pass on the revised RTL. On release
-1.1 it fails first on ``ID`` and then on the first unmapped write::
+Revision 2 (SLVERR for unmapped AXI4-Lite word addresses, ``ID``
+0x50535202) is part of the RTL and the bench. The reference model holds the
+response map (``axi_response``, with its own check at the start of ``regs``),
+the AXI4-Lite master checks every response against it, and the ``slverr`` run
+covers every unmapped word on both channels, interleaved with mapped
+accesses. Run on the RTL of release 1.1 it failed first on ``ID`` and then on
+the first unmapped write::
 
     MISMATCH slverr at 5732.407 ns (core cycle 545): ID: register 000 reads 50535201, expected 50535202 (mask ffffffff)
     MISMATCH slverr at 73855.679 ns (core cycle 7016): write to 034 answered 0, expected 2
-
-Eight faults put into the ports of a copy of the bench's DUT connection (the
-response taken from the live address bus on either channel, bit 0 set with
-SLVERR, address bit 11 ignored, the response of the previous write, the read
-channel always OKAY, unmapped writes reaching a register and unmapped reads
-returning a register's data) were each caught by ``slverr``. That copy is not
-kept in the repository.
 
 Segment protocol cases
 ----------------------
@@ -377,7 +368,9 @@ summary, so its runs fail.
 
 The probes are bound by module name, which reaches each copy wherever it
 stands: the clock gate cell ``sg13g2_slgcp_1``, the SRAM macros and
-``slice_fetch``. A probe takes its slice or bank from the number after
+``slice_fetch``. A gate probe judges a slice's gate only where its instance
+path ends in ``u_slice.u_gate``; every other clock gate is counted and
+reported apart. A probe takes its slice or bank from the number after
 ``g_slice`` or ``g_bank`` in its hierarchical name. The bench calls the probe
 test through its ``PROBE`` macro after each reset, after each batch of
 rectangles, during the line fills of the latency run, around the link table
@@ -426,9 +419,10 @@ the end of each run.
        first core reset.
 
 A probe that finds nothing to judge fails its run. Every run must find four
-gates, one in each slice, seven banks, the link table, the directory and
-eight fetches, and must reach at least what the table below gives. A run
-missing from the table fails, because nothing states what it should reach.
+slice gates, one in each slice (the other gates are counted in the summary),
+seven banks, the link table, the directory and eight fetches, and must reach
+at least what the table below gives. A run missing from the table fails,
+because nothing states what it should reach.
 
 .. list-table::
    :header-rows: 1
