@@ -58,7 +58,7 @@ $(BUILD_DIR)/synth.v: $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) | $(BUILD_DIR)
 	$(SYNTH_RUN) > $(BUILD_DIR)/synth.log 2>&1 || (tail -20 $(BUILD_DIR)/synth.log; exit 1)
 	@grep -E "FLOW-040|PROOF-001" $(BUILD_DIR)/synth.log || true
 
-$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v flow/setup.tcl flow/corner_rc.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(SDC_FILE)
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v flow/setup.tcl flow/corner_rc.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl $(SDC_FILE)
 	$(PNR_RUN) -log $(BUILD_DIR)/floorplan.log flow/floorplan.tcl > /dev/null
 
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl flow/spares.tcl
@@ -322,6 +322,13 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Pin positions of a layout, written to flow/pins.tcl, which the floorplan places as they
+# are: make pin-positions PIN_LAYOUT=DEF PIN_SOURCE="..." on the layout of a release
+.PHONY: pin-positions
+pin-positions:
+	LAYOUT=$(PIN_LAYOUT) PIN_FILE=flow/pins.tcl PIN_SOURCE="$(PIN_SOURCE)" $(PNR_RUN) scripts/pin_positions.tcl \
+	  | grep -E '^pin_positions|^Error'
 
 # Power of a sign-off run by group, unit and register group, with each group's load rate
 POWER_RUN ?= build/signoff/full

@@ -194,25 +194,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Pins: capture, descriptors and scan on the west edge of the band
-set_io_pin_constraint -region left:700-860 -pin_names [get_ports {cap_*}]
-set_io_pin_constraint -region left:880-1080 -pin_names [get_ports {dsc_*}]
-set_io_pin_constraint -region left:1100-1260 -pin_names [get_ports {scan_* test_mode}]
-
-# Pins: AXI4-Lite above the channel west of bank6, clear of bank2's corner, where the
-# channel's traffic turns into the band; core clock and reset between bank4 and bank5,
-# under the middle of the crossbar
-set axi_pins [format "top:%.0f-%.0f" [expr {$north_end + 45}] [expr {$bank6_x - 5}]]
-set_io_pin_constraint -region $axi_pins -pin_names [get_ports {s_axi_* irq clk_axi rst_axi_n}]
-set clock_gap [expr {$west + 2 * $bank_width + $south_gap}]
-set_io_pin_constraint -region [format "bottom:%.0f-%.0f" [expr {$clock_gap + 1}] [expr {$clock_gap + $south_gap - 1}]] \
-  -pin_names [get_ports {clk_core rst_core_n}]
-
-# Pins: scanout at the south end of the timing-generator channel; the east edge stays free
-# for the second ECO
-set_io_pin_constraint -region [format "bottom:%.0f-%.0f" [expr {$timing_west + 5}] [expr {$timing_east - 5}]] \
-  -pin_names [get_ports {so_* clk_panel rst_panel_n}]
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -exclude right:* -min_distance 2 -min_distance_in_tracks
+# Pins where release 1.1 put them, so that the top level keeps its LEF. They lie in these
+# regions: capture, descriptors and scan on the west edge of the band; AXI4-Lite above the
+# channel west of bank6, clear of bank2's corner, where the channel's traffic turns into
+# the band; the core clock and reset between bank4 and bank5, under the middle of the
+# crossbar; scanout, the panel clock and reset at the south end of the timing-generator
+# channel. The east edge stays free for the second ECO.
+source flow/pins.tcl
 
 # Swap in the scan flops before the grid is built
 source flow/scan.tcl

@@ -23,7 +23,6 @@ stitch_scan_chains $build/scan_chains.txt
 # Place again with the chains, by timing and routes, leaving a tenth of each gcell's
 # routing capacity free, since the band runs at 64% and its east end is crowded
 global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 -density 0.70
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -exclude right:* -min_distance 2 -min_distance_in_tracks
 
 # Buffer the ports and repair slew, load and fanout
 estimate_parasitics -placement
