@@ -108,7 +108,7 @@ set pin_rules {
 # so_data[0], 2.52 um apart from y 31.50 um
 set eco_pins [expr {[info exists ::env(ECO_PINS)] && $::env(ECO_PINS)}]
 if {$eco_pins} {
-  lappend pin_rules {so_*} east {{31.49 81.91}} {Metal3}
+  lappend pin_rules {so_*} east {{18.89 69.31}} {Metal3}
 }
 set misplaced 0
 set pins 0

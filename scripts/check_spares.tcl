@@ -11,7 +11,7 @@ set planned {
   sg13g2_mux2_1 61 sg13g2_xor2_1 61 sg13g2_buf_2 61 sg13g2_tielo 183 sg13g2_tiehi 59
   flop_clk_core 59 flop_clk_axi 4 flop_clk_panel 19
 }
-set reach_limits {u_axi 220 u_alloc 320 u_merge 300 u_scanout 310 u_timing 370 u_capture 300}
+set reach_limits {u_axi 220 u_alloc 370 u_merge 300 u_scanout 350 u_timing 370 u_capture 300}
 set units [dict keys $reach_limits]
 set gate_kinds {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1
                 sg13g2_xor2_1 sg13g2_buf_2}

@@ -746,8 +746,18 @@ def gate_report(design, power, activity, behind_gate):
         enable = activity.get(f"{gate}.GATE")
         rows.append([gate, len(flops), milliwatts(sum(power[flop][1] for flop in flops)),
                      f"{power[gate][1] * 1e6:.1f}", "unknown" if enable is None else f"{enable[1]:.4f}"])
-    return ["Slice clock gates"] + table(["clock gate", "flops behind", "flops mW", "gate uW", "GATE high"], rows) + [
-        "GATE high: static probability of the GATE pin, the share of clk_core cycles the slice clock runs.", ""]
+    # Weight each gate's stopped share by the flip-flops for which it is the innermost gate
+    weighted = [(row[1], 1.0 - float(row[4])) for row in rows if row[4] != "unknown" and row[1] > 0]
+    flops_behind = sum(count for count, stopped in weighted)
+    if not flops_behind:
+        fail("no flip-flop behind a clock gate with a known GATE activity")
+    stopped = sum(count * share for count, share in weighted) / flops_behind
+    unknown = sum(1 for row in rows if row[4] == "unknown")
+    return ["Clock gates"] + table(["clock gate", "flops behind", "flops mW", "gate uW", "GATE high"], rows) + [
+        "GATE high: static probability of the GATE pin, the share of its clock's cycles in which the gate is",
+        "open. Flip-flops count at their innermost gate.",
+        f"Gated clocks stopped in {100.0 * stopped:.1f}% of the workload's cycles, averaged over the {flops_behind} "
+        f"flip-flops behind a gate by their innermost gate; {unknown} gates without GATE activity.", ""]
 
 
 def main():
