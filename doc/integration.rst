@@ -10,9 +10,9 @@ targets.
 Which database to take
 ----------------------
 
-Release 1.2 ships revision 2 of both layouts: release 1.1's two databases with
-the change of the interface specification (SLVERR for unmapped AXI4-Lite word
-addresses, ``ID`` 0x50535202) made in metal and vias alone.
+Release 2.0 ships both layouts built from the source, with revision 2 of the
+interface specification (SLVERR for unmapped AXI4-Lite word addresses, ``ID``
+0x50535202) in the RTL and the clocks gated.
 
 .. list-table::
    :header-rows: 1
@@ -20,20 +20,21 @@ addresses, ``ID`` 0x50535202) made in metal and vias alone.
    * - Database
      - Take it for
      - Differs from the other in
-   * - Base layout, revision 2 (``build/psr_engine/rev2/base.*``, views in
-       ``build/psr_engine/views/rev2_base/``)
+   * - Base layout (``build/psr_engine/final.*``, views in
+       ``build/psr_engine/views/base/``)
      - the current top-level floorplan, with the panel on the south side of
        the block
      - scanout bus on the south edge; capture and descriptor budget 5.8 ns
-   * - ECO layout, revision 2 (``build/psr_engine/rev2/eco.*``, views in
-       ``build/psr_engine/views/rev2_eco/``)
+   * - ECO layout (``build/psr_engine/eco/eco2.*``, views in
+       ``build/psr_engine/views/eco/``)
      - the revised top-level floorplan, with the panel on the east side
      - scanout bus on the east edge (second ECO); capture and descriptor
        budget 6.85 ns (first ECO)
 
-Release 1.1's layouts (``build/psr_engine/final.*`` and
-``build/psr_engine/eco/eco2.*``, views in ``views/base/`` and ``views/eco/``)
-are still built, as the start of revision 2, and are not for integration.
+Every pin other than the second ECO's scanout bus stands where release 1.1
+and 1.2 put it, so a top level built on their LEF keeps its pins. The second
+ECO's bus follows its rule on the new placement and spans 18.90 to 69.30 um,
+as on release 1.0, in place of 31.50 to 81.90 um on releases 1.1 and 1.2.
 
 The ECO layout is the base with the two ECOs of the specification (section
 ECOs) applied. Its outline, SRAMs, clock tree and every pin other than the 21
@@ -75,7 +76,7 @@ Both layouts put their pins on the die edge, on Metal2 to Metal4:
      - x = 2,735.04 to 2,799.36
    * - ``so_*`` (ECO layout)
      - east, Metal3
-     - x = 3,159.64, y = 31.50 to 81.90, in the order below
+     - x = 3,159.64, y = 18.90 to 69.30, in the order below
 
 The LEF of each layout gives every pin's exact shape.
 
@@ -95,13 +96,13 @@ to the timing generator beside the two scanout buffers.
    * - Pins, south to north
      - Height of the pin's centre (um)
    * - ``so_data[0]`` to ``so_data[17]``
-     - 31.50 + 2.52 n for ``so_data[n]``
+     - 18.90 + 2.52 n for ``so_data[n]``
    * - ``so_de``
-     - 76.86
+     - 64.26
    * - ``so_hsync``
-     - 79.38
+     - 66.78
    * - ``so_vsync``
-     - 81.90
+     - 69.30
 
 ``clk_panel`` and ``rst_panel_n`` stay on the south edge in both layouts.
 
@@ -121,12 +122,11 @@ register-to-register paths.
 ``clk_panel`` is asynchronous to both. The block's insertion delay on
 ``clk_core`` is at most 3.0 ns, with at most 0.6 ns of skew, and ``clk_axi``
 is balanced to the same insertion target. The clock tree is the same in both
-layouts: ``clk_core`` has 1.87 ns of insertion and 0.20 ns of skew at the slow
-corner, 0.75 ns and 0.10 ns at the fast corner, and the worst clock-tree
-transition is 0.185 ns against the 0.20 ns limit in both modes' constraints,
-on the slow corner's wires (``make rev2-checks`` in the release run that the
-README names). Revision 2 leaves the tree as release 1.1 built it. Release
-1.0's tree had 2.34 ns and 0.22 ns at the slow corner.
+layouts. Release 2.0 gates most registers behind their own clock gates, so
+the tree is deeper than before: the figures of the release are in the README
+and the run record Release 2.0, from the project's clock check on the slow
+corner's wires in both modes' constraints. Release 1.2's tree had 1.87 ns of
+insertion and 0.20 ns of skew at the slow corner.
 
 Resets
 ------
@@ -204,6 +204,20 @@ netlist they show as cells that drive nothing, and the spare flip-flops as
 registers whose only load is a scan input; an equivalence run of your own on
 the block's netlist must let them stand unmatched.
 
+Release 2.0 against 1.2
+-----------------------
+
+For software nothing changes: the registers, their responses and ``ID``
+(0x50535202) are those of release 1.2. The outline, the SRAMs, the grid and
+its feed points, and every pin but the second ECO's bus are those of release
+1.2. The line directory stands 2.7 um further east and 3.4 um lower, inside
+the block. The placement and the clock tree were built again with about 290
+clock gates, so take the Liberty views of 2.0 for timing. The power on the
+sustained workload falls from 50.4 mW to the figure that the README gives
+(both estimates on the SRAMs' typical and abstract views); plan the supply
+and the IR-drop budget above the feed points on 1.2's figure if you want the
+margin.
+
 Release 1.2 against 1.1
 -----------------------
 
@@ -254,11 +268,8 @@ What the block leaves to the top level
 Views
 -----
 
-``make views-rev2`` writes the hand-off views of both revised layouts,
-``make views-rev2-base`` or ``make views-rev2-eco`` of one, into
-``build/psr_engine/views/rev2_base/`` and ``build/psr_engine/views/rev2_eco/``
-(``make views`` writes those of release 1.1 into ``views/base/`` and
-``views/eco/`` of the build folder):
+``make views`` writes the hand-off views of both layouts into
+``build/psr_engine/views/base/`` and ``build/psr_engine/views/eco/``:
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +301,6 @@ exceptions with a ``-to`` point are not carried into the models. All of
 them are internal clock-domain crossings, so the port arcs are complete.
 
 The LEF and the three Liberty models of each layout are also kept in the
-repository under ``views/rev2_base/`` and ``views/rev2_eco/`` (release 1.1's
-under ``views/base/`` and ``views/eco/``), as generated files written by
-``make commit-views-rev2`` and ``make commit-views``; the sign-off run
-compares them with freshly built ones.
+repository under ``views/base/`` and ``views/eco/``, as generated files written
+by ``make commit-views``; the sign-off run compares them with freshly built
+ones.

@@ -805,41 +805,43 @@ wires through a cluster's buffer.
      - Limit (um)
    * - AXI4-Lite registers (``u_axi``)
      - 201
-     - 198
-     - 194
+     - 209
+     - 205
      - 220
    * - Allocator with the directory and link-table control (``u_alloc``)
      - 516
-     - 310
-     - 289
-     - 320
+     - 359
+     - 327
+     - 370
    * - Merge control (``u_merge``)
      - 320
-     - 287
-     - 267
+     - 292
+     - 275
      - 300
    * - Scanout control (``u_scanout``)
      - 553
-     - 293
-     - 283
-     - 310
+     - 341
+     - 320
+     - 350
    * - Timing generator (``u_timing``)
      - 246
-     - 365
-     - 347
+     - 364
+     - 343
      - 370
    * - Capture (``u_capture``)
      - 688
-     - 291
-     - 272
+     - 277
+     - 264
      - 300
 
 Distances run from cell centre to cell centre along x and y, on the base of
 release 2.0. The limits are the project's spare check's, and every layout that
-ships must meet them. The allocator's limit was 290 um up to release 1.2; with
-the clock gates its free count lies in bank6's channel, 310 um from the
-nearest spare gate, so a change there drives its wire through a cluster's
-buffer, as for the timing generator.
+ships must meet them. Up to release 1.2 the allocator's limit was 290 um and
+scanout control's 310 um. With the clock gates, the allocator's free count and
+scanout control's latency register, which the AXI4-Lite status registers
+read, lie in bank6's channel, 359 um and 341 um from the nearest spare gate,
+so a change there drives its wire through a cluster's buffer, as for the
+timing generator.
 
 The gates and tie cells of each cluster are set don't-touch from the start,
 and so are the tie nets, so that no repair resizes, buffers or removes them.
@@ -988,24 +990,23 @@ every output still leaves the block through a buffer beside its pin.
      - Height on the base layout (um)
    * - ``so_data[0]`` to ``so_data[17]``
      - 2.52 n for ``so_data[n]``
-     - 31.50 + 2.52 n
+     - 18.90 + 2.52 n
    * - ``so_de``
      - 45.36
-     - 76.86
+     - 64.26
    * - ``so_hsync``
      - 47.88
-     - 79.38
+     - 66.78
    * - ``so_vsync``
      - 50.40
-     - 81.90
+     - 69.30
 
-On the base layout of release 1.1 (3,160 x 1,977 um) the registers' median
-height is 56.70 um, since the timing generator sits in the core's south-east
-corner beside the two scanout buffers. The bus starts on the Metal3 track at
-the centre less ten pitches, 31.50 um, and spans 31.50 um to 81.90 um at
-x = 3,159.64 um, east of scanout buffer 1. On release 1.0 the median was
-30.24 um, and the bus started on the first track at the core's south edge and
-spanned 18.90 um to 69.30 um. Because the positions follow from the outline and the placed
+On the base layout of release 2.0 (3,160 x 1,977 um) the registers' median
+height is 30.24 um, so the centre less ten pitches falls below the core, and
+the bus starts on the first Metal3 track at the core's south edge and spans
+18.90 um to 69.30 um at x = 3,159.64 um, east of scanout buffer 1, as on
+release 1.0. On release 1.1 the median was 56.70 um and the bus spanned
+31.50 um to 81.90 um. Because the positions follow from the outline and the placed
 registers, the same rule places the bus on another floorplan.
 The layer, the pitch, the order and the port buffer are set in one place at
 the top of the second ECO's script.
