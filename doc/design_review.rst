@@ -384,7 +384,7 @@ found in the flow are in the last table.
      - The groups that load in most cycles (the packer's collected bits,
        the encoder's chunk, capture's beat count and partial word, 82% to
        99.9% of the cycles) keep their multiplexers, since a gate would stop
-       them in few cycles: 62.3% routed.
+       them in few cycles: 62.1% routed.
      - ``make check-utilization`` on the base and the ECO layout
    * - Gate count and power estimate not reproducible from the rule: the
        rule as written covers about 7,150 flip-flops on about 300 enables,
@@ -401,7 +401,7 @@ found in the flow are in the last table.
      - Every enable is timed against its own gate's clock pin, as a class
        of its own; no enable with a long or SRAM-fed path was gated (the
        slice write request and the parser's pointer keep their
-       multiplexers). Worst enable +1.71 ns in the flow's timing.
+       multiplexers). Worst enable +1.67 ns in the flow's timing.
      - ``make paths`` enable groups; sign-off slack
    * - Open-gate mutants: a gate stuck open on a register read only with its
        valid flag, or a test enable stuck, changes no port, so the locked
@@ -422,13 +422,14 @@ found in the flow are in the last table.
    * - The tree builder and the slew repair gave the scattered spare
        flip-flops short, fast branches: 0.64 ns of skew.
      - medium
-     - Each early spare flip-flop is moved onto the nearest leaf of the
-       ungated tree with room that arrives near the mean.
+     - Each early spare flip-flop gets delay buffers in front of its clock
+       pin after extraction.
      - ``make check-clocks``; spare check (ungated leaf, chain)
    * - Global routing overflowed by one to three tracks at the directory's
        west corners and at bank2's south-east corner, where the macros took
        part of each gcell that the turning wires needed.
      - low
-     - The directory's west corners lie on the 7.2 um gcell grid, and the
-       placement beside those corners is thinned to 40%.
+     - The directory's west corners lie on the 7.2 um gcell grid, the
+       placement beside those corners is thinned to 40%, and 35% of Metal3
+       is held for pin access instead of 40%.
      - route stage (stops on any overflow)

@@ -511,8 +511,14 @@ Physical
    its gate's clock pin, which comes earlier in the tree than the registers,
    so enable paths form a timing class of their own (``make paths``). An
    SRAM whose read registers sit behind one gate takes its clock from that
-   gate's input net, which comes before them by the gate's delay. Spare
-   flip-flops stay on ungated leaves.
+   gate's input net, which comes before them by the gate's delay, where
+   that keeps its clock slew under 0.17 ns. Spare flip-flops stay on
+   ungated leaves. After global routing, every clock net whose sink slew
+   passes 0.17 ns with the slow corner's capacitance gets a larger driver,
+   or a buffer after its gate, since the kit has one gate size; a buffer
+   halfway along the core clock's run from its pin to the root drives the
+   root; and a spare flip-flop that the tree left early gets delay buffers
+   in front of its clock pin, so that the skew stays within 0.6 ns.
 
 Sizes and budgets
 -----------------
@@ -678,7 +684,11 @@ where the channel's traffic turns into the band. ``clk_core`` and
 1,609), under the middle of the crossbar, so that the core tree's root sits
 in the middle of the band. The scanout bus, ``clk_panel`` and ``rst_panel_n``
 are on the south edge at the timing-generator channel (x 2,705 to 2,815). The
-east edge is free for the second ECO. Signals route on Metal2 to Metal5 (cell
+east edge is free for the second ECO. Within these regions every signal pin
+stands where the pin placer put it for release 1.1; from release 2.0 on the
+floorplan places each pin from a list of those positions
+(``flow/pins.tcl``), so that a top level keeps its pins from one release to
+the next. Signals route on Metal2 to Metal5 (cell
 pins on Metal1), the grid is on Metal5 and TopMetal1, and TopMetal2 belongs
 to the top level.
 

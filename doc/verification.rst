@@ -534,10 +534,11 @@ Known weaknesses
 ----------------
 
 The sign-off mutant run draws 30 changes over all modules and 20 more in
-control logic, and its bench sees only the ports. Four of the changes show at
-no port. Mutants 28, 99 and 111 still survive the sign-off mutant run and are
-caught by ``make probes``, and mutant 4 is equivalent. The run catches 28 of
-30 and 18 of 20, where its bars are 26 and 14.
+control logic, and its bench sees only the ports. On the gated RTL of
+release 2.0 it catches 26 of 30 and 18 of 20, where its bars are 26 and 14
+(run ``rel20``). Six changes survive. Two of them turn a bank arbiter's
+rotation into a fixed order, like the link table's case that the probe test
+already catches, and no port shows that order.
 
 .. list-table::
    :header-rows: 1
@@ -546,25 +547,6 @@ caught by ``make probes``, and mutant 4 is equivalent. The run catches 28 of
      - Change
      - Sign-off mutant run
      - ``make probes``
-   * - 28
-     - ``SCE`` of slice 0's clock gate stuck at 1, so the gate is always open
-     - Survives
-     - Caught in every run by the slice clock gate check, first in the idle
-       window after reset (fault ``gate_open``).
-   * - 99
-     - ``hit != '0`` inverted for ``mask_q`` in ``seg_link``, which turns the
-       rotation into a fixed order
-     - Survives
-     - Caught in the latency run by the link table order check, at the start
-       of line 1 (fault ``fixed_order``).
-   * - 111
-     - The demand condition inverted in ``slice_fetch`` (merge decoder of
-       slice 1), so the fetch asks for the next word of the old row one word
-       early
-     - Survives
-     - Caught in the dsc run by the bank read check. The decoder reads word 3
-       of segment 68, one word past the end of its stream (fault
-       ``early_demand``).
    * - 4
      - Bit 2 of ``held + take_data`` in ``slice_fetch`` stuck at 0 (merge
        decoder of slice 0)
@@ -575,3 +557,35 @@ caught by ``make probes``, and mutant 4 is equivalent. The run catches 28 of
        ``DEPTH`` (3) and the sum never reaches 4. The fetch invariant check
        asserts this in every run of the probe test (fault
        ``extra_credit`` shows that it can fail).
+   * - 16
+     - The reset of capture buffer 0's return tag pipeline (``tag_q2``)
+       lost
+     - Survives
+     - Nothing to catch at a port: ``tag_q2`` takes ``tag_q1``, which the
+       reset clears, on every edge, so it is clear one cycle into the reset
+       and no read returns before the reset ends.
+   * - 22
+     - The clock of bank5's mask gate stuck at 0, so that arbiter's
+       rotation stops
+     - Survives
+     - See the bank arbiter row of the probe table.
+   * - 30
+     - ``~rst`` stuck at 1 in the scanout decoder's start (slice 0)
+     - Survives
+     - Nothing to catch: scanout control, under the same reset, offers no
+       start while the reset is high.
+   * - 101
+     - ``hit != '0`` inverted for ``mask_q`` in ``seg_link``, which turns the
+       link table's rotation into a fixed order
+     - Survives
+     - Caught in the latency run by the link table order check, at the start
+       of line 1 (fault ``fixed_order``).
+   * - 105
+     - ``hit != '0`` stuck at 0 in the enable of bank0's mask gate, so that
+       arbiter serves in a fixed order
+     - Survives
+     - See the bank arbiter row of the probe table.
+
+A clock gate's test enable stuck at 1 holds the gate open, which changes no
+port in functional mode; such sites add to the draw with every gate and can
+be answered only where a probe sees the gated clock, as for the slice gates.
