@@ -266,6 +266,12 @@ probes-bad:
 	$(call probe_fault,gate_open,clock gate of slice 0 held open,latency,\
 	  slice 0 ran 256 of 256 cycles while the slice was idle,slice 0 ran 2305 cycles in 1 stretches)
 	$(call probe_fault,fixed_order,link table arbiter in a fixed order,latency,where the rotation serves slice 1)
+	$(call probe_fault,mask_enable_off,bank arbiters with the mask gate's enable stuck at 0,latency,\
+	  bank 5 granted port 1 (slice 0 encoder) where the rotation after port 1 serves port 7,\
+	  bank 0 served every pair of ports in one order)
+	$(call probe_fault,mask_clock_off,bank arbiters with the mask gate's clock stuck at 0 after reset,dsc,\
+	  bank 5 granted port 1 (slice 0 encoder) where the rotation after port 1 serves port 4,\
+	  bank 6 served every pair of ports in one order)
 	$(call probe_fault,early_demand,demand of slice 1's merge decoder inverted,dsc,past the end of the slice row)
 	$(call probe_fault,extra_credit,slice 0's merge decoder starting with an extra credit,dsc,\
 	  fetch holds 3 words and takes one more)

@@ -348,7 +348,7 @@ Makefile) in a few seconds, prints the probe summary of each run and ends
 with ``PROBES PASS`` or ``PROBES FAIL``. The logs are written to
 ``build/probes/rtl/``. A run passes when the simulator exits with 0, the
 bench's last word is ``BENCH PASS``, no ``MISMATCH`` line is printed and all
-four probe summaries are present. A bench built without the probes prints no
+five probe summaries are present. A bench built without the probes prints no
 summary, so its runs fail.
 
 .. list-table::
@@ -367,10 +367,10 @@ summary, so its runs fail.
      - faulty copies of the RTL for ``make probes-bad``
 
 The probes are bound by module name, which reaches each copy wherever it
-stands: the clock gate cell ``sg13g2_slgcp_1``, the SRAM macros and
-``slice_fetch``. A gate probe judges a slice's gate only where its instance
-path ends in ``u_slice.u_gate``; every other clock gate is counted and
-reported apart. A probe takes its slice or bank from the number after
+stands: the clock gate cell ``sg13g2_slgcp_1``, the SRAM macros,
+``slice_fetch`` and ``bank_port``. A gate probe judges a slice's gate only
+where its instance path ends in ``u_slice.u_gate``; every other clock gate
+is counted and reported apart. A probe takes its slice or bank from the number after
 ``g_slice`` or ``g_bank`` in its hierarchical name. The bench calls the probe
 test through its ``PROBE`` macro after each reset, after each batch of
 rectangles, during the line fills of the latency run, around the link table
@@ -411,6 +411,20 @@ the end of each run.
        ``RM_IHPSG13_1P_512x64_c2_bm_bist``
      - The rotation of the link table (interface specification, Where
        requests meet), in the link table case of the latency run.
+   * - Bank arbiter order
+     - ``bank_port``, the seven banks
+     - The rotation of each bank (interface specification, Where requests
+       meet). The twelve ports of a bank are numbered three a slice, merge
+       decoder, encoder and scanout decoder, from slice 0. A bank grants the
+       first requesting port after the one granted last, wrapping from port
+       11 to port 0, and starts at port 0 after reset; a cycle without
+       requests keeps the position (in the RTL, ``mask_q`` holds the ports
+       above the last grant). At each falling core edge from the end of the
+       first core reset, every grant must be the rotation's choice, and no
+       request may let 12 grants pass. A grant is contested when several
+       ports request. A bank with at least 16 contested grants in a run must
+       have served some pair of ports in both orders, which a fixed order
+       never does.
    * - Fetch invariant
      - ``slice_fetch``, two in each slice
      - ``held`` plus ``take_data`` never exceeds ``DEPTH`` (3 in the merge
@@ -420,9 +434,9 @@ the end of each run.
 
 A probe that finds nothing to judge fails its run. Every run must find four
 slice gates, one in each slice (the other gates are counted in the summary),
-seven banks, the link table, the directory and eight fetches, and must reach
-at least what the table below gives. A run missing from the table fails,
-because nothing states what it should reach.
+seven banks, the link table, the directory, eight fetches and seven bank
+arbiters, and must reach at least what the table below gives. A run missing
+from the table fails, because nothing states what it should reach.
 
 .. list-table::
    :header-rows: 1
@@ -434,22 +448,27 @@ because nothing states what it should reach.
      - 1 idle window
      - 1 idle window, no bank read
    * - ``latency``
-     - 1 idle and 39 busy windows, 1 bank read, 8 link table line starts
+     - 1 idle and 39 busy windows, 1 bank read, 8 link table line starts,
+       16 contested grants in each bank
      - 3 idle and 39 busy windows, 12,225 bank reads, 10 line starts of
-       which 6 rotated, fills of 602 to 637 cycles
+       which 6 rotated, fills of 602 to 637 cycles, 546 contested grants
+       (52 to 133 a bank) with 43 port pairs served both ways
    * - ``dsc``
-     - 1 idle and 1 busy window, 1 bank read
+     - 1 idle and 1 busy window, 1 bank read, 16 contested grants in each
+       bank
      - 6 idle and 1 busy window, 1,938 bank reads, a merge of 615 to 621
-       cycles
+       cycles, 317 contested grants (25 to 64 a bank) with 68 port pairs
+       served both ways
    * - ``fill``
-     - 1 idle window, 1 bank read
-     - 2 idle windows, 26,609 bank reads
+     - 1 idle window, 1 bank read, 16 contested grants in each bank
+     - 2 idle windows, 26,609 bank reads, 1,804 contested grants (149 to 379
+       a bank) with 128 port pairs served both ways
 
 ``make probes-bad`` shows that each check fails. It writes faulty copies of
 the RTL to ``build/probes/FAULT/rtl``, never into ``rtl/``, and runs the
 probe test on each. Every copy must fail its run with the messages below.
 The target takes a few seconds. The bench without the probes passes every run
-on the first three copies.
+on the first five copies.
 
 .. list-table::
    :header-rows: 1
@@ -467,6 +486,21 @@ on the first three copies.
      - ``hit != '0`` inverted for ``mask_q`` in ``seg_link`` (mutant 99)
      - latency
      - ``where the rotation serves slice 1``
+   * - ``mask_enable_off``
+     - ``hit != '0`` in the enable of ``bank_port``'s ``u_mask_gate`` stuck
+       at 0, in every bank, so ``mask_q`` keeps its reset value
+     - latency
+     - ``bank 5 granted port 1 (slice 0 encoder) where the rotation after
+       port 1 serves port 7`` and ``bank 0 served every pair of ports in one
+       order``
+   * - ``mask_clock_off``
+     - the clock input of ``u_mask_gate`` stuck at 0 once reset ends, in
+       every bank. Stuck from time 0, ``mask_q`` would stay unknown in the
+       simulator and the bench would fail as well.
+     - dsc
+     - ``bank 5 granted port 1 (slice 0 encoder) where the rotation after
+       port 1 serves port 4`` and ``bank 6 served every pair of ports in one
+       order``
    * - ``early_demand``
      - demand condition inverted in the fetch of slice 1's merge decoder
        (mutant 111)

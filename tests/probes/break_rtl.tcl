@@ -15,6 +15,17 @@ dict set faults fixed_order file seg_link.sv
 dict set faults fixed_order from "    end else if (hit != '0) begin\n"
 dict set faults fixed_order to "    end else if (!(hit != '0)) begin\n"
 
+# bank arbiters: enable of the mask's clock gate stuck at 0 outside reset, so the order is fixed
+dict set faults mask_enable_off file bank_port.sv
+dict set faults mask_enable_off from "    .enable      (rst | (hit != '0)),\n"
+dict set faults mask_enable_off to "    .enable      (rst | 1'b0),\n"
+
+# bank arbiters: clock of the mask's gate stuck at 0 once reset ends, so mask_q keeps its reset value
+# Stuck from time 0 instead, mask_q stays unknown in the simulator and the bench fails as well.
+dict set faults mask_clock_off file bank_port.sv
+dict set faults mask_clock_off from "  clock_gate u_mask_gate (\n    .clk         (clk),\n"
+dict set faults mask_clock_off to "  clock_gate u_mask_gate (\n    .clk         (clk & rst),\n"
+
 # demand condition of slice 1's merge decoder inverted
 dict set faults early_demand file slice_fetch.sv
 dict set faults early_demand from "      if ((need_now || need_next) && consumed + 7'd1 > demand) begin\n"

@@ -132,6 +132,25 @@ module fetch_probe #(
 
 endmodule
 
+module arbiter_probe #(
+  parameter int PORTS = 12
+) (
+  input logic             clk,
+  input logic             rst,
+  input logic [PORTS-1:0] hit,
+  input logic [PORTS-1:0] gnt,
+  input logic [PORTS-1:0] mask_q
+);
+
+  int bank;
+
+  initial bank = psr_probes_pkg::arbiter_attach($sformatf("%m"), PORTS);
+
+  // judge each cycle before mask_q takes its grant
+  always @(negedge clk) psr_probes_pkg::arbiter_cycle(bank, rst, hit, gnt, mask_q);
+
+endmodule
+
 bind psr_engine_tb bench_probe u_bench_probe (.clk_core(clk_core));
 
 bind sg13g2_slgcp_1 gate_probe u_gate_probe (.GCLK(GCLK));
@@ -151,4 +170,8 @@ bind RM_IHPSG13_1P_512x64_c2_bm_bist dir_probe u_dir_probe (
 
 bind slice_fetch fetch_probe #(.DEPTH(DEPTH)) u_fetch_probe (
   .clk(clk), .rst(rst), .held(held), .take_data(take_data)
+);
+
+bind bank_port arbiter_probe #(.PORTS(PORTS)) u_arbiter_probe (
+  .clk(clk), .rst(rst), .hit(hit), .gnt(gnt), .mask_q(mask_q)
 );

@@ -45,6 +45,7 @@ package psr_probes_pkg;
   int link_tables_found = 0;
   int directories_found = 0;
   int fetches_found = 0;
+  int arbiters_found = 0;
   string gate_path [SLICES_MAX] = '{"", "", "", ""};
 
   function automatic bit path_has(string path, string key);
@@ -94,6 +95,8 @@ package psr_probes_pkg;
                      directories_found));
     if (fetches_found != FETCHES_PER_SLICE * slices)
       fail($sformatf("%0d decoder fetches found for %0d slices", fetches_found, slices));
+    if (arbiters_found != STORE_BANKS)
+      fail($sformatf("%0d bank arbiters found, the store has %0d", arbiters_found, STORE_BANKS));
   endfunction
 
   // slice clock gates
@@ -374,6 +377,128 @@ package psr_probes_pkg;
   // decoder fetches
   longint fetch_takes = 0;
 
+  // Bank arbiter order. A bank serves the first requesting port after the
+  // one granted last, wrapping from port 11 to port 0, and starts from port
+  // 0 after reset; a cycle without requests leaves the search where it was.
+  // The RTL keeps the ports above the last grant in mask_q. No request waits
+  // more than 11 grants, and a fixed order serves each pair of ports in one
+  // order only, where the rotation serves many pairs both ways.
+  localparam int BANK_PORTS = 3 * SLICES_MAX;
+  localparam int ARBITER_CASES = 16;
+  int arbiter_last [STORE_BANKS] = '{default: -1};
+  int arbiter_waits [STORE_BANKS][BANK_PORTS] = '{default: '{default: 0}};
+  bit [BANK_PORTS-1:0] arbiter_beat [STORE_BANKS][BANK_PORTS] = '{default: '{default: '0}};
+  longint arbiter_grants [STORE_BANKS] = '{default: 0};
+  longint arbiter_contested [STORE_BANKS] = '{default: 0};
+  longint arbiter_wrong [STORE_BANKS] = '{default: 0};
+  longint arbiter_starved [STORE_BANKS] = '{default: 0};
+  int arbiter_longest = 0;
+
+  function automatic int arbiter_attach(string path, int ports);
+    int bank;
+    bank = path_index(path, "g_bank");
+    if (bank < 0 || bank >= STORE_BANKS || ports != BANK_PORTS) begin
+      fail($sformatf("arbiter probe in %s with %0d ports, which names no bank of %0d ports", path, ports,
+                     BANK_PORTS));
+      return -1;
+    end
+    arbiters_found++;
+    return bank;
+  endfunction
+
+  function automatic string port_name(int port);
+    string units [3] = '{"merge decoder", "encoder", "scanout decoder"};
+    if (port < 0) return "no port";
+    return $sformatf("port %0d (slice %0d %s)", port, port / 3, units[port % 3]);
+  endfunction
+
+  function automatic void arbiter_cycle(int bank, logic rst, logic [BANK_PORTS-1:0] hit,
+                                        logic [BANK_PORTS-1:0] gnt, logic [BANK_PORTS-1:0] mask);
+    int expected;
+    int granted;
+    if (bank < 0) return;
+    if (rst !== 1'b0 || $isunknown(hit)) begin
+      arbiter_last[bank] = -1;
+      for (int p = 0; p < BANK_PORTS; p++) arbiter_waits[bank][p] = 0;
+      return;
+    end
+    if (hit == '0) return;
+    arbiter_grants[bank]++;
+
+    // find the rotation's choice and the grant
+    expected = -1;
+    for (int step = 1; step <= BANK_PORTS && expected < 0; step++)
+      if (hit[(arbiter_last[bank] + step) % BANK_PORTS]) expected = (arbiter_last[bank] + step) % BANK_PORTS;
+    granted = -1;
+    if (!$isunknown(gnt) && $onehot(gnt))
+      for (int p = 0; p < BANK_PORTS; p++) if (gnt[p]) granted = p;
+
+    // judge the grant
+    if (watch_on) begin
+      if ($countones(hit) > 1) arbiter_contested[bank]++;
+      if (granted >= 0) arbiter_beat[bank][granted] |= hit & ~gnt;
+      if (granted != expected) begin
+        arbiter_wrong[bank]++;
+        if (arbiter_wrong[bank] == 1)
+          fail($sformatf("bank %0d granted %s where the rotation after port %0d serves %s (hit %03h, mask_q %03h)",
+                         bank, port_name(granted), arbiter_last[bank], port_name(expected), hit, mask));
+      end
+    end
+
+    // count the grants that each waiting port lets pass
+    for (int p = 0; p < BANK_PORTS; p++) begin
+      if (hit[p] && p != granted) arbiter_waits[bank][p]++;
+      else arbiter_waits[bank][p] = 0;
+      if (watch_on && arbiter_waits[bank][p] > arbiter_longest) arbiter_longest = arbiter_waits[bank][p];
+      if (watch_on && arbiter_waits[bank][p] == BANK_PORTS) begin
+        arbiter_starved[bank]++;
+        if (arbiter_starved[bank] == 1)
+          fail($sformatf("bank %0d: %s waited %0d grants, the rotation serves it within %0d", bank, port_name(p),
+                         BANK_PORTS, BANK_PORTS - 1));
+      end
+    end
+
+    // Follow the grant given, so that each grant is judged from the one before it.
+    arbiter_last[bank] = (granted >= 0 && hit[granted]) ? granted : expected;
+  endfunction
+
+  function automatic int arbiter_pairs(int bank);
+    int pairs;
+    pairs = 0;
+    for (int a = 0; a < BANK_PORTS; a++)
+      for (int c = a + 1; c < BANK_PORTS; c++) pairs += int'(arbiter_beat[bank][a][c] && arbiter_beat[bank][c][a]);
+    return pairs;
+  endfunction
+
+  // A grant is contested when several ports request. Each bank with enough
+  // contested grants must have served some pair of ports in both orders.
+  function automatic void arbiter_end(int need);
+    longint grants;
+    longint contested;
+    int pairs;
+    int banks_reached;
+    grants = 0;
+    contested = 0;
+    pairs = 0;
+    banks_reached = 0;
+    for (int b = 0; b < STORE_BANKS; b++) begin
+      note($sformatf("bank %0d arbiter: %0d grants, %0d contested, %0d pairs of ports served both ways", b,
+                     arbiter_grants[b], arbiter_contested[b], arbiter_pairs(b)));
+      grants += arbiter_grants[b];
+      contested += arbiter_contested[b];
+      pairs += arbiter_pairs(b);
+      if (arbiter_contested[b] >= need) banks_reached++;
+      if (arbiter_contested[b] >= ARBITER_CASES && arbiter_pairs(b) == 0)
+        fail($sformatf("bank %0d served every pair of ports in one order in %0d contested grants, a fixed order", b,
+                       arbiter_contested[b]));
+    end
+    $display("PROBE bank arbiters: %0d found, %0d grants, %0d contested judged, %0d port pairs served both ways, waits up to %0d grants",
+             arbiters_found, grants, contested, pairs, arbiter_longest);
+    if (banks_reached < STORE_BANKS)
+      fail($sformatf("%0d of %0d bank arbiters made at least %0d contested grants, the run needs all", banks_reached,
+                     STORE_BANKS, need));
+  endfunction
+
   // Each run must give every probe something to judge. A run missing from
   // this table fails, because nothing says what it should reach.
   function automatic void report();
@@ -382,14 +507,17 @@ package psr_probes_pkg;
     int need_busy;
     int need_reads;
     int need_order;
+    int need_arbiter;
     case (psr_tb_pkg::test_name)
-      "regs": begin need_idle = 1; need_busy = 0; need_reads = 0; need_order = 0; end
-      "latency": begin need_idle = 1; need_busy = 39; need_reads = 1; need_order = 2 * slices; end
-      "dsc": begin need_idle = 1; need_busy = 1; need_reads = 1; need_order = 0; end
-      "fill": begin need_idle = 1; need_busy = 0; need_reads = 1; need_order = 0; end
+      "regs": begin need_idle = 1; need_busy = 0; need_reads = 0; need_order = 0; need_arbiter = 0; end
+      "latency": begin
+        need_idle = 1; need_busy = 39; need_reads = 1; need_order = 2 * slices; need_arbiter = ARBITER_CASES;
+      end
+      "dsc": begin need_idle = 1; need_busy = 1; need_reads = 1; need_order = 0; need_arbiter = ARBITER_CASES; end
+      "fill": begin need_idle = 1; need_busy = 0; need_reads = 1; need_order = 0; need_arbiter = ARBITER_CASES; end
       default: begin
         fail($sformatf("the probe test lists nothing to reach in run %s", psr_tb_pkg::test_name));
-        need_idle = 0; need_busy = 0; need_reads = 0; need_order = 0;
+        need_idle = 0; need_busy = 0; need_reads = 0; need_order = 0; need_arbiter = 0;
       end
     endcase
     edges = "";
@@ -401,6 +529,7 @@ package psr_probes_pkg;
     $display("PROBE link table: %0d link reads, %0d line starts checked, %0d rotated", link_reads, order_checked,
              order_rotated);
     $display("PROBE fetches: %0d found, invariant checked at %0d words taken", fetches_found, fetch_takes);
+    arbiter_end(need_arbiter);
     if (idle_windows < need_idle || busy_windows < need_busy)
       fail($sformatf("gate probes judged %0d idle and %0d busy windows, the run needs %0d and %0d", idle_windows,
                      busy_windows, need_idle, need_busy));

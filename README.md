@@ -137,7 +137,7 @@ The block is built by make from its own checkout and the installed tools:
 | `make check-cases`, `make spares-bad` | show that each own check fails on its bad input in `tests/cases/`, and the spare check on a layout without bank6's channel's spares |
 | `make xcheck` | four-state simulation of the synthesized netlist: no control output unknown after reset |
 | `make bench` | the testbench on the RTL, through the sign-off command |
-| `make probes` | the probe test: slice clock gates, link-table rotation, bank reads past a stream's end, the fetch invariant |
+| `make probes` | the probe test: slice clock gates, link-table rotation, bank arbiter rotation, bank reads past a stream's end, the fetch invariant |
 | `make model` | the Murphi models of the segment protocol (outside CI, a few minutes) |
 | `make ci` | the landing checks, as `.ci/run` calls them |
 | `make views` | the hand-off views of both layouts: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC of each mode |
