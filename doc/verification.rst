@@ -570,9 +570,9 @@ Known weaknesses
 The sign-off mutant run draws 30 changes over all modules and 20 more in
 control logic, and its bench sees only the ports. On the gated RTL of
 release 2.0 it catches 26 of 30 and 18 of 20, where its bars are 26 and 14
-(run ``rel20``). Six changes survive. Two of them turn a bank arbiter's
-rotation into a fixed order, like the link table's case that the probe test
-already catches, and no port shows that order.
+(run ``rel20``). Six changes survive. Three of them turn an arbiter's
+rotation into a fixed order, which no port shows, and the probe test catches
+each; two are equivalent in practice and one is equivalent.
 
 .. list-table::
    :header-rows: 1
@@ -602,7 +602,8 @@ already catches, and no port shows that order.
      - The clock of bank5's mask gate stuck at 0, so that arbiter's
        rotation stops
      - Survives
-     - See the bank arbiter row of the probe table.
+     - Caught in the dsc run by the bank arbiter check (fault
+       ``mask_clock_off``, which stops every bank's mask).
    * - 30
      - ``~rst`` stuck at 1 in the scanout decoder's start (slice 0)
      - Survives
@@ -618,7 +619,8 @@ already catches, and no port shows that order.
      - ``hit != '0`` stuck at 0 in the enable of bank0's mask gate, so that
        arbiter serves in a fixed order
      - Survives
-     - See the bank arbiter row of the probe table.
+     - Caught in the latency run by the bank arbiter check (fault
+       ``mask_enable_off``, in every bank).
 
 A clock gate's test enable stuck at 1 holds the gate open, which changes no
 port in functional mode; such sites add to the draw with every gate and can
