@@ -360,8 +360,8 @@ found in the flow are in the last table.
        5.5 mW in the clock buffers where the report has 12.4 mW.
      - low
      - Restated from the measured split; registers of eight bits or more are
-       gated. Measured: 28.0 mW or less on both databases (figure in the run
-       record Release 2.0).
+       gated. Measured: 25.4 mW on both databases (run ``rel20``, run record
+       Release 2.0).
      - sign-off power and goals
    * - A figure from the ``psr`` run would need an own copy of the power
        check, and self-refresh is 8% of that run.

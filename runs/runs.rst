@@ -390,6 +390,56 @@ gcell edges over the adjusted capacity after global routing.
      - 0
      - 1.221
      - 65.7 %
+   * - Release 2.0 trial integ (208 gates, the slices' encoder side ungated, placed and routed)
+     - engine, revision 2, gated
+     - GDS; sign-off power 30.3 mW
+     - .
+     - .
+     - .
+     - 2
+     - .
+     - .
+     - 63.2 %
+   * - Release 2.0, every group gated (300 gates)
+     - engine, revision 2, gated
+     - global route, stopped on overflow
+     - +0.41
+     - .
+     - +0.10
+     - 5
+     - .
+     - .
+     - 60.2 % (placed)
+   * - Release 2.0, high-load groups on their enables, thinned corners, directory on the gcell grid, Metal3 at 35%
+     - engine, revision 2, 290 gates
+     - GDS; skew 0.64 ns, clock slew 0.232 ns over
+     - +0.45
+     - 0
+     - +0.12
+     - 0
+     - 0
+     - .
+     - 62.3 %
+   * - Release 2.0 build, build20 (pins of release 1.1, clock slew repair, spare delays, own checks)
+     - engine, revision 2, 290 gates
+     - GDS, both ECOs
+     - +0.52
+     - 0
+     - +0.12
+     - 0
+     - 0
+     - 1.154
+     - 62.1 %
+   * - Release run rel20, make signoff with --record in a clean clone of ff015ed (both SIGNOFF PASS)
+     - engine, revision 2, 290 gates
+     - sign-off
+     - +0.515
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 1.154
+     - 62.1 %
 
 For the arrangements, WNS is the worst core setup after the clock tree on
 estimated wires; the other clock groups of each are in the record. The worst

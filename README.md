@@ -5,7 +5,7 @@ controller for one 800 x 480 RGB666 panel. It keeps every displayed frame in a
 compressed store of 1,792 segments in seven SRAM banks, merges selective-update
 rectangles into it line by line, and scans the panel out of it at 33.3 MHz. It
 is one hardened block in IHP SG13G2 at 95 MHz with 13 SRAM macros and four
-slices per line.
+slices per line, with its registers clocked through about 290 clock gates.
 
 Two layouts are delivered: the base layout, and the layout after the two
 ECOs of the specification (capture and descriptor budget raised to 6.85 ns;
@@ -15,113 +15,140 @@ scanout bus moved to the east edge). The integration notes say which to take.
 |---|---|
 | ![Layout of psr_engine](runs/psr_engine_layout.png) | ![Layout of psr_engine after both ECOs](runs/psr_engine_eco_layout.png) |
 
+## Release 2.0
+
+Release 2.0 is commit `ff015ed`. It is the next full-layer revision
+after release 1.2, at the same function, clocks, outline, pins, SRAMs, four
+slices and targets:
+
+- Revision 2 (SLVERR for unmapped AXI4-Lite word addresses, `ID`
+  0x50535202) is part of `rtl/` and `tb/`; the bench's `slverr` run checks
+  it. The metal-only stage, its configurations and views are gone.
+- Registers of eight bits or more that load together are clocked through
+  their own clock gates, in every unit (specification, Power and clock
+  gating): 290 gates, 4 of them the slice gates, with 8,842 of the 9,476
+  flip-flops behind a gate and 6,782 behind a gate of their own group. The
+  gated clocks are stopped in 75.7% of the workload's cycles.
+- Power on the sustained workload falls from 50.4 mW to 25.4 mW on
+  the base and 25.4 mW after both ECOs (target at most 38.0 mW; run
+  `rel20`, estimates on the SRAMs' typical and abstract views).
+- The flow places each gate at the centre of its registers before the tree,
+  builds the tree below every gate, repairs clock-path slew after global
+  routing, delays early spare flip-flops, and times the gate enables as a
+  class of their own. Every signal pin stands where release 1.1 put it; the
+  line directory moved 2.7 um east and 3.4 um south onto the router's gcell
+  grid.
+- Both ECOs run again on the new base: the first is the constraint change
+  alone (0 cells), the second adds the 21 port buffers of the scanout bus,
+  which its rule now places at 18.90 to 69.30 um on the east edge.
+
+The release run `rel20`, `make signoff SIGNOFF_RECORD=--record` in a clean
+clone of `ff015ed` beside the locked limits with an empty HOME, built
+both layouts, passed all 25 of its steps in 84 minutes and gave `SIGNOFF PASS` on both
+layouts in both modes at the slow, typical and fast corners, and wrote their
+figures to `runs/signoff.csv` (in the later commit `283bc26`). Its DEFs
+equal those of the working build `build20`. The kit's extra DRC rules pass on
+both layouts (`drc_extra20`, `drc_extra_eco20`). `signoff/pending` is empty.
+Later commits add the record, a bank arbiter check to the probe test (`make
+probes`, with two faults in `make probes-bad`) and change documents and run
+records; none changes the layouts. The run record Release 2.0 gives the
+power before and after by group and by unit, the faults found while closing
+and the figures below.
+
 ## Releases
 
 | Release | Commit | What it holds |
 |---|---|---|
 | 1.0 | `744ca0b` | the base closed at the 64% outline, both ECOs |
 | 1.1 | `804639b` | spare cells and decaps, both layouts closed again |
-| 1.2 | `6355bda` | revision 2 (SLVERR for unmapped AXI4-Lite addresses, `ID` 0x50535202) made in metal on spare cells of both 1.1 layouts |
+| 1.2 | `6355bda` | revision 2 made in metal on spare cells of both 1.1 layouts |
+| 2.0 | `ff015ed` | revision 2 in the source, clock gating, both layouts closed again |
 
 Each release rebuilds from its own commit with `make signoff` in a clean
-clone. The latest release is 1.2, commit `6355bda`; its figures and runs are
-in the run record Release 1.2.
-
-main now holds revision 2 in the source: the SLVERR answer is part of `rtl/`,
-the testbench and reference model check it (`slverr` run), and the metal-only
-stage, its configurations and views are gone. `make signoff` builds the base
-and the layout after both ECOs from this source. The work on main toward
-release 2.0 gates the clocks to cut the power on the sustained workload to at
-most 38.0 mW (specification, Power); until that release the figures below are
-those of release 1.2.
+clone (release 2.0 with `SIGNOFF_RECORD=--record`, or after the record
+commit without it).
 
 ## Targets and results
 
-Figures come from these runs of the release: `build12` is the flow, both
-ECOs, revision 2 on both databases and the own checks (`make final eco2 rev2
-rev2-checks rev2-spares-bad rev2-scan-sim rev2-xcheck rev2-equiv rev2-timing
-rev2-bench-old views-rev2`), and `full12` (base) and `eco12` (after both
-ECOs) are the whole sign-off runs of the revised databases with `--record`.
-The figures of release 1.1 (`full11`, `eco11`) are beside them in the run
-record Release 1.2, and those of 1.0 in the run record Release 1.1.
+Figures come from these runs: `build20` is the working build of the release
+commit (`make final eco2 checks paths xcheck probes scan-sim equiv
+equiv-layout eco-checks eco-count eco-scan-sim eco-equiv eco-timing views`),
+whose DEFs equal those of the release run, and `rel20` is the release run,
+with the whole sign-off of the base (`psr_engine`) and of the layout after
+both ECOs (`psr_engine_eco`). The figures of release 1.2 (`full12`, `eco12`,
+`build12`) are beside them in the run record Release 2.0.
 
 | Target | Specification | Base layout | After both ECOs | Source |
 |---|---|---|---|---|
-| Core clock, setup | 95 MHz (10.526 ns), 3% uncertainty, slow corner with 5% OCV | +0.287 ns worst setup slack, both modes, all corners | +0.287 ns | `full12`, `eco12` |
-| Hold | 50 ps uncertainty, all corners | +0.120 ns worst hold slack (fast corner) | +0.126 ns | `full12`, `eco12` |
-| Core insertion delay, skew | at most 3.0 ns, 0.6 ns | 1.87 ns, 0.20 ns (slow); 0.75 ns, 0.10 ns (fast); both modes | the same tree, the same figures | `build12`: `make rev2-checks` |
-| Clock-path slew | 0.20 ns in both modes' SDCs | 0.185 ns worst, slow corner, with its capacitance factor | 0.185 ns | `build12`: `make rev2-checks` |
-| Capture and descriptor ports | 5.8 ns; 6.85 ns after the first ECO | met | met at 6.85 ns: +1.487 ns on the worst capture input (flow timing) | `full12`, `eco12`; `build12`: `make rev2-timing` |
-| Other port budgets | AXI 45%, scanout 40% of their periods | met | met, scanout on the east edge | `full12`, `eco12` |
-| Utilization | 64% of the core less the macros | 65.7% | 65.7% | `build12`: `make rev2-checks` |
-| Die | at most 6.25 mm2, about 3:2 | 3,160 x 1,977 um, 6.247 mm2, 1.60:1 | the same outline | `full12`, `eco12` goals |
-| Cells | about 90,000 (estimate) | 64,837 synthesized in 1.1 (64,585 for the revised RTL), 79,994 placed with spares, tree, repair, decaps and fill aside | 80,015 placed | `full12`, `eco12` |
-| Spare cells | about 1% of the cell area, within stated distances of the control units | 995 cells, 13,051 um2 (1.08%); 25 in use by revision 2, 970 tied | the same | `build12`: `make rev2-checks` |
-| Decaps | row space less room for later cells | 8,039 cells, 95,543 um2, each in place | the same | `build12`: `make rev2-checks` |
-| Revision 2 | metal and vias only: no cell added, moved, resized or removed | 0 of each; 52 nets with changed pins, 64 rerouted by the frozen check's count | the same | `build12`: `make rev2`; `full12`, `eco12` frozen |
-| ECO changes | at most 3,000 instances each; tree, SRAMs, outline, other pins frozen | | first ECO 0 cells, second 21 port buffers added | run record Release 1.1 (`eco11`) |
-| Merge throughput | merge cycles x slices at most 2,520 | 623 x 4 = 2,492 | the same RTL | bench `workload`, `full12` |
-| Scanout latency | at most 8 core cycles | 8 | the same RTL | bench `latency`, `full12` |
-| Static IR drop | 3% per rail | 0.43% (5.1 mV) worst rail (estimate) | 0.43% (estimate) | `full12`, `eco12` |
-| Power | | 50.4 mW on the workload (estimate) | 50.4 mW (estimate) | `full12`, `eco12` |
-| DRC, LVS, antennas, routing | clean | clean, the kit's extra rules too | clean, the kit's extra rules too | `full12`, `eco12`; extra rules `drc_extra12`, `drc_extra_eco12` |
+| Core clock, setup | 95 MHz (10.526 ns), 3% uncertainty, slow corner with 5% OCV | +0.515 ns worst setup slack, both modes, all corners | +0.515 ns | `rel20` |
+| Hold | 50 ps uncertainty, all corners | +0.122 ns worst hold slack | +0.122 ns | `rel20` |
+| Gate enables | timed to each gate's clock pin | +1.673 ns worst (`clk_core`), +7.436 ns (`clk_axi`), +23.866 ns (`clk_panel`), flow timing | the same | `build20`: `make paths` |
+| Core insertion delay, skew | at most 3.0 ns, 0.6 ns | 2.661 ns, 0.456 ns (slow); 1.055 ns, 0.167 ns (fast); both modes; `clk_axi` 2.815 ns | the same tree, the same figures | `build20`: `make checks`, `eco-checks` |
+| Clock-path slew | 0.20 ns in both modes' SDCs | 0.177 ns worst, slow corner, with its capacitance factor | 0.177 ns | `build20`: `make checks`, `eco-checks` |
+| SRAM clock against its read registers | not later | every SRAM earlier | the same | `build20`: `make checks` |
+| Capture and descriptor ports | 5.8 ns; 6.85 ns after the first ECO | met | met at 6.85 ns | `rel20` |
+| Other port budgets | AXI 45%, scanout 40% of their periods | met | met, scanout on the east edge | `rel20` |
+| Power on the sustained workload | at most 38.0 mW, typical corner, whole run | 25.4 mW (estimate) | 25.4 mW (estimate) | `rel20` goals |
+| Utilization | 64% +- 2 of the core less the macros | 62.1% | 62.1% | `build20`: `make checks` |
+| Die | at most 6.25 mm2, about 3:2 | 3,160 x 1,977 um, 6.247 mm2, 1.60:1 | the same outline | `rel20` goals |
+| Cells | about 90,000 (estimate) | 52,099 synthesized (64,585 in 1.2; the gates replace the enable multiplexers), 70,297 placed with spares, tree, repair, decaps and fill aside | | `rel20` synthesized; `build20` placed |
+| Clock gates | registers of eight bits or more that load together | 290 (4 slice gates), 8,842 of 9,476 flip-flops behind a gate | the same | `build20`: `make check-gates` |
+| Spare cells | about 1% of the cell area, within stated distances of the control units | 995 cells, all tied, on ungated leaves and their chains | the same | `build20`: `make checks` |
+| Decaps | row space less room for later cells | 12,044 cells | each of the base's in place | `build20`: `make checks`, `eco-checks` |
+| ECO changes | at most 3,000 instances each; tree, SRAMs, outline, other pins frozen | | first ECO 0 cells, second 21 port buffers | `build20`: `make eco-count`; `rel20` frozen |
+| Merge throughput | merge cycles x slices at most 2,520 | 623 x 4 = 2,492 | the same RTL | bench `workload`, `rel20` |
+| Scanout latency | at most 8 core cycles | 8 | the same RTL | bench `latency`, `rel20` |
+| Static IR drop | 3% per rail | 0.27% worst rail (estimate) | 0.27% (estimate) | `rel20` |
+| DRC, LVS, antennas, routing | clean | clean, the kit's extra rules too | clean, the kit's extra rules too | `rel20`; extra rules `drc_extra20`, `drc_extra_eco20` |
 
 The IR-drop and power figures rest on the SRAMs' typical and abstract views
-and are estimates. Wire length is 4.74 m on the base and 4.75 m after the
-ECOs. A bank read limits setup on both layouts: the SRAM's data comes about
-9.5 ns after its clock at the slow corner, into its read register. The slow
-and fast corners are timed with the extracted capacitance times 1.12 and
-0.88, in sign-off as in the flow, its own checks and the hand-off models. The
-run record Release 1.2 gives the worst setup and hold path into each clock
-before and after the change, and the paths through every spare in use
-(worst setup +4.712 ns, worst hold +0.194 ns).
+and are estimates. A bank read limits setup on both layouts: the SRAM's data
+comes about 9.5 ns after its clock at the slow corner, into its read
+register. The slow and fast corners are timed with the extracted capacitance
+times 1.12 and 0.88, in sign-off as in the flow, its own checks and the
+hand-off models.
 
 ## Status
 
-Closed: both revised layouts, as above. The project's own checks pass on
-each: scan shift through all 16 chains, the four-state reset check,
-utilization, floorplan and scan targets, insertion delay, skew and clock-path
-slew in both modes at both corners, the spare and decap check with the spares
-in use, and equivalence of each revised netlist with the revised RTL. The
-change's comparison with the 1.1 netlist finds exactly its planned points, and
-the 1.1 layouts rebuild to their digests. Each own check is seen to fail on
-its bad input (`make check-cases`, `spares-bad`, `rev2-spares-bad`, `rev2-bad`,
-`xcheck-bad`, `scan-sim-bad`, `equiv-bad`, `probes-bad`, `eco-count-bad`,
-`eco-equiv-bad`, and `rev2-bench-old` for the revised bench).
+Closed: both layouts, as above. The project's own checks pass on each: scan
+shift through all 16 chains, the four-state reset check, utilization,
+floorplan and scan targets, insertion delay, skew and clock-path slew in both
+modes at both corners, the SRAM clocks against their read registers, the
+clock gate count, the spare and decap check, and equivalence of each netlist
+with the RTL. Each own check is seen to fail on its bad input (`make
+check-cases`, `spares-bad`, `xcheck-bad`, `scan-sim-bad`, `equiv-bad`,
+`probes-bad`, `eco-count-bad`, `eco-equiv-bad`).
 
 Open, and what limits each:
 
-- Spares near the AXI4-Lite registers after revision 2: one NAND2, no NOR2,
-  three inverters, one AOI, four each of OAI, mux, XOR and buffer, and two
-  `clk_axi` flip-flops are left in the two clusters under the pins; the next
-  NAND2 and NOR2 in bank6's channel are 600 um south (specification, Revision
-  2 in metal).
-- Spare reach: in bank6's channel south of the AXI4-Lite pins and beside the
-  link table's west edge, registers of five control units lie 283 to 361 um
-  from the nearest spare, beyond the 230 um that a spare gate drives alone; a
-  fix there needs a cluster's buffer on its longer wires. Clusters in the
-  channel left global routing over capacity in every trial (run record
-  Release 1.1). A rewrite of a whole counter compare of the timing
-  generator needs more XOR gates than the spares near it hold.
-- Mutants: four sign-off mutants survive the bench (93.3% caught, 90.0% of
-  the control mutants, the same four on the revised RTL in `full12`). Three of them (a slice clock gate's test enable stuck
-  at 1, the link-table arbiter in a fixed order, the fetch's demand condition
-  inverted) are caught by the probe test `make probes`, which the sign-off
-  command's mutant run does not use; the fourth is equivalent, with its
-  invariant as a bench assertion (Verification of the PSR frame engine, Known weaknesses).
+- Margins of the clock tree: insertion 2.661 ns against 3.0 ns (`clk_axi`
+  2.815 ns) and skew 0.456 ns against 0.6 ns, after the gates added a level
+  of the tree. A change of placement moved the insertion between 2.66 and
+  2.94 ns in the trials (run record Release 2.0).
+- Utilization 62.1%, 0.1 points above the floor. Four groups that load in
+  most cycles keep their multiplexers for it; gating them as well would take
+  the base to about 61.5%.
+- Spare reach: the allocator's free count and scanout control's latency
+  register lie in bank6's channel, 359 and 341 um from the nearest spare
+  gate, beyond the 230 um a spare gate drives alone; a fix there goes
+  through a cluster's buffer (specification, Spare cells). The timing
+  generator's farthest register stands 364 um away, as before.
+- Mutants: six sign-off mutants survive (26 of 30 caught, the bar, and 18 of
+  20). Three turn an arbiter's rotation into a fixed order and are caught by
+  the probe test `make probes`, which the sign-off command's mutant run does
+  not use; two are equivalent in practice and one is equivalent
+  (Verification of the PSR frame engine, Known weaknesses). Each new clock
+  gate adds sites (a test enable held open) that no port shows.
 - Estimates: power and IR drop, as above.
 - Clock-path slew is judged by the project's clock check alone: the sign-off
   command's electrical check reports the data limit.
 - Density rules were not run; the block ships without metal or active fill,
   which is left to the top level.
 - The first ECO's repair branch (sizing and buffering where a path misses)
-  is not used at 6.85 ns, because nothing misses there (run record ECOs on
-  the closed base, trial at 8.4 ns on release 1.0).
+  is not used at 6.85 ns, because nothing misses there.
 
-The RTL in `rtl/` is frozen at commit `990fb97`, its last change; revision 2
-is the patch in `eco/rev2/`. Line and branch coverage of the revised RTL meet
-the 90% bar (99.2% and 98.3%, `full12`), and later RTL changes need a reason
-from a report, a review or a failing test.
+Line and branch coverage of the RTL meet the 90% bar (99.3% and 98.3%, `rel20`), and
+later RTL changes need a reason from a report, a review or a failing test.
 
 ## Using the repository
 
@@ -132,8 +159,9 @@ The block is built by make from its own checkout and the installed tools:
 | `make final` | synthesis, floorplan, scan insertion, placement, clock tree, routing and GDS into `build/psr_engine/` (about 2 minutes on 8 threads) |
 | `make eco1`, `make eco2` | the two ECOs on the routed base, each into its own database in `build/psr_engine/eco/` |
 | `make eco-count`, `eco-equiv`, `eco-checks`, `eco-scan-sim`, `eco-timing` | the ECOs' instance count, equivalence, layout checks, scan shift and timing |
-| `make paths` | the worst setup and hold path of each clock group on the final layout |
-| `make checks` | the project's own utilization, floorplan, scan, clock, spare and decap checks of the layout |
+| `make paths` | the worst setup and hold path of each clock group, and of the gate enables of each clock, on the final layout |
+| `make checks` | the project's own utilization, floorplan, scan, clock, spare, decap and clock gate checks of the layout |
+| `make power-report POWER_RUN=build/signoff/full` | power of a sign-off run by group, unit and register group, with each group's load rate and the share of cycles in which the gated clocks stop |
 | `make check-cases`, `make spares-bad` | show that each own check fails on its bad input in `tests/cases/`, and the spare check on a layout without bank6's channel's spares |
 | `make xcheck` | four-state simulation of the synthesized netlist: no control output unknown after reset |
 | `make bench` | the testbench on the RTL, through the sign-off command |
@@ -141,7 +169,7 @@ The block is built by make from its own checkout and the installed tools:
 | `make model` | the Murphi models of the segment protocol (outside CI, a few minutes) |
 | `make ci` | the landing checks, as `.ci/run` calls them |
 | `make views` | the hand-off views of both layouts: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC of each mode |
-| `make signoff` | builds the base and both ECOs from a clean build folder, runs every own check, writes the views and signs off both layouts side by side |
+| `make signoff` | builds the base and both ECOs from a clean build folder, runs every own check, writes the views and signs off both layouts side by side (`SIGNOFF_RECORD=--record` writes their figures to `runs/signoff.csv`) |
 
 The test command is `make ci`. Sign-off is the installed `signoff` command,
 which this project needs: `signoff run signoff/psr_engine.toml` judges the
@@ -166,8 +194,9 @@ flow step, their versions and their options are described in
 - `doc/verification.rst`: the testbench runs and what they check.
 - `doc/integration.rst`: what the top level must provide.
 - `runs/`: the table of runs and the record of each run that decided
-  something; `runs/release_1.2.rst` holds revision 2 and the release runs of
-  1.2, `runs/release_1.1.rst` the spare and decap work and the release runs
+  something; `runs/release_2.0.rst` holds the power of release 1.2, the clock
+  gating and the release runs of 2.0, `runs/release_1.2.rst` revision 2 in
+  metal and the release runs of 1.2, `runs/release_1.1.rst` the spare and decap work and the release runs
   of 1.1, `runs/release_1.0.rst` those of 1.0,
   `runs/ecos.rst` the ECOs and `runs/floorplan_64.rst` the closure at the
   64% outline.
