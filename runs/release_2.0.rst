@@ -308,7 +308,13 @@ Figures before and after
      - 0.43%
      - 0.27%
 
-The worst path of each clock group is in ``make paths``. At the slow corner
+.. image:: psr_engine_layout.png
+   :alt: Base layout of release 2.0
+
+The base layout of release 2.0 (above; the layout after both ECOs is
+``psr_engine_eco_layout.png``, and the spare and decap map
+``psr_engine_spares.png``). The worst path of each clock group is in
+``make paths``. At the slow corner
 the worst core path is still a bank read into its read register
 (bank6, ``A_DOUT[31]`` to ``rdata[31]``), now behind that register's gate. The
 worst enable path runs from the allocator's free-list head to the link gate
