@@ -492,5 +492,15 @@ abstract views and are estimates; the activity comes from a run without cell
 delays, so glitch power is left out.
 
 The kit's extra DRC rules ran apart on the working build's layouts, whose
-DEFs equal the release run's (``drc_extra20``, ``drc_extra_eco20``):
-@@DRCEXTRA@@.
+DEFs equal the release run's (``drc_extra20``, ``drc_extra_eco20``, on two
+cores each beside the release run):
+
+::
+
+    PASS  drc          3 of 3 items passed, 10945 s
+    PASS  drc          3 of 3 items passed, 10955 s
+
+Density was not checked, and the SRAMs are black boxes to the decks.
+
+``.ci/run`` then passed in a clean clone of ``4c9c07b`` with an empty HOME
+(``ci20``, 22 passed in 62 minutes).

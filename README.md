@@ -48,7 +48,7 @@ both layouts, passed all 25 of its steps in 84 minutes and gave `SIGNOFF PASS` o
 layouts in both modes at the slow, typical and fast corners, and wrote their
 figures to `runs/signoff.csv` (in the later commit `283bc26`). Its DEFs
 equal those of the working build `build20`. The kit's extra DRC rules pass on
-both layouts (`drc_extra20`, `drc_extra_eco20`). `.ci/run` passed in a clean
+both layouts (`drc_extra20`, `drc_extra_eco20`, 182 minutes each). `.ci/run` passed in a clean
 clone of `4c9c07b` with an empty HOME (`ci20`, 22 passed in 62 minutes).
 `signoff/pending` is empty.
 Later commits add the record, a bank arbiter check to the probe test (`make
