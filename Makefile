@@ -6,7 +6,18 @@ SHELL := bash
 
 DESIGN := psr_engine
 NUM_THREADS ?= 8
-BUILD_DIR := build/$(DESIGN)
+
+# Block: psr_engine at four slices, or the two-slice derivative psr_engine_s2. Each has its
+# settings, floorplan, pins, clocks and spare regions in flow/BLOCK and builds into build/BLOCK.
+BLOCK ?= psr_engine
+export BLOCK_DIR := flow/$(BLOCK)
+
+# A floorplan trial builds from the block's floorplan_TRIAL.tcl into a folder of its own
+TRIAL ?=
+BUILD_DIR := build/$(BLOCK)$(if $(TRIAL),_$(TRIAL))
+export FLOORPLAN_FILE := $(BLOCK_DIR)/floorplan$(if $(TRIAL),_$(TRIAL)).tcl
+include $(BLOCK_DIR)/block.mk
+BLOCK_FILES := $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/clocks.tcl $(BLOCK_DIR)/spares.tcl
 
 include tools/tools.mk
 
@@ -32,7 +43,7 @@ export RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 export LAYER_MAP := $(PLATFORM_DIR)/sg13g2.lyt
 
 # Design
-export DESIGN NUM_THREADS BUILD_DIR
+export DESIGN NUM_THREADS BUILD_DIR RTL_DEFINES CAPTURE_BUDGET_NS
 RTL_DIR ?= rtl
 export RTL_FILES := $(RTL_DIR)/psr_pkg.sv $(filter-out $(RTL_DIR)/psr_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 export SDC_FILE := constraints/psr_engine.sdc
@@ -41,7 +52,7 @@ export SHIFT_SDC_FILE := constraints/psr_engine_shift.sdc
 # ECOs on the routed base
 include eco/eco.mk
 
-.PHONY: synth floorplan place cts route final views views-base views-eco commit-views timing paths checks check-utilization check-floorplan check-clocks check-gates \
+.PHONY: synth floorplan place cts route final views views-base views-s2 views-eco commit-views timing paths checks check-utilization check-floorplan check-clocks check-gates \
         check-cases clean-flow
 
 synth: $(BUILD_DIR)/synth.v
@@ -54,14 +65,15 @@ final: $(BUILD_DIR)/final.gds
 $(BUILD_DIR):
 	mkdir -p $@
 
-$(BUILD_DIR)/synth.v: $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) | $(BUILD_DIR)
+$(BUILD_DIR)/synth.v: $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(BLOCK_DIR)/block.mk | $(BUILD_DIR)
 	$(SYNTH_RUN) > $(BUILD_DIR)/synth.log 2>&1 || (tail -20 $(BUILD_DIR)/synth.log; exit 1)
 	@grep -E "FLOW-040|PROOF-001" $(BUILD_DIR)/synth.log || true
 
-$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v flow/setup.tcl flow/corner_rc.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl $(SDC_FILE)
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v flow/setup.tcl flow/corner_rc.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl \
+  $(FLOORPLAN_FILE) $(BLOCK_DIR)/pins.tcl $(BLOCK_FILES) $(SDC_FILE)
 	$(PNR_RUN) -log $(BUILD_DIR)/floorplan.log flow/floorplan.tcl > /dev/null
 
-$(BUILD_DIR)/place.odb: $(BUILD_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl flow/spares.tcl
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl flow/spares.tcl $(BLOCK_FILES)
 	$(PNR_RUN) -log $(BUILD_DIR)/place.log flow/place.tcl > /dev/null
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl flow/clock_gates.tcl $(PNR_HOOKS)
@@ -94,17 +106,17 @@ define write_views
 	@ls $(VIEWS_DIR)/$(1)
 endef
 
-views: views-base views-eco
+views: $(VIEW_TARGETS)
 
-views-base: $(BUILD_DIR)/final.gds flow/views.tcl flow/corner_rc.tcl
-	$(call write_views,base,$(BUILD_DIR)/final.odb,$(BUILD_DIR)/final.spef,$(BUILD_DIR)/final.gds,$(BUILD_DIR)/final.v)
+views-base views-s2: $(BUILD_DIR)/final.gds flow/views.tcl flow/corner_rc.tcl
+	$(call write_views,$(BASE_VIEWS),$(BUILD_DIR)/final.odb,$(BUILD_DIR)/final.spef,$(BUILD_DIR)/final.gds,$(BUILD_DIR)/final.v)
 
 views-eco: $(ECO_DIR)/eco2.gds flow/views.tcl flow/corner_rc.tcl
 	$(call write_views,eco,$(ECO_DIR)/eco2.odb,$(ECO_DIR)/eco2.spef,$(ECO_DIR)/eco2.gds,$(ECO_DIR)/eco2.v)
 
 # Committed LEF and Liberty of both layouts, which the sign-off compares with fresh ones
 commit-views: views
-	for set in base eco; do mkdir -p views/$$set; \
+	for set in $(VIEW_SETS); do mkdir -p views/$$set; \
 	  cp $(VIEWS_DIR)/$$set/$(DESIGN).lef $(VIEWS_DIR)/$$set/$(DESIGN)_*.lib views/$$set/; done
 
 # Timing of a stage, such as the ECO 1 trial: make timing STAGE=route CAPTURE_BUDGET_NS=6.85
@@ -200,19 +212,18 @@ model:
 
 # Sign-off groups while working; each run has its own folder
 SIGNOFF := signoff
-SIGNOFF_CONFIG := signoff/psr_engine.toml
 SIGNOFF_CORES ?= 8
 FUNCTION_CHECKS ?= lock,design,bench
 
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out build/signoff/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
 
 early: $(BUILD_DIR)/place.def
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD_DIR)/place.def --out build/signoff/early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD_DIR)/place.def --out $(SIGNOFF_OUT)/early
 
 layout-signoff: $(BUILD_DIR)/final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) \
-	  --only placement,macros,grid,routing,antenna,timing --out build/signoff/layout
+	  --only placement,macros,grid,routing,antenna,timing --out $(SIGNOFF_OUT)/layout
 
 # Four-state simulation of the synthesized netlist: no control output unknown after reset
 SRAM_MODELS := $(foreach m,$(MACROS),$(SRAM_DIR)/verilog/$(m).v) \
@@ -239,7 +250,7 @@ xcheck-bad: $(BUILD_DIR)/synth.v
 # fetches, for rules that no port shows and that the sign-off bench may not reach
 .PHONY: probes probes-bad
 
-PROBE_DIR := build/probes
+PROBE_DIR := $(BUILD_DIR)/probes
 PROBE_RUNS ?= regs latency dsc fill
 PROBE_BENCH := tb/psr_model_pkg.sv tb/psr_tb_pkg.sv tests/probes/psr_probes_pkg.sv tb/psr_axi_if.sv \
   tb/psr_engine_tb.sv tests/probes/psr_probes.sv
@@ -293,7 +304,7 @@ SIGNOFF_STEPS ?= clean-flow final checks check-cases spares-bad xcheck xcheck-ba
   eco-equiv eco-equiv-bad eco-timing views signoff-both
 
 full-signoff: $(BUILD_DIR)/final.gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/full
 
 # Both whole sign-off runs side by side, each on half the cores. SIGNOFF_RECORD=--record
 # writes the runs' figures to runs/signoff.csv instead of comparing them.
@@ -329,11 +340,11 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Pin positions of a layout, written to flow/pins.tcl, which the floorplan places as they
+# Pin positions of a layout, written to the block's pins.tcl, which the floorplan places as they
 # are: make pin-positions PIN_LAYOUT=DEF PIN_SOURCE="..." on the layout of a release
 .PHONY: pin-positions
 pin-positions:
-	LAYOUT=$(PIN_LAYOUT) PIN_FILE=flow/pins.tcl PIN_SOURCE="$(PIN_SOURCE)" $(PNR_RUN) scripts/pin_positions.tcl \
+	LAYOUT=$(PIN_LAYOUT) PIN_FILE=$(BLOCK_DIR)/pins.tcl PIN_SOURCE="$(PIN_SOURCE)" $(PNR_RUN) scripts/pin_positions.tcl \
 	  | grep -E '^pin_positions|^Error'
 
 # Power of a sign-off run by group, unit and register group, with each group's load rate
@@ -343,6 +354,16 @@ power-report:
 	python3 scripts/power_breakdown.py --power $(POWER_RUN)/power/instances.tsv \
 	  --activity $(POWER_RUN)/activity/activity.tcl --netlist $(POWER_RUN)/layout/final.v \
 	  --out $(POWER_RUN)/power_breakdown.txt
+
+# Global route of a stage for a floorplan trial, with the routing stage's settings
+.PHONY: groute
+groute:
+	STAGE=$(STAGE) $(PNR_RUN) -log $(BUILD_DIR)/groute_$(STAGE).log flow/global_route.tcl | grep -E '^trial:|^worst|^tns|GRT-0018|Error'
+
+# Picture of a stage, such as a floorplan trial at placement: make picture STAGE=place
+.PHONY: picture
+picture:
+	STAGE=$(STAGE) PICTURE_UM_PER_PIXEL=3 $(VIEWER_RUN) -log $(BUILD_DIR)/picture_$(STAGE).log flow/picture.tcl > /dev/null
 
 # Small layout picture for the README, made from the final layout
 runs/psr_engine_layout.png: $(BUILD_DIR)/final.def flow/picture.tcl
@@ -361,7 +382,7 @@ include tools/checks.mk
 
 .PHONY: scan-sim scan-sim-bad equiv equiv-layout equiv-bad
 
-SCAN_DIR ?= build/scan
+SCAN_DIR ?= $(BUILD_DIR)/scan
 SCAN_SOURCE ?= $(BUILD_DIR)/final.v
 SCAN_SIM_FILES = $(CELL_MODELS) $(SRAM_MODELS) tests/scan/scan_shift_tb.sv
 
@@ -399,7 +420,7 @@ scan-sim-bad: scan-sim
 # against the routed netlist, and the synthesized netlist against it register by register,
 # with the spare flip-flops tied off in the copy, since they have no partner there
 EQUIV_NETLIST ?= $(SCAN_DIR)/final.v
-EQUIV_DIR ?= $(shell readlink -f build)/scan/equiv
+EQUIV_DIR ?= $(shell readlink -f build)/$(BLOCK)/scan/equiv
 
 define run_equiv
 	cd $(1) && $(EQUIV_RUN) job.yaml > run.log 2>&1; status=$$?; \

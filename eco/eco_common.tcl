@@ -10,19 +10,8 @@ set_dont_use $dont_use
 set eco_out $::env(ECO_OUT)
 define_process_corner -ext_model_index 0 X
 
-# Take the routing stage's layers and capacities for the incremental routes. They are read
-# from its script, which sets them as plain commands, so that the two cannot drift apart.
-set file [open flow/route.tcl r]
-set settings [lsearch -all -inline -regexp [split [read $file] "\n"] \
-                {^(set_routing_layers|set_global_routing_layer_adjustment) }]
-close $file
-if {[llength $settings] < 2} {
-  error "eco: no routing layers or adjustments found in flow/route.tcl"
-}
-foreach command $settings {
-  puts "eco: $command"
-  eval $command
-}
+# Take the routing stage's layers and capacities for the incremental routes
+apply_route_settings eco
 
 # Extract the routed wires and read them at both corners, each with its capacitance factor
 proc extract_wires {spef} {

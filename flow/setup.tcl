@@ -42,6 +42,22 @@ proc read_constraints {} {
   source $::env(RC_SETTINGS)
 }
 
+# Take the routing stage's layers and capacities, for an ECO or a trial. They are read from
+# its script, which sets them as plain commands, so that the two cannot drift apart.
+proc apply_route_settings {caller} {
+  set file [open flow/route.tcl r]
+  set settings [lsearch -all -inline -regexp [split [read $file] "\n"] \
+                  {^(set_routing_layers|set_global_routing_layer_adjustment) }]
+  close $file
+  if {[llength $settings] < 2} {
+    error "$caller: no routing layers or adjustments found in flow/route.tcl"
+  }
+  foreach command $settings {
+    puts "$caller: $command"
+    uplevel #0 $command
+  }
+}
+
 # Cells the flow may not add
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1
               sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*}
@@ -53,8 +69,8 @@ source flow/spares.tcl
 source flow/decaps.tcl
 source flow/clock_gates.tcl
 
-# Leaves of at most 8 sinks for the kit's fanout limit, which binds clock nets too
-set clock_tree_options {-sink_clustering_size 8 -sink_clustering_max_diameter 80}
+# Settings of the block
+source $::env(BLOCK_DIR)/setup.tcl
 
 # Let the tool add options of its own
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {

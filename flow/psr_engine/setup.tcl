@@ -1,0 +1,3 @@
+# Settings of the four-slice block
+
+source $::env(BLOCK_DIR)/clocks.tcl
