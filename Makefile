@@ -17,7 +17,7 @@ TRIAL ?=
 BUILD_DIR := build/$(BLOCK)$(if $(TRIAL),_$(TRIAL))
 export FLOORPLAN_FILE := $(BLOCK_DIR)/floorplan$(if $(TRIAL),_$(TRIAL)).tcl
 include $(BLOCK_DIR)/block.mk
-BLOCK_FILES := $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/clocks.tcl $(BLOCK_DIR)/spares.tcl
+BLOCK_FILES := $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/clocks.tcl $(BLOCK_DIR)/spares.tcl $(BLOCK_DIR)/routing.tcl
 
 include tools/tools.mk
 
@@ -76,10 +76,10 @@ $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v flow/setup.tcl flow/corner_rc.t
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl flow/spares.tcl $(BLOCK_FILES)
 	$(PNR_RUN) -log $(BUILD_DIR)/place.log flow/place.tcl > /dev/null
 
-$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl flow/clock_gates.tcl $(PNR_HOOKS)
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl flow/clock_gates.tcl $(PNR_HOOKS) $(BLOCK_FILES)
 	$(PNR_RUN) -log $(BUILD_DIR)/cts.log flow/cts.tcl > /dev/null
 
-$(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl flow/decaps.tcl flow/clock_gates.tcl
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl flow/decaps.tcl flow/clock_gates.tcl $(BLOCK_FILES)
 	$(PNR_RUN) -log $(BUILD_DIR)/route.log flow/route.tcl > /dev/null
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/route.odb flow/final.tcl flow/merge_gds.py flow/picture.tcl

@@ -3,7 +3,7 @@
 ECO_DIR := $(BUILD_DIR)/eco
 ECO_CAPTURE_BUDGET_NS := 6.85
 ECO_CHANGE_LIMIT := 3000
-ECO_SCRIPTS := eco/eco_common.tcl flow/setup.tcl flow/corner_rc.tcl flow/spares.tcl flow/decaps.tcl flow/route.tcl $(SDC_FILE)
+ECO_SCRIPTS := eco/eco_common.tcl flow/setup.tcl flow/corner_rc.tcl flow/spares.tcl flow/decaps.tcl flow/route.tcl $(BLOCK_DIR)/routing.tcl $(SDC_FILE)
 ECO_SIGNOFF_CONFIG := signoff/psr_engine_eco.toml
 ECO_LAYOUT_CHECKS ?= placement,macros,grid,routing,antenna,timing,frozen
 

@@ -30,3 +30,40 @@ proc place_all {master slots} {
     puts "placed $name ($master) at $x $y $orientation"
   }
 }
+
+# Edge of a macro that holds its signal pins: west, east, south or north
+proc pin_edge {inst} {
+  set box [$inst getBBox]
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set pin [$iterm getBBox]
+    lappend xs [$pin xMin] [$pin xMax]
+    lappend ys [$pin yMin] [$pin yMax]
+  }
+  set distances [dict create \
+    west [expr {[tcl::mathfunc::min {*}$xs] - [$box xMin]}] east [expr {[$box xMax] - [tcl::mathfunc::max {*}$xs]}] \
+    south [expr {[tcl::mathfunc::min {*}$ys] - [$box yMin]}] north [expr {[$box yMax] - [tcl::mathfunc::max {*}$ys]}]]
+  lindex [lsort -stride 2 -index 1 -integer $distances] 0
+}
+
+# Keep cells a small distance from every macro, and the full depth from the edge that holds
+# its pins, where the router reaches the pins
+proc cut_rows_by_edge {side_halo pin_halo} {
+  cut_rows -halo_width_x $side_halo -halo_width_y $side_halo
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lassign [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+                  [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]] x0 y0 x1 y1
+    switch [pin_edge $inst] {
+      west { set region [list [expr {$x0 - $pin_halo}] $y0 $x0 $y1] }
+      east { set region [list $x1 $y0 [expr {$x1 + $pin_halo}] $y1] }
+      south { set region [list $x0 [expr {$y0 - $pin_halo}] $x1 $y0] }
+      north { set region [list $x0 $y1 $x1 [expr {$y1 + $pin_halo}]] }
+    }
+    create_blockage -region $region
+  }
+}

@@ -6,17 +6,8 @@ set ::clock_tree_built 1
 read_constraints
 set_dont_use $dont_use
 
-# Route signals and clocks on Metal2 to Metal5, so that Metal1 serves only the cells' pins
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-
-# Leave room on the lower layers for the cells' and macros' pins: half of Metal2, 35% of
-# Metal3 and a tenth above. At 64% utilization the band needs the rest; detailed routing
-# stays clean and takes under a minute. With 40% of Metal3 held back, single horizontal
-# edges at the macro corners beside the directory and bank6 stayed one track over.
-set_global_routing_layer_adjustment Metal2 0.50
-set_global_routing_layer_adjustment Metal3 0.35
-set_global_routing_layer_adjustment Metal4 0.10
-set_global_routing_layer_adjustment Metal5 0.10
+# Routing layers and the capacity left to the router
+source $::env(BLOCK_DIR)/routing.tcl
 
 # Stop where global routing leaves a gcell edge over its adjusted capacity. The router
 # writes its congestion report only when some edge is over, and keeps the name for the
@@ -25,6 +16,10 @@ set congestion_report $build/congestion.rpt
 file delete -force $congestion_report
 proc check_overflow {report} {
   if {[file exists $report] && [file size $report] > 0} {
+    if {"-allow_congestion" in $::global_route_options} {
+      puts "route: global routing left edges over their adjusted capacity, see $report; the block's settings route on"
+      return
+    }
     error "route: global routing left edges over their adjusted capacity, see $report"
   }
   puts "route: no gcell edge over its adjusted capacity"
@@ -32,7 +27,7 @@ proc check_overflow {report} {
 
 # Route globally by capacity alone, since setup has margin after the tree, and protect long
 # nets against antennas
-global_route -critical_nets_percentage 0 -congestion_report_file $congestion_report
+global_route -critical_nets_percentage 0 -congestion_report_file $congestion_report {*}$global_route_options
 check_overflow $congestion_report
 repair_antennas sg13g2_antennanp -ratio_margin 30
 detailed_placement

@@ -42,20 +42,10 @@ proc read_constraints {} {
   source $::env(RC_SETTINGS)
 }
 
-# Take the routing stage's layers and capacities, for an ECO or a trial. They are read from
-# its script, which sets them as plain commands, so that the two cannot drift apart.
+# Take the routing stage's layers and capacities, for an ECO or a trial
 proc apply_route_settings {caller} {
-  set file [open flow/route.tcl r]
-  set settings [lsearch -all -inline -regexp [split [read $file] "\n"] \
-                  {^(set_routing_layers|set_global_routing_layer_adjustment) }]
-  close $file
-  if {[llength $settings] < 2} {
-    error "$caller: no routing layers or adjustments found in flow/route.tcl"
-  }
-  foreach command $settings {
-    puts "$caller: $command"
-    uplevel #0 $command
-  }
+  puts "$caller: routing settings of $::env(BLOCK_DIR)"
+  uplevel #0 source $::env(BLOCK_DIR)/routing.tcl
 }
 
 # Cells the flow may not add

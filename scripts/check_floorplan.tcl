@@ -165,7 +165,7 @@ if {$misplaced} {
 
 # Routing layers in the flow's settings
 set top_layer ""
-foreach script [glob flow/*.tcl] {
+foreach script [glob flow/*.tcl $::env(BLOCK_DIR)/*.tcl] {
   set file [open $script]
   foreach line [split [read $file] "\n"] {
     if {[regexp {^\s*set_routing_layers\s.*-signal\s+\S+-(\S+)} $line -> layer]} {
