@@ -1,0 +1,160 @@
+# Floorplan of the two-slice block
+
+source flow/macros.tcl
+
+set bank RM_IHPSG13_1P_2048x64_c2_bm_bist
+set directory RM_IHPSG13_1P_512x64_c2_bm_bist
+set link_table RM_IHPSG13_1P_1024x32_c2_bm_bist
+set capture_buffer RM_IHPSG13_1P_512x32_c2_bm_bist
+set scanout_buffer RM_IHPSG13_2P_512x32_c2_bm_bist
+# Banks stand turned, so their width is the macro's height
+lassign [macro_size $bank] bank_height bank_width
+lassign [macro_size $directory] directory_width directory_height
+lassign [macro_size $link_table] link_width link_height
+lassign [macro_size $capture_buffer] capture_width capture_height
+lassign [macro_size $scanout_buffer] scanout_width scanout_height
+
+# Core grid: sites of 0.48 um, rows of 3.78 um, about 20 um inside the die
+set site_width 0.48
+set row_height 3.78
+set core_west 19.68
+set core_south 18.9
+set west 20.0
+set south 20.0
+
+# TopMetal1 VDD straps every 151.2 um. A turned bank takes its supply from TopMetal1 alone,
+# so a VDD strap must cross the 38.8 um band of short VDD! pins along its pin edge. The
+# first bank's band sets the grid, and every other turned bank is moved east, where needed,
+# until a strap lies within 12 um of its band's middle.
+set strap_pitch 151.2
+set vdd_band 38.8
+set band_tolerance 12.0
+set strap_offset [expr {fmod($west + $bank_width - $vdd_band / 2 - $core_west, $strap_pitch)}]
+
+proc band_middle {x orientation} {
+  if {$orientation eq "R90"} {
+    return [expr {$x + $::bank_width - $::vdd_band / 2}]
+  }
+  expr {$x + $::vdd_band / 2}
+}
+
+proc turned_bank_x {least orientation} {
+  set x $least
+  while {1} {
+    set middle [band_middle $x $orientation]
+    set k [expr {round(($middle - $::core_west - $::strap_offset) / $::strap_pitch)}]
+    set strap [expr {$::core_west + $::strap_offset + $k * $::strap_pitch}]
+    if {abs($strap - $middle) <= $::band_tolerance} {
+      return $x
+    }
+    set x [expr {$x + 0.48}]
+  }
+}
+
+# Banks turned, in two rows of facing pairs. R90 puts a bank's pins on its east edge and
+# R270 on its west edge, so each pair faces one channel that runs from the band to the die
+# edge and holds both banks' ports. The north row's second channel reaches the north edge
+# under the AXI4-Lite pins. The south row leaves 10 um between bank5 and bank6 for the core
+# clock, which enters there at the middle of the band.
+set north_channel 110.0
+set south_channel 100.0
+set clock_gap 10.0
+set back_gap 2.0
+set bank_x(0) $west
+set bank_x(1) [turned_bank_x [expr {$bank_x(0) + $bank_width + $north_channel}] R270]
+set bank_x(2) [turned_bank_x [expr {$bank_x(1) + $bank_width + $back_gap}] R90]
+set bank_x(3) [turned_bank_x [expr {$bank_x(2) + $bank_width + $north_channel}] R270]
+set bank_x(4) [turned_bank_x $west R90]
+set bank_x(5) [turned_bank_x [expr {$bank_x(4) + $bank_width + $south_channel}] R270]
+set bank_x(6) [turned_bank_x [expr {$bank_x(5) + $bank_width + $clock_gap}] R90]
+
+# The south-east corner holds the scanout buffers, upright and facing each other across the
+# timing-generator channel, which opens east onto the scanout pins, and the link table
+# above them, its pins up into the band beside the allocator. Bank6's channel runs between
+# them and bank6.
+set timing_channel 120.0
+set scanout_block $scanout_width
+set east_edge [expr {max($bank_x(3) + $bank_width, $bank_x(6) + $bank_width + $south_channel + $scanout_block)}]
+set core_east [expr {ceil($east_edge / $site_width) * $site_width}]
+set east $core_east
+
+# Outline at 64% utilization of the core less the macros, from the placed standard-cell
+# area that the first trial measured, and the band between the rows from the core's height
+set cell_area_estimate 674000.0
+set utilization 0.64
+set macro_area [expr {7 * $bank_width * $bank_height + $directory_width * $directory_height \
+  + $link_width * $link_height + 2 * $capture_width * $capture_height + 2 * $scanout_width * $scanout_height}]
+set core_area [expr {$macro_area + $cell_area_estimate / $utilization}]
+set core_height [expr {$core_area / ($core_east - $core_west)}]
+set core_north [expr {$core_south + ceil($core_height / $row_height) * $row_height}]
+set north $core_north
+set die_width [expr {$core_east + $core_west}]
+set die_height [expr {$core_north + $core_south}]
+set core_box [list $core_west $core_south $core_east $core_north]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core_box -site CoreSite
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, ratio %.2f" $die_width $die_height \
+        [expr {$core_east - $core_west}] [expr {$core_north - $core_south}] [expr {$die_width / $die_height}]]
+
+# Routing tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+set_routing_layers -signal Metal2-Metal5
+
+# Place the banks, bank0 to bank3 north, flush with the core's north edge
+set north_row [expr {$north - $bank_height}]
+set band_south [expr {$south + $bank_height}]
+set band_north $north_row
+set slots {}
+foreach index {0 1 2 3} orientation {R90 R270 R90 R270} {
+  lappend slots [list $bank_x($index) $north_row $orientation]
+}
+foreach index {4 5 6} orientation {R90 R270 R90} {
+  lappend slots [list $bank_x($index) $south $orientation]
+}
+place_all $bank $slots
+
+# Scanout buffers: buffer 0 at the bottom with its pins up, buffer 1 above it with its
+# pins down, flush with the core's east edge
+set scanout_x [expr {$east - $scanout_width}]
+set timing_south [expr {$south + $scanout_height}]
+set timing_north [expr {$timing_south + $timing_channel}]
+place_all $scanout_buffer [list [list $scanout_x $south MX] [list $scanout_x $timing_north R0]]
+
+# Link table above the scanout buffers, pins up, reaching into the band's east end
+set link_x [expr {$east - $link_width}]
+set link_y [expr {$timing_north + $scanout_height + 10.0}]
+place_all $link_table [list [list $link_x $link_y MX]]
+
+# Line directory at the top of the band, pins down, between the mouths of bank1's and
+# bank2's channel and west of the north row's second channel
+set directory_x [expr {$bank_x(2) + $bank_width - $directory_width - 10.0}]
+set directory_y [expr {$band_north - 10.0 - $directory_height}]
+place_all $directory [list [list $directory_x $directory_y R0]]
+
+# Capture buffers at the bottom of the band's west end, pins up, one on each side of the
+# mouth of the south row's first channel. The first stands 60 um off the west edge, where
+# the capture pins' registers go.
+set capture_y [expr {$band_south + 10.0}]
+place_all $capture_buffer [list [list [expr {$west + 60.0}] $capture_y MX] \
+                                [list [expr {$bank_x(5) + 10.0}] $capture_y MX]]
+
+# Places for the pins: the AXI4-Lite channel, the scanout bus at the timing-generator
+# channel's mouth and the core clock's gap
+set axi_west [expr {$bank_x(2) + $bank_width}]
+set axi_east $bank_x(3)
+set bus_south $timing_south
+set bus_north $timing_north
+set clock_west [expr {$bank_x(5) + $bank_width}]
+set clock_east $bank_x(6)
+
+# Fix the macros
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Keep cells 10 um clear of every macro, which also closes the gaps between banks
+cut_rows_by_edge 4.0 10.0

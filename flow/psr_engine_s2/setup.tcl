@@ -1,0 +1,3 @@
+# Settings of the two-slice block
+
+source $::env(BLOCK_DIR)/clocks.tcl
