@@ -27,9 +27,10 @@ set south 20.0
 # first bank's band sets the grid, and every other turned bank is moved east, where needed,
 # until a strap lies within 12 um of its band's middle.
 set strap_pitch 151.2
+set edge_channel_least 110.0
 set vdd_band 38.8
 set band_tolerance 12.0
-set strap_offset [expr {fmod($west + $bank_width - $vdd_band / 2 - $core_west, $strap_pitch)}]
+set strap_offset [expr {fmod($west + $edge_channel_least + $vdd_band / 2 - $core_west, $strap_pitch)}]
 
 proc band_middle {x orientation} {
   if {$orientation eq "R90"} {
@@ -51,22 +52,22 @@ proc turned_bank_x {least orientation} {
   }
 }
 
-# Banks turned, in two rows of facing pairs. R90 puts a bank's pins on its east edge and
-# R270 on its west edge, so each pair faces one channel that runs from the band to the die
-# edge and holds both banks' ports. The north row's second channel reaches the north edge
-# under the AXI4-Lite pins. The south row leaves 10 um between bank5 and bank6 for the core
-# clock, which enters there at the middle of the band.
-set north_channel 110.0
-set south_channel 100.0
-set clock_gap 10.0
+# Banks turned in two rows. The four middle banks face one channel in the middle of the
+# die, which crosses the band where the slices and the crossbar lie. Bank0 and bank4 face a
+# channel along the west edge, which also holds the capture pins' registers, and bank3 a
+# channel along the east edge under the AXI4-Lite pins. R90 puts a bank's pins on its east
+# edge and R270 on its west edge.
+set edge_channel 110.0
+set middle_channel 110.0
 set back_gap 2.0
-set bank_x(0) $west
-set bank_x(1) [turned_bank_x [expr {$bank_x(0) + $bank_width + $north_channel}] R270]
-set bank_x(2) [turned_bank_x [expr {$bank_x(1) + $bank_width + $back_gap}] R90]
-set bank_x(3) [turned_bank_x [expr {$bank_x(2) + $bank_width + $north_channel}] R270]
-set bank_x(4) [turned_bank_x $west R90]
-set bank_x(5) [turned_bank_x [expr {$bank_x(4) + $bank_width + $south_channel}] R270]
-set bank_x(6) [turned_bank_x [expr {$bank_x(5) + $bank_width + $clock_gap}] R90]
+set clock_gap 10.0
+set bank_x(0) [turned_bank_x [expr {$west + $edge_channel}] R270]
+set bank_x(1) [turned_bank_x [expr {$bank_x(0) + $bank_width + $back_gap}] R90]
+set bank_x(2) [turned_bank_x [expr {$bank_x(1) + $bank_width + $middle_channel}] R270]
+set bank_x(3) [turned_bank_x [expr {$bank_x(2) + $bank_width + $back_gap}] R90]
+set bank_x(4) $bank_x(0)
+set bank_x(5) $bank_x(1)
+set bank_x(6) $bank_x(2)
 
 # The south-east corner holds the scanout buffers, upright and facing each other across the
 # timing-generator channel, which opens east onto the scanout pins, and the link table
@@ -74,7 +75,7 @@ set bank_x(6) [turned_bank_x [expr {$bank_x(5) + $bank_width + $clock_gap}] R90]
 # them and bank6.
 set timing_channel 120.0
 set scanout_block $scanout_width
-set east_edge [expr {max($bank_x(3) + $bank_width, $bank_x(6) + $bank_width + $south_channel + $scanout_block)}]
+set east_edge [expr {max($bank_x(3) + $bank_width + $edge_channel, $bank_x(6) + $bank_width + $clock_gap + $scanout_block)}]
 set core_east [expr {ceil($east_edge / $site_width) * $site_width}]
 set east $core_east
 
@@ -107,10 +108,10 @@ set north_row [expr {$north - $bank_height}]
 set band_south [expr {$south + $bank_height}]
 set band_north $north_row
 set slots {}
-foreach index {0 1 2 3} orientation {R90 R270 R90 R270} {
+foreach index {0 1 2 3} orientation {R270 R90 R270 R90} {
   lappend slots [list $bank_x($index) $north_row $orientation]
 }
-foreach index {4 5 6} orientation {R90 R270 R90} {
+foreach index {4 5 6} orientation {R270 R90 R270} {
   lappend slots [list $bank_x($index) $south $orientation]
 }
 place_all $bank $slots
@@ -127,23 +128,21 @@ set link_x [expr {$east - $link_width}]
 set link_y [expr {$timing_north + $scanout_height + 10.0}]
 place_all $link_table [list [list $link_x $link_y MX]]
 
-# Line directory at the top of the band, pins down, between the mouths of bank1's and
-# bank2's channel and west of the north row's second channel
-set directory_x [expr {$bank_x(2) + $bank_width - $directory_width - 10.0}]
+# Line directory at the top of the band, pins down, east of the middle channel
+set directory_x [expr {$bank_x(2) + 10.0}]
 set directory_y [expr {$band_north - 10.0 - $directory_height}]
 place_all $directory [list [list $directory_x $directory_y R0]]
 
-# Capture buffers at the bottom of the band's west end, pins up, one on each side of the
-# mouth of the south row's first channel. The first stands 60 um off the west edge, where
-# the capture pins' registers go.
-set capture_y [expr {$band_south + 10.0}]
-place_all $capture_buffer [list [list [expr {$west + 60.0}] $capture_y MX] \
-                                [list [expr {$bank_x(5) + 10.0}] $capture_y MX]]
+# Capture buffers in the band's west half, the first at the bottom with its pins up, the
+# second at the top with its pins down, one after the other
+set capture_x [expr {$bank_x(0) + 10.0}]
+place_all $capture_buffer [list [list $capture_x [expr {$band_south + 10.0}] MX] \
+                                [list [expr {$capture_x + $capture_width + 10.0}] [expr {$band_north - 10.0 - $capture_height}] R0]]
 
 # Places for the pins: the AXI4-Lite channel, the scanout bus at the timing-generator
 # channel's mouth and the core clock's gap
-set axi_west [expr {$bank_x(2) + $bank_width}]
-set axi_east $bank_x(3)
+set axi_west [expr {$bank_x(3) + $bank_width}]
+set axi_east $east
 set bus_south $timing_south
 set bus_north $timing_north
 set clock_west [expr {$bank_x(5) + $bank_width}]
