@@ -12,9 +12,11 @@ NUM_THREADS ?= 8
 BLOCK ?= psr_engine
 export BLOCK_DIR := flow/$(BLOCK)
 
-# A floorplan trial builds from the block's floorplan_TRIAL.tcl into a folder of its own
+# A floorplan trial builds from the block's floorplan_TRIAL.tcl into a folder of its own, and
+# BUILD_NAME gives a build another folder under build/
 TRIAL ?=
-BUILD_DIR := build/$(BLOCK)$(if $(TRIAL),_$(TRIAL))
+BUILD_NAME ?= $(BLOCK)$(if $(TRIAL),_$(TRIAL))
+BUILD_DIR := build/$(BUILD_NAME)
 export FLOORPLAN_FILE := $(BLOCK_DIR)/floorplan$(if $(TRIAL),_$(TRIAL)).tcl
 include $(BLOCK_DIR)/block.mk
 BLOCK_FILES := $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/clocks.tcl $(BLOCK_DIR)/spares.tcl $(BLOCK_DIR)/routing.tcl

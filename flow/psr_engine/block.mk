@@ -7,4 +7,3 @@ SIGNOFF_OUT := build/signoff
 BASE_VIEWS := base
 VIEW_SETS := base eco
 VIEW_TARGETS := views-base views-eco
-PROBE_DEFINES :=

@@ -7,4 +7,3 @@ SIGNOFF_OUT := build/signoff/s2
 BASE_VIEWS := s2
 VIEW_SETS := s2
 VIEW_TARGETS := views-s2
-PROBE_DEFINES := -DPSR_SLICES=2
