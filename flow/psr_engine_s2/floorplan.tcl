@@ -24,13 +24,13 @@ set south 20.0
 
 # TopMetal1 VDD straps every 151.2 um. A turned bank takes its supply from TopMetal1 alone,
 # so a VDD strap must cross the 38.8 um band of short VDD! pins along its pin edge. The
-# first bank's band sets the grid, and every other turned bank is moved east, where needed,
-# until a strap lies within 12 um of its band's middle.
+# band of bank0, behind the west channel, sets the grid, and every other bank is moved east,
+# where needed, until a strap lies within 12 um of its band's middle.
 set strap_pitch 151.2
-set edge_channel_least 110.0
 set vdd_band 38.8
 set band_tolerance 12.0
-set strap_offset [expr {fmod($west + $edge_channel_least + $vdd_band / 2 - $core_west, $strap_pitch)}]
+set edge_channel 110.0
+set strap_offset [expr {fmod($west + $edge_channel + $vdd_band / 2 - $core_west, $strap_pitch)}]
 
 proc band_middle {x orientation} {
   if {$orientation eq "R90"} {
@@ -56,11 +56,10 @@ proc turned_bank_x {least orientation} {
 # die, which crosses the band where the slices and the crossbar lie. Bank0 and bank4 face a
 # channel along the west edge, which also holds the capture pins' registers, and bank3 a
 # channel along the east edge under the AXI4-Lite pins. R90 puts a bank's pins on its east
-# edge and R270 on its west edge.
-set edge_channel 110.0
+# edge and R270 on its west edge. Facing banks stand about 110 um apart, since the straps
+# that their pin bands need are 151.2 um apart; the next step is 260 um.
 set middle_channel 110.0
 set back_gap 2.0
-set clock_gap 10.0
 set bank_x(0) [turned_bank_x [expr {$west + $edge_channel}] R270]
 set bank_x(1) [turned_bank_x [expr {$bank_x(0) + $bank_width + $back_gap}] R90]
 set bank_x(2) [turned_bank_x [expr {$bank_x(1) + $bank_width + $middle_channel}] R270]
@@ -69,19 +68,19 @@ set bank_x(4) $bank_x(0)
 set bank_x(5) $bank_x(1)
 set bank_x(6) $bank_x(2)
 
-# The south-east corner holds the scanout buffers, upright and facing each other across the
-# timing-generator channel, which opens east onto the scanout pins, and the link table
-# above them, its pins up into the band beside the allocator. Bank6's channel runs between
-# them and bank6.
+# The south-east corner, behind bank6, holds the scanout buffers, upright and facing each
+# other across the timing-generator channel, which opens east onto the scanout pins, and the
+# link table above them, its pins up into the band beside the allocator
 set timing_channel 120.0
-set scanout_block $scanout_width
-set east_edge [expr {max($bank_x(3) + $bank_width + $edge_channel, $bank_x(6) + $bank_width + $clock_gap + $scanout_block)}]
+set macro_gap 10.0
+set east_edge [expr {max($bank_x(3) + $bank_width + $edge_channel, $bank_x(6) + $bank_width + $macro_gap + $scanout_width)}]
 set core_east [expr {ceil($east_edge / $site_width) * $site_width}]
 set east $core_east
 
-# Outline at 64% utilization of the core less the macros, from the placed standard-cell
-# area that the first trial measured, and the band between the rows from the core's height
-set cell_area_estimate 674000.0
+# Outline at 64% utilization of the core less the macros, and the band between the rows
+# from the core's height. The cells are the floorplan trial's placed area, 664,900 um2,
+# and the 6% that the four-slice block gained from placement to the final layout.
+set cell_area_estimate 705000.0
 set utilization 0.64
 set macro_area [expr {7 * $bank_width * $bank_height + $directory_width * $directory_height \
   + $link_width * $link_height + 2 * $capture_width * $capture_height + 2 * $scanout_width * $scanout_height}]
@@ -125,22 +124,24 @@ place_all $scanout_buffer [list [list $scanout_x $south MX] [list $scanout_x $ti
 
 # Link table above the scanout buffers, pins up, reaching into the band's east end
 set link_x [expr {$east - $link_width}]
-set link_y [expr {$timing_north + $scanout_height + 10.0}]
+set link_y [expr {$timing_north + $scanout_height + $macro_gap}]
 place_all $link_table [list [list $link_x $link_y MX]]
 
 # Line directory at the top of the band, pins down, east of the middle channel
-set directory_x [expr {$bank_x(2) + 10.0}]
-set directory_y [expr {$band_north - 10.0 - $directory_height}]
+set directory_x [expr {$bank_x(2) + $macro_gap}]
+set directory_y [expr {$band_north - $macro_gap - $directory_height}]
 place_all $directory [list [list $directory_x $directory_y R0]]
 
 # Capture buffers in the band's west half, the first at the bottom with its pins up, the
-# second at the top with its pins down, one after the other
-set capture_x [expr {$bank_x(0) + 10.0}]
-place_all $capture_buffer [list [list $capture_x [expr {$band_south + 10.0}] MX] \
-                                [list [expr {$capture_x + $capture_width + 10.0}] [expr {$band_north - 10.0 - $capture_height}] R0]]
+# second at the top with its pins down, one after the other. Placed further east, beside the
+# middle channel, they crowded the crossbar there more than the west channel here.
+set capture_x [expr {$bank_x(0) + $macro_gap}]
+place_all $capture_buffer [list [list $capture_x [expr {$band_south + $macro_gap}] MX] \
+                                [list [expr {$capture_x + $capture_width + $macro_gap}] \
+                                      [expr {$band_north - $macro_gap - $capture_height}] R0]]
 
 # Places for the pins: the AXI4-Lite channel, the scanout bus at the timing-generator
-# channel's mouth and the core clock's gap
+# channel's mouth and the core clock in the middle channel
 set axi_west [expr {$bank_x(3) + $bank_width}]
 set axi_east $east
 set bus_south $timing_south
@@ -155,5 +156,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Keep cells 10 um clear of every macro, which also closes the gaps between banks
+# Keep cells 10 um clear of each macro's pin edge and 4 um clear of its other edges, which
+# also closes the gaps between banks. With 10 um all round, global routing left a tenth more
+# gcell edges over capacity.
 cut_rows_by_edge 4.0 10.0

@@ -38,11 +38,11 @@ proc place_in_order {names edge first pitch layers} {
   puts [format "pins: %d on the %s edge from %.2f to %.2f um" [llength $names] $edge $first [expr {$along - $pitch}]]
 }
 
-# Capture, descriptors and scan on the west edge of the band, west of the first capture
-# buffer, on every second Metal3 track
+# Capture, descriptors and scan on the west edge, on every fourth Metal3 track, centred on
+# the band, where the west channel's pin registers meet it
 set west_ports [port_names {cap_valid cap_ready cap_vsync cap_psr cap_data* dsc_valid dsc_ready dsc_data*
                             scan_en test_mode scan_in* scan_out*}]
-set west_pitch 0.84
+set west_pitch 1.68
 set west_first [expr {ceil(($band_north + $band_south - ([llength $west_ports] - 1) * $west_pitch) / 2 / $west_pitch) * $west_pitch}]
 place_in_order $west_ports west $west_first $west_pitch Metal3
 
