@@ -150,17 +150,18 @@ check-spares:
 	LAYOUT=$(CHECK_PLACED) SPARE_LIST=$(SPARE_LIST) DECAP_LIST=$(DECAP_LIST) DECAP_START=$(DECAP_START) \
 	  USED_SPARES=$(USED_SPARES) $(PNR_RUN) scripts/check_spares.tcl | grep -E '^check:|^Error'
 
-# The spares of bank6's channel taken out of a copy of the layout: the check must fail
+# Spares and decaps of the AXI4-Lite channel taken out of a copy of the layout: the check must fail
 spares-bad: $(BUILD_DIR)/final.odb
-	@echo "spares-bad: the spare clusters of bank6's channel removed, a spare flop behind a clock gate"
+	@echo "spares-bad: the spares and decaps of the AXI4-Lite channel removed, a spare flop behind a clock gate"
 	LAYOUT=$(BUILD_DIR)/final.odb BAD_LAYOUT=$(BUILD_DIR)/spares_bad.odb $(PNR_RUN) tests/spares/remove_spares.tcl \
 	  | grep -E '^spares-bad|^Error'
 	@if $(MAKE) --no-print-directory check-spares CHECK_PLACED=$(BUILD_DIR)/spares_bad.odb DECAP_LIST= \
 	  > $(BUILD_DIR)/spares_bad.log 2>&1; then grep '^check:' $(BUILD_DIR)/spares_bad.log; \
 	  echo "spares-bad: the check passed its bad input"; exit 1; fi
-	@grep 'FAIL' $(BUILD_DIR)/spares_bad.log | head -8
+	@grep -m 8 'FAIL' $(BUILD_DIR)/spares_bad.log
 	@grep -q 'FAIL.*clk_axi' $(BUILD_DIR)/spares_bad.log && grep -q 'FAIL.*clocked through the clock gate' \
-	  $(BUILD_DIR)/spares_bad.log && echo "spares-bad: failed as expected"
+	  $(BUILD_DIR)/spares_bad.log && grep -q 'FAIL decaps in' $(BUILD_DIR)/spares_bad.log && \
+	  echo "spares-bad: failed as expected"
 
 # Clock gates by unit and the flip-flops behind them
 check-gates:
@@ -191,7 +192,26 @@ check-cases: | $(BUILD_DIR)
 	$(call expect_failure,utilization of a sparse row,FAIL utilization,\
 	  LAYOUT=tests/cases/utilization_sparse.def $(PNR_RUN) scripts/utilization.tcl)
 	$(call expect_failure,floorplan with bank6 upright and a scanout pin on the east edge,is turned R0,\
-	  LAYOUT=tests/cases/floorplan_turned.def $(PNR_RUN) scripts/check_floorplan.tcl)
+	  BLOCK=psr_engine BLOCK_DIR=flow/psr_engine LAYOUT=tests/cases/floorplan_turned.def $(PNR_RUN) scripts/check_floorplan.tcl)
+	$(call expect_failure,two-slice floorplan with bank6 turned R90 and the link table moved,is turned R90,\
+	  BLOCK=psr_engine_s2 BLOCK_DIR=flow/psr_engine_s2 LAYOUT=tests/cases/floorplan_s2_moved.def $(PNR_RUN) scripts/check_floorplan.tcl)
+	@grep -q 'FAIL no macro at 2444.64 589.54' $(BUILD_DIR)/check_case.log
+	@grep -q 'FAIL pin_edge_cell lies 6.00 um from bank0, pins west' $(BUILD_DIR)/check_case.log
+	@if grep -q side_edge_cell $(BUILD_DIR)/check_case.log; then \
+	  echo "check-cases: a cell 6 um from a macro's side edge was reported"; exit 1; fi
+	@grep -q 'FAIL port so_de on the south edge' $(BUILD_DIR)/check_case.log
+	@grep -q 'FAIL port so_data\[1\] on the east edge at 279.72 um, the plan has the east edge at 277.20 um' \
+	  $(BUILD_DIR)/check_case.log
+	$(call expect_failure,four-slice outline against the two-slice targets,FAIL die is 3160.0 x 1977.0 um,\
+	  BLOCK=psr_engine_s2 BLOCK_DIR=flow/psr_engine_s2 LAYOUT=tests/cases/floorplan_turned.def $(PNR_RUN) scripts/check_floorplan.tcl)
+	@echo "check-cases: floorplan check of a block without targets"
+	@if BLOCK=psr_engine_s3 BLOCK_DIR=flow/psr_engine_s3 LAYOUT=tests/cases/floorplan_s2_moved.def \
+	  $(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD_DIR)/check_case.log 2>&1; then \
+	  echo "check-cases: the check ran without targets"; exit 1; fi
+	@grep 'no targets for psr_engine_s3' $(BUILD_DIR)/check_case.log
+	$(call expect_failure,spare check with a truncated spare list,unreadable line,\
+	  BLOCK=psr_engine_s2 BLOCK_DIR=flow/psr_engine_s2 LAYOUT=tests/cases/floorplan_s2_moved.def \
+	  SPARE_LIST=tests/cases/spares_truncated.txt $(PNR_RUN) scripts/check_spares.tcl)
 	$(call expect_failure,clock tree behind eight delay cells,FAIL clk_core,\
 	  DESIGN=clock_late SDC_FILE=tests/cases/clock_late.sdc CORNER=slow LAYOUT=tests/cases/clock_late.v \
 	  $(PNR_RUN) scripts/clock_report.tcl)
@@ -291,19 +311,23 @@ probes-bad:
 	$(call probe_fault,no_gate_cell,clock gate cell replaced by a latch,regs,0 slice clock gates found for 4 slices)
 	@echo "probes-bad: each fault failed the probe test"
 
-# Landing checks: the flow at full size, own checks and the sign-off groups that CI runs
+# Landing checks: the flow at full size, own checks and the sign-off groups that CI runs, on
+# the four-slice block with its ECOs and then on the two-slice block (steps named s2:STEP)
 CI_STEPS ?= final checks check-cases spares-bad xcheck xcheck-bad probes probes-bad scan-sim scan-sim-bad equiv \
   equiv-layout ci-function early layout-signoff eco2 eco-checks eco-count eco-count-bad eco-scan-sim eco-equiv \
-  eco-layout-signoff
+  eco-layout-signoff s2:final s2:checks s2:xcheck s2:probes s2:scan-sim s2:equiv s2:equiv-layout s2:ci-function \
+  s2:early s2:layout-signoff
 
 ci-function:
 	$(MAKE) bench FUNCTION_CHECKS=lock,design,bench,coverage,mutants
 
 # Sign-off from a clean build: the base and both ECOs, every own check, the views and
-# every sign-off check of the base and of the layout after both ECOs
+# every sign-off check of the base and of the layout after both ECOs, then the same for the
+# two-slice block
 SIGNOFF_STEPS ?= clean-flow final checks check-cases spares-bad xcheck xcheck-bad probes probes-bad scan-sim \
   scan-sim-bad equiv equiv-layout equiv-bad power-sources eco2 eco-checks eco-count eco-count-bad eco-scan-sim \
-  eco-equiv eco-equiv-bad eco-timing views signoff-both
+  eco-equiv eco-equiv-bad eco-timing views signoff-both s2:clean-flow s2:final s2:checks s2:xcheck s2:probes \
+  s2:scan-sim s2:equiv s2:equiv-layout s2:power-sources s2:views s2:full-signoff
 
 full-signoff: $(BUILD_DIR)/final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/full
@@ -322,25 +346,25 @@ signoff-both: $(BUILD_DIR)/final.gds $(ECO_DIR)/eco2.gds
 	eco=$$?; wait $$base; base=$$?; \
 	tail -n 1 build/signoff_full.log build/signoff_eco_full.log; test $$base -eq 0 && test $$eco -eq 0
 
-signoff:
+# Run a list of steps, each in make of its own; a step named s2:STEP runs STEP on the
+# two-slice block
+define run_steps
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
+	for step in $(2); do \
+	  echo "$(1): $$step"; \
+	  case $$step in s2:*) block=psr_engine_s2; target=$${step#s2:};; *) block=psr_engine; target=$$step;; esac; \
+	  if $(MAKE) --no-print-directory BLOCK=$$block $$target; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "$(1): $$step FAILED"; fi; \
 	done; \
-	echo "signoff: $$passed passed, $$failed failed"; \
+	echo "$(1): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
+
+signoff:
+	$(call run_steps,signoff,$(SIGNOFF_STEPS))
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call run_steps,ci,$(CI_STEPS))
 
 # Pin positions of a layout, written to the block's pins.tcl, which the floorplan places as they
 # are: make pin-positions PIN_LAYOUT=DEF PIN_SOURCE="..." on the layout of a release
@@ -415,7 +439,7 @@ scan-sim-bad: scan-sim
 	printf '%s\n' $(SCAN_DIR)/bad/final.v $(SCAN_SIM_FILES) > $(SCAN_DIR)/bad/scan_sim.f
 	@if $(SCAN_SIM_RUN) +incdir+$(SCAN_DIR)/bad -f $(SCAN_DIR)/bad/scan_sim.f --top scan_shift_tb \
 	  > $(SCAN_DIR)/bad/scan_sim.log 2>&1; then echo "scan-sim-bad: the shift passed the broken netlist"; exit 1; fi
-	@grep -E 'SCAN chain .*(FAIL|scan_out)|SCAN FAIL' $(SCAN_DIR)/bad/scan_sim.log | head -12
+	@grep -m 12 -E 'SCAN chain .*(FAIL|scan_out)|SCAN FAIL' $(SCAN_DIR)/bad/scan_sim.log
 	@grep -q 'SCAN FAIL, 2 of 16' $(SCAN_DIR)/bad/scan_sim.log && echo "scan-sim-bad: failed as expected"
 
 # Equivalence in functional mode, in the real folder under the build link: the RTL
@@ -470,7 +494,6 @@ MACRO_TYP_LIBS := $(foreach m,$(MACROS),$(call kit_view,lib,$(m)_typ_1p20V_25C.l
 .PHONY: power-sources
 TOP_STRAP_PITCH_UM ?= 180
 TOP_STRAP_OFFSET_UM ?= 60
-POWER_SOURCES ?= signoff/psr_engine_power.toml
 
 power-sources: $(BUILD_DIR)/final.def
 	LAYOUT=$< SOURCES_TOML=$(POWER_SOURCES) TOP_STRAP_PITCH_UM=$(TOP_STRAP_PITCH_UM) \

@@ -14,7 +14,7 @@ write_sdc $build/final.sdc
 # Report the routed design on extracted wires, read for each corner with its capacitance
 # factor, since the parasitics of one extraction reach only one corner of the session
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options
 write_spef $build/final.spef
 read_corner_spef $build/final.spef slow -corner slow
 read_corner_spef $build/final.spef fast -corner fast

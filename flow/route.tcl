@@ -76,7 +76,7 @@ route_in_detail
 # kindly, and route the repairs. Each corner reads the extraction with its capacitance
 # factor, as sign-off does, so the same 0.1 ns margin leaves about that much at sign-off.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options
 write_spef $build/route_repair.spef
 read_corner_spef $build/route_repair.spef slow -corner slow
 read_corner_spef $build/route_repair.spef fast -corner fast

@@ -39,6 +39,15 @@ proc spare_dbu {value} {
   expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}
 }
 
+# Grid places that take a cluster. By default the AXI4-Lite channel takes clusters under its
+# pins alone. In the four-slice floorplan that channel is bank6's, the tightest, and
+# clusters further south push the channel's logic into the band's north-east corner, where
+# global routing then overflows at the directory's west corners. A block's own file may
+# replace this rule.
+proc spare_wanted {regions x y} {
+  expr {![in_axi_channel $regions $x $y] || [near_axi_pins $regions $x $y]}
+}
+
 # Regions of the block and what a cluster holds in each
 source $::env(BLOCK_DIR)/spares.tcl
 
@@ -189,10 +198,8 @@ proc place_spares {report} {
     if {$anchor eq ""} continue
     lassign $anchor distance x y row upper_row
 
-    # Bank6's channel, the floorplan's tightest, takes clusters under the AXI4-Lite pins
-    # alone: clusters further south push the channel's logic into the band's north-east
-    # corner, and global routing then overflows at the directory's west corners
-    if {[in_axi_channel $regions $x $y] && ![near_axi_pins $regions $x $y]} continue
+    # Skip the places that the block keeps free of clusters
+    if {![spare_wanted $regions $x $y]} continue
     set near 0
     set spacing [expr {[near_axi_pins $regions $x $y] ? $::spare_axi_spacing : $::spare_spacing}]
     foreach other $anchors {

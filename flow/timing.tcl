@@ -10,7 +10,7 @@ puts "timing: $stage, capture and descriptor budget $capture_budget_ns ns"
 # Extract a routed stage, estimate the others
 if {$stage in {route final}} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options
   write_spef $build/$stage.spef
   read_corner_spef $build/$stage.spef slow -corner slow
   read_corner_spef $build/$stage.spef fast -corner fast

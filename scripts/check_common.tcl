@@ -92,3 +92,24 @@ proc source_port {net} {
   }
   return ""
 }
+
+# Read the targets of the block that BLOCK_DIR, or else BLOCK, names
+proc load_targets {} {
+  set names {}
+  if {[info exists ::env(BLOCK_DIR)] && $::env(BLOCK_DIR) ne ""} {
+    lappend names [file tail [string trimright $::env(BLOCK_DIR) /]]
+  }
+  if {[info exists ::env(BLOCK)] && $::env(BLOCK) ne ""} {
+    lappend names $::env(BLOCK)
+  }
+  set names [lsort -unique $names]
+  if {[llength $names] != 1} {
+    error "BLOCK_DIR and BLOCK name no block or two: '$names'"
+  }
+  set file scripts/targets/[lindex $names 0].tcl
+  if {![file exists $file]} {
+    error "no targets for [lindex $names 0] at $file"
+  }
+  uplevel #0 [list source $file]
+  puts "check: targets of [lindex $names 0] from $file"
+}

@@ -1,58 +1,47 @@
 # Floorplan and scan check
 
 source scripts/check_common.tcl
+load_targets
 set block [open_layout]
 set tolerance 1.0
 
 # Outline
+lassign $die_size plan_width plan_height
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set width [um [$die dx]]
 set height [um [$die dy]]
-if {abs($width - 3160) > $tolerance || abs($height - 1977) > $tolerance} {
-  fail "die is $width x $height um, the plan has 3160 x 1977"
+if {abs($width - $plan_width) > $tolerance || abs($height - $plan_height) > $tolerance} {
+  fail "die is $width x $height um, the plan has $plan_width x $plan_height"
 } else {
-  pass "die 3160 x 1977 um"
+  pass "die $plan_width x $plan_height um"
 }
+lassign $aspect_range least_aspect most_aspect
 set aspect [expr {$width / $height}]
-if {$aspect < 1.4 || $aspect > 1.6} {
-  fail [format "aspect %.3f, the plan keeps 1.4 to 1.6" $aspect]
+if {$aspect < $least_aspect || $aspect > $most_aspect} {
+  fail [format "aspect %.3f, the plan keeps %.2f to %.2f" $aspect $least_aspect $most_aspect]
 } else {
   pass [format "aspect %.3f" $aspect]
 }
 foreach {edge inset} [list west [um [$core xMin]] south [um [$core yMin]] \
                            east [expr {$width - [um [$core xMax]]}] north [expr {$height - [um [$core yMax]]}]] {
-  if {abs($inset - 20.0) > 1.2} {
-    fail "core inset on the $edge is $inset um, not 20"
+  if {abs($inset - $core_inset) > 1.2} {
+    fail "core inset on the $edge is $inset um, not $core_inset"
   }
 }
 
-# Macros: master, lower-left corner and orientation of each slot in the plan
-set slots {
-  RM_IHPSG13_1P_2048x64_c2_bm_bist 20.0 1331.34 R0
-  RM_IHPSG13_1P_2048x64_c2_bm_bist 806.48 1331.34 R0
-  RM_IHPSG13_1P_2048x64_c2_bm_bist 1592.96 1331.34 R0
-  RM_IHPSG13_1P_2048x64_c2_bm_bist 20.0 20.0 MX
-  RM_IHPSG13_1P_2048x64_c2_bm_bist 814.48 20.0 MX
-  RM_IHPSG13_1P_2048x64_c2_bm_bist 1608.96 20.0 MX
-  RM_IHPSG13_1P_2048x64_c2_bm_bist 2513.46 1173.56 R270
-  RM_IHPSG13_1P_512x64_c2_bm_bist 2318.4 928.8 R0
-  RM_IHPSG13_1P_1024x32_c2_bm_bist 638.0 820.79 MX
-  RM_IHPSG13_1P_512x32_c2_bm_bist 92.92 780.7 R90
-  RM_IHPSG13_1P_512x32_c2_bm_bist 396.66 780.7 R270
-  RM_IHPSG13_2P_512x32_c2_bm_bist 2479.89 20.0 R90
-  RM_IHPSG13_2P_512x32_c2_bm_bist 2819.66 20.0 R270
-}
+# Macros in their slots, fixed
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
   }
 }
-if {[llength $macros] != 13} {
-  fail "[llength $macros] macros, the plan has 13"
+set slot_count [expr {[llength $macro_slots] / 4}]
+if {[llength $macros] != $slot_count} {
+  fail "[llength $macros] macros, the plan has $slot_count"
 }
-foreach {master x y orientation} $slots {
+foreach {master x y orientation} $macro_slots {
   set found ""
   foreach inst $macros {
     set box [$inst getBBox]
@@ -73,42 +62,63 @@ foreach {master x y orientation} $slots {
   }
 }
 
-# Keep-outs: no standard cell within 10 um of a macro
-set keep_out 10.0
+# Keep-outs: each macro's box widened on every side, and a deeper strip along the edge that
+# holds its pins, as long as that edge
+source flow/macros.tcl
+set halos {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  lassign [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] x0 y0 x1 y1
+  set side $keep_out_side
+  set pin_side [pin_edge $macro]
+  set around [list [expr {$x0 - $side}] [expr {$y0 - $side}] [expr {$x1 + $side}] [expr {$y1 + $side}]]
+  set depth $keep_out_pin_edge
+  switch $pin_side {
+    west { set strip [list [expr {$x0 - $depth}] $y0 $x0 $y1] }
+    east { set strip [list $x1 $y0 [expr {$x1 + $depth}] $y1] }
+    south { set strip [list $x0 [expr {$y0 - $depth}] $x1 $y0] }
+    north { set strip [list $x0 $y1 $x1 [expr {$y1 + $depth}]] }
+  }
+  lappend halos [list $macro $pin_side [list $around $strip]]
+}
+set keep_out_text [expr {$keep_out_pin_edge == $keep_out_side ? "the $keep_out_side um keep-out" :
+                         "the keep-out ($keep_out_pin_edge um at the pin edge, $keep_out_side um elsewhere)"}]
 set crowded 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
   set box [$inst getBBox]
-  foreach macro $macros {
-    set halo [$macro getBBox]
-    set dx [expr {max([um [$halo xMin]] - [um [$box xMax]], [um [$box xMin]] - [um [$halo xMax]], 0)}]
-    set dy [expr {max([um [$halo yMin]] - [um [$box yMax]], [um [$box yMin]] - [um [$halo yMax]], 0)}]
-    if {max($dx, $dy) < $keep_out - 0.01} {
+  lassign [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] x0 y0 x1 y1
+  foreach halo $halos {
+    lassign $halo macro pin_side regions
+    set inside 0
+    foreach region $regions {
+      lassign $region hx0 hy0 hx1 hy1
+      if {$x1 > $hx0 + 0.01 && $x0 < $hx1 - 0.01 && $y1 > $hy0 + 0.01 && $y0 < $hy1 - 0.01} {
+        set inside 1
+      }
+    }
+    if {$inside} {
       if {[incr crowded] <= 5} {
-        fail "[$inst getName] lies [format %.2f [expr {max($dx, $dy)}]] um from [$macro getName]"
+        set edge [$macro getBBox]
+        set dx [expr {max([um [$edge xMin]] - $x1, $x0 - [um [$edge xMax]], 0)}]
+        set dy [expr {max([um [$edge yMin]] - $y1, $y0 - [um [$edge yMax]], 0)}]
+        fail "[$inst getName] lies [format %.2f [expr {max($dx, $dy)}]] um from [$macro getName], pins $pin_side"
       }
     }
   }
 }
 if {$crowded} {
-  fail "$crowded cells inside the 10 um keep-out of a macro"
+  fail "$crowded cells inside $keep_out_text of a macro"
 } else {
-  pass "no cell inside the 10 um keep-out of a macro"
+  pass "no cell inside $keep_out_text of a macro"
 }
 
-# Pins: edge, stretch of that edge and layers, by port name
-set pin_rules {
-  {cap_* dsc_* scan_* test_mode} west {{700 860} {880 1080} {1100 1260}} {Metal3}
-  {s_axi_* irq clk_axi rst_axi_n} north {{2422 2508}} {Metal2 Metal4}
-  {clk_core rst_core_n} south {{1598.96 1608.96}} {Metal2 Metal4}
-  {so_* clk_panel rst_panel_n} south {{2704.66 2814.66}} {Metal2 Metal4}
-}
-
-# After the second ECO the scanout bus stands on the east edge, south to north from
-# so_data[0], 2.52 um apart from y 31.50 um
+# Pins: edge, stretch of that edge and layers, by port name. After the second ECO the
+# scanout bus stands on the east edge.
 set eco_pins [expr {[info exists ::env(ECO_PINS)] && $::env(ECO_PINS)}]
 if {$eco_pins} {
-  lappend pin_rules {so_*} east {{18.89 69.31}} {Metal3}
+  lappend pin_rules {*}$eco_pin_rules
+  lappend pin_orders {*}$eco_pin_orders
 }
 set misplaced 0
 set pins 0
@@ -160,7 +170,38 @@ foreach bterm [$block getBTerms] {
 if {$misplaced} {
   fail "$misplaced of $pins ports off their edge"
 } else {
-  pass [expr {$eco_pins ? "$pins ports on their edges, the scanout bus on the east" : "$pins ports on their edges, none on the east"}]
+  pass [expr {$eco_pins ? "$pins ports on their edges, the scanout bus on the east" : "$pins ports on their edges"}]
+}
+
+# Ports in order along an edge: each at its place from the first, one pitch apart
+foreach {names edge first pitch} $pin_orders {
+  set along $first
+  set out_of_order 0
+  foreach name $names {
+    set bterm [$block findBTerm $name]
+    set at ""
+    if {$bterm ne "NULL"} {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+          set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+          set at [expr {$edge in {west east} ? $y : $x}]
+          set side [expr {$x < 1 ? "west" : $x > $width - 1 ? "east" : $y < 1 ? "south" : $y > $height - 1 ? "north" : "inside"}]
+        }
+      }
+    }
+    if {$at eq "" || $side ne $edge || abs($at - $along) > 0.01} {
+      set found [expr {$at eq "" ? "not placed" : [format "on the %s edge at %.2f um" $side $at]}]
+      fail [format "port %s %s, the plan has the %s edge at %.2f um" $name $found $edge $along]
+      incr out_of_order
+    }
+    set along [expr {$along + $pitch}]
+  }
+  if {$out_of_order} {
+    fail "$out_of_order of [llength $names] ports out of their order on the $edge edge"
+  } else {
+    pass [format "%d ports in order on the %s edge from %.2f um, %.2f um apart" [llength $names] $edge $first $pitch]
+  }
 }
 
 # Routing layers in the flow's settings
@@ -169,8 +210,8 @@ foreach script [glob flow/*.tcl $::env(BLOCK_DIR)/*.tcl] {
   set file [open $script]
   foreach line [split [read $file] "\n"] {
     if {[regexp {^\s*set_routing_layers\s.*-signal\s+\S+-(\S+)} $line -> layer]} {
-      if {$layer ne "Metal5"} {
-        fail "$script routes signals up to $layer, the plan stops at Metal5"
+      if {$layer ne $top_routing_layer} {
+        fail "$script routes signals up to $layer, the plan stops at $top_routing_layer"
       }
       set top_layer $layer
     }
@@ -180,10 +221,10 @@ foreach script [glob flow/*.tcl $::env(BLOCK_DIR)/*.tcl] {
 set routing [$block getMaxRoutingLayer]
 if {$top_layer eq ""} {
   fail "no set_routing_layers -signal in the flow"
-} elseif {$routing > 0 && [[[ord::get_db_tech] findRoutingLayer $routing] getName] ne "Metal5"} {
+} elseif {$routing > 0 && [[[ord::get_db_tech] findRoutingLayer $routing] getName] ne $top_routing_layer} {
   fail "the layout routes up to [[[ord::get_db_tech] findRoutingLayer $routing] getName]"
 } else {
-  pass "signals route on Metal5 and below"
+  pass "signals route on $top_routing_layer and below"
 }
 
 # Scan chains
@@ -267,10 +308,13 @@ if {$unenabled} {
   fail "$unenabled scan flops are not enabled by scan_en"
 }
 
+set domains {}
+dict for {clock count} $scan_chains {
+  lappend domains {*}[lrepeat $count $clock]
+}
 set stitched 0
 set chains 0
-for {set chain 0} {$chain < 16} {incr chain} {
-  set domain [expr {$chain < 14 ? "clk_core" : $chain == 14 ? "clk_axi" : "clk_panel"}]
+foreach domain $domains chain [lsearch -all $domains *] {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     fail "chain $chain has no scan_in port"
@@ -317,8 +361,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
     incr stitched $length
   }
 }
-if {$chains != 16} {
-  fail "[expr {16 - $chains}] of 16 chains are not whole"
+if {$chains != [llength $domains]} {
+  fail "[expr {[llength $domains] - $chains}] of [llength $domains] chains are not whole"
 }
 if {$stitched != [llength $flops]} {
   fail "the chains hold $stitched of [llength $flops] scan flops"

@@ -1,21 +1,12 @@
 # Spare cells and decaps
 
 source scripts/check_common.tcl
+load_targets
 set block [open_layout]
-source flow/spares.tcl
 
-# Plan figures: cells of each kind, and for each listed unit the largest distance from
-# one of its registers to the nearest spare of a kind
-set planned {
-  sg13g2_nand2_1 122 sg13g2_nor2_1 122 sg13g2_inv_1 122 sg13g2_a21oi_1 61 sg13g2_o21ai_1 61
-  sg13g2_mux2_1 61 sg13g2_xor2_1 61 sg13g2_buf_2 61 sg13g2_tielo 183 sg13g2_tiehi 59
-  flop_clk_core 59 flop_clk_axi 4 flop_clk_panel 19
-}
-set reach_limits {u_axi 220 u_alloc 370 u_merge 300 u_scanout 350 u_timing 370 u_capture 300}
 set units [dict keys $reach_limits]
 set gate_kinds {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1
                 sg13g2_xor2_1 sg13g2_buf_2}
-set least_decaps {band 6252 bank6_channel 340 east_column 1447}
 
 proc centre {inst} {
   set box [$inst getBBox]
@@ -39,6 +30,10 @@ proc driver_of {net} {
 set listed [dict create]
 set file [open $::env(SPARE_LIST) r]
 foreach line [split [string trim [read $file]] "\n"] {
+  if {[llength $line] != 7 || ![string is double -strict [lindex $line 4]] || ![string is double -strict [lindex $line 5]]} {
+    fail "unreadable line in $::env(SPARE_LIST): $line"
+    continue
+  }
   lassign $line name master cluster role x y orient
   dict set listed $name [list $master $role $x $y $orient]
 }
@@ -92,7 +87,7 @@ dict for {name entry} $listed {
 }
 
 # Counts by kind against the plan
-dict for {kind count} $planned {
+dict for {kind count} $planned_spares {
   set have [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
   set line [format "%-16s %4d of %4d planned" $kind $have $count]
   if {$have != $count} {
@@ -251,8 +246,8 @@ foreach unit $units {
       }
     }
     set distance [nearest $point flop_$domain]
-    if {![dict exists $worst_flop $domain] || $distance > [dict get $worst_flop $domain]} {
-      dict set worst_flop $domain $distance
+    if {![dict exists $worst_flop $domain] || $distance > [lindex [dict get $worst_flop $domain] 0]} {
+      dict set worst_flop $domain [list $distance "from [string map {\\ {}} $name] at [format {%.0f %.0f} {*}$point]"]
     }
   }
   set line [format "%-10s %4d registers, farthest gate spare %.0f um (%s)" $unit \
@@ -263,8 +258,9 @@ foreach unit $units {
   } else {
     pass $line
   }
-  dict for {domain distance} $worst_flop {
-    set line [format "%-10s farthest %s spare flip-flop %.0f um" $unit $domain $distance]
+  dict for {domain farthest} $worst_flop {
+    lassign $farthest distance register
+    set line [format "%-10s farthest %s spare flip-flop %.0f um (%s)" $unit $domain $distance $register]
     if {$distance >= 1e9} {
       set line [format "%-10s no %s spare flip-flop" $unit $domain]
     }
@@ -277,30 +273,10 @@ foreach unit $units {
 }
 
 # Decaps by region, with the standard-cell area beside them
-set band_east 0.0
-set band_north 1e9
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_2048x64_c2_bm_bist"} continue
-  set box [$inst getBBox]
-  if {[$box dx] > [$box dy] && [um [$box yMin]] > 1000.0} {
-    set band_east [expr {max($band_east, [um [$box xMax]])}]
-    set band_north [expr {min($band_north, [um [$box yMin]])}]
-  } elseif {[$box dy] > [$box dx]} {
-    set bank6_west [um [$box xMin]]
-  }
-}
 proc value_of {table key default} {
   expr {[dict exists $table $key] ? [dict get $table $key] : $default}
 }
-proc region {x y} {
-  if {$x < $::band_east} {
-    return band
-  }
-  if {$y > $::band_north && $x < $::bank6_west} {
-    return bank6_channel
-  }
-  return east_column
-}
+set regions [decap_regions $block]
 set decaps [dict create]
 set decap_area [dict create]
 set cell_area [dict create]
@@ -309,7 +285,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
   lassign [centre $inst] x y
-  set where [region $x $y]
+  set where [decap_region $regions $x $y]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[string match sg13g2_decap_* [$master getName]]} {
     dict incr decaps $where

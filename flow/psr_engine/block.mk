@@ -7,3 +7,4 @@ SIGNOFF_OUT := build/signoff
 BASE_VIEWS := base
 VIEW_SETS := base eco
 VIEW_TARGETS := views-base views-eco
+POWER_SOURCES := signoff/psr_engine_power.toml

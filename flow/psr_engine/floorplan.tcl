@@ -122,8 +122,9 @@ create_blockage -region [list $south_end $south $scanout_x $band_south]
 # Thin the placement beside the directory's west end and bank2's south-east corner. Wires
 # between the band and the two pockets of the east column turn round these corners, where
 # the macro and its halo take part of every gcell, and global routing overflowed there by
-# one to three tracks, on nets of the band's own logic.
-set thin_density 40
+# one to three tracks, on nets of the band's own logic. At 40% the netlist with the stopping
+# scanout fill still left two edges one track over at the directory's south-west corner.
+set thin_density 30
 set halo 10.0
 set directory_west [expr {$directory_x - $halo}]
 create_blockage -region [list [expr {$directory_west - 40.0}] [expr {$directory_y - $halo - 40.0}] \

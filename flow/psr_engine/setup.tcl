@@ -1,3 +1,6 @@
 # Settings of the four-slice block
 
 source $::env(BLOCK_DIR)/clocks.tcl
+
+# Extract only a layout without opens or shorts
+set extraction_options {}

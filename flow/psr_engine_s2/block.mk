@@ -7,3 +7,4 @@ SIGNOFF_OUT := build/signoff/s2
 BASE_VIEWS := s2
 VIEW_SETS := s2
 VIEW_TARGETS := views-s2
+POWER_SOURCES := signoff/psr_engine_s2_power.toml

@@ -1,24 +1,34 @@
-# Spare clusters of bank6's channel removed, one spare flop moved behind a clock gate
+# Spares and decaps of the AXI4-Lite channel removed, one spare flop moved behind a clock gate
 
 read_db $::env(LAYOUT)
 source flow/spares.tcl
 set regions [spare_regions]
+
+# Remove the spare clusters and decaps of the AXI4-Lite channel
 set removed 0
+set decaps 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match spare_* [$inst getName]]} continue
+  set spare [string match spare_* [$inst getName]]
+  set decap [string match sg13g2_decap_* [[$inst getMaster] getName]]
+  if {!$spare && !$decap} continue
   lassign [$inst getLocation] x y
-  if {[in_axi_channel $regions [spare_um $x] [spare_um $y]]} {
+  if {![in_axi_channel $regions [spare_um $x] [spare_um $y]]} continue
+  if {$spare} {
     $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL"} {
         [$iterm getNet] setDoNotTouch 0
       }
     }
-    odb::dbInst_destroy $inst
-    incr removed
   }
+  odb::dbInst_destroy $inst
+  incr removed $spare
+  incr decaps $decap
 }
-puts "spares-bad: $removed spare cells removed from bank6's channel"
+puts "spares-bad: $removed spare cells and $decaps decaps removed from the AXI4-Lite channel"
+if {!$removed || !$decaps} {
+  error "spares-bad: the AXI4-Lite channel held no spare cells or no decaps"
+}
 
 # Clock the first core spare flop from a slice's gated clock
 set block [ord::get_db_block]
