@@ -149,6 +149,7 @@ module psr_engine
   logic                      so_old_valid;
   logic [10:0]               so_head;
   logic [SLICES-1:0][10:0]   so_ovf;
+  logic                      so_cancel;
   logic [SLICES-1:0]         so_comp_valid;
   logic [SLICES-1:0][5:0]    so_comp_data;
   logic [SLICES-1:0]         so_comp_ready;
@@ -380,6 +381,7 @@ module psr_engine
       .so_old_valid      (so_old_valid),
       .so_head           (so_head),
       .so_ovf            (so_ovf[s]),
+      .so_cancel         (so_cancel),
       .so_comp_valid     (so_comp_valid[s]),
       .so_comp_data      (so_comp_data[s]),
       .so_comp_ready     (so_comp_ready[s]),
@@ -452,6 +454,7 @@ module psr_engine
     .so_old_valid   (so_old_valid),
     .so_head        (so_head),
     .so_ovf         (so_ovf),
+    .so_cancel      (so_cancel),
     .so_comp_valid  (so_comp_valid),
     .so_comp_data   (so_comp_data),
     .so_comp_ready  (so_comp_ready),

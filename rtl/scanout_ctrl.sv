@@ -25,6 +25,7 @@ module scanout_ctrl
   output logic                      so_old_valid,
   output logic [10:0]               so_head,
   output logic [SLICES-1:0][10:0]   so_ovf,
+  output logic                      so_cancel,
 
   // decoded components
   input  logic [SLICES-1:0]         so_comp_valid,
@@ -62,12 +63,15 @@ module scanout_ctrl
     LINE_DATA,
     LINE_START,
     LINE_FILL,
+    LINE_STOP,
     LINE_ACK
   } line_state_t;
 
   line_state_t state;
   logic [8:0]        line_num;
   logic              stale;
+  logic              quit;
+  logic              drop;
   logic [STORED_BIT:0] entry_q;
   logic [STORED_BIT:0] entry;
   logic [SLICES-1:0] started;
@@ -76,9 +80,15 @@ module scanout_ctrl
   logic [SLICES-1:0] slice_done;
   logic              fill_done;
 
-  assign dir_req = (state == LINE_READ);
+  // A request that falls before its acknowledge was withdrawn by a panel
+  // reset or a frame start, so its fill stops at once.
+  assign quit = stale || !req_sync;
+  assign drop = quit && (state == LINE_READ || state == LINE_DATA || state == LINE_START || state == LINE_FILL);
+
+  assign dir_req = (state == LINE_READ) && !quit;
   assign dir_line = line_num;
-  assign starting = (state == LINE_DATA && dir_rvalid) || (state == LINE_START);
+  assign starting = !quit && ((state == LINE_DATA && dir_rvalid) || (state == LINE_START));
+  assign so_cancel = (state == LINE_STOP);
   assign so_start_valid = starting ? ~started : '0;
   assign started_next = started | (so_start_valid & so_start_ready);
   assign fill_done = (state == LINE_FILL) && (slice_done == '1);
@@ -114,29 +124,40 @@ module scanout_ctrl
           end
         end
         LINE_READ: begin
-          if (dir_gnt) begin
+          if (quit) begin
+            state <= LINE_IDLE;
+          end else if (dir_gnt) begin
             state <= LINE_DATA;
           end
         end
         LINE_DATA: begin
           if (dir_rvalid) begin
-            state <= (started_next == '1) ? LINE_FILL : LINE_START;
+            if (quit) begin
+              state <= LINE_IDLE;
+            end else begin
+              state <= (started_next == '1) ? LINE_FILL : LINE_START;
+            end
           end
         end
         LINE_START: begin
-          if (started_next == '1) begin
+          if (quit) begin
+            state <= LINE_STOP;
+          end else if (started_next == '1) begin
             state <= LINE_FILL;
           end
         end
         LINE_FILL: begin
-          // A request dropped by a panel reset gets no acknowledge
-          if (fill_done) begin
-            if (stale || !req_sync) begin
-              state <= LINE_IDLE;
-            end else begin
-              line_ack <= 1'b1;
-              state <= LINE_ACK;
-            end
+          if (quit) begin
+            state <= LINE_STOP;
+          end else if (fill_done) begin
+            line_ack <= 1'b1;
+            state <= LINE_ACK;
+          end
+        end
+        LINE_STOP: begin
+          // hold the line until every decoder has dropped its reads
+          if (so_start_ready == '1) begin
+            state <= LINE_IDLE;
           end
         end
         LINE_ACK: begin
@@ -209,7 +230,7 @@ module scanout_ctrl
     localparam logic [31:0] FIRST_MASK = 32'(64'h3F << FIRST_OFFSET);
 
     logic [1:0]  comp;
-    logic [7:0]  pixel;
+    logic [COLUMN_BITS-1:0] pixel;
     logic [5:0]  red;
     logic [5:0]  green;
     logic [4:0]  offset;
@@ -231,8 +252,8 @@ module scanout_ctrl
     logic        word_clk;
     logic        out_clk;
 
-    assign is_first = (comp == 2'd0) && (pixel == 8'd0);
-    assign last_pixel = (pixel == 8'(SLICE_COLUMNS - 1));
+    assign is_first = (comp == 2'd0) && (pixel == '0);
+    assign last_pixel = (pixel == COLUMN_BITS'(SLICE_COLUMNS - 1));
     assign value = {red, green, so_comp_data[s]};
     assign shifted = 48'(value) << offset;
     assign merged = low | shifted[31:0];
@@ -282,6 +303,11 @@ module scanout_ctrl
           out_valid[s] <= 1'b1;
           flush <= 1'b0;
         end
+        if (drop) begin
+          active <= 1'b0;
+          flush <= 1'b0;
+          out_valid[s] <= 1'b0;
+        end
       end
     end
 
@@ -315,11 +341,11 @@ module scanout_ctrl
 
     always_ff @(posedge pixel_clk) begin
       if (line_start) begin
-        pixel <= 8'd0;
+        pixel <= '0;
         offset <= BASE_OFFSET;
         low <= '0;
       end else begin
-        pixel <= pixel + 8'd1;
+        pixel <= pixel + 1'b1;
         offset <= offset_sum[4:0];
         low <= complete ? 32'(shifted[47:32]) : merged;
       end

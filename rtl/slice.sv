@@ -28,6 +28,7 @@ module slice
   input  logic        so_old_valid,
   input  logic [10:0] so_head,
   input  logic [10:0] so_ovf,
+  input  logic        so_cancel,
 
   output logic        so_comp_valid,
   output logic [5:0]  so_comp_data,
@@ -85,21 +86,21 @@ module slice
 
   localparam logic [9:0] FIRST_COLUMN = 10'(SLICE_COLUMNS * INDEX);
   localparam logic [9:0] END_COLUMN = 10'(SLICE_COLUMNS * (INDEX + 1));
-  localparam logic [7:0] WIDTH = 8'(SLICE_COLUMNS);
+  localparam logic [COLUMN_BITS-1:0] WIDTH = COLUMN_BITS'(SLICE_COLUMNS);
 
   logic        gclk;
   logic        enable;
 
-  logic [7:0]  limit;
-  logic [7:0]  count;
+  logic [COLUMN_BITS-1:0] limit;
+  logic [COLUMN_BITS-1:0] count;
   logic        pending;
   logic [10:0] pending_head;
   logic        pending_head_clk;
 
   logic [9:0]  x0_clamped;
   logic [9:0]  x1_clamped;
-  logic [7:0]  x0_relative;
-  logic [7:0]  x1_relative;
+  logic [COLUMN_BITS-1:0] x0_relative;
+  logic [COLUMN_BITS-1:0] x1_relative;
   logic        merge_accept;
 
   logic        front_busy;
@@ -151,15 +152,15 @@ module slice
       x1_clamped = merge_x1;
     end
   end
-  assign x0_relative = 8'(x0_clamped - FIRST_COLUMN);
-  assign x1_relative = 8'(x1_clamped - FIRST_COLUMN);
+  assign x0_relative = COLUMN_BITS'(x0_clamped - FIRST_COLUMN);
+  assign x1_relative = COLUMN_BITS'(x1_clamped - FIRST_COLUMN);
 
   // accept a line once the front end is free
   assign front_busy = sequence_busy | merge_decoder_busy | capture_busy;
   assign merge_start_ready = ~rst & ~front_busy & ~pending;
   assign merge_accept = merge_start_valid & merge_start_ready;
   assign limit = (x1_relative == WIDTH) ? x0_relative : WIDTH;
-  assign count = (x1_relative > x0_relative) ? x1_relative - x0_relative : 8'd0;
+  assign count = (x1_relative > x0_relative) ? x1_relative - x0_relative : '0;
 
   // hand the new head to the encoder, which may still finish the last line
   always_ff @(posedge gclk) begin
@@ -198,6 +199,7 @@ module slice
     .start_head     (merge_old_head),
     .start_overflow (merge_old_ovf),
     .start_limit    (limit),
+    .cancel         (1'b0),
     .busy           (merge_decoder_busy),
     .rd_req         (mr_req),
     .rd_seg         (mr_seg),
@@ -311,6 +313,7 @@ module slice
     .start_head     (so_head),
     .start_overflow (so_ovf),
     .start_limit    (WIDTH),
+    .cancel         (so_cancel),
     .busy           (scanout_busy),
     .rd_req         (sr_req),
     .rd_seg         (sr_seg),

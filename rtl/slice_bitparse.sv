@@ -1,6 +1,8 @@
 // Code parser, one code per cycle
 
-module slice_bitparse (
+module slice_bitparse
+  import psr_pkg::*;
+(
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
@@ -8,7 +10,8 @@ module slice_bitparse (
   input  logic        start,
   input  logic        start_read,
   input  logic        start_blank,
-  input  logic [7:0]  start_limit,
+  input  logic [COLUMN_BITS-1:0] start_limit,
+  input  logic        cancel,
   output logic        busy,
 
   input  logic [63:0] current_word,
@@ -23,7 +26,7 @@ module slice_bitparse (
   output logic        token_valid,
   output logic        token_run,
   output logic [1:0]  token_colour,
-  output logic [7:0]  token_value,
+  output logic [COLUMN_BITS-1:0] token_value,
   input  logic        token_take
 );
 
@@ -35,7 +38,7 @@ module slice_bitparse (
   logic        active;
   logic [5:0]  pointer;
   logic [1:0]  position;
-  logic [7:0]  remaining;
+  logic [COLUMN_BITS-1:0] remaining;
   logic [2:0][7:0]  accumulator;
   logic [2:0]  parameter_k [3];
   logic        hold;
@@ -80,8 +83,8 @@ module slice_bitparse (
   logic [5:0]  value_m;
   logic [7:0]  run_minus_one;
   logic        run_clipped;
-  logic [7:0]  run_length;
-  logic [7:0]  remaining_next;
+  logic [COLUMN_BITS-1:0] run_length;
+  logic [COLUMN_BITS-1:0] remaining_next;
   logic        last_code;
 
   // select the parameter of the component at the pointer
@@ -176,17 +179,17 @@ module slice_bitparse (
   // clip a run at the end of the decoded columns
   assign run_minus_one = window[7:0];
   assign run_clipped = run_minus_one >= remaining;
-  assign run_length = run_clipped ? remaining : run_minus_one + 8'd1;
+  assign run_length = run_clipped ? remaining : COLUMN_BITS'(run_minus_one) + 1'b1;
   always_comb begin
     if (is_run) begin
-      remaining_next = run_clipped ? 8'd0 : remaining - run_minus_one - 8'd1;
+      remaining_next = run_clipped ? '0 : remaining - COLUMN_BITS'(run_minus_one) - 1'b1;
     end else if (position == BLUE) begin
-      remaining_next = remaining - 8'd1;
+      remaining_next = remaining - 1'b1;
     end else begin
       remaining_next = remaining;
     end
   end
-  assign last_code = remaining_next == 8'd0;
+  assign last_code = remaining_next == '0;
 
   // ask for the next word once the stream is known to reach it
   assign need_now = active & ~hold & current_valid & ~next_valid & straddles;
@@ -194,7 +197,7 @@ module slice_bitparse (
 
   // advance the parse state
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || cancel) begin
       active <= 1'b0;
     end else if (start) begin
       active <= start_read;
@@ -219,7 +222,7 @@ module slice_bitparse (
 
   // hold the parsed code for the expander
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || cancel) begin
       token_valid <= 1'b0;
       token_fresh <= 1'b0;
     end else begin
@@ -233,7 +236,7 @@ module slice_bitparse (
         token_valid <= 1'b1;
         token_run <= is_run;
         token_colour <= position;
-        token_value <= is_run ? run_length : {2'd0, value_m};
+        token_value <= is_run ? run_length : COLUMN_BITS'(value_m);
       end else if (token_take) begin
         token_valid <= 1'b0;
       end
@@ -242,7 +245,7 @@ module slice_bitparse (
 
   // update the accumulators three codes ahead of their next use
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || cancel) begin
       hold <= 1'b0;
       decay_count <= 5'd0;
     end else if (start) begin
@@ -254,7 +257,7 @@ module slice_bitparse (
     end else begin
       if (fire && is_run) begin
         hold <= 1'b1;
-        decay_count <= (run_length > 8'(DECAY_LIMIT)) ? 5'(DECAY_LIMIT) : run_length[4:0];
+        decay_count <= (run_length > COLUMN_BITS'(DECAY_LIMIT)) ? 5'(DECAY_LIMIT) : run_length[4:0];
       end else if (decay_count != 5'd0) begin
         decay_count <= (decay_count == 5'd1) ? 5'd0 : decay_count - 5'd2;
       end else begin

@@ -1,6 +1,8 @@
 // Captured pixel reader
 
-module slice_capture_reader #(
+module slice_capture_reader
+  import psr_pkg::*;
+#(
   parameter int DEPTH = 4
 ) (
   input  logic        clk,
@@ -9,7 +11,7 @@ module slice_capture_reader #(
 
   input  logic        start,
   input  logic [9:0]  start_first,
-  input  logic [7:0]  start_count,
+  input  logic [COLUMN_BITS-1:0] start_count,
   input  logic        start_buffer,
   output logic        busy,
 
@@ -44,7 +46,7 @@ module slice_capture_reader #(
   logic [2:0]  held;
 
   logic [4:0]  offset;
-  logic [7:0]  pixels_left;
+  logic [COLUMN_BITS-1:0] pixels_left;
   logic        pixel_valid;
   logic [17:0] pixel;
   logic [1:0]  colour;
@@ -86,8 +88,8 @@ module slice_capture_reader #(
         cb_req <= 1'b0;
       end
       if (start) begin
-        fetching <= start_count != 8'd0;
-        cb_req <= start_count != 8'd0;
+        fetching <= start_count != '0;
+        cb_req <= start_count != '0;
         credits <= 3'(DEPTH - 1);
       end else begin
         if (issue) begin
@@ -184,7 +186,7 @@ module slice_capture_reader #(
   assign extracted = offset[0] ? shift_2[18:1] : shift_2[17:0];
 
   assign pixel_free = ~pixel_valid | (out_ready & (colour == 2'd2));
-  assign extract = (pixels_left != 8'd0) & pixel_free & (held != 3'd0) & ((offset <= 5'd14) | (held > 3'd1));
+  assign extract = (pixels_left != '0) & pixel_free & (held != 3'd0) & ((offset <= 5'd14) | (held > 3'd1));
   assign offset_next = {1'b0, offset} + 6'd18;
   assign advance = extract & offset_next[5];
 
@@ -220,11 +222,11 @@ module slice_capture_reader #(
 
   always_ff @(posedge count_clk) begin
     if (rst) begin
-      pixels_left <= 8'd0;
+      pixels_left <= '0;
     end else if (start) begin
       pixels_left <= start_count;
     end else begin
-      pixels_left <= pixels_left - 8'd1;
+      pixels_left <= pixels_left - 1'b1;
     end
   end
 
@@ -250,6 +252,6 @@ module slice_capture_reader #(
   end
   assign out_valid = pixel_valid;
 
-  assign busy = fetching | cb_req | (read_flight != 3'd0) | (pixels_left != 8'd0) | pixel_valid;
+  assign busy = fetching | cb_req | (read_flight != 3'd0) | (pixels_left != '0) | pixel_valid;
 
 endmodule

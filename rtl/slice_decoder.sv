@@ -1,6 +1,8 @@
 // Slice row decoder
 
-module slice_decoder #(
+module slice_decoder
+  import psr_pkg::*;
+#(
   parameter int INDEX = 0,
   parameter int DEPTH = 4
 ) (
@@ -13,7 +15,8 @@ module slice_decoder #(
   input  logic        start_stored,
   input  logic [10:0] start_head,
   input  logic [10:0] start_overflow,
-  input  logic [7:0]  start_limit,
+  input  logic [COLUMN_BITS-1:0] start_limit,
+  input  logic        cancel,
   output logic        busy,
 
   output logic        rd_req,
@@ -55,15 +58,15 @@ module slice_decoder #(
   logic        token_valid;
   logic        token_run;
   logic [1:0]  token_colour;
-  logic [7:0]  token_value;
+  logic [COLUMN_BITS-1:0] token_value;
   logic        token_take;
 
   // accept a row once the previous one has drained
   assign busy = fetch_busy | parse_busy | expand_busy;
   assign start_ready = ~busy;
   assign start = start_valid & start_ready;
-  assign start_read = start_stored & (start_limit != 8'd0);
-  assign start_blank = ~start_stored & (start_limit != 8'd0);
+  assign start_read = start_stored & (start_limit != '0);
+  assign start_blank = ~start_stored & (start_limit != '0);
 
   slice_fetch #(
     .INDEX (INDEX),
@@ -75,7 +78,7 @@ module slice_decoder #(
     .start          (start & start_read),
     .start_head     (start_head),
     .start_overflow (start_overflow),
-    .stop           (stop),
+    .stop           (stop | cancel),
     .busy           (fetch_busy),
     .advance        (advance),
     .need_now       (need_now),
@@ -105,6 +108,7 @@ module slice_decoder #(
     .start_read    (start_read),
     .start_blank   (start_blank),
     .start_limit   (start_limit),
+    .cancel        (cancel),
     .busy          (parse_busy),
     .current_word  (current_word),
     .next_word     (next_word),
@@ -126,6 +130,7 @@ module slice_decoder #(
     .scan_en      (scan_en),
     .rst          (rst),
     .start        (start),
+    .cancel       (cancel),
     .busy         (expand_busy),
     .token_valid  (token_valid),
     .token_run    (token_run),

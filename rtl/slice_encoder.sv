@@ -45,7 +45,7 @@ module slice_encoder
   logic        writer_busy;
 
   logic [1:0]  gather_colour;
-  logic [7:0]  gather_pixels;
+  logic [COLUMN_BITS-1:0] gather_pixels;
   logic [5:0]  gather_red;
   logic [5:0]  gather_green;
   logic        in_fire;
@@ -131,7 +131,7 @@ module slice_encoder
 
   // gather red, green and blue into one pixel
   assign pixel_free = ~pixel_valid | ((slot == 2'd2) & slot_go);
-  assign in_ready = line_active & (gather_pixels != 8'(SLICE_COLUMNS)) & ((gather_colour != 2'd2) | pixel_free);
+  assign in_ready = line_active & (gather_pixels != COLUMN_BITS'(SLICE_COLUMNS)) & ((gather_colour != 2'd2) | pixel_free);
   assign in_fire = in_valid & in_ready;
   assign arriving = {gather_red, gather_green, in_data};
   assign left = pixel_valid ? {pixel[0], pixel[1], pixel[2]} : {previous[0], previous[1], previous[2]};
@@ -164,9 +164,9 @@ module slice_encoder
 
   always_ff @(posedge gather_clk) begin
     if (begin_line) begin
-      gather_pixels <= 8'd0;
+      gather_pixels <= '0;
     end else begin
-      gather_pixels <= gather_pixels + 8'd1;
+      gather_pixels <= gather_pixels + 1'b1;
     end
   end
 
@@ -364,7 +364,7 @@ module slice_encoder
     pixel[1] <= gather_green;
     pixel[2] <= in_data;
     pixel_equal <= arriving == left;
-    pixel_last <= gather_pixels == 8'(SLICE_COLUMNS - 1);
+    pixel_last <= gather_pixels == COLUMN_BITS'(SLICE_COLUMNS - 1);
   end
 
   slice_packer u_pack (

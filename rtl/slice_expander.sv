@@ -1,17 +1,20 @@
 // Component reconstruction
 
-module slice_expander (
+module slice_expander
+  import psr_pkg::*;
+(
   input  logic       clk,
   input  logic       rst,
   input  logic       scan_en,
 
   input  logic       start,
+  input  logic       cancel,
   output logic       busy,
 
   input  logic       token_valid,
   input  logic       token_run,
   input  logic [1:0] token_colour,
-  input  logic [7:0] token_value,
+  input  logic [COLUMN_BITS-1:0] token_value,
   output logic       token_take,
 
   output logic       out_valid,
@@ -23,7 +26,7 @@ module slice_expander (
 
   logic [5:0] prediction [3];
   logic [1:0] run_colour;
-  logic [7:0] run_pixels;
+  logic [COLUMN_BITS-1:0] run_pixels;
   logic       held_valid;
   logic [5:0] held_data;
 
@@ -49,7 +52,7 @@ module slice_expander (
     endcase
   end
   assign value = token_run ? predicted : predicted + difference;
-  assign run_end = run_pixels == token_value - 8'd1;
+  assign run_end = run_pixels == token_value - 1'b1;
   assign run_last = (run_colour == 2'd2) & run_end;
 
   // drop a whole run pixel at once when the consumer discards it
@@ -94,19 +97,19 @@ module slice_expander (
 
   always_ff @(posedge pixels_clk) begin
     if (rst || start) begin
-      run_pixels <= 8'd0;
+      run_pixels <= '0;
     end else if (skip) begin
-      run_pixels <= run_end ? 8'd0 : run_pixels + 8'd1;
+      run_pixels <= run_end ? '0 : run_pixels + 1'b1;
     end else if (run_last) begin
-      run_pixels <= 8'd0;
+      run_pixels <= '0;
     end else begin
-      run_pixels <= run_pixels + 8'd1;
+      run_pixels <= run_pixels + 1'b1;
     end
   end
 
   // hold one component while the consumer stalls
   always_ff @(posedge clk) begin
-    if (rst || start) begin
+    if (rst || start || cancel) begin
       held_valid <= 1'b0;
     end else if (held_valid) begin
       held_valid <= ~out_ready;

@@ -43,6 +43,7 @@ module slice_fetch
   logic        active;
 
   localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(ROW_WORDS_MAX + DEPTH + 1);
 
   logic [DEPTH-1:0][63:0] slot_word;
   logic [DEPTH-1:0] slot_clk;
@@ -56,9 +57,9 @@ module slice_fetch
   logic        in_head;
   logic [3:0]  seg_word;
   logic [10:0] seg_current;
-  logic [6:0]  issued;
-  logic [6:0]  demand;
-  logic [6:0]  consumed;
+  logic [COUNT_BITS-1:0] issued;
+  logic [COUNT_BITS-1:0] demand;
+  logic [COUNT_BITS-1:0] consumed;
 
   logic [10:0] seg_next;
   logic        next_known;
@@ -105,7 +106,7 @@ module slice_fetch
   // decide which word may be read next
   assign segment_full = next_known & (seg_next != SEG_NONE);
   assign segment_end = in_head ? (seg_word == 4'(HEAD_WORDS)) : (seg_word == 4'(WORDS_PER_SEGMENT));
-  assign word_allowed = (seg_word == 4'd0) | segment_full | (issued <= demand) | (need_now & (issued == consumed + 7'd1));
+  assign word_allowed = (seg_word == 4'd0) | segment_full | (issued <= demand) | (need_now & (issued == consumed + 1'b1));
   assign issue = active & ~stop & ~segment_end & word_allowed & (credits != 3'd0) & (~rd_req | rd_gnt);
   assign move = active & ~stop & segment_end & segment_full;
 
@@ -202,22 +203,22 @@ module slice_fetch
   always_ff @(posedge clk) begin
     if (start) begin
       seg_word <= 4'd1;
-      issued <= 7'd1;
-      demand <= 7'd0;
-      consumed <= 7'd0;
+      issued <= COUNT_BITS'(1);
+      demand <= '0;
+      consumed <= '0;
     end else begin
       if (issue) begin
         seg_word <= seg_word + 4'd1;
-        issued <= issued + 7'd1;
+        issued <= issued + 1'b1;
       end
       if (move) begin
         seg_word <= 4'd0;
       end
-      if ((need_now || need_next) && consumed + 7'd1 > demand) begin
-        demand <= consumed + 7'd1;
+      if ((need_now || need_next) && consumed + 1'b1 > demand) begin
+        demand <= consumed + 1'b1;
       end
       if (advance) begin
-        consumed <= consumed + 7'd1;
+        consumed <= consumed + 1'b1;
       end
     end
   end

@@ -8,9 +8,9 @@ module slice_merge
   input  logic       scan_en,
 
   input  logic       start,
-  input  logic [7:0] start_x0,
-  input  logic [7:0] start_x1,
-  input  logic [7:0] start_limit,
+  input  logic [COLUMN_BITS-1:0] start_x0,
+  input  logic [COLUMN_BITS-1:0] start_x1,
+  input  logic [COLUMN_BITS-1:0] start_limit,
   output logic       busy,
 
   input  logic       dec_valid,
@@ -29,12 +29,12 @@ module slice_merge
 );
 
   logic       active;
-  logic [7:0] x0;
-  logic [7:0] x1;
-  logic [7:0] limit;
-  logic [7:0] enc_column;
+  logic [COLUMN_BITS-1:0] x0;
+  logic [COLUMN_BITS-1:0] x1;
+  logic [COLUMN_BITS-1:0] limit;
+  logic [COLUMN_BITS-1:0] enc_column;
   logic [1:0] enc_colour;
-  logic [7:0] dec_column;
+  logic [COLUMN_BITS-1:0] dec_column;
   logic [1:0] dec_colour;
 
   logic       enc_inside;
@@ -74,7 +74,7 @@ module slice_merge
       if (enc_move) begin
         if (enc_colour == 2'd2) begin
           enc_colour <= 2'd0;
-          if (enc_column == 8'(SLICE_COLUMNS - 1)) begin
+          if (enc_column == COLUMN_BITS'(SLICE_COLUMNS - 1)) begin
             active <= 1'b0;
           end
         end else begin
@@ -115,9 +115,9 @@ module slice_merge
 
   always_ff @(posedge encode_clk) begin
     if (start) begin
-      enc_column <= 8'd0;
+      enc_column <= '0;
     end else begin
-      enc_column <= enc_column + 8'd1;
+      enc_column <= enc_column + 1'b1;
     end
   end
 
@@ -131,9 +131,9 @@ module slice_merge
 
   always_ff @(posedge decode_clk) begin
     if (start) begin
-      dec_column <= 8'd0;
+      dec_column <= '0;
     end else begin
-      dec_column <= dec_column + 8'd1;
+      dec_column <= dec_column + 1'b1;
     end
   end
 

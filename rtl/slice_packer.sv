@@ -1,6 +1,8 @@
 // Code packer, 64-bit words
 
-module slice_packer (
+module slice_packer
+  import psr_pkg::*;
+(
   input  logic        clk,
   input  logic        rst,
 
@@ -51,7 +53,7 @@ module slice_packer (
 
   // ask for a segment when bits first enter its first word
   assign current_first = ~in_head & (position == 3'd0);
-  assign following_first = in_head ? (position == 3'd1) : (position == 3'd7);
+  assign following_first = in_head ? (position == 3'(HEAD_WORDS - 1)) : (position == 3'd7);
   assign allocate = chunk_take & (((fill == 6'd0) & (chunk_length != 5'd0) & current_first) | (complete & (total[5:0] != 6'd0) & following_first));
 
   assign finish = (flush & space) | (chunk_take & chunk_last & (total[5:0] == 6'd0));
@@ -84,7 +86,7 @@ module slice_packer (
         flush <= 1'b0;
       end
       if (word_valid) begin
-        if (in_head && position == 3'd1) begin
+        if (in_head && position == 3'(HEAD_WORDS - 1)) begin
           in_head <= 1'b0;
           position <= 3'd0;
         end else begin

@@ -77,6 +77,9 @@ module timing_gen
   logic        request_pending;
   logic [8:0]  request_pending_line;
   logic        request_duplicate;
+  logic        withdraw;
+  logic        request_rise;
+  logic [1:0]  withdraw_wait;
   logic        filled_valid;
   logic [8:0]  filled_line;
   logic        pending_line_clk;
@@ -212,18 +215,19 @@ module timing_gen
   assign request_due = line_begin & running & ((v == v_total_held - 10'd1) | (v < 10'(LINES - 1)));
   assign request_line = (v == v_total_held - 10'd1) ? 9'd0 : v_next[8:0];
 
-  // Drop a request for the line that is already waiting or in flight
+  // Drop a request for the line that is already waiting or in flight, and
+  // a waiting request of the frame that a frame start ends
   assign request_duplicate = (request_pending & (request_pending_line == request_line))
                            | (line_req & (line_req_num == request_line));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       request_pending <= 1'b0;
-    end else if (!running) begin
+    end else if (!running | frame_start) begin
       request_pending <= 1'b0;
     end else if (request_due & ~request_duplicate) begin
       request_pending <= 1'b1;
-    end else if (!line_req & !ack_sync) begin
+    end else if (request_rise) begin
       request_pending <= 1'b0;
     end
   end
@@ -240,15 +244,35 @@ module timing_gen
     request_pending_line <= request_line;
   end
 
+  // Withdraw a request that a frame start overtakes before its acknowledge,
+  // so that the core stops its fill and serves line 0 at once
+  assign withdraw = frame_start & line_req & ~ack_sync;
+
+  // Hold the next request for three cycles after a withdrawal. An
+  // acknowledge that the core raised before it saw the withdrawal is low
+  // again within four core cycles, and the wait keeps it out of the next
+  // handshake.
+  assign request_rise = request_pending & ~line_req & ~ack_sync & (withdraw_wait == 2'd0) & ~frame_start;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      withdraw_wait <= 2'd0;
+    end else if (withdraw) begin
+      withdraw_wait <= 2'd3;
+    end else if (withdraw_wait != 2'd0) begin
+      withdraw_wait <= withdraw_wait - 2'd1;
+    end
+  end
+
   // Run the four-phase handshake, which also finishes while stopped
   always_ff @(posedge clk) begin
     if (rst) begin
       line_req <= 1'b0;
     end else if (line_req) begin
-      if (ack_sync) begin
+      if (ack_sync || withdraw) begin
         line_req <= 1'b0;
       end
-    end else if (request_pending & !ack_sync) begin
+    end else if (request_rise) begin
       line_req <= 1'b1;
     end
   end
@@ -256,7 +280,7 @@ module timing_gen
   // Gate the requested line number at the rising request
   clock_gate u_line_number_gate (
     .clk         (clk),
-    .enable      (~line_req & request_pending & ~ack_sync),
+    .enable      (request_rise),
     .test_enable (scan_en),
     .gclk        (line_number_clk)
   );
