@@ -309,6 +309,8 @@ probes-bad:
 	$(call probe_fault,extra_credit,slice 0's merge decoder starting with an extra credit,dsc,\
 	  fetch holds 3 words and takes one more)
 	$(call probe_fault,no_gate_cell,clock gate cell replaced by a latch,regs,0 slice clock gates found for 4 slices)
+	$(call probe_fault,first_green,slice 0's packer writes its first green component alone as well,latency,\
+	  written again in one fill with other values)
 	@echo "probes-bad: each fault failed the probe test"
 
 # Landing checks: the flow at full size, own checks and the sign-off groups that CI runs, on

@@ -28,14 +28,19 @@ dict set faults mask_clock_off to "  clock_gate u_mask_gate (\n    .clk         
 
 # demand condition of slice 1's merge decoder inverted
 dict set faults early_demand file slice_fetch.sv
-dict set faults early_demand from "      if ((need_now || need_next) && consumed + 7'd1 > demand) begin\n"
+dict set faults early_demand from "      if ((need_now || need_next) && consumed + 1'b1 > demand) begin\n"
 dict set faults early_demand to \
-  "      if (((need_now || need_next) && consumed + 7'd1 > demand) != (INDEX == 1 && DEPTH == 3)) begin\n"
+  "      if (((need_now || need_next) && consumed + 1'b1 > demand) != (INDEX == 1 && DEPTH == 3)) begin\n"
 
 # slice 0's merge decoder starts a row with one credit too many
 dict set faults extra_credit file slice_fetch.sv
 dict set faults extra_credit from "        credits <= 3'(DEPTH - 1);\n"
 dict set faults extra_credit to "        credits <= 3'(DEPTH - 1) + 3'(INDEX == 0 && DEPTH == 3);\n"
+
+# slice 0's packer takes the green component of its first pixel as a first component too
+dict set faults first_green file scanout_ctrl.sv
+dict set faults first_green from "    assign is_first = (comp == 2'd0) && (pixel == '0);\n"
+dict set faults first_green to "    assign is_first = (((s == 0) ? {comp\[1\], 1'b0} : comp) == 2'd0) && (pixel == '0);\n"
 
 # gate cell replaced by a latch and an AND, which leaves the gate probes nothing to bind to
 dict set faults no_gate_cell file clock_gate.sv

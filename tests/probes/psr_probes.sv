@@ -151,6 +151,23 @@ module arbiter_probe #(
 
 endmodule
 
+// A fill writes each bit of the scanout buffer with one value: a first
+// component written alone is written again, with the same value, in its
+// packed word.
+module scanout_probe (
+  input logic        clk,
+  input logic        rst,
+  input logic        line_start,
+  input logic [1:0]  buf_wr_en,
+  input logic [8:0]  buf_wr_addr,
+  input logic [31:0] buf_wr_data,
+  input logic [31:0] buf_wr_mask
+);
+
+  always @(posedge clk) psr_probes_pkg::scanout_write(rst, line_start, buf_wr_en, buf_wr_addr, buf_wr_data, buf_wr_mask);
+
+endmodule
+
 bind psr_engine_tb bench_probe u_bench_probe (.clk_core(clk_core));
 
 bind sg13g2_slgcp_1 gate_probe u_gate_probe (.GCLK(GCLK));
@@ -168,10 +185,19 @@ bind RM_IHPSG13_1P_512x64_c2_bm_bist dir_probe u_dir_probe (
   .A_CLK(A_CLK), .A_MEN(A_MEN), .A_WEN(A_WEN), .A_REN(A_REN), .A_ADDR(A_ADDR), .A_DIN(A_DIN), .A_DOUT(A_DOUT)
 );
 
+bind scanout_ctrl scanout_probe u_scanout_probe (
+  .clk(clk), .rst(rst), .line_start(line_start), .buf_wr_en(buf_wr_en), .buf_wr_addr(buf_wr_addr),
+  .buf_wr_data(buf_wr_data), .buf_wr_mask(buf_wr_mask)
+);
+
 bind slice_fetch fetch_probe #(.DEPTH(DEPTH)) u_fetch_probe (
   .clk(clk), .rst(rst), .held(held), .take_data(take_data)
 );
 
 bind bank_port arbiter_probe #(.PORTS(PORTS)) u_arbiter_probe (
+  .clk(clk), .rst(rst), .hit(hit), .gnt(gnt), .mask_q(mask_q)
+);
+
+bind seg_link arbiter_probe #(.PORTS(PORTS)) u_arbiter_probe (
   .clk(clk), .rst(rst), .hit(hit), .gnt(gnt), .mask_q(mask_q)
 );

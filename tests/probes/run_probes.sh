@@ -24,14 +24,14 @@ for run in "$@"; do
   seconds=$(awk -v start="$start" -v end="$(date +%s.%N)" 'BEGIN { print end - start }')
   grep '^PROBE ' "$log" | sed 's/^PROBE /probes:   /'
 
-  # Pass on exit 0, BENCH PASS as the bench's last word, no mismatch and all five summaries
+  # Pass on exit 0, BENCH PASS as the bench's last word, no mismatch and all six summaries
   summaries=$(grep -c '^PROBE ' "$log")
   verdict=$(grep '^BENCH ' "$log" | tail -n 1)
-  if [ $status -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && ! grep -q '^MISMATCH' "$log" && [ "$summaries" -eq 5 ]; then
+  if [ $status -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && ! grep -q '^MISMATCH' "$log" && [ "$summaries" -eq 6 ]; then
     printf 'probes: %s passed in %.1f s\n' "$run" "$seconds"
   else
     grep -m 3 '^MISMATCH' "$log"
-    [ "$summaries" -eq 5 ] || echo "probes: $summaries of 5 probe summaries in $log"
+    [ "$summaries" -eq 6 ] || echo "probes: $summaries of 6 probe summaries in $log"
     printf 'probes: %s failed (exit %d) in %.1f s, see %s\n' "$run" "$status" "$seconds" "$log"
     failed=$((failed + 1))
   fi
