@@ -4,6 +4,7 @@
 SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+SYNTH_UNITS_RUN = $(SYNTH) tools/synth_units.tcl
 
 # Placement, clock tree and routing
 PNR := laypnr
