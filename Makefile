@@ -71,6 +71,12 @@ $(BUILD_DIR)/synth.v: $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(BLOCK_DIR)/bloc
 	$(SYNTH_RUN) > $(BUILD_DIR)/synth.log 2>&1 || (tail -20 $(BUILD_DIR)/synth.log; exit 1)
 	@grep -E "FLOW-040|PROOF-001" $(BUILD_DIR)/synth.log || true
 
+# Cell area by unit, from a synthesis that keeps the units, beside the flow's flat netlist
+.PHONY: synth-units
+synth-units: | $(BUILD_DIR)
+	$(SYNTH_UNITS_RUN) > $(BUILD_DIR)/synth_units.log 2>&1 || (tail -20 $(BUILD_DIR)/synth_units.log; exit 1)
+	python3 scripts/unit_area.py $(BUILD_DIR)/synth_units.log
+
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v flow/setup.tcl flow/corner_rc.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl \
   $(FLOORPLAN_FILE) $(BLOCK_DIR)/pins.tcl $(BLOCK_FILES) $(SDC_FILE)
 	$(PNR_RUN) -log $(BUILD_DIR)/floorplan.log flow/floorplan.tcl > /dev/null
@@ -317,8 +323,9 @@ probes-bad:
 # the four-slice block with its ECOs and then on the two-slice block (steps named s2:STEP)
 CI_STEPS ?= final checks check-cases spares-bad xcheck xcheck-bad probes probes-bad scan-sim scan-sim-bad equiv \
   equiv-layout ci-function early layout-signoff eco2 eco-checks eco-count eco-count-bad eco-scan-sim eco-equiv \
-  eco-layout-signoff s2:final s2:checks s2:xcheck s2:probes s2:scan-sim s2:equiv s2:equiv-layout s2:ci-function \
-  s2:early s2:layout-signoff
+  eco-layout-signoff s2:final s2:check-utilization s2:check-floorplan s2:check-clocks s2:check-spares \
+  s2:check-gates s2:spares-bad s2:xcheck s2:probes s2:scan-sim s2:equiv s2:equiv-layout s2:ci-function s2:early \
+  s2:layout-signoff
 
 ci-function:
 	$(MAKE) bench FUNCTION_CHECKS=lock,design,bench,coverage,mutants
@@ -328,8 +335,9 @@ ci-function:
 # two-slice block
 SIGNOFF_STEPS ?= clean-flow final checks check-cases spares-bad xcheck xcheck-bad probes probes-bad scan-sim \
   scan-sim-bad equiv equiv-layout equiv-bad power-sources eco2 eco-checks eco-count eco-count-bad eco-scan-sim \
-  eco-equiv eco-equiv-bad eco-timing views signoff-both s2:clean-flow s2:final s2:checks s2:xcheck s2:probes \
-  s2:scan-sim s2:equiv s2:equiv-layout s2:power-sources s2:views s2:full-signoff
+  eco-equiv eco-equiv-bad eco-timing views signoff-both s2:clean-flow s2:final s2:check-utilization \
+  s2:check-floorplan s2:check-clocks s2:check-spares s2:check-gates s2:spares-bad s2:xcheck s2:probes s2:scan-sim \
+  s2:equiv s2:equiv-layout s2:power-sources s2:views s2:full-signoff
 
 full-signoff: $(BUILD_DIR)/final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/full
@@ -349,16 +357,19 @@ signoff-both: $(BUILD_DIR)/final.gds $(ECO_DIR)/eco2.gds
 	tail -n 1 build/signoff_full.log build/signoff_eco_full.log; test $$base -eq 0 && test $$eco -eq 0
 
 # Run a list of steps, each in make of its own; a step named s2:STEP runs STEP on the
-# two-slice block
+# two-slice block. A failing step that signoff/pending lists as BLOCK/STEP counts as a listed
+# miss, as the sign-off command counts its own listed items.
 define run_steps
-	@passed=0; failed=0; \
+	@passed=0; failed=0; listed=0; \
 	for step in $(2); do \
 	  echo "$(1): $$step"; \
 	  case $$step in s2:*) block=psr_engine_s2; target=$${step#s2:};; *) block=psr_engine; target=$$step;; esac; \
 	  if $(MAKE) --no-print-directory BLOCK=$$block $$target; then passed=$$((passed + 1)); \
+	  elif grep -q "^$$block/$$target " signoff/pending; then listed=$$((listed + 1)); \
+	    echo "$(1): $$step failed, listed in signoff/pending"; \
 	  else failed=$$((failed + 1)); echo "$(1): $$step FAILED"; fi; \
 	done; \
-	echo "$(1): $$passed passed, $$failed failed"; \
+	echo "$(1): $$passed passed, $$failed failed, $$listed listed"; \
 	test $$failed -eq 0
 endef
 

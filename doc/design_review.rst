@@ -22,7 +22,11 @@ RTL, the flow and the power data of release 1.2, with a slice stage idle in
 mid-line, a register read only with its valid flag, a gate in scan capture,
 an enable path at the slow corner and a reset of one domain alone worked
 through it. Its findings, the five of the plan's own review and three faults
-found in the flow are in the last table.
+found in the flow are in the sixth table. The plan for the two-slice
+derivative was read by one reader with no part in it, against the requirements,
+the plan, the released project, the draft limits of the derivative and a run of
+the locked bench at two slices, and its five findings, with the faults found in
+the floorplan trials and the first full pass, are in the last table.
 
 .. list-table:: Findings on the plan
    :header-rows: 1
@@ -433,3 +437,76 @@ found in the flow are in the last table.
        placement beside those corners is thinned to 40%, and 35% of Metal3
        is held for pin access instead of 40%.
      - route stage (stops on any overflow)
+
+.. list-table:: Findings on the two-slice derivative
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A stale scanout fill at two slices: a fill took about 1,220 core
+       cycles and ran to its end after a panel reset dropped its request. In
+       the ``resets`` run, at the shortest line (808 panel cycles, about
+       2,305 core cycles), line 0 was filled about 90 cycles after it was
+       shown, so it was black and ``UNDERRUN`` was set. A frame restart at a
+       synchronized ``cap_vsync`` within about 150 cycles of a request did
+       the same.
+     - high
+     - A fill whose request falls before its acknowledge stops: the core
+       cancels its scanout decoders and returns to idle, and the timing
+       generator withdraws a request that a frame start overtakes and holds
+       the next one for three panel cycles. The rule is the same at every
+       slice count, and the ``rst_panel_n`` row of the specification says so.
+     - Bench ``resets`` and ``psr`` at two and four slices, on the RTL and on
+       each netlist (sign-off bench and gatesim); the worst restart margin
+       in the run record
+   * - The outline was to be locked from an estimate: a 5.8 mm2 ceiling at
+       about 3:2 leaves no room beside three flat banks for a turned one, and
+       would put utilization near 55%.
+     - high
+     - No outline in the draft limits. It is set at RTL freeze from the
+       chosen floorplan at 64%, after two arrangements with turned banks
+       were compared at placement and global routing.
+     - Floorplan trials in the run record; ``make check-utilization``;
+       sign-off goals once the outline is locked
+   * - A cell ceiling of 120,000 would let sign-off's size check pass 180,000
+       synthesized cells, five times the estimate.
+     - medium
+     - ``cells`` is 70,000, twice the estimate of 35,000. The block
+       synthesizes to about 29,400 cells.
+     - Sign-off size
+   * - A power goal of 38 mW and a run-length floor of 6.0 ms constrain
+       nothing: a derivative without its register gates would pass, and a
+       window could drop the rectangle phase.
+     - medium
+     - ``power_mw`` at most 25.0, the four-slice figure of release 2.0; the
+       run-length floor is set at RTL freeze from the frozen RTL's run.
+     - Sign-off power and goals
+   * - Release 2.0 signed off without a rebuild: ``make signoff`` rebuilds
+       every level from the source, so an equivalent four-slice netlist
+       would not keep the released layouts.
+     - medium
+     - The rebuilt four-slice layouts must equal release 2.0's where the
+       synthesized netlist is unchanged. The stopping fill changes it (52,380
+       cells against 52,112), so both four-slice layouts are closed again,
+       with records and views renewed and the mutant run repeated.
+     - Clean-clone ``make signoff`` with ``--record``; DEFs compared with
+       release 2.0's
+   * - A turned bank takes its supply from TopMetal1 alone, through the short
+       VDD! pins along its pin edge, so a VDD strap must cross that 38.8 um
+       band. With straps every 151.2 um, two facing banks stand either
+       about 110 um or about 260 um apart; a 140 um middle channel became
+       245 um and left no room for the directory in the band.
+     - medium
+     - The floorplan moves each bank east until a strap lies within 12 um of
+       its band's middle, and the channels are sized to the first step.
+     - Floorplan stage's grid check; sign-off grid
+   * - The four-slice layout rebuilt from the new netlist left two gcell
+       edges one track over at the directory's south-west corner.
+     - low
+     - The placement beside the directory's west end and bank2's corner is
+       thinned to 30% instead of 40%.
+     - Route stage (stops on any overflow)
+

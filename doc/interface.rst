@@ -45,7 +45,8 @@ Ports
      - in
      - 1
      - panel
-     - panel reset, active low
+     - panel reset, active low. A line fill in progress stops, and the new
+       frame's first line is served at once
    * - ``cap_valid``, ``cap_ready``
      - in, out
      - 1, 1
@@ -213,7 +214,7 @@ Registers
    * - 0x030
      - ``CONFIG``
      - RO
-     - 4
+     - 4, or 2 in the two-slice build
      - 2:0 ``SLICES``
 
 Unlisted bits read as zero. ``H_TOTAL`` must be at least 808, ``V_TOTAL`` at
@@ -248,7 +249,8 @@ Where requests meet
        second merge starts from the first one's result
    * - Requests of several slices at one bank in one cycle
      - served one at a time, in a fixed order that rotates after each grant,
-       so every request is served within twelve grants
+       so every request is served within ``3 SLICES`` grants (twelve at four
+       slices, six at two)
    * - Link table requests in one cycle
      - served one at a time, the allocator's own accesses first. Each slice
        has three ports, in the order merge decoder, scanout decoder and
@@ -264,3 +266,7 @@ Where requests meet
      - ``dsc_ready`` stays low until one is taken
    * - Line request while the core is in reset or clearing the directory
      - answered after the directory is clear, and shown black if late
+   * - Panel reset, or a frame start at enable or at a source vertical
+       sync, while the core fills a line
+     - the fill stops and writes nothing more, no acknowledge is given, and
+       the first line of the new frame is requested and served at once

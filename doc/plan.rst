@@ -69,8 +69,10 @@ the domain's reset directly.
    * - ``rst_panel_n``
      - 8 panel cycles
      - The timing generator stops with every ``so_*`` output low. After
-       release it starts a new frame, as on enable. A line fill that the core
-       had started completes, and the handshake returns to idle by itself.
+       release it starts a new frame, as on enable. The reset drops the line
+       request, so a fill that the core had started stops, the handshake
+       returns to idle by itself, and the core serves the new frame's first
+       request at once (Scanout).
 
 The minimum lengths cover the two synchronizer stages and the clearing edge,
 with margin. A domain's outputs may change during the first two cycles after
@@ -95,9 +97,58 @@ Pixels, lines and slices
 A pixel is 18 bits: red in bits 17:12, green in 11:6 and blue in 5:0. Its
 three 6-bit values are its components. The panel has 800 columns and 480
 lines. Each line is split into ``SLICES`` vertical slices of equal width
-(``SLICES`` is 4, so a slice is 200 columns), and slice ``s`` holds columns
-``200 s`` to ``200 s + 199``. Each slice row (one slice of one line) is coded
-and decoded on its own.
+``W = 800 / SLICES``, and slice ``s`` holds columns ``W s`` to
+``W s + W - 1``. Each slice row (one slice of one line) is coded and decoded
+on its own. ``SLICES`` is 4, and 2 in the two-slice build (the define
+``PSR_SLICES``). It must divide both the 800 columns and the eight words of a
+segment, so 3 is not built. Every width in the RTL that counts pixels or
+words of a slice row follows from it.
+
+.. list-table:: Figures that depend on the slice count
+   :header-rows: 1
+
+   * - Figure
+     - Four slices
+     - Two slices
+   * - Slice width ``W``, components of a slice row
+     - 200, 600
+     - 400, 1,200
+   * - Longest slice row, 31 bits a pixel
+     - 6,200 bits (97 words)
+     - 12,400 bits (194 words)
+   * - Runs that code a slice row of equal pixels
+     - one of 200
+     - two, of 256 and 144
+   * - Head share of each slice
+     - 2 words (128 bits)
+     - 4 words (256 bits)
+   * - Directory entry
+     - head and four overflow heads, bits 54:0
+     - head and two overflow heads, bits 32:0
+   * - Overflow segments of the longest slice row
+     - 12
+     - 24
+   * - Largest line, and the reserve of two retired lines
+     - 49 and 98 segments
+     - 49 and 98 segments
+   * - Decoding and encoding of one merged line
+     - 600 cycles
+     - 1,200 cycles
+   * - Full-screen update, cycles a line (bench)
+     - about 630 (623)
+     - about 1,220 (1,216)
+   * - Scanout fill of one line
+     - about 620 cycles
+     - about 1,220 cycles
+   * - Packed scanout buffer writes
+     - 0.75 a cycle
+     - 0.375 a cycle
+   * - Scanout buffer words shared by two slices
+     - 112 and 337
+     - none
+   * - Ports of each bank arbiter
+     - 12
+     - 6
 
 Each slice runs on its own gated copy of ``clk_core``. The gated clock runs in
 every cycle in which the slice has work: while a merge or scanout start is
@@ -217,7 +268,7 @@ Encoder choice
 
 Bounds
    The longest code is 13 bits. A pixel costs at most 31 bits (11 + 10 +
-   10), so a slice row codes into at most 6,200 bits at four slices.
+   10), so a slice row codes into at most ``31 W`` bits.
 
 Parse loop
    The decoder parses one code per cycle: a funnel shift selects the 13-bit
@@ -238,9 +289,9 @@ in seven banks of 2048 x 64. Segment ``s`` lies in bank ``s mod 7`` at words
 ``0x7FF`` means none.
 
 A stored line is one head segment, shared by the slices, and one overflow
-chain per slice. Slice ``s`` owns head words ``2 s`` and ``2 s + 1`` (128
-bits) and continues in its own chain of whole segments only when its stream
-is longer. Stream bit ``i`` of a slice lies in word ``i div 64`` of its space
+chain per slice. Each slice owns ``H = 8 / SLICES`` head words, slice ``s``
+words ``H s`` to ``H s + H - 1``, and continues in its own chain of whole
+segments only when its stream is longer. Stream bit ``i`` of a slice lies in word ``i div 64`` of its space
 (its head words, then its overflow segments in chain order) at bit
 ``63 - (i mod 64)``. Bits after the last code are zero up to the end of that
 word. A decoder reads only the words of its own stream, up to the word that
@@ -254,8 +305,11 @@ last segment, are never read and may hold anything.
      - Field
    * - 10:0
      - head segment
-   * - 21:11, 32:22, 43:33, 54:44
-     - first overflow segment of slices 0 to 3, or none
+   * - ``11 s + 21`` to ``11 s + 11`` for slice ``s``: 21:11, 32:22,
+       43:33, 54:44 at four slices, 21:11 and 32:22 at two
+     - first overflow segment of slice ``s``, or none
+   * - 54:33 at two slices
+     - zero
    * - 55
      - stored: 0 for a blank line, which has no segments and shows black
    * - 63:56
@@ -274,11 +328,13 @@ segment to the free list. ``FREE_COUNT`` gives the free segments, so it reads
 1,792 after reset and 1,312 after a full-screen update of flat content.
 
 Sizes
-   A slice row of ``b`` bits takes ``max(0, ceil((b - 128) / 512))`` overflow
-   segments. A stored line takes one head segment plus those of its four
+   A slice row of ``b`` bits takes ``max(0, ceil((b - 64 H) / 512))``
+   overflow segments. A stored line takes one head segment plus those of its
    slice rows, so a flat line takes one segment, a blank frame none and a
    frame of flat lines 480. The largest line is
-   ``1 + 4 ceil((6200 - 128) / 512) = 49`` segments.
+   ``1 + 4 ceil((6200 - 128) / 512) = 49`` segments at four slices and
+   ``1 + 2 ceil((12400 - 256) / 512) = 49`` at two, so the reserve below is
+   the same for both.
 
 Merge
 -----
@@ -289,9 +345,9 @@ blank line decodes as black), replaces the columns from ``x0`` to ``x1 - 1``
 with the captured pixels, and encodes the result into the new head segment
 and, as its stream grows, into new overflow segments. When every slice is
 done, the new entry is written to the directory (commit), and the old line
-is retired. A line takes 600 cycles of decoding and encoding at four slices,
-and lines follow each other with a few cycles between them, so a full-screen
-update merges a line in at most 630 cycles. Capture fills one buffer while
+is retired. A line takes ``3 W`` cycles of decoding and encoding, and lines
+follow each other with a few cycles between them, so a full-screen update
+merges a line in about ``3 W + 20`` cycles. Capture fills one buffer while
 the merge reads the other.
 
 The next line's directory read can be issued before the current line's commit.
@@ -299,8 +355,9 @@ When both name the same line, the read waits until after the commit.
 
 Retired lines and scanout
    A retired line waits in a queue of two entries until scanout is not
-   decoding that line, and is then freed. While the queue is full, the next
-   commit waits. A scanout that read the directory before a commit therefore
+   decoding that line, and is then freed. A fill that stops holds its line
+   until its decoders have taken back their last reads. While the queue is
+   full, the next commit waits. A scanout that read the directory before a commit therefore
    reads the whole old line, and one that read it after the commit reads the
    whole new line. When a commit and a scanout directory read fall in the same
    cycle, the scanout read goes first.
@@ -397,6 +454,26 @@ meets it.
 
 If a line is not filled when its display starts, the line is shown black and
 ``STATUS.UNDERRUN`` is set.
+
+A request can also fall before its acknowledge. A panel reset drops it, and
+at a frame start the timing generator withdraws a request that is not yet
+acknowledged and forgets one that is not yet raised. When the core sees the
+request fall before it has raised its acknowledge, the fill stops at once:
+the scanout decoders drop their work and release the line once their last
+bank and link reads have returned, nothing more is written to the scanout
+buffer, and the handshake returns to idle without an acknowledge. The core
+then serves the next request as soon as it arrives. After a withdrawal the
+timing generator waits three panel cycles before it raises the next request.
+An acknowledge that the core raised just before it saw the withdrawal falls
+again within four core cycles, so the wait keeps it out of the next
+handshake. This needs four core cycles to be shorter than three panel
+cycles, which the clocks meet with 48 ns to spare.
+
+A fill takes about ``3 W + 20`` core cycles. Line 0 is requested one line
+before it is shown, so after a frame start or a panel reset at the shortest
+line (``H_TOTAL`` 808, about 2,305 core cycles) its fill completes about
+1,655 core cycles before the line is shown at four slices and about 1,060 at
+two, also when the frame start falls just after a line request.
 
 Panel timing and realignment
 ----------------------------
@@ -537,7 +614,9 @@ Store
 Throughput
    A line time is 3,012 core cycles. A four-slice merge takes about 630
    cycles, so a full-screen update takes about 300,000 cycles (3.2 ms), a
-   fifth of a frame.
+   fifth of a frame. A two-slice merge takes about 1,220 cycles, and a
+   full-screen update about 590,000 cycles (6.2 ms), under two fifths of a
+   frame.
 
 Ports
    Capture and descriptor ports are registered at the pin, with no logic
@@ -936,6 +1015,121 @@ access and stays on the cells' pins, so it does not reach into the gaps. The
 decaps still go in before detailed routing, so that the router sees them in
 any case, and so that the cells placed after routing are legalized around
 them with the reserve above.
+
+Two-slice floorplan
+-------------------
+
+The two-slice block, ``psr_engine_s2``, has the same 13 macros as the
+four-slice block and about 0.71 mm2 of standard cells once routed, so the
+macros take four fifths of a core sized for 64% utilization. At 64% the core
+less the macros is 1.10 mm2, and the core is 5.30 mm2. With a 20 um inset and
+the banks turned, the die is 2,880.96 x 1,901.34 um (5.48 mm2, 1.52:1).
+
+Three flat banks are 2,353 um wide and a fourth or the directory adds
+784 um, so a flat arrangement at about 3:2 cannot hold seven banks. The
+four-slice arrangement shrunk to 64% needs an east column of 1,940 um (bank6,
+directory and scanout buffers) in a core that is then only 1,700 um high.
+The banks therefore stand turned (626.7 um wide, 784.5 um high), four in the
+north row and three in the south row, with a band of 293 um between the rows.
+A turned bank has its pins on a long side, so the banks face each other in
+pairs across channels that run from the band to the die edge, and each bank's
+ports lie in its channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation, pins
+     - Position of the lower-left corner (um, die origin)
+     - Why it is there
+   * - bank0, bank4
+     - R270, pins west
+     - x 130; y 1097.96 and 20
+     - Their pins face the west channel, which also holds the capture,
+       descriptor and scan pin registers
+   * - bank1, bank5
+     - R90, pins east
+     - x 758.70; y 1097.96 and 20
+     - Back to back with bank0 and bank4, pins into the middle channel
+   * - bank2, bank6
+     - R270, pins west
+     - x 1495.40; y 1097.96 and 20
+     - Across the middle channel from bank1 and bank5, so that four of the
+       seven banks meet the crossbar where the channel crosses the band
+   * - bank3
+     - R90, pins east
+     - x 2124.10, y 1097.96
+     - Pins into the east channel, which reaches the AXI4-Lite pins
+   * - Line directory
+     - R0, pins south
+     - x 1505.40, y 896.62
+     - Top of the band east of the middle channel, beside the allocator
+   * - Link table
+     - MX, pins north
+     - x 2444.64, y 589.54
+     - On the scanout buffers, its pins into the band's east end, where
+       the allocator reaches both tables
+   * - Capture buffers 0 and 1
+     - MX and R0, pins north and south
+     - x 140 and 566.64; y 814.48 and 896.62
+     - West half of the band, one at the bottom and one at the top, clear
+       of the west channel's mouth
+   * - Scanout buffers 0 and 1
+     - MX and R0, pins facing
+     - x 2175.79; y 20 and 359.77
+     - South-east corner, across the timing-generator channel, which opens
+       east onto the scanout pins
+
+The channels are 110 um wide. A turned macro takes its supply only from the
+TopMetal1 straps, through the short VDD! pins in a band 38.8 um deep along its
+pin edge, so a VDD strap must cross that band. With VDD straps every
+151.2 um, two banks that face each other stand either about 110 um or about
+260 um apart. The floorplan sets the strap grid from bank0's band and moves
+each other bank east until a strap lies within 12 um of its band's middle.
+Cells keep 10 um from a macro's pin edge and 4 um from its other edges.
+
+.. list-table:: Pins of the two-slice block
+   :header-rows: 1
+
+   * - Ports
+     - Edge and place
+     - Layers
+   * - ``cap_*``, ``dsc_*``, ``scan_*``, ``test_mode``
+     - West, across the band (y 835 to 1069), every fourth track
+     - Metal3
+   * - ``s_axi_*``, ``irq``, ``clk_axi``, ``rst_axi_n``
+     - North, over the east channel (x 2751 to 2861), 0.96 um apart
+     - Metal2 and Metal4
+   * - ``so_data[0]`` to ``so_data[17]``, ``so_de``, ``so_hsync``,
+       ``so_vsync``
+     - East, south to north from y 274.68 um, 2.52 um apart, at the
+       timing-generator channel's mouth, in the second ECO's order
+     - Metal3
+   * - ``clk_panel``, ``rst_panel_n``
+     - East, just south of the scanout bus
+     - Metal3
+   * - ``clk_core``, ``rst_core_n``
+     - South, in the middle channel (x 1440.48), so that the core tree's
+       root lands in the middle of the band
+     - Metal4 and Metal2
+
+Two arrangements of turned banks were compared at placement and global
+routing, each at 64% (run record, Two-slice derivative). In the first, the
+banks face each other in pairs (bank0 with bank1, bank2 with bank3, bank4
+with bank5, and bank6 alone) across two channels in each row, at 1.46:1. In
+the second, chosen here, four banks share the middle channel. It left fewer
+gcell edges over capacity (4,610 against 5,110) and the worst setup path at
+-0.31 ns against -1.18 ns, because the crossbar meets four banks in one
+place.
+
+Note that 64% and a ratio near 3:2 fit together geometrically, but neither
+arrangement routes cleanly at 64%. Each bank sends about 150 wires along its
+channel to the band, and the band is also where the capture buffers and the
+directory must stand, because no row has room for them. The first full pass
+therefore routes with global-routing overflow and leaves router violations in
+the band and at the channels' mouths (run record). Utilization takes
+precedence over the ratio and over routing margin, so the outline stays at
+64%, and the closing work must make this outline route.
 
 Test
 ----

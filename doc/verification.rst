@@ -49,7 +49,9 @@ RTL and the four bench files, in that order::
      tb/psr_model_pkg.sv tb/psr_axi_if.sv tb/psr_tb_pkg.sv tb/psr_engine_tb.sv
    build/tb/obj/Vpsr_engine_tb +test=workload +period_ns=10.526
 
-Add ``+verilator+error+limit+20`` to see more than the first mismatch.
+Add ``+verilator+error+limit+20`` to see more than the first mismatch, and
+``-DPSR_SLICES=2`` to build the two-slice design. The bench reads the slice
+count from ``CONFIG`` and scales every figure that depends on it.
 
 Clocks and stimulus
 -------------------
@@ -312,26 +314,84 @@ Link table order
 ----------------
 
 The latency run ends with a directed case for the link table's rotation.
-Lines 0 to 7 are rewritten with scanout disabled. Even lines toggle in one
-slice and are flat in the others (slice 0 in line 0, slice 1 in line 2, and so
-on), so only that slice has an overflow chain. Odd lines toggle in all four
-slices with the same pattern. Scanout then shows the frame twice with nothing
+Lines 0 to ``2 SLICES - 1`` are rewritten with scanout disabled. Even lines
+toggle in one slice and are flat in the others (slice 0 in line 0, slice 1 in
+line 2, and so on), so only that slice has an overflow chain. Odd lines toggle
+in every slice with the same pattern. Scanout then shows the frame twice with nothing
 else running, and the monitor checks every line at the ports.
 
 The order itself shows at no port, so the probe test checks it. An even line
 leaves the last link grant at its slice's scanout decoder. At the start of the
 odd line after it, every scanout decoder asks for its first link entry in the
 same cycle. The probes read the line's directory entry at the directory SRAM
-and follow each decoder's chain through the link reads. The first four link
-reads of the line must come in the order of the rotation from the port
-granted last: slices 1, 2, 3, 0 after line 0, then 2, 3, 0, 1, then 3, 0, 1,
-2, and 0, 1, 2, 3 after line 6. Later lines are checked the same way whenever
-the last grant is known. At least eight line starts must be checked, and at
-least six of them must serve a slice other than slice 0 first, which a fixed
-order never does. The RTL gives ten checked starts, six of them rotated.
+and follow each decoder's chain through the link reads. The first link
+reads of the line, one a slice, must come in the order of the rotation from
+the port granted last: at four slices 1, 2, 3, 0 after line 0, then 2, 3, 0,
+1, then 3, 0, 1, 2, and 0, 1, 2, 3 after line 6. Later lines are checked the
+same way whenever the last grant is known. At least ``2 SLICES`` line starts
+must be checked, and at least ``2 SLICES - 2`` of them must serve a slice
+other than slice 0 first, which a fixed order never does. The RTL gives ten
+checked starts, six of them rotated, at four slices, and four, two of them
+rotated, at two.
+
+At two slices the first overflow segments of both slices often share one
+word of the link table, so the reads alone cannot tell the order. The link
+table's arbiter is therefore also judged grant by grant, as the bank
+arbiters are (Probe test).
 
 Findings about the floorplan, the cell area, the ECO budget and the IR drop
 are covered by placement and sign-off runs, not by the testbench.
+
+Two-slice build
+---------------
+
+The two-slice design is built from the same RTL with the define
+``PSR_SLICES=2`` (sign-off configuration ``signoff/psr_engine_s2.toml``). The
+bench, the reference model and the probe test are the same files at both
+slice counts. The table gives the results of the RTL with the stale-fill rule
+of the specification (Scanout).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Four slices
+     - Two slices
+   * - Sign-off bench, all eleven runs
+     - pass (``rtl_bench4``)
+     - pass (``rtl_bench2``)
+   * - ``merge_line_cycles``, ``scanout_latency_cycles``
+     - 623, 8
+     - 1,216, 8
+   * - Coverage, lines and branches
+     - 99.2%, 98.2% (``rtl_cov4``)
+     - 98.4%, 97.2% (``rtl_cov2``)
+   * - Mutants, over all modules and in control logic
+     - 26 of 30, 18 of 20 (``rtl_mut4``)
+     - 25 of 30, 18 of 20 (``rtl_mut2``), one under the bar (Known
+       weaknesses)
+   * - Probe test, ``regs``, ``latency``, ``dsc``, ``fill``
+     - ``PROBES PASS``
+     - ``PROBES PASS``
+
+The run folders are under ``build/signoff/``. Before the widths were derived
+from the slice count, only ``regs`` passed at two slices. The first failures
+were a black pixel at column 144 of line 7 in ``workload`` (400 columns
+counted in 8 bits) and ``FREE_COUNT`` reading 1,416 where the model gives 911
+in ``latency``. With the widths fixed and fills still running to their end,
+``latency`` and ``resets`` failed on line 0 shown black after a frame start
+at a source vertical sync and after a panel reset across the line
+handshake.
+
+The resets run sweeps the panel reset across the handshake at offsets scaled
+by the fill time, and the latency and psr runs restart the frame at a source
+vertical sync. In these runs the fill of line 0 after each panel reset or
+withdrawn request was timed once in simulation against the start of the
+line's display, at the shortest line of 808 panel cycles. At two slices 25
+fills were stopped, and over 39 such frame starts the fill of line 0 ended
+at least 1,059 core cycles before the line was shown. At four slices 22 fills
+were stopped and the least margin over 38 frame starts was 1,655 core
+cycles.
 
 Probe test
 ----------
@@ -346,9 +406,9 @@ simulator. Run it with::
 It runs ``regs``, ``latency``, ``dsc`` and ``fill`` (``PROBE_RUNS`` in the
 Makefile) in a few seconds, prints the probe summary of each run and ends
 with ``PROBES PASS`` or ``PROBES FAIL``. The logs are written to
-``build/probes/rtl/``. A run passes when the simulator exits with 0, the
-bench's last word is ``BENCH PASS``, no ``MISMATCH`` line is printed and all
-five probe summaries are present. A bench built without the probes prints no
+``build/psr_engine/probes/rtl/``. A run passes when the simulator exits with
+0, the bench's last word is ``BENCH PASS``, no ``MISMATCH`` line is printed
+and all six probe summaries are present. A bench built without the probes prints no
 summary, so its runs fail.
 
 .. list-table::
@@ -368,7 +428,7 @@ summary, so its runs fail.
 
 The probes are bound by module name, which reaches each copy wherever it
 stands: the clock gate cell ``sg13g2_slgcp_1``, the SRAM macros,
-``slice_fetch`` and ``bank_port``. A gate probe judges a slice's gate only
+``slice_fetch``, ``bank_port`` and ``seg_link``. A gate probe judges a slice's gate only
 where its instance path ends in ``u_slice.u_gate``; every other clock gate
 is counted and reported apart. A probe takes its slice or bank from the number after
 ``g_slice`` or ``g_bank`` in its hierarchical name. The bench calls the probe
@@ -389,12 +449,14 @@ the end of each run.
        (specification, Pixels, lines and slices). No slice may take a clock
        edge in the 256 cycles after each reset and after each batch of
        rectangles merged with scanout disabled (an idle window). In the
-       latency run the window from 1,000 cycles after each line start to
-       1,000 cycles after the next one must hold one unbroken stretch of
-       gated clock for the line fill, 600 to 1,000 cycles long, and no other
-       edge (a busy window). The dsc run checks one line merged alone in the
-       same way over 3,000 cycles. A slice passes one component a cycle, so
-       its 3 x 200 components need at least 600 cycles.
+       latency run the window from ``5 W`` cycles after each line start to
+       ``5 W`` cycles after the next one must hold one unbroken stretch of
+       gated clock for the line fill, ``3 W`` to ``5 W`` cycles long, and no
+       other edge (a busy window). ``W`` is the slice width, so this is 600
+       to 1,000 cycles from 1,000 cycles on at four slices and 1,200 to
+       2,000 from 2,000 at two. The dsc run checks one line merged alone in
+       the same way over 3,000 cycles. A slice passes one component a cycle,
+       so its ``3 W`` components need at least ``3 W`` cycles.
    * - Bank reads
      - ``RM_IHPSG13_1P_2048x64_c2_bm_bist``, the seven banks, with the link
        table and directory probes
@@ -414,17 +476,31 @@ the end of each run.
    * - Bank arbiter order
      - ``bank_port``, the seven banks
      - The rotation of each bank (interface specification, Where requests
-       meet). The twelve ports of a bank are numbered three a slice, merge
-       decoder, encoder and scanout decoder, from slice 0. A bank grants the
-       first requesting port after the one granted last, wrapping from port
-       11 to port 0, and starts at port 0 after reset; a cycle without
-       requests keeps the position (in the RTL, ``mask_q`` holds the ports
-       above the last grant). At each falling core edge from the end of the
-       first core reset, every grant must be the rotation's choice, and no
-       request may let 12 grants pass. A grant is contested when several
+       meet). The ``3 SLICES`` ports of a bank (twelve at four slices, six
+       at two) are numbered three a slice, merge decoder, encoder and
+       scanout decoder, from slice 0. A bank grants the first requesting port
+       after the one granted last, wrapping from the last port to port 0, and
+       starts at port 0 after reset; a cycle without requests keeps the
+       position (in the RTL, ``mask_q`` holds the ports above the last
+       grant). At each falling core edge from the end of the first core
+       reset, every grant must be the rotation's choice, and no request may
+       let ``3 SLICES`` grants pass. A grant is contested when several
        ports request. A bank with at least 16 contested grants in a run must
        have served some pair of ports in both orders, which a fixed order
        never does.
+   * - Link table arbiter order
+     - ``seg_link``
+     - The same rules as a bank arbiter, over the link table's three ports a
+       slice (merge decoder, scanout decoder, encoder). A cycle in which the
+       allocator takes the table counts as one without requests. No reach is
+       required, and the figures are printed with the link table summary.
+   * - Scanout buffer writes
+     - ``scanout_ctrl``
+     - A fill writes each bit of the scanout buffer with one value
+       (specification, Scanout). From each line start, every write to bits
+       already written in the same fill must repeat their values. Each
+       slice's first component is written alone and again in its packed
+       word, so the latency and fill runs must see such repeated bits.
    * - Fetch invariant
      - ``slice_fetch``, two in each slice
      - ``held`` plus ``take_data`` never exceeds ``DEPTH`` (3 in the merge
@@ -432,43 +508,63 @@ the end of each run.
        check is an immediate assertion on the gated clock from the end of the
        first core reset.
 
-A probe that finds nothing to judge fails its run. Every run must find four
-slice gates, one in each slice (the other gates are counted in the summary),
-seven banks, the link table, the directory, eight fetches and seven bank
-arbiters, and must reach at least what the table below gives. A run missing
-from the table fails, because nothing states what it should reach.
+A probe that finds nothing to judge fails its run. Every run must find one
+slice gate and two fetches in each slice (the other gates are counted in the
+summary), seven banks, the link table, the directory, seven bank arbiters and
+the link table's arbiter, and must reach at least what the table below gives.
+A run missing from the table fails, because nothing states what it should
+reach.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Must reach
-     - The RTL gives
+     - The RTL gives at four slices
+     - The RTL gives at two slices
    * - ``regs``
      - 1 idle window
      - 1 idle window, no bank read
+     - the same
    * - ``latency``
-     - 1 idle and 39 busy windows, 1 bank read, 8 link table line starts,
-       16 contested grants in each bank
-     - 3 idle and 39 busy windows, 12,225 bank reads, 10 line starts of
-       which 6 rotated, fills of 602 to 637 cycles, 546 contested grants
-       (52 to 133 a bank) with 43 port pairs served both ways
+     - 1 idle and 39 busy windows, 1 bank read, ``2 SLICES`` link table
+       line starts, 16 contested grants in each bank
+     - 3 idle and 39 busy windows, 11,683 bank reads, 10 line starts of
+       which 6 rotated, fills of 602 to 637 cycles, 537 contested grants
+       (52 to 126 a bank) with 43 port pairs served both ways
+     - 3 idle and 39 busy windows, 10,432 bank reads, 4 line starts of
+       which 2 rotated, fills of 1,201 to 1,234 cycles, 191 contested
+       grants (20 to 35 a bank) with 11 port pairs served both ways
    * - ``dsc``
-     - 1 idle and 1 busy window, 1 bank read, 16 contested grants in each
-       bank
+     - 1 idle and 1 busy window, 1 bank read, and at four slices 16
+       contested grants in each bank
      - 6 idle and 1 busy window, 1,938 bank reads, a merge of 615 to 621
        cycles, 317 contested grants (25 to 64 a bank) with 68 port pairs
        served both ways
+     - 6 idle and 1 busy window, 1,806 bank reads, 134 contested grants
+       (7 to 25 a bank) with 13 port pairs served both ways
    * - ``fill``
      - 1 idle window, 1 bank read, 16 contested grants in each bank
-     - 2 idle windows, 26,609 bank reads, 1,804 contested grants (149 to 379
-       a bank) with 128 port pairs served both ways
+     - 2 idle windows, 26,453 bank reads, 1,795 contested grants (148 to
+       379 a bank) with 128 port pairs served both ways
+     - 2 idle windows, 26,496 bank reads, 797 contested grants (64 to 164
+       a bank) with 38 port pairs served both ways
+
+At two slices half as many ports compete for a bank, and in the dsc run bank
+2 makes only 7 contested grants, so that run requires no arbiter reach at two
+slices. The latency and fill runs reach 16 in every bank at both slice
+counts.
+
+To run the probe test at two slices, name the block, whose RTL defines the
+simulator then takes::
+
+   make probes BLOCK=psr_engine_s2
 
 ``make probes-bad`` shows that each check fails. It writes faulty copies of
-the RTL to ``build/probes/FAULT/rtl``, never into ``rtl/``, and runs the
+the RTL to ``build/psr_engine/probes/FAULT/rtl``, never into ``rtl/``, and runs the
 probe test on each. Every copy must fail its run with the messages below.
 The target takes a few seconds. The bench without the probes passes every run
-on the first five copies.
+on the first five copies and on ``first_green``.
 
 .. list-table::
    :header-rows: 1
@@ -515,6 +611,20 @@ on the first five copies.
      - the cell in ``clock_gate`` replaced by a latch and an AND
      - regs
      - ``0 slice clock gates found for 4 slices``
+   * - ``first_green``
+     - slice 0's packer takes the green component of its first pixel as a
+       first component as well, so green is written into red's bits and
+       red is written over it later (mutant 18 of the two-slice run)
+     - latency
+     - ``written again in one fill with other values``
+
+Built at two slices, every copy fails the same run. ``fixed_order`` fails
+there through the link table arbiter check (``link table granted port 1
+(slice 0 scanout decoder) where the rotation after port 1 serves port 4``),
+because the read order alone cannot tell the two slices apart, and
+``gate_open`` through a busy window of 2,305 cycles where 1,200 to 2,000 are
+allowed. At four slices ``fixed_order`` now also fails the link table arbiter
+check, ahead of the order check.
 
 Readings of the specification
 -----------------------------
@@ -568,57 +678,78 @@ Known weaknesses
 ----------------
 
 The sign-off mutant run draws 30 changes over all modules and 20 more in
-control logic, and its bench sees only the ports. On the gated RTL of
-release 2.0 it catches 26 of 30 and 18 of 20, where its bars are 26 and 14
-(run ``rel20``). Six changes survive. Three of them turn an arbiter's
-rotation into a fixed order, which no port shows, and the probe test catches
-each; two are equivalent in practice and one is equivalent.
+control logic, and its bench sees only the ports. The bars are 26 and 14.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mutant
+   * - Run
+     - All modules
+     - Control logic
+     - Survivors
+   * - Four slices (``rtl_mut4``)
+     - 26 of 30
+     - 18 of 20
+     - 5, 16, 22, 30, 103, 107
+   * - Two slices (``rtl_mut2``)
+     - 25 of 30, one under the bar
+     - 18 of 20
+     - 2, 6, 13, 18, 20, 100, 103
+
+At four slices the six survivors are those of release 2.0 under new numbers.
+Three of them turn an arbiter's rotation into a fixed order, which no port
+shows, and the probe test catches each. Two are equivalent in practice and
+one is equivalent. The two-slice draw has the same six kinds and one more,
+mutant 18, which writes a wrong value into the scanout buffer that the same
+fill overwrites before the line is shown. No port sees it, so the two-slice
+run misses the bar over all modules by one. The scanout buffer probe
+catches it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant (four, two slices)
      - Change
-     - Sign-off mutant run
      - ``make probes``
-   * - 4
+   * - 5, 2
      - Bit 2 of ``held + take_data`` in ``slice_fetch`` stuck at 0 (merge
        decoder of slice 0)
-     - Survives, and is equivalent
      - Nothing to catch. The fetch starts a row with one read and
        ``DEPTH - 1`` credits, and a row starts only when no read is in
        flight, so ``held`` plus the reads in flight plus the credits equal
        ``DEPTH`` (3) and the sum never reaches 4. The fetch invariant check
-       asserts this in every run of the probe test (fault
-       ``extra_credit`` shows that it can fail).
-   * - 16
+       asserts this in every run (fault ``extra_credit`` shows that it can
+       fail).
+   * - 16, 13
      - The reset of capture buffer 0's return tag pipeline (``tag_q2``)
        lost
-     - Survives
      - Nothing to catch at a port: ``tag_q2`` takes ``tag_q1``, which the
        reset clears, on every edge, so it is clear one cycle into the reset
        and no read returns before the reset ends.
-   * - 22
-     - The clock of bank5's mask gate stuck at 0, so that arbiter's
-       rotation stops
-     - Survives
-     - Caught in the dsc run by the bank arbiter check (fault
-       ``mask_clock_off``, which stops every bank's mask).
-   * - 30
+   * - 22, 20
+     - The clock of bank5's mask gate stuck at 0, so that arbiter's rotation
+       stops
+     - Caught by the bank arbiter check, in the dsc run at four slices and
+       in the latency run at two (fault ``mask_clock_off``).
+   * - 30, 6
      - ``~rst`` stuck at 1 in the scanout decoder's start (slice 0)
-     - Survives
      - Nothing to catch: scanout control, under the same reset, offers no
        start while the reset is high.
-   * - 101
+   * - none, 18
+     - ``comp[0]`` stuck at 0 in ``comp == 2'd0`` of ``is_first`` in slice
+       0's packer, so the green component of the first pixel is also
+       written alone, into red's bits, before the packed word writes red
+     - Caught in the latency run by the scanout buffer check (fault
+       ``first_green``).
+   * - 103, 100
      - ``hit != '0`` inverted for ``mask_q`` in ``seg_link``, which turns the
        link table's rotation into a fixed order
-     - Survives
-     - Caught in the latency run by the link table order check, at the start
-       of line 1 (fault ``fixed_order``).
-   * - 105
+     - Caught in the latency run by the link table arbiter check at both
+       slice counts, and at four slices also by the link table order check
+       (fault ``fixed_order``).
+   * - 107, 103
      - ``hit != '0`` stuck at 0 in the enable of bank0's mask gate, so that
        arbiter serves in a fixed order
-     - Survives
      - Caught in the latency run by the bank arbiter check (fault
        ``mask_enable_off``, in every bank).
 
