@@ -9,3 +9,8 @@ lappend clock_tree_options -max_skew 0.3
 # a few picoseconds for the tree's estimate against extraction. Aimed at 0.20 ns, the tree
 # met the limit on nominal wires (0.192 ns) and missed it by 16 ps on the slow corner's.
 lappend clock_tree_options -max_slew 0.17
+
+# Keep the extraction of a layout with router shorts where the block's settings ask for it
+if {$extract_with_faults} {
+  set extraction_options -allow_connection_faults
+}
