@@ -42,6 +42,51 @@ scanout outputs are the base's, which the sign-off command's frozen-item check
 compares. Both have the same die, 3,160 x 1,977 um, with the core inset by
 about 20 um on each side.
 
+Four slices or two
+------------------
+
+The same RTL is built at four slices (``psr_engine``, the two layouts above)
+and at two slices (``psr_engine_s2``, the define ``PSR_SLICES=2``). Both have
+the module name ``psr_engine``, the same ports, clocks, resets, modes, SRAMs
+and registers, and ``CONFIG`` reads the slice count, so a chip takes one of
+the two and never both. The two-slice block merges a line in about 1,220 core
+cycles instead of 630, which a full-screen update of the 1056 x 525 panel
+timing still fits within two fifths of a frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Four slices (both layouts)
+     - Two slices
+   * - Die
+     - 3,160 x 1,977 um
+     - 2,880.96 x 1,901.34 um
+   * - Views
+     - ``build/psr_engine/views/base/``, ``.../eco/``
+     - ``build/psr_engine_s2/views/s2/``
+   * - Capture and descriptor budget
+     - 5.8 ns (base), 6.85 ns (ECO layout)
+     - 6.85 ns
+   * - Scanout bus
+     - south (base), east (ECO layout)
+     - east, ``so_data[0]`` to ``so_vsync`` from y = 274.68 um, 2.52 um
+       apart, with ``clk_panel`` and ``rst_panel_n`` just south of it
+   * - AXI4-Lite pins
+     - north, x = 2,422 to 2,508 um
+     - north, x = 2,751 to 2,861 um
+   * - ``clk_core``, ``rst_core_n``
+     - south, x = 1,607.04 um
+     - south, x = 1,440.48 um
+   * - Sign-off
+     - passed
+     - not yet: the two-slice layout is a first full pass, and its views
+       are not for a top level
+
+The two-slice pins, grid and feed points are given by its own LEF and its
+sign-off configuration's power sources (``make BLOCK=psr_engine_s2
+power-sources``); the sections below describe the four-slice layouts.
+
 Pins
 ----
 

@@ -62,6 +62,9 @@ source flow/clock_gates.tcl
 # Settings of the block
 source $::env(BLOCK_DIR)/setup.tcl
 
+# Extract only a layout without opens or shorts, unless the block's settings ask otherwise
+set extraction_options {}
+
 # Let the tool add options of its own
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)

@@ -3,4 +3,4 @@
 source $::env(BLOCK_DIR)/clocks.tcl
 
 # Extract only a layout without opens or shorts
-set extraction_options {}
+set extract_with_faults 0
