@@ -1,6 +1,6 @@
 # PSR frame engine at two slices, sign-off configuration
 
-include = ["signoff/psr_engine_s2.limits.toml"]
+include = ["signoff/psr_engine_s2.limits.toml", "signoff/psr_engine_s2_power.toml"]
 design = "design_s2.json"
 
 # clk_axi is clk_core divided by two outside the block, with aligned edges
