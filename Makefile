@@ -404,8 +404,8 @@ groute:
 picture:
 	STAGE=$(STAGE) PICTURE_UM_PER_PIXEL=3 $(VIEWER_RUN) -log $(BUILD_DIR)/picture_$(STAGE).log flow/picture.tcl > /dev/null
 
-# Small layout picture for the README, made from the final layout
-runs/psr_engine_layout.png: $(BUILD_DIR)/final.def flow/picture.tcl
+# Small layout picture of each block for the README, made from its final layout
+runs/$(BLOCK)_layout.png: $(BUILD_DIR)/final.def flow/picture.tcl
 	PICTURE=$@ PICTURE_UM_PER_PIXEL=5 $(VIEWER_RUN) -log $(BUILD_DIR)/readme_picture.log flow/picture.tcl > /dev/null
 
 # Map of the spare clusters and decaps of the final layout

@@ -509,4 +509,16 @@ the floorplan trials and the first full pass, are in the last table.
      - The placement beside the directory's west end and bank2's corner is
        thinned to 30% instead of 40%.
      - Route stage (stops on any overflow)
+   * - At 64% the two-slice macros take four fifths of the core. Each turned
+       bank sends about 150 wires along its channel to the band, and the
+       capture buffers and the directory must stand in the band because no
+       row has room for them, so both trial arrangements left thousands of
+       gcell edges over capacity at global routing, and at 56% the middle
+       channel alone still did.
+     - high
+     - None in this part: utilization takes precedence, and the first full
+       pass routes on with the overflow to measure the rest of the flow. The
+       closing work must make the 64% outline route.
+     - Floorplan trials and first full pass in the run record; pending
+       items of the two-slice sign-off
 

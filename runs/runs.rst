@@ -441,6 +441,48 @@ gcell edges over the adjusted capacity after global routing.
      - 1.154
      - 62.1 %
 
+   * - Two-slice trial A, bank pairs at 64% (clock tree, global route, Metal2 35%, Metal3 25%)
+     - engine at two slices, 182 gates
+     - global route
+     - -1.18
+     - .
+     - -0.25
+     - 5,110
+     - .
+     - 0.692
+     - 65.6 %
+   * - Two-slice trial B, middle channel at 64% (chosen), same settings
+     - engine at two slices, 182 gates
+     - global route
+     - -0.31
+     - .
+     - -0.09
+     - 4,610
+     - .
+     - 0.689
+     - 65.0 %
+   * - Four-slice build21, corrected RTL, directory corner thinned to 30% (both ECOs, own checks)
+     - engine, stopping scanout fill, 290 gates
+     - GDS, ECOs
+     - +0.421
+     - 0
+     - +0.139
+     - 0
+     - 0
+     - 1.171
+     - 63.0 %
+   * - Sign-off full21 and eco21, make signoff-both with --record (both SIGNOFF PASS)
+     - engine, stopping scanout fill, 290 gates
+     - sign-off
+     - +0.417
+     - 0
+     - +0.129
+     - 0
+     - 0
+     - 1.171
+     - 63.0 %
+S2_ROWS
+
 For the arrangements, WNS is the worst core setup after the clock tree on
 estimated wires; the other clock groups of each are in the record. The worst
 setup and hold path of every clock group on the final base, with its largest
