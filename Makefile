@@ -67,7 +67,7 @@ final: $(BUILD_DIR)/final.gds
 $(BUILD_DIR):
 	mkdir -p $@
 
-$(BUILD_DIR)/synth.v: $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(BLOCK_DIR)/block.mk | $(BUILD_DIR)
+$(BUILD_DIR)/synth.v: $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) tools/synth_setup.tcl $(BLOCK_DIR)/block.mk | $(BUILD_DIR)
 	$(SYNTH_RUN) > $(BUILD_DIR)/synth.log 2>&1 || (tail -20 $(BUILD_DIR)/synth.log; exit 1)
 	@grep -E "FLOW-040|PROOF-001" $(BUILD_DIR)/synth.log || true
 

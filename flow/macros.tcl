@@ -17,6 +17,17 @@ proc macro_size {master} {
   list [expr {double([$cell getWidth]) / $dbu}] [expr {double([$cell getHeight]) / $dbu}]
 }
 
+# Masters of the macros and their sizes as drawn
+set bank RM_IHPSG13_1P_2048x64_c2_bm_bist
+set directory RM_IHPSG13_1P_512x64_c2_bm_bist
+set link_table RM_IHPSG13_1P_1024x32_c2_bm_bist
+set capture_buffer RM_IHPSG13_1P_512x32_c2_bm_bist
+set scanout_buffer RM_IHPSG13_2P_512x32_c2_bm_bist
+lassign [macro_size $directory] directory_width directory_height
+lassign [macro_size $link_table] link_width link_height
+lassign [macro_size $capture_buffer] capture_width capture_height
+lassign [macro_size $scanout_buffer] scanout_width scanout_height
+
 proc place_all {master slots} {
   set names [macros_of $master]
   if {[llength $names] != [llength $slots]} {

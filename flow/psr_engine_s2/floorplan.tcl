@@ -2,17 +2,8 @@
 
 source flow/macros.tcl
 
-set bank RM_IHPSG13_1P_2048x64_c2_bm_bist
-set directory RM_IHPSG13_1P_512x64_c2_bm_bist
-set link_table RM_IHPSG13_1P_1024x32_c2_bm_bist
-set capture_buffer RM_IHPSG13_1P_512x32_c2_bm_bist
-set scanout_buffer RM_IHPSG13_2P_512x32_c2_bm_bist
 # Banks stand turned, so their width is the macro's height
 lassign [macro_size $bank] bank_height bank_width
-lassign [macro_size $directory] directory_width directory_height
-lassign [macro_size $link_table] link_width link_height
-lassign [macro_size $capture_buffer] capture_width capture_height
-lassign [macro_size $scanout_buffer] scanout_width scanout_height
 
 # Core grid: sites of 0.48 um, rows of 3.78 um, about 20 um inside the die
 set site_width 0.48
