@@ -481,7 +481,26 @@ gcell edges over the adjusted capacity after global routing.
      - 0
      - 1.171
      - 63.0 %
-S2_ROWS
+   * - Two-slice first full pass s2pass1 (middle channel, 64%, routed with overflow)
+     - engine at two slices, 182 gates
+     - GDS
+     - -0.463
+     - .
+     - +0.106
+     - about 4,600
+     - 242
+     - 0.716
+     - 64.9 %
+   * - Sign-off s2sign1 of the first full pass (SIGNOFF FAIL: drc, lvs, clocks, electrical; open: mutants, routing, slack, record)
+     - engine at two slices, 182 gates
+     - sign-off
+     - -0.808
+     - .
+     - +0.073
+     - .
+     - 5 DRC, 26 LVS shorts
+     - 0.716
+     - 64.9 %
 
 For the arrangements, WNS is the worst core setup after the clock tree on
 estimated wires; the other clock groups of each are in the record. The worst

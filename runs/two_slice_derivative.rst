@@ -365,4 +365,63 @@ decoders, whose nets the router took over the capture buffer.
 .. image:: psr_engine_s2_layout.png
    :alt: First full pass of the two-slice block
 
-S2_SIGNOFF
+Sign-off of the first full pass
+```````````````````````````````
+
+``make BLOCK=psr_engine_s2 full-signoff`` (run ``s2sign1``, 6 threads) judged
+the first full pass against the derivative's locked targets in both modes at
+the slow, typical and fast corners. It ended ``SIGNOFF FAIL``: drc, lvs,
+clocks and electrical failed and mutants, routing, slack and record were open.
+All eight misses now stand in ``signoff/pending``, so that the command ends
+``SIGNOFF OPEN`` on this layout.
+
+.. list-table:: Items of ``s2sign1`` by class
+   :header-rows: 1
+
+   * - Class
+     - Checks
+     - Result
+   * - Function
+     - design, bench, gatesim, coverage, rtl, equiv, crossings
+     - pass: 11 bench runs on the RTL and on both netlists, coverage 98.4%
+       and 97.2%
+   * - Mutants
+     - mutants
+     - 25 of 30 caught (bar 26), 18 of 20 in control logic
+   * - Timing
+     - corners, parasitics, sdc, constrained, exceptions
+     - pass
+   * - Slack
+     - slack
+     - setup -0.808 ns at the slow corner in the merge decoder's fetch of
+       slice 0, 28 of 12,655 endpoints; hold +0.073 ns
+   * - Clocks
+     - clocks
+     - one spare flip-flop on a port path 0.56 ns from the mean arrival
+       (limit 0.5); two clock pins at 185 ps at the typical corner (limit
+       150)
+   * - Electrical
+     - electrical
+     - 180 pins over the 1.263 ns data slew at the slow corner; capture
+       buffer 1's read data at up to 276 fF (limit 64)
+   * - Layout
+     - placement, macros, grid, antenna
+     - pass
+   * - Routing, DRC, LVS
+     - routing, drc, lvs
+     - the router's check: 259 Metal5 shorts by rule between 231 pairs of
+       nets and 4 spacing faults; the kit's deck: five spacing faults (M2.b,
+       M5.b); LVS: 26 shorts
+   * - Power and IR drop (estimates)
+     - power, ir
+     - 17.6 mW (goal at most 25.0 mW) on the workload of 7,760,431 ns; IR drop 0.48% (VDD) and
+       0.64% (VSS)
+   * - Project
+     - lock, rebuilt, goals, record
+     - lock, rebuilt and goals pass (power 17.6 mW, merge 1,216 x 2 = 2,432, latency 8, slices 2); no record yet
+
+The misses all come from the crowded band: the router's shorts and detours
+there give the data slew, the capture buffer's load, the clock slew and the
+setup path, whose wires cross the band twice. The function, the equivalence,
+the crossings, the grid and the power pass on this layout.
+

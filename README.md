@@ -10,10 +10,43 @@ slices per line, with its registers clocked through about 290 clock gates.
 Two layouts are delivered: the base layout, and the layout after the two
 ECOs of the specification (capture and descriptor budget raised to 6.85 ns;
 scanout bus moved to the east edge). The integration notes say which to take.
+A second level, `psr_engine_s2`, is the same block at two slices for a
+lower-cost timing controller; it has reached its RTL freeze and a first full
+pass, and is not signed off yet.
 
-| Base layout | After both ECOs |
-|---|---|
-| ![Layout of psr_engine](runs/psr_engine_layout.png) | ![Layout of psr_engine after both ECOs](runs/psr_engine_eco_layout.png) |
+| Base layout | After both ECOs | Two slices, first full pass |
+|---|---|---|
+| ![Layout of psr_engine](runs/psr_engine_layout.png) | ![Layout of psr_engine after both ECOs](runs/psr_engine_eco_layout.png) | ![First full pass of psr_engine_s2](runs/psr_engine_s2_layout.png) |
+
+## Main after release 2.0
+
+Main holds release 2.0's four-slice block, rebuilt from corrected RTL, and
+the two-slice derivative `psr_engine_s2` at its RTL freeze. The latest
+release is still 2.0 (commit `ff015ed`); the next, 2.1, will add the signed-off
+derivative.
+
+- Two slices work. Every width that counts pixels or words of a slice row
+  follows from `SLICES`, and a scanout fill whose request a panel reset drops,
+  or a frame start withdraws, stops at once, at every slice count
+  (specification, Clocks, resets and modes, and Scanout). The locked bench
+  passes every run at two and at four slices.
+- The four-slice netlist changed with the stopping fill (52,380 cells against
+  52,112), so both four-slice layouts were closed again from it, with their
+  views and the sign-off record renewed (`build21`, `full21`, `eco21`). The
+  flow now keeps each block's settings, floorplan, pins, clock options, spare
+  regions and routing settings in `flow/psr_engine/` and
+  `flow/psr_engine_s2/`, and the four-slice DEFs equal release 2.0's when the
+  netlist is release 2.0's.
+- The derivative has its own design file (`design_s2.json`, define
+  `PSR_SLICES=2`), sign-off configuration and build folder, and every make
+  target runs on it with `make BLOCK=psr_engine_s2`.
+
+RTL freeze of the derivative: the RTL is frozen as it stands in `rtl/` at commit
+`715a579`, unchanged since.
+Its die at 64% utilization of the chosen floorplan is 2,880.96 x 1,901.34 um
+(5.478 mm2, 1.52:1), measured on the first full pass `s2pass1` (64.5%), and
+its workload run lasts 7,760,431 ns (`workload_ns` of the power check,
+sign-off run `s2sign1`).
 
 ## Release 2.0
 
@@ -72,36 +105,36 @@ commit without it).
 
 ## Targets and results
 
-Figures come from these runs: `build20` is the working build of the release
-commit (`make final eco2 checks paths xcheck probes scan-sim equiv
-equiv-layout eco-checks eco-count eco-scan-sim eco-equiv eco-timing views`),
-whose DEFs equal those of the release run, and `rel20` is the release run,
-with the whole sign-off of the base (`psr_engine`) and of the layout after
-both ECOs (`psr_engine_eco`). The figures of release 1.2 (`full12`, `eco12`,
-`build12`) are beside them in the run record Release 2.0.
+Four slices. Figures come from the working build `build21` of main (`make
+final eco2 paths checks check-cases spares-bad xcheck probes probes-bad
+scan-sim equiv equiv-layout eco-checks eco-count eco-scan-sim eco-equiv
+eco-timing views`) and from its whole sign-off, `full21` for the base and
+`eco21` for the layout after both ECOs (`make signoff-both
+SIGNOFF_RECORD=--record`, 65 minutes). Release 2.0's figures (`build20`,
+`rel20`) are beside them in the run record Two-slice derivative, first part.
 
 | Target | Specification | Base layout | After both ECOs | Source |
 |---|---|---|---|---|
-| Core clock, setup | 95 MHz (10.526 ns), 3% uncertainty, slow corner with 5% OCV | +0.515 ns worst setup slack, both modes, all corners | +0.515 ns | `rel20` |
-| Hold | 50 ps uncertainty, all corners | +0.122 ns worst hold slack | +0.122 ns | `rel20` |
-| Gate enables | timed to each gate's clock pin | +1.673 ns worst (`clk_core`), +7.436 ns (`clk_axi`), +23.866 ns (`clk_panel`), flow timing | the same | `build20`: `make paths` |
-| Core insertion delay, skew | at most 3.0 ns, 0.6 ns | 2.661 ns, 0.456 ns (slow); 1.055 ns, 0.167 ns (fast); both modes; `clk_axi` 2.815 ns | the same tree, the same figures | `build20`: `make checks`, `eco-checks` |
-| Clock-path slew | 0.20 ns in both modes' SDCs | 0.177 ns worst, slow corner, with its capacitance factor | 0.177 ns | `build20`: `make checks`, `eco-checks` |
-| SRAM clock against its read registers | not later | every SRAM earlier | the same | `build20`: `make checks` |
-| Capture and descriptor ports | 5.8 ns; 6.85 ns after the first ECO | met | met at 6.85 ns | `rel20` |
-| Other port budgets | AXI 45%, scanout 40% of their periods | met | met, scanout on the east edge | `rel20` |
-| Power on the sustained workload | at most 38.0 mW, typical corner, whole run | 25.4 mW (estimate) | 25.4 mW (estimate) | `rel20` goals |
-| Utilization | 64% +- 2 of the core less the macros | 62.1% | 62.1% | `build20`: `make checks` |
-| Die | at most 6.25 mm2, about 3:2 | 3,160 x 1,977 um, 6.247 mm2, 1.60:1 | the same outline | `rel20` goals |
-| Cells | about 90,000 (estimate) | 52,099 synthesized (64,585 in 1.2; the gates replace the enable multiplexers), 70,297 placed with spares, tree, repair, decaps and fill aside | | `rel20` synthesized; `build20` placed |
-| Clock gates | registers of eight bits or more that load together | 290 (4 slice gates), 8,842 of 9,476 flip-flops behind a gate | the same | `build20`: `make check-gates` |
-| Spare cells | about 1% of the cell area, within stated distances of the control units | 995 cells, all tied, on ungated leaves and their chains | the same | `build20`: `make checks` |
-| Decaps | row space less room for later cells | 12,044 cells | each of the base's in place | `build20`: `make checks`, `eco-checks` |
-| ECO changes | at most 3,000 instances each; tree, SRAMs, outline, other pins frozen | | first ECO 0 cells, second 21 port buffers | `build20`: `make eco-count`; `rel20` frozen |
-| Merge throughput | merge cycles x slices at most 2,520 | 623 x 4 = 2,492 | the same RTL | bench `workload`, `rel20` |
-| Scanout latency | at most 8 core cycles | 8 | the same RTL | bench `latency`, `rel20` |
-| Static IR drop | 3% per rail | 0.27% worst rail (estimate) | 0.27% (estimate) | `rel20` |
-| DRC, LVS, antennas, routing | clean | clean, the kit's extra rules too | clean, the kit's extra rules too | `rel20`; extra rules `drc_extra20`, `drc_extra_eco20` |
+| Core clock, setup | 95 MHz (10.526 ns), 3% uncertainty, slow corner with 5% OCV | +0.417 ns worst setup slack, both modes, all corners | +0.417 ns | `full21`, `eco21` |
+| Hold | 50 ps uncertainty, all corners | +0.129 ns worst hold slack | +0.129 ns | `full21`, `eco21` |
+| Gate enables | timed to each gate's clock pin | +1.645 ns worst (`clk_core`), +7.265 ns (`clk_axi`), +23.836 ns (`clk_panel`), flow timing | the same | `build21`: `make paths` |
+| Core insertion delay, skew | at most 3.0 ns, 0.6 ns | 2.490 ns, 0.545 ns (slow); 1.009 ns, 0.221 ns (fast); both modes; `clk_axi` 2.504 ns | the same tree, the same figures | `build21`: `make checks`, `eco-checks` |
+| Clock-path slew | 0.20 ns in both modes' SDCs | 0.175 ns worst, slow corner, with its capacitance factor | 0.175 ns | `build21`: `make checks`, `eco-checks` |
+| SRAM clock against its read registers | not later | every SRAM earlier | the same | `build21`: `make checks` |
+| Capture and descriptor ports | 5.8 ns; 6.85 ns after the first ECO | met | met at 6.85 ns | `full21`, `eco21` |
+| Other port budgets | AXI 45%, scanout 40% of their periods | met | met, scanout on the east edge | `full21`, `eco21` |
+| Power on the sustained workload | at most 38.0 mW, typical corner, whole run | 25.34 mW (estimate) | 25.34 mW (estimate) | `full21`, `eco21` goals |
+| Utilization | 64% +- 2 of the core less the macros | 63.0% | 63.0% | `build21`: `make checks` |
+| Die | at most 6.25 mm2, about 3:2 | 3,160 x 1,977 um, 6.247 mm2, 1.60:1 | the same outline | `full21` goals |
+| Cells | about 90,000 (estimate) | 52,380 synthesized, 72,080 placed with spares, tree, repair and diodes, decaps and fill aside | | `build21` synthesized; `full21` placed |
+| Clock gates | registers of eight bits or more that load together | 290 (4 slice gates), 8,842 of 9,478 flip-flops behind a gate | the same | `build21`: `make check-gates` |
+| Spare cells | about 1% of the cell area, within stated distances of the control units | 995 cells, all tied, on ungated leaves and their chains | the same | `build21`: `make checks` |
+| Decaps | row space less room for later cells | 10,655 cells | each of the base's in place | `build21`: `make checks`, `eco-checks` |
+| ECO changes | at most 3,000 instances each; tree, SRAMs, outline, other pins frozen | | first ECO 0 cells, second 21 port buffers | `build21`: `make eco-count`; `eco21` frozen |
+| Merge throughput | merge cycles x slices at most 2,520 | 623 x 4 = 2,492 | the same RTL | bench `workload`, `full21` |
+| Scanout latency | at most 8 core cycles | 8 | the same RTL | bench `latency`, `full21` |
+| Static IR drop | 3% per rail | 0.33% worst rail (estimate) | 0.33% (estimate) | `full21`, `eco21` |
+| DRC, LVS, antennas, routing | clean | clean | clean | `full21`, `eco21` |
 
 The IR-drop and power figures rest on the SRAMs' typical and abstract views
 and are estimates. A bank read limits setup on both layouts: the SRAM's data
@@ -110,10 +143,32 @@ register. The slow and fast corners are timed with the extracted capacitance
 times 1.12 and 0.88, in sign-off as in the flow, its own checks and the
 hand-off models.
 
+Two slices. The derivative's targets are those of the four-slice block after
+both ECOs, with power at most 25.0 mW. Its first full pass `s2pass1` (`make
+BLOCK=psr_engine_s2 final checks`, 8 threads) and its sign-off run `s2sign1`
+give:
+
+| Target | Specification | Two slices, first full pass | Source |
+|---|---|---|---|
+| Core clock, setup | 95 MHz, as for four slices | -0.808 ns worst setup slack (slow corner); -0.463 ns flow timing, in the merge decoder's fetch | `s2sign1`; `s2pass1`: `make paths` |
+| Hold | 50 ps uncertainty, all corners | +0.073 ns | `s2sign1` |
+| Capture and descriptor ports | 6.85 ns in and out from the start | met | `s2sign1` |
+| Core insertion delay, skew, clock-path slew | at most 3.0 ns, 0.6 ns, 0.20 ns | 3.082 ns, 0.913 ns, 0.750 ns (slow): missed | `s2pass1`: `make checks` |
+| Power on the sustained workload | at most 25.0 mW, typical corner, whole run | 17.6 mW (estimate) | `s2sign1` |
+| Utilization | 64% +- 2 | 64.9% | `s2pass1`: `make checks` |
+| Die | about 3:2, at 64% | 2,880.96 x 1,901.34 um, 5.478 mm2, 1.52:1 | `s2pass1` |
+| Cells | at most 70,000 synthesized | 29,442 synthesized, 5,757 flip-flops, 182 clock gates | `synth21`; `s2pass1`: `make check-gates` |
+| Merge throughput | merge cycles x slices at most 2,520 | 1,216 x 2 = 2,432 | bench `workload`, `rtl_bench2` |
+| Scanout latency | at most 8 core cycles | 8 | bench `latency`, `rtl_bench2` |
+| Spare cells | every control register within 230 um of a spare gate | 36 clusters, farthest register 206 um | `s2pass1`: `make checks` |
+| Static IR drop | 3% per rail | 0.64% worst rail (estimate) | `s2sign1` |
+| Routing, DRC, LVS | clean | 242 router violations left; 5 DRC spacing faults and 26 LVS shorts | `s2pass1`, `s2sign1` |
+
 ## Status
 
-Closed: both layouts, as above. The project's own checks pass on each: scan
-shift through all 16 chains, the four-state reset check, utilization,
+Four slices, closed: both layouts, as above, `SIGNOFF PASS` in both modes at
+every corner (`full21`, `eco21`). The project's own checks pass on each:
+scan shift through all 16 chains, the four-state reset check, utilization,
 floorplan and scan targets, insertion delay, skew and clock-path slew in both
 modes at both corners, the SRAM clocks against their read registers, the
 clock gate count, the spare and decap check, and equivalence of each netlist
@@ -121,44 +176,55 @@ with the RTL. Each own check is seen to fail on its bad input (`make
 check-cases`, `spares-bad`, `xcheck-bad`, `scan-sim-bad`, `equiv-bad`,
 `probes-bad`, `eco-count-bad`, `eco-equiv-bad`).
 
-Open, and what limits each:
+Four slices, open:
 
-- Margins of the clock tree: insertion 2.661 ns against 3.0 ns (`clk_axi`
-  2.815 ns) and skew 0.456 ns against 0.6 ns, after the gates added a level
-  of the tree. A change of placement moved the insertion between 2.66 and
-  2.94 ns in the trials (run record Release 2.0).
-- Utilization 62.1%, 0.1 points above the floor. Four groups that load in
-  most cycles keep their multiplexers for it; gating them as well would take
-  the base to about 61.5%.
-- Spare reach: the allocator's free count and scanout control's latency
-  register lie in bank6's channel, 359 and 341 um from the nearest spare
-  gate, beyond the 230 um a spare gate drives alone; a fix there goes
-  through a cluster's buffer (specification, Spare cells). The timing
-  generator's farthest register stands 364 um away, as before.
+- Margins of the clock tree: insertion 2.490 ns against 3.0 ns and skew
+  0.545 ns against 0.6 ns (own check, slow corner).
+- Spare reach: the farthest registers of the allocator (328 um), scanout
+  control (287 um) and timing generator (358 um) lie beyond the 230 um a
+  spare gate drives alone; a fix there goes through a cluster's buffer
+  (specification, Spare cells).
 - Mutants: six sign-off mutants survive (26 of 30 caught, the bar, and 18 of
-  20). Three turn an arbiter's rotation into a fixed order and are caught by
-  the probe test `make probes`, which the sign-off command's mutant run does
-  not use; two are equivalent in practice and one is equivalent
-  (Verification of the PSR frame engine, Known weaknesses). Each new clock
-  gate adds sites (a test enable held open) that no port shows.
-- Estimates: power and IR drop, as above.
-- Clock-path slew is judged by the project's clock check alone: the sign-off
-  command's electrical check reports the data limit.
-- Density rules were not run; the block ships without metal or active fill,
-  which is left to the top level.
-- The first ECO's repair branch (sizing and buffering where a path misses)
-  is not used at 6.85 ns, because nothing misses there.
+  20), the same kinds as in release 2.0. The probe test `make probes`, which
+  the sign-off command's mutant run does not use, catches the arbiter ones
+  (Verification of the PSR frame engine, Known weaknesses).
+- Estimates: power and IR drop, as above. Density rules were not run, and the
+  block ships without fill. Clock-path slew is judged by the project's clock
+  check alone.
 
-Line and branch coverage of the RTL meet the 90% bar (99.3% and 98.3%, `rel20`), and
+Two slices, at RTL freeze and not signed off. Open, with each miss in
+`signoff/pending`:
+
+- Routing at 64%: the first full pass leaves about 4,600 gcell edges over
+  capacity at global routing and 242 router violations in the band and at
+  the channels' mouths, which give the sign-off's routing, DRC (five spacing
+  faults) and LVS (26 shorts) misses (`s2pass1`, `s2sign1`). The outline
+  stays at 64%, which takes precedence over routing margin; the closing work
+  must make it route (specification, Two-slice floorplan).
+- Timing and the tree on that layout: setup -0.808 ns in the merge decoder's
+  fetch, the clock tree over its limits (insertion 3.08 ns, skew 0.91 ns,
+  clock-path slew 0.75 ns, bank5's clock after its read registers), 180 pins
+  over the data slew limit and capture buffer 1's read data over its load.
+- Mutants: 25 of 30 caught at two slices, one under the bar. The new
+  survivor shows at no port; the probe test catches it.
+- No sign-off figures are recorded for the derivative yet.
+
+Line and branch coverage of the RTL meet the 90% bar at both slice counts
+(99.2% and 98.2% at four, `full21`; 98.4% and 97.2% at two, `rtl_cov2`), and
 later RTL changes need a reason from a report, a review or a failing test.
 
 ## Using the repository
 
-The block is built by make from its own checkout and the installed tools:
+The block is built by make from its own checkout and the installed tools.
+Every target works on the four-slice block by default and on the two-slice
+block with `make BLOCK=psr_engine_s2 TARGET`, which builds into
+`build/psr_engine_s2/`:
 
 | Command | What it does |
 |---|---|
-| `make final` | synthesis, floorplan, scan insertion, placement, clock tree, routing and GDS into `build/psr_engine/` (about 2 minutes on 8 threads) |
+| `make final` | synthesis, floorplan, scan insertion, placement, clock tree, routing and GDS into `build/psr_engine/` (about 3 minutes on 8 threads; the two-slice block about 15, most of it in detailed routing) |
+| `make synth-units` | the standard cells, flip-flops and area of each unit, from a synthesis that keeps the units |
+| `make groute STAGE=cts`, `make picture STAGE=place` | global routing of a saved stage with the routing settings, for floorplan trials, and a picture of a stage; `TRIAL=NAME` builds the block's `floorplan_NAME.tcl` into a folder of its own |
 | `make eco1`, `make eco2` | the two ECOs on the routed base, each into its own database in `build/psr_engine/eco/` |
 | `make eco-count`, `eco-equiv`, `eco-checks`, `eco-scan-sim`, `eco-timing` | the ECOs' instance count, equivalence, layout checks, scan shift and timing |
 | `make paths` | the worst setup and hold path of each clock group, and of the gate enables of each clock, on the final layout |
@@ -171,16 +237,20 @@ The block is built by make from its own checkout and the installed tools:
 | `make model` | the Murphi models of the segment protocol (outside CI, a few minutes) |
 | `make ci` | the landing checks, as `.ci/run` calls them |
 | `make views` | the hand-off views of both layouts: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC of each mode |
-| `make signoff` | builds the base and both ECOs from a clean build folder, runs every own check, writes the views and signs off both layouts side by side (`SIGNOFF_RECORD=--record` writes their figures to `runs/signoff.csv`) |
+| `make signoff` | builds the four-slice base and both ECOs from a clean build folder, runs every own check, writes the views and signs off both layouts side by side (`SIGNOFF_RECORD=--record` writes their figures to `runs/signoff.csv`), then builds, checks and signs off the two-slice block |
 
 The test command is `make ci`. Sign-off is the installed `signoff` command,
 which this project needs: `signoff run signoff/psr_engine.toml` judges the
 base against the locked targets in `signoff/psr_engine.limits.toml`, and
 `signoff run signoff/psr_engine_eco.toml` judges the layout after both ECOs
 against the ECO targets in `signoff/psr_engine_eco.limits.toml`, the locked
-targets and the frozen items of the base. `signoff/psr_engine_drc_extra.toml`
+targets and the frozen items of the base, and `signoff run
+signoff/psr_engine_s2.toml` judges the two-slice block against its locked
+targets in `signoff/psr_engine_s2.limits.toml`. `signoff/psr_engine_drc_extra.toml`
 runs the kit's extra DRC rules with `--only drc` (`-D layout=eco/eco2` for
-the ECO layout). Open items stand in `signoff/pending`. The tools behind each
+the ECO layout). Open items stand in `signoff/pending`: the sign-off command's under their
+check's name, the project's own checks as `BLOCK/TARGET`, which `make ci` and
+`make signoff` count as listed misses. The tools behind each
 flow step, their versions and their options are described in
 `tools/README.rst`.
 
@@ -196,7 +266,9 @@ flow step, their versions and their options are described in
 - `doc/verification.rst`: the testbench runs and what they check.
 - `doc/integration.rst`: what the top level must provide.
 - `runs/`: the table of runs and the record of each run that decided
-  something; `runs/release_2.0.rst` holds the power of release 1.2, the clock
+  something; `runs/two_slice_derivative.rst` holds the two-slice RTL fix,
+  the four-slice layouts closed again, the derivative's floorplan trials and
+  its first full pass, `runs/release_2.0.rst` holds the power of release 1.2, the clock
   gating and the release runs of 2.0, `runs/release_1.2.rst` revision 2 in
   metal and the release runs of 1.2, `runs/release_1.1.rst` the spare and decap work and the release runs
   of 1.1, `runs/release_1.0.rst` those of 1.0,
