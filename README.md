@@ -35,8 +35,10 @@ derivative.
   views and the sign-off record renewed (`build21`, `full21`, `eco21`). The
   flow now keeps each block's settings, floorplan, pins, clock options, spare
   regions and routing settings in `flow/psr_engine/` and
-  `flow/psr_engine_s2/`, and the four-slice DEFs equal release 2.0's when the
-  netlist is release 2.0's.
+  `flow/psr_engine_s2/`. On release 2.0's netlist that change left every
+  four-slice DEF equal to release 2.0's; the new netlist then needed the
+  placement beside the directory's west end thinned to 30% (run record
+  Two-slice derivative, first part).
 - The derivative has its own design file (`design_s2.json`, define
   `PSR_SLICES=2`), sign-off configuration and build folder, and every make
   target runs on it with `make BLOCK=psr_engine_s2`.
@@ -44,7 +46,7 @@ derivative.
 RTL freeze of the derivative: the RTL is frozen as it stands in `rtl/` at commit
 `715a579`, unchanged since.
 Its die at 64% utilization of the chosen floorplan is 2,880.96 x 1,901.34 um
-(5.478 mm2, 1.52:1), measured on the first full pass `s2pass1` (64.5%), and
+(5.478 mm2, 1.52:1), measured on the first full pass `s2pass1` (64.9%), and
 its workload run lasts 7,760,431 ns (`workload_ns` of the power check,
 sign-off run `s2sign1`).
 
