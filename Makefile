@@ -233,7 +233,7 @@ clean-flow:
 	rm -rf $(BUILD_DIR)
 
 # Segment protocol models, outside CI
-.PHONY: model bench early layout-signoff xcheck xcheck-bad signoff ci ci-function full-signoff signoff-both
+.PHONY: model bench early layout-signoff xcheck xcheck-bad signoff ci ci-function ci-function-both full-signoff signoff-both
 
 model:
 	$(MAKE) -C model
@@ -322,13 +322,27 @@ probes-bad:
 # Landing checks: the flow at full size, own checks and the sign-off groups that CI runs, on
 # the four-slice block with its ECOs and then on the two-slice block (steps named s2:STEP)
 CI_STEPS ?= final checks check-cases spares-bad xcheck xcheck-bad probes probes-bad scan-sim scan-sim-bad equiv \
-  equiv-layout ci-function early layout-signoff eco2 eco-checks eco-count eco-count-bad eco-scan-sim eco-equiv \
-  eco-layout-signoff s2:final s2:check-utilization s2:check-floorplan s2:check-clocks s2:check-spares \
-  s2:check-gates s2:spares-bad s2:xcheck s2:probes s2:scan-sim s2:equiv s2:equiv-layout s2:ci-function s2:early \
-  s2:layout-signoff
+  equiv-layout ci-function-both early layout-signoff eco2 eco-checks eco-count eco-count-bad eco-scan-sim \
+  eco-equiv eco-layout-signoff s2:final s2:check-utilization s2:check-floorplan s2:check-clocks s2:check-spares \
+  s2:check-gates s2:spares-bad s2:xcheck s2:probes s2:scan-sim s2:equiv s2:equiv-layout s2:early s2:layout-signoff
 
 ci-function:
-	$(MAKE) bench FUNCTION_CHECKS=lock,design,bench,coverage,mutants
+	$(MAKE) bench FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS)
+
+# The function checks of both blocks side by side, each on half the cores, since neither
+# needs a layout
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+CI_FUNCTION_CORES ?= 7
+
+ci-function-both:
+	$(MAKE) --no-print-directory BLOCK=psr_engine_s2 bench FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) \
+	  SIGNOFF_CORES=$(CI_FUNCTION_CORES) > build/ci_function_s2.log 2>&1 & \
+	two=$$!; \
+	$(MAKE) --no-print-directory BLOCK=psr_engine bench FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) \
+	  SIGNOFF_CORES=$(CI_FUNCTION_CORES); \
+	four=$$?; wait $$two; two=$$?; \
+	echo "ci-function-both: two-slice block"; grep -E '^(PASS|FAIL|OPEN|ERROR|SIGNOFF)' build/ci_function_s2.log; \
+	test $$four -eq 0 && test $$two -eq 0
 
 # Sign-off from a clean build: the base and both ECOs, every own check, the views and
 # every sign-off check of the base and of the layout after both ECOs, then the same for the
@@ -369,7 +383,8 @@ define run_steps
 	    echo "$(1): $$step failed, listed in signoff/pending"; \
 	  else failed=$$((failed + 1)); echo "$(1): $$step FAILED"; fi; \
 	done; \
-	echo "$(1): $$passed passed, $$failed failed, $$listed listed"; \
+	echo "$(1): $$listed failing steps listed in signoff/pending"; \
+	echo "$(1): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 endef
 
