@@ -343,11 +343,15 @@ ended with 242 violations in the band and at the channels' mouths::
    * - Floorplan and scan
      - die 2,880.96 x 1,901.34 um, every macro in its slot, pins in order,
        16 chains with all scan flip-flops, pass
-   * - ``clk_core`` tree (slow corner)
-     - insertion 3.082 ns, skew 0.913 ns, clock-path slew up to 0.750 ns,
-       bank5's clock 0.07 ns after its read registers: fail
-   * - ``clk_axi``, ``clk_panel`` trees (slow corner)
-     - insertion 2.464 ns and 1.404 ns, skew 0.063 ns and 0.126 ns, pass
+   * - ``clk_core`` tree, both modes
+     - slow corner: insertion 3.082 ns, skew 0.913 ns, clock-path slew over
+       0.20 ns at 15 pins (up to 0.750 ns), bank5's clock 0.07 ns after its
+       read registers: fail; fast corner: insertion 1.272 ns, skew
+       0.409 ns, slew over at 8 pins: fail
+   * - ``clk_axi``, ``clk_panel`` trees, both modes
+     - slow corner: insertion 2.464 ns and 1.404 ns, skew 0.063 ns and
+       0.126 ns, slew 0.152 ns and 0.148 ns; fast corner: 1.024 ns and
+       0.588 ns; pass
    * - Spares
      - 36 clusters; farthest register from a spare gate 206 um
        (``u_merge``), 189 (``u_capture``), 187 (``u_timing``), 186
