@@ -502,6 +502,17 @@ gcell edges over the adjusted capacity after global routing.
      - 0.716
      - 64.9 %
 
+   * - Landing checks ci21, .ci/run in a clean clone of 3d6f891 (35 passed, the two-slice layout-signoff short of two pending rows, added since)
+     - both blocks
+     - GDS, own checks, sign-off groups
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+
 For the arrangements, WNS is the worst core setup after the clock tree on
 estimated wires; the other clock groups of each are in the record. The worst
 setup and hold path of every clock group on the final base, with its largest

@@ -429,3 +429,16 @@ there give the data slew, the capture buffer's load, the clock slew and the
 setup path, whose wires cross the band twice. The function, the equivalence,
 the crossings, the grid and the power pass on this layout.
 
+Landing checks
+--------------
+
+``.ci/run`` ran in a clean clone of ``3d6f891`` with an empty HOME (run
+``ci21``, 127 minutes): 35 steps passed, ``s2:check-clocks`` failed as its
+pending row lists, and ``s2:layout-signoff`` failed on clocks and electrical,
+which the pending list of that commit did not yet name. With the current list
+the same layout-signoff ends open (routing, slack, clocks, electrical) and
+exits 0. The clean build's derivative equals ``s2pass1``: the same setup
+(-0.808 ns), hold (+0.073 ns) and wire length (4.241 m) at sign-off. The
+function checks of both blocks now run side by side, which takes the 22
+minutes of the two-slice bench, coverage and mutants off the landing time.
+
