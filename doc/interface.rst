@@ -119,7 +119,8 @@ AXI4-Lite
 
 The slave takes one write and one read at a time. It accepts the write
 address and the write data independently, writes the register when it holds
-both, and answers on the B channel in the next cycle. It answers a read on
+both, and answers on the B channel in the cycle after it has accepted both.
+It answers a read on
 the R channel in the cycle after it accepts the address. An access to a
 listed register answers OKAY (2'b00), read-only registers included, and a
 write to a read-only register has no effect. An access whose word address
@@ -158,7 +159,8 @@ Registers
      - ``CTRL``
      - RW
      - 0
-     - 0: ``SO_EN``, scanout enable
+     - 0: ``SO_EN``, scanout enable. ``SO_EN`` may be set again by the
+       write after the one that clears it, and a new frame starts.
    * - 0x008
      - ``STATUS``
      - W1C, RO
@@ -184,13 +186,14 @@ Registers
      - ``MERGE_COUNT``
      - RO
      - 0
-     - 31:0 lines committed, wrapping
+     - 31:0 lines committed (a failed line is not counted), wrapping
    * - 0x01C
      - ``SO_LATENCY``
      - RO
      - 0
      - 7:0 core cycles from the synchronized line request to the first
-       scanout buffer write, for the most recent request
+       scanout buffer write, for the most recent request (4 for a blank
+       line; 0 after a core reset until the next fill)
    * - 0x020
      - ``H_TOTAL``
      - RW
@@ -223,7 +226,8 @@ registers only while ``SO_EN`` is low, because the panel clock domain reads
 them without synchronization. ``FREE_COUNT``, ``SO_LATENCY``, ``INIT_BUSY``
 and ``PSR`` are read from the core domain in the same cycle. ``FAIL_LINE``
 is read only while ``STORE_ERR`` is set, and its first field is taken at the
-first failure after ``STORE_ERR`` was clear.
+first failure after ``STORE_ERR`` was clear. Clearing ``STORE_ERR`` leaves
+``FAIL_LINE`` as it is.
 
 Where requests meet
 -------------------

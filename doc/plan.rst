@@ -60,12 +60,14 @@ the domain's reset directly.
        the second cycle of reset until the directory is clear. A line request
        from the panel side is answered once the directory is clear. The AXI
        registers keep their values, and events that were being passed to
-       them may be lost.
+       them may be lost. A ``cap_vsync`` in the last two core cycles before
+       ``rst_core_n`` falls may be lost.
    * - ``rst_axi_n``
      - 8 AXI cycles
      - Every register returns to its reset value, so scanout is disabled and
        ``irq`` is low. A transaction in flight is dropped, and the ready
-       outputs are low during reset. Merging continues.
+       outputs are low during reset. They rise at the third rising edge of
+       ``clk_axi`` after ``rst_axi_n`` rises. Merging continues.
    * - ``rst_panel_n``
      - 8 panel cycles
      - The timing generator stops with every ``so_*`` output low. After
@@ -186,8 +188,9 @@ pixels follow on the ``cap_`` stream.
      - ignored
 
 A descriptor is valid when ``x0`` and ``x1`` are even, ``x0 < x1 <= 800`` and
-``y0 < y1 <= 480``. An invalid descriptor is discarded and sets
-``STATUS.DSC_ERR``, and no pixels may be sent for it.
+``y0 < y1 <= 480``. An invalid descriptor is discarded as it is accepted,
+so it takes no place among the four held, and sets ``STATUS.DSC_ERR``. No
+pixels may be sent for it.
 
 For each valid descriptor the stream carries ``(x1 - x0) / 2`` beats for each
 line from ``y0`` to ``y1 - 1``, in raster order. A beat carries two pixels,
@@ -375,13 +378,16 @@ Directory and queue order
 
 Storage error
    An allocation that finds no free segment, while no retired line is being
-   freed, fails the line. Only the oldest line in the merge pipeline can
-   fail: an allocation for the line behind it waits, and that line takes its
-   head segment only once the line before it has stopped allocating, so the
-   lines allocate in merge order. Its new segments are freed at once, the directory
-   keeps the old line, ``STATUS.STORE_ERR`` is set, ``FAIL_LINE`` records
-   the line, and ``irq`` rises if enabled. The rest of the rectangle and
-   later rectangles continue.
+   freed, fails the line. A retired line that waits for scanout, or behind
+   one that does, is not being freed. Only the oldest line in the merge
+   pipeline can fail: an allocation for the line behind it waits, and that
+   line takes its head segment only once the line before it has stopped
+   allocating, so the lines allocate in merge order. When every slice is
+   done with the failed line, about one merge time after the failing
+   allocation, its new segments are freed, the directory keeps the old line,
+   ``STATUS.STORE_ERR`` is set, ``FAIL_LINE`` records the line, and ``irq``
+   rises if enabled. The rest of the rectangle and later rectangles
+   continue.
 
 No-error rule
    Let ``U`` be the segments in use as the merge of a line starts. This
@@ -389,7 +395,8 @@ No-error rule
    and every retired line. The merge succeeds when ``U + N + 98 <= 1792``,
    where ``N`` is the size of the new line and 98 covers two retired lines of
    at most 49 segments. It fails when ``U + N > 1792``. In between the
-   outcome depends on where scanout is.
+   outcome depends on where scanout is, and it succeeds when ``SO_EN`` was
+   cleared at least a line time (3,012 core cycles) before the merge starts.
 
    For a top-down update of a whole frame from old line sizes ``old(i)`` to
    new sizes ``new(i)``, line ``k`` is stored without error when
@@ -489,11 +496,16 @@ of 31.7 us (3,012 core cycles) and 60.06 frames a second.
 A new frame starts at ``h = 0`` and ``v = V_TOTAL - 1`` (the line in which
 line 0 is fetched). It starts when ``CTRL.SO_EN`` rises, after a panel reset
 with ``SO_EN`` set, and at every synchronized ``cap_vsync`` while ``cap_psr``
-is low, at once and in any phase. The rest of an interrupted frame is not
-shown. After PSR exit the panel frame therefore locks to the source's first
-vertical sync, within one frame. While ``cap_psr`` is high, ``cap_vsync`` is
-ignored and the panel runs on its own timing. While ``SO_EN`` is low, every
-``so_*`` output is low.
+is low, at once and in any phase. Its first cycle (``h = 0``,
+``v = V_TOTAL - 1``) reaches the outputs within ten panel cycles of the write
+that sets ``SO_EN``, the rise of ``rst_panel_n`` or the ``cap_vsync`` pulse.
+The rest of an interrupted frame is not shown. After PSR exit the panel frame
+therefore locks to the source's first vertical sync, within one frame. While
+``cap_psr`` is high, ``cap_vsync`` is ignored and the panel runs on its own
+timing. A change of ``cap_psr`` in the eight core cycles after a
+``cap_vsync`` may or may not count for it. Every ``so_*`` output is low from
+six panel cycles after the write that clears ``SO_EN`` until the next frame
+starts.
 
 Bank read path
 --------------
@@ -601,11 +613,13 @@ Sizes and budgets
 -----------------
 
 Cells
-   The frozen RTL synthesizes to about 65,000 cells at four slices, the top
-   of the accepted range, with 9,386 flip-flops. With scan, the clock trees
-   and repair the standard cells take about 1.2 mm2 once routed. The early
-   estimate of 90,000 cells is replaced by this figure, which sizes the
-   outline.
+   The RTL synthesizes to 52,380 cells at four slices, with 9,396
+   flip-flops (9,478 in the layout, with the spare flip-flops), and to
+   29,442 cells with 5,757 flip-flops at two (run record, Two-slice
+   derivative). The four-slice outline was sized on the netlist of
+   the first RTL freeze, about 65,000 cells with 9,386 flip-flops, whose
+   standard cells took about 1.2 mm2 once routed with scan, the clock trees
+   and repair. That figure replaced the early estimate of 90,000 cells.
 
 Store
    917,504 bits against 6,912,000 for a raw frame (13%). A flat frame uses
