@@ -98,13 +98,14 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/route.odb flow/final.tcl flow/merge_gds.py 
 	$(VIEWER_RUN) -log $(BUILD_DIR)/picture.log flow/picture.tcl > /dev/null
 
 # Hand-off views of a layout: GDS, LEF, netlist, SPEF, Liberty at each corner and the SDC
-# of each mode, one session each, so that no corner's delays leak into another's model
+# of each mode, one session each, so that no corner's delays leak into another's model.
+# The SDC takes the capture and descriptor budget that the layout was signed off at.
 VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_SESSIONS := slow typ fast func shift
 define write_views
 	mkdir -p $(VIEWS_DIR)/$(1)
 	for session in $(VIEW_SESSIONS); do \
-	  VIEW_CORNER=$$session VIEWS_DIR=$(VIEWS_DIR)/$(1) VIEW_DB=$(2) VIEW_SPEF=$(3) \
+	  VIEW_CORNER=$$session VIEWS_DIR=$(VIEWS_DIR)/$(1) VIEW_DB=$(2) VIEW_SPEF=$(3) CAPTURE_BUDGET_NS=$(6) \
 	    CELL_TYP_LIB=$(CELL_TYP_LIB) MACRO_TYP_LIBS="$(MACRO_TYP_LIBS)" \
 	    $(PNR_RUN) -log $(VIEWS_DIR)/$(1)/$$session.log flow/views.tcl > /dev/null || exit 1; \
 	  grep '^views:' $(VIEWS_DIR)/$(1)/$$session.log; done
@@ -117,10 +118,10 @@ endef
 views: $(VIEW_TARGETS)
 
 views-base views-s2: $(BUILD_DIR)/final.gds flow/views.tcl flow/corner_rc.tcl
-	$(call write_views,$(BASE_VIEWS),$(BUILD_DIR)/final.odb,$(BUILD_DIR)/final.spef,$(BUILD_DIR)/final.gds,$(BUILD_DIR)/final.v)
+	$(call write_views,$(BASE_VIEWS),$(BUILD_DIR)/final.odb,$(BUILD_DIR)/final.spef,$(BUILD_DIR)/final.gds,$(BUILD_DIR)/final.v,$(CAPTURE_BUDGET_NS))
 
 views-eco: $(ECO_DIR)/eco2.gds flow/views.tcl flow/corner_rc.tcl
-	$(call write_views,eco,$(ECO_DIR)/eco2.odb,$(ECO_DIR)/eco2.spef,$(ECO_DIR)/eco2.gds,$(ECO_DIR)/eco2.v)
+	$(call write_views,eco,$(ECO_DIR)/eco2.odb,$(ECO_DIR)/eco2.spef,$(ECO_DIR)/eco2.gds,$(ECO_DIR)/eco2.v,$(ECO_CAPTURE_BUDGET_NS))
 
 # Committed LEF and Liberty of both layouts, which the sign-off compares with fresh ones
 commit-views: views

@@ -64,10 +64,12 @@ eco-timing: $(ECO_DIR)/eco2.odb
 	done; done
 
 # Own layout checks of the ECO database: utilization, floorplan with the moved bus, clocks
+# at the first ECO's budget
 eco-checks: $(ECO_DIR)/eco2.odb
 	$(MAKE) --no-print-directory check-utilization CHECK_PLACED=$(ECO_DIR)/eco2.odb
 	ECO_PINS=1 $(MAKE) --no-print-directory check-floorplan CHECK_PLACED=$(ECO_DIR)/eco2.odb
-	$(MAKE) --no-print-directory check-clocks CHECK_CLOCKS=$(ECO_DIR)/eco2.odb CHECK_SPEF=$(ECO_DIR)/eco2.spef
+	$(MAKE) --no-print-directory check-clocks CHECK_CLOCKS=$(ECO_DIR)/eco2.odb CHECK_SPEF=$(ECO_DIR)/eco2.spef \
+	  CAPTURE_BUDGET_NS=$(ECO_CAPTURE_BUDGET_NS)
 	$(MAKE) --no-print-directory check-spares CHECK_PLACED=$(BUILD_DIR)/final.odb
 	$(MAKE) --no-print-directory check-spares CHECK_PLACED=$(ECO_DIR)/eco2.odb DECAP_LIST=$(ECO_DIR)/decaps.txt \
 	  DECAP_START=$(BUILD_DIR)/decaps.txt
