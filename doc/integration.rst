@@ -244,7 +244,7 @@ later fix to this block can then be made in Metal1 to Metal5 and their vias
 alone, with base layers unchanged. The spares are named ``spare_*``, have
 their inputs tied and their outputs open, and their flip-flops are sinks of
 their domain's clock tree and sit on its scan chain, so the scan chains'
-lengths include them (chain 14 has 205 flip-flops, chain 15 331). In the
+lengths include them (chain 14 has 207 flip-flops, chain 15 335). In the
 netlist they show as cells that drive nothing, and the spare flip-flops as
 registers whose only load is a scan input; an equivalence run of your own on
 the block's netlist must let them stand unmatched.

@@ -908,43 +908,41 @@ wires through a cluster's buffer.
      - Limit (um)
    * - AXI4-Lite registers (``u_axi``)
      - 201
+     - 213
      - 209
-     - 205
      - 220
    * - Allocator with the directory and link-table control (``u_alloc``)
      - 516
-     - 359
-     - 327
+     - 328
+     - 307
      - 370
    * - Merge control (``u_merge``)
      - 320
-     - 292
-     - 275
+     - 235
+     - 225
      - 300
    * - Scanout control (``u_scanout``)
      - 553
-     - 341
-     - 320
+     - 287
+     - 278
      - 350
    * - Timing generator (``u_timing``)
-     - 246
-     - 364
-     - 343
+     - 248
+     - 358
+     - 346
      - 370
    * - Capture (``u_capture``)
      - 688
-     - 277
-     - 264
+     - 249
+     - 243
      - 300
 
-Distances run from cell centre to cell centre along x and y, on the base of
-release 2.0. The limits are the project's spare check's, and every layout that
-ships must meet them. Up to release 1.2 the allocator's limit was 290 um and
-scanout control's 310 um. With the clock gates, the allocator's free count and
-scanout control's latency register, which the AXI4-Lite status registers
-read, lie in bank6's channel, 359 um and 341 um from the nearest spare gate,
-so a change there drives its wire through a cluster's buffer, as for the
-timing generator.
+Distances run from cell centre to cell centre along x and y, on the
+four-slice base layout. The limits are the project's spare check's, and every
+layout that ships must meet them. The allocator's free count and scanout
+control's line number lie in bank6's channel, 328 um and 287 um from the
+nearest spare gate, so a change there drives its wire through a cluster's
+buffer, as for the timing generator.
 
 The gates and tie cells of each cluster are set don't-touch from the start,
 and so are the tie nets, so that no repair resizes, buffers or removes them.
@@ -989,31 +987,31 @@ name, and keeps every decap.
      - Decap area against cell area
    * - Central band, with the capture, link-table and pocket rows west of
        the band's east end
-     - 6,252
-     - 74,463
-     - 903,152
-     - 8.2%
+     - 8,141
+     - 97,317
+     - 865,968
+     - 11.2%
    * - Bank6's channel
-     - 340
-     - 4,008
-     - 55,715
-     - 7.2%
+     - 420
+     - 4,942
+     - 54,958
+     - 9.0%
    * - East column: pocket, timing-generator channel, strips around the
        directory
-     - 1,447
-     - 17,072
-     - 262,527
-     - 6.5%
+     - 2,094
+     - 24,739
+     - 250,550
+     - 9.9%
    * - Whole block
-     - 8,039
-     - 95,543
-     - 1,221,394
-     - 7.8%
+     - 10,655
+     - 126,998
+     - 1,171,476
+     - 10.8%
 
 The decaps sit in the gaps that placement leaves, so they follow the free
 space, not the switching activity. The band, where the slices and the
 crossbar switch most, gets the most decap area, both in total and against its
-cells. Of the 637,000 um2 of free row area, decaps take 15% and plain fill
+cells. Of the 687,000 um2 of free row area, decaps take 18% and plain fill
 the rest. At the point where
 the decaps are placed, cells stand at about 64% in every part of the band, and
 most gaps are narrower than 9.6 um. Those are left as plain fill, because the
