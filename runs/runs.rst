@@ -512,6 +512,26 @@ gcell edges over the adjusted capacity after global routing.
      - .
      - .
      - .
+   * - Rebuild build22 and views views22 of a6f7c92 (record The ECO layout's hand-off constraints): ECO layout's SDC at 6.85 ns, LEF and Liberty unchanged
+     - engine, 52,380 cells, both ECOs
+     - GDS, views
+     - .
+     - .
+     - .
+     - 0
+     - 0
+     - 1.171
+     - 63.0 %
+   * - Sign-off full22 and eco22 with the views of views22 (SIGNOFF PASS, figures equal to the record)
+     - engine, base and after both ECOs
+     - sign-off
+     - +0.417
+     - .
+     - +0.129
+     - .
+     - 0
+     - 1.171
+     - 63.0 %
 
 For the arrangements, WNS is the worst core setup after the clock tree on
 estimated wires; the other clock groups of each are in the record. The worst

@@ -39,6 +39,14 @@ derivative.
   four-slice DEF equal to release 2.0's; the new netlist then needed the
   placement beside the directory's west end thinned to 30% (run record
   Two-slice derivative, first part).
+- The ECO layout's hand-off SDC (`psr_engine_func.sdc` in its views) now
+  carries the first ECO's capture and descriptor budget of 6.85 ns, at which
+  the layout is signed off. The views of release 2.0 and earlier give those
+  106 ports 5.8 ns there; their LEF and Liberty views are unaffected. Both
+  four-slice layouts were rebuilt, their views written again and both signed
+  off again (`build22`, `views22`, `full22`, `eco22`: `SIGNOFF PASS`, every
+  figure equal to the record; run record The ECO layout's hand-off
+  constraints).
 - The derivative has its own design file (`design_s2.json`, define
   `PSR_SLICES=2`), sign-off configuration and build folder, and every make
   target runs on it with `make BLOCK=psr_engine_s2`.
@@ -116,7 +124,8 @@ final eco2 paths checks check-cases spares-bad xcheck probes probes-bad
 scan-sim equiv equiv-layout eco-checks eco-count eco-scan-sim eco-equiv
 eco-timing views`) and from its whole sign-off, `full21` for the base and
 `eco21` for the layout after both ECOs (`make signoff-both
-SIGNOFF_RECORD=--record`, 65 minutes). Release 2.0's figures (`build20`,
+SIGNOFF_RECORD=--record`, 65 minutes). The rebuild `build22` and its sign-off
+`full22` and `eco22` (40 minutes) gave the same figures. Release 2.0's figures (`build20`,
 `rel20`) are beside them in the run record Two-slice derivative, first part.
 
 | Target | Specification | Base layout | After both ECOs | Source |
@@ -242,7 +251,7 @@ block with `make BLOCK=psr_engine_s2 TARGET`, which builds into
 | `make probes` | the probe test: slice clock gates, link-table rotation, bank arbiter rotation, bank reads past a stream's end, the fetch invariant |
 | `make model` | the Murphi models of the segment protocol (outside CI, a few minutes) |
 | `make ci` | the landing checks, as `.ci/run` calls them |
-| `make views` | the hand-off views of both layouts: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC of each mode |
+| `make views` | the hand-off views of both layouts: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC of each mode, at the capture budget that the layout is signed off at |
 | `make signoff` | builds the four-slice base and both ECOs from a clean build folder, runs every own check, writes the views and signs off both layouts side by side (`SIGNOFF_RECORD=--record` writes their figures to `runs/signoff.csv`), then builds, checks and signs off the two-slice block |
 
 The test command is `make ci`. Sign-off is the installed `signoff` command,
@@ -278,5 +287,6 @@ flow step, their versions and their options are described in
   gating and the release runs of 2.0, `runs/release_1.2.rst` revision 2 in
   metal and the release runs of 1.2, `runs/release_1.1.rst` the spare and decap work and the release runs
   of 1.1, `runs/release_1.0.rst` those of 1.0,
-  `runs/ecos.rst` the ECOs and `runs/floorplan_64.rst` the closure at the
+  `runs/ecos.rst` the ECOs, `runs/eco_view_budget.rst` the budget in the ECO
+  layout's hand-off SDC, and `runs/floorplan_64.rst` the closure at the
   64% outline.
