@@ -123,10 +123,11 @@ views-base views-s2: $(BUILD_DIR)/final.gds flow/views.tcl flow/corner_rc.tcl
 views-eco: $(ECO_DIR)/eco2.gds flow/views.tcl flow/corner_rc.tcl
 	$(call write_views,eco,$(ECO_DIR)/eco2.odb,$(ECO_DIR)/eco2.spef,$(ECO_DIR)/eco2.gds,$(ECO_DIR)/eco2.v,$(ECO_CAPTURE_BUDGET_NS))
 
-# Committed LEF and Liberty of both layouts, which the sign-off compares with fresh ones
+# Committed LEF, Liberty and SDC of each layout, which the sign-off compares with fresh ones
 commit-views: views
 	for set in $(VIEW_SETS); do mkdir -p views/$$set; \
-	  cp $(VIEWS_DIR)/$$set/$(DESIGN).lef $(VIEWS_DIR)/$$set/$(DESIGN)_*.lib views/$$set/; done
+	  cp $(VIEWS_DIR)/$$set/$(DESIGN).lef $(VIEWS_DIR)/$$set/$(DESIGN)_*.lib $(VIEWS_DIR)/$$set/$(DESIGN)_*.sdc \
+	    views/$$set/; done
 
 # Timing of a stage, such as the ECO 1 trial: make timing STAGE=route CAPTURE_BUDGET_NS=6.85
 STAGE ?= route

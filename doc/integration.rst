@@ -345,7 +345,9 @@ the input ports, so that your own drivers are not counted twice. Timing
 exceptions with a ``-to`` point are not carried into the models. All of
 them are internal clock-domain crossings, so the port arcs are complete.
 
-The LEF and the three Liberty models of each layout are also kept in the
-repository under ``views/base/`` and ``views/eco/``, as generated files written
-by ``make commit-views``; the sign-off run compares them with freshly built
-ones.
+The LEF, the three Liberty models and the two SDC files of each layout are
+also kept in the repository under ``views/base/``, ``views/eco/`` and
+``views/s2/``, as generated files written by ``make commit-views``; the
+sign-off run compares them with freshly built ones. The functional SDC of
+each layout carries the capture and descriptor budget it was signed off at:
+5.8 ns for the base, 6.85 ns for the ECO layout and the two-slice block.

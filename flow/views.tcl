@@ -37,6 +37,7 @@ if {$corner in {func shift}} {
   set ::env(SIGNOFF_MODE) $corner
   read_sdc [expr {$corner eq "func" ? $::env(SDC_FILE) : $::env(SHIFT_SDC_FILE)}]
   write_sdc $views/${design}_$corner.sdc
+  stamp_view $views/${design}_$corner.sdc "#" ""
   puts "views: wrote $views/${design}_$corner.sdc"
 } else {
   # Read the functional constraints less the drivers of the input ports. The top level

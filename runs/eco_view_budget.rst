@@ -14,10 +14,9 @@ timing step passed 6.85 ns. The clock check of the ECO database
 (``make eco-checks``) also read the constraints at 5.8 ns. Its figures do not
 depend on port delays, but it now reads them at 6.85 ns as well.
 
-No check saw it, because the sign-off compares only the rebuilt LEF and
-Liberty views with the committed ones, and the hand-off SDC is neither
-committed nor compared. That is still so: a budget written wrongly into a
-hand-off SDC again would pass every check.
+No check saw it, because the sign-off compared only the rebuilt LEF and
+Liberty views with the committed ones, and the hand-off SDC was neither
+committed nor compared.
 
 Fix
 ---
@@ -25,6 +24,20 @@ Fix
 The views recipe now takes the budget of each layout as an argument: 5.8 ns
 for the base, 6.85 ns for the ECO layout and the two-slice block. The layout
 is unchanged, and nothing else in the flow reads the budget from the views.
+
+The SDC of each mode is now committed with the LEF and Liberty views of each
+layout (``make commit-views``), under the same generated-file header, and the
+sign-off's ``rebuilt`` check compares it with the one just written, so a
+changed budget in a hand-off SDC now fails sign-off. With the SDC of
+``views22-before`` put in place of the built one, ``signoff run
+signoff/psr_engine_eco.toml --only rebuilt`` fails:
+
+.. code-block:: text
+
+   FAIL  rebuilt      5 of 6 items passed, 1 s
+           fail views/eco/psr_engine_func.sdc: differs from build/psr_engine/views/eco/psr_engine_func.sdc
+
+With the SDC of ``views22`` it passes 6 of 6, as does the base's.
 
 Runs
 ----

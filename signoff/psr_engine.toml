@@ -116,3 +116,7 @@ built = "build/psr_engine/views/base/psr_engine.lef"
 [[rebuilt]]
 committed = "views/base/psr_engine_*.lib"
 built = "build/psr_engine/views/base/psr_engine_*.lib"
+
+[[rebuilt]]
+committed = "views/base/psr_engine_*.sdc"
+built = "build/psr_engine/views/base/psr_engine_*.sdc"

@@ -126,3 +126,7 @@ built = "build/psr_engine/views/eco/psr_engine.lef"
 [[rebuilt]]
 committed = "views/eco/psr_engine_*.lib"
 built = "build/psr_engine/views/eco/psr_engine_*.lib"
+
+[[rebuilt]]
+committed = "views/eco/psr_engine_*.sdc"
+built = "build/psr_engine/views/eco/psr_engine_*.sdc"

@@ -117,3 +117,7 @@ built = "build/psr_engine_s2/views/s2/psr_engine.lef"
 [[rebuilt]]
 committed = "views/s2/psr_engine_*.lib"
 built = "build/psr_engine_s2/views/s2/psr_engine_*.lib"
+
+[[rebuilt]]
+committed = "views/s2/psr_engine_*.sdc"
+built = "build/psr_engine_s2/views/s2/psr_engine_*.sdc"

@@ -46,7 +46,9 @@ derivative.
   four-slice layouts were rebuilt, their views written again and both signed
   off again (`build22`, `views22`, `full22`, `eco22`: `SIGNOFF PASS`, every
   figure equal to the record; run record The ECO layout's hand-off
-  constraints).
+  constraints). The SDC files of every layout are now committed in `views/`
+  with the LEF and Liberty views, and the sign-off compares them with the
+  ones that `make views` writes.
 - The derivative has its own design file (`design_s2.json`, define
   `PSR_SLICES=2`), sign-off configuration and build folder, and every make
   target runs on it with `make BLOCK=psr_engine_s2`.
