@@ -532,6 +532,16 @@ gcell edges over the adjusted capacity after global routing.
      - 0
      - 1.171
      - 63.0 %
+   * - Landing checks ci22, .ci/run in a clean clone of 89054c4 with an empty HOME (35 passed, 0 failed, the two-slice clock check a listed miss, 61 minutes)
+     - both blocks
+     - GDS, own checks, sign-off groups
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
 
 For the arrangements, WNS is the worst core setup after the clock tree on
 estimated wires; the other clock groups of each are in the record. The worst

@@ -52,10 +52,10 @@ derivative.
 - The derivative has its own design file (`design_s2.json`, define
   `PSR_SLICES=2`), sign-off configuration and build folder, and every make
   target runs on it with `make BLOCK=psr_engine_s2`.
-- The landing checks (`make ci`) build and check both blocks: `.ci/run` took
-  127 minutes in a clean clone of `3d6f891` (`ci21`), where only the
-  derivative's layout sign-off failed, on two items that the pending list now
-  names; the function checks of the two blocks now run side by side.
+- The landing checks (`make ci`) build and check both blocks, with the
+  function checks of the two blocks side by side: `.ci/run` passed in a
+  clean clone of `89054c4` with an empty HOME in 61 minutes (`ci22`: 35
+  steps passed, the derivative's clock check a listed miss).
 
 RTL freeze of the derivative: the RTL is frozen as it stands in `rtl/` at commit
 `715a579`, unchanged since.
