@@ -321,12 +321,44 @@ probes-bad:
 	  written again in one fill with other values)
 	@echo "probes-bad: each fault failed the probe test"
 
+# Scanout restart bench on the RTL in four states. The sign-off runs it in its coverage and
+# mutant checks, but its bench check runs the main bench alone.
+.PHONY: restart-bench restart-bench-before
+
+RESTART_DIR := $(BUILD_DIR)/restart
+RESTART_RUNS := vsync_first hsync_first
+RESTART_SIM = $(SIM) sim -DFUNCTIONAL $(foreach define,$(RTL_DEFINES),-D$(define)) --timescale 1ns/1ps \
+  --top psr_restart_tb --threads $(PROBE_THREADS) --seed 1
+restart_files = $(SRAM_MODELS) tb/cells/sg13g2_slgcp_1.sv $(1) tests/bench/restart_tb.sv
+
+restart-bench:
+	@mkdir -p $(RESTART_DIR)/rtl
+	@printf '%s\n' $(call restart_files,$(RTL_FILES)) > $(RESTART_DIR)/rtl/files.f
+	RESTART_SIM="$(RESTART_SIM)" tests/bench/run_restart.sh $(RESTART_DIR)/rtl/files.f $(RESTART_DIR)/rtl $(RESTART_RUNS)
+
+# The same bench with the timing generator of a commit before its pipeline was emptied
+# while stopped, in a clone with its history: every run must fail on a stopped frame shown
+# again
+RESTART_BEFORE_REV ?= f69c7e7
+
+restart-bench-before:
+	@mkdir -p $(RESTART_DIR)/before
+	git show $(RESTART_BEFORE_REV):rtl/timing_gen.sv > $(RESTART_DIR)/before/timing_gen.sv
+	@printf '%s\n' $(call restart_files,$(filter-out $(RTL_DIR)/timing_gen.sv,$(RTL_FILES)) \
+	  $(RESTART_DIR)/before/timing_gen.sv) > $(RESTART_DIR)/before/files.f
+	@if RESTART_SIM="$(RESTART_SIM)" tests/bench/run_restart.sh $(RESTART_DIR)/before/files.f \
+	  $(RESTART_DIR)/before $(RESTART_RUNS); then echo "restart-bench-before: the bench passed"; exit 1; fi
+	@for run in $(RESTART_RUNS); do grep -q 'the stopped frame is shown again' $(RESTART_DIR)/before/$$run.log || \
+	  { echo "restart-bench-before: the $$run run did not fail on the stopped frame"; exit 1; }; done
+	@echo "restart-bench-before: failed as expected"
+
 # Landing checks: the flow at full size, own checks and the sign-off groups that CI runs, on
 # the four-slice block with its ECOs and then on the two-slice block (steps named s2:STEP)
-CI_STEPS ?= final checks check-cases spares-bad xcheck xcheck-bad probes probes-bad scan-sim scan-sim-bad equiv \
+CI_STEPS ?= final checks check-cases spares-bad xcheck xcheck-bad probes probes-bad restart-bench scan-sim scan-sim-bad equiv \
   equiv-layout ci-function-both early layout-signoff eco2 eco-checks eco-count eco-count-bad eco-scan-sim \
   eco-equiv eco-layout-signoff s2:final s2:check-utilization s2:check-floorplan s2:check-clocks s2:check-spares \
-  s2:check-gates s2:spares-bad s2:xcheck s2:probes s2:scan-sim s2:equiv s2:equiv-layout s2:early s2:layout-signoff
+  s2:check-gates s2:spares-bad s2:xcheck s2:probes s2:restart-bench s2:scan-sim s2:equiv s2:equiv-layout s2:early \
+  s2:layout-signoff
 
 ci-function:
 	$(MAKE) bench FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS)
@@ -349,11 +381,11 @@ ci-function-both:
 # Sign-off from a clean build: the base and both ECOs, every own check, the views and
 # every sign-off check of the base and of the layout after both ECOs, then the same for the
 # two-slice block
-SIGNOFF_STEPS ?= clean-flow final checks check-cases spares-bad xcheck xcheck-bad probes probes-bad scan-sim \
-  scan-sim-bad equiv equiv-layout equiv-bad power-sources eco2 eco-checks eco-count eco-count-bad eco-scan-sim \
-  eco-equiv eco-equiv-bad eco-timing views signoff-both s2:clean-flow s2:final s2:check-utilization \
-  s2:check-floorplan s2:check-clocks s2:check-spares s2:check-gates s2:spares-bad s2:xcheck s2:probes s2:scan-sim \
-  s2:equiv s2:equiv-layout s2:power-sources s2:views s2:full-signoff
+SIGNOFF_STEPS ?= clean-flow final checks check-cases spares-bad xcheck xcheck-bad probes probes-bad restart-bench \
+  restart-bench-before scan-sim scan-sim-bad equiv equiv-layout equiv-bad power-sources eco2 eco-checks eco-count \
+  eco-count-bad eco-scan-sim eco-equiv eco-equiv-bad eco-timing views signoff-both s2:clean-flow s2:final \
+  s2:check-utilization s2:check-floorplan s2:check-clocks s2:check-spares s2:check-gates s2:spares-bad s2:xcheck \
+  s2:probes s2:restart-bench s2:scan-sim s2:equiv s2:equiv-layout s2:power-sources s2:views s2:full-signoff
 
 full-signoff: $(BUILD_DIR)/final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/full

@@ -29,6 +29,13 @@ modes = ["func"]
 input_pct = [0.0, 20.0]
 output_pct = [0.0, 20.0]
 
+# Restarts of scanout within a few AXI4-Lite cycles, which the locked bench does not make
+[[extra_bench]]
+top = "psr_restart_tb"
+files = ["tests/bench/restart_tb.sv"]
+plusargs = ["+timing=vsync_first", "+timing=hsync_first"]
+timescale = "1ns/1ps"
+
 # Memories
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
