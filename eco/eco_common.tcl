@@ -125,6 +125,15 @@ proc route_changes {before pin_nets} {
   # Route the touched nets, globally and in detail
   set congestion_report $::eco_out.congestion.rpt
   file delete -force $congestion_report
+
+  # Drop the start's global route markers. An incremental route that finds no edge over
+  # writes the markers it finds in the database into its report, and the base's last
+  # incremental route may leave some behind, under edges that its detailed routing cleared.
+  set markers [$block findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} {
+    puts "eco: [$markers getMarkerCount] global route markers of the start dropped"
+    odb::dbMarkerCategory_destroy $markers
+  }
   global_route -end_incremental -congestion_report_file $congestion_report
   if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
     error "eco: global routing left edges over their adjusted capacity, see $congestion_report"

@@ -31,20 +31,35 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# Latest clock arrival at the registers of a clock, slow corner
+proc latest_clock_arrival {clock} {
+  tcl::mathfunc::max {*}[lmap pin [all_registers -clock $clock -clock_pins] {
+    get_property $pin arrival_max_rise
+  }]
+}
+
 # Delay the root of the AXI tree, buffer by buffer near its pin, until its mean latency
-# meets the core tree's, so that the synchronous paths between the two need no hold chains
+# meets the core tree's, so that the synchronous paths between the two need no hold chains.
+# Stop where one more buffer, adding what the last one did, would take the latest AXI
+# register past 2.85 ns. The 3.0 ns insertion limit binds both trees, the routed AXI tree
+# comes out a few tens of picoseconds later than this estimate, and the routed core tree's
+# mean up to 0.3 ns earlier, so the hold repair takes what remains between the two.
+set axi_latest_limit 2.85
 set core_latency [mean_clock_arrival clk_core slow]
 lassign [[[ord::get_db_block] findBTerm clk_axi] getFirstPinLocation] found pin_x pin_y
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set step 0.0
 for {set stage 1} {$stage <= 40} {incr stage} {
   set axi_latency [mean_clock_arrival clk_axi slow]
   if {$axi_latency >= $core_latency - 0.05} break
+  if {[latest_clock_arrival clk_axi] + $step > $axi_latest_limit} break
   insert_buffer -net clk_axi -buffer_cell sg13g2_buf_4 -buffer_name clk_axi_delay -net_name clk_axi_delay \
     -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu - 15.0 - 4.0 * $stage}]]
   estimate_parasitics -placement
+  set step [expr {[mean_clock_arrival clk_axi slow] - $axi_latency}]
 }
-puts [format "clock: clk_core mean %.3f ns, clk_axi mean %.3f ns after %d root buffers" \
-        $core_latency [mean_clock_arrival clk_axi slow] [expr {$stage - 1}]]
+puts [format "clock: clk_core mean %.3f ns, clk_axi mean %.3f ns and latest %.3f ns after %d root buffers" \
+        $core_latency [mean_clock_arrival clk_axi slow] [latest_clock_arrival clk_axi] [expr {$stage - 1}]]
 read_constraints
 estimate_parasitics -placement
 
@@ -124,6 +139,32 @@ foreach macro $macros {
           estimate_parasitics -placement
           puts [format "clock: %s/%s_CLK stays on %s, since its gate's clock %s would give it %.3f ns of slew" \
                   [$macro getName] $port [$leaf getName] [$gate_net getName] $slew]
+
+          # Hang the SRAM's own leaf buffer on the gate's clock instead, where the leaf drives
+          # the SRAM alone: the buffer keeps the long wire off the gate's net
+          if {$driver ne "" && [llength [$leaf getITerms]] == 2 && \
+              [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            set buffer_input [$driver getFirstInput]
+            set parent [$buffer_input getNet]
+            $buffer_input disconnect
+            $buffer_input connect $gate_net
+            estimate_parasitics -placement
+            set slews [lmap iterm [concat [$gate_net getITerms] [list $clock_term]] {
+              expr {[$iterm isInputSignal] ? \
+                [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max] : \
+                [continue]}
+            }]
+            set slew [tcl::mathfunc::max {*}$slews]
+            if {$slew > $sram_clock_slew} {
+              $buffer_input disconnect
+              $buffer_input connect $parent
+              estimate_parasitics -placement
+              puts [format "clock: %s stays on %s, since %s would reach %.3f ns of slew" \
+                      [$driver getName] [$parent getName] [$gate_net getName] $slew]
+            } else {
+              puts "clock: [$driver getName], the leaf of [$macro getName]/${port}_CLK, moved to [$gate_net getName]"
+            }
+          }
         } else {
           if {$driver ne "" && [llength [$leaf getITerms]] == 1} {
             odb::dbInst_destroy $driver
