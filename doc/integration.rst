@@ -237,7 +237,7 @@ The same grid and feed points serve both layouts.
 Spare cells and decaps
 ----------------------
 
-Both four-slice layouts carry 995 spare cells in 59 clusters and 10,655
+Both four-slice layouts carry 995 spare cells in 59 clusters and 11,105
 decaps (``sg13g2_decap_8`` and ``sg13g2_decap_4``), placed as the
 specification says (Floorplan, Spare cells and Decoupling capacitance). A
 later fix to this block can then be made in Metal1 to Metal5 and their vias

@@ -601,8 +601,13 @@ Physical
    so enable paths form a timing class of their own (``make paths``). An
    SRAM whose read registers sit behind one gate takes its clock from that
    gate's input net, which comes before them by the gate's delay, where
-   that keeps its clock slew under 0.17 ns. Spare flip-flops stay on
-   ungated leaves. After global routing, every clock net whose sink slew
+   that keeps its clock slew under 0.17 ns. Where it does not, and the
+   SRAM's clock pin is the only load of its leaf buffer, that buffer moves
+   onto the gate's input net instead. The tree of ``clk_axi`` is delayed at
+   its root until its mean latency meets that of ``clk_core``, but never
+   so far that its latest register passes 2.85 ns in the estimate after
+   the tree, because the 3.0 ns insertion limit binds both trees. Spare
+   flip-flops stay on ungated leaves. After global routing, every clock net whose sink slew
    passes 0.17 ns with the slow corner's capacitance gets a larger driver,
    or a buffer after its gate, since the kit has one gate size; a buffer
    halfway along the core clock's run from its pin to the root drives the
@@ -613,10 +618,10 @@ Sizes and budgets
 -----------------
 
 Cells
-   The RTL synthesizes to 52,380 cells at four slices, with 9,396
+   The RTL synthesizes to 52,269 cells at four slices, with 9,396
    flip-flops (9,478 in the layout, with the spare flip-flops), and to
-   29,442 cells with 5,757 flip-flops at two (run record, Two-slice
-   derivative). The four-slice outline was sized on the netlist of
+   29,400 cells with 5,757 flip-flops at two (run record, Scanout
+   restart). The four-slice outline was sized on the netlist of
    the first RTL freeze, about 65,000 cells with 9,386 flip-flops, whose
    standard cells took about 1.2 mm2 once routed with scan, the clock trees
    and repair. That figure replaced the early estimate of 90,000 cells.
@@ -908,39 +913,39 @@ wires through a cluster's buffer.
      - Limit (um)
    * - AXI4-Lite registers (``u_axi``)
      - 201
-     - 213
-     - 209
+     - 205
+     - 202
      - 220
    * - Allocator with the directory and link-table control (``u_alloc``)
      - 516
-     - 328
-     - 307
+     - 289
+     - 279
      - 370
    * - Merge control (``u_merge``)
      - 320
-     - 235
-     - 225
+     - 217
+     - 207
      - 300
    * - Scanout control (``u_scanout``)
      - 553
-     - 287
-     - 278
+     - 261
+     - 240
      - 350
    * - Timing generator (``u_timing``)
      - 248
-     - 358
-     - 346
+     - 356
+     - 347
      - 370
    * - Capture (``u_capture``)
      - 688
-     - 249
+     - 244
      - 243
      - 300
 
 Distances run from cell centre to cell centre along x and y, on the
 four-slice base layout. The limits are the project's spare check's, and every
 layout that ships must meet them. The allocator's free count and scanout
-control's line number lie in bank6's channel, 328 um and 287 um from the
+control's elapsed-time count lie in bank6's channel, 289 um and 261 um from the
 nearest spare gate, so a change there drives its wire through a cluster's
 buffer, as for the timing generator.
 
@@ -987,31 +992,31 @@ name, and keeps every decap.
      - Decap area against cell area
    * - Central band, with the capture, link-table and pocket rows west of
        the band's east end
-     - 8,141
-     - 97,317
-     - 865,968
-     - 11.2%
+     - 8,630
+     - 103,190
+     - 864,438
+     - 11.9%
    * - Bank6's channel
-     - 420
-     - 4,942
-     - 54,958
-     - 9.0%
+     - 410
+     - 4,870
+     - 54,842
+     - 8.9%
    * - East column: pocket, timing-generator channel, strips around the
        directory
-     - 2,094
-     - 24,739
-     - 250,550
-     - 9.9%
+     - 2,065
+     - 24,311
+     - 253,796
+     - 9.6%
    * - Whole block
-     - 10,655
-     - 126,998
-     - 1,171,476
-     - 10.8%
+     - 11,105
+     - 132,371
+     - 1,173,077
+     - 11.3%
 
 The decaps sit in the gaps that placement leaves, so they follow the free
 space, not the switching activity. The band, where the slices and the
 crossbar switch most, gets the most decap area, both in total and against its
-cells. Of the 687,000 um2 of free row area, decaps take 18% and plain fill
+cells. Of the 686,000 um2 of free row area, decaps take 19% and plain fill
 the rest. At the point where
 the decaps are placed, cells stand at about 64% in every part of the band, and
 most gaps are narrower than 9.6 um. Those are left as plain fill, because the

@@ -35,6 +35,9 @@ Files
    * - ``tb/cells/sg13g2_slgcp_1.sv``
      - behavioural clock gate for RTL simulation (the sign-off command brings
        its own cell models, so keep this file out of the bench file list)
+   * - ``tests/bench/restart_tb.sv``
+     - the scanout restart bench ``psr_restart_tb``, a second bench of the
+       same top with its own checks (see Scanout restart bench)
 
 To build and run the bench by hand, give Verilator the kit's SRAM models with
 ``-DFUNCTIONAL`` (the per-macro files plus
@@ -277,6 +280,56 @@ the first unmapped write::
 
     MISMATCH slverr at 5732.407 ns (core cycle 545): ID: register 000 reads 50535201, expected 50535202 (mask ffffffff)
     MISMATCH slverr at 73855.679 ns (core cycle 7016): write to 034 answered 0, expected 2
+
+Scanout restart bench
+---------------------
+
+The main bench never sets ``SO_EN`` again within a few AXI4-Lite cycles of
+clearing it. The restart bench ``psr_restart_tb`` does, and checks the rule of
+the specification (Panel timing and realignment) from the ports alone. It
+resets all three domains, stores lines 0 to 5 with non-uniform pixels through
+the descriptor and capture ports, programs a short frame, sets ``SO_EN`` and
+then makes 16 restarts: while a stored line is in its active part it writes
+``CTRL`` = 0 and then ``CTRL`` = 1, with the second write offered 1 to 8
+``clk_axi`` cycles after the first was accepted, in two places of the frame
+and at drifting phases of the panel clock. The slave takes a write two
+cycles after the one before at the earliest, so offers after one and two
+cycles are both accepted after two.
+
+A monitor samples every output at each falling panel edge and requires,
+counted in panel cycles from the ``clk_axi`` edge that accepts each write:
+
+- the stopping frame correct until all ``so_*`` outputs are low, within six
+  cycles of the clearing write;
+- every ``so_*`` output low from then until the new frame's first cycle;
+- that first cycle within ten cycles of the setting write, and every later
+  cycle exact, line 0 from column 0 with the stored pixels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Timing
+     - How the frame's first cycle is seen
+   * - ``+timing=vsync_first``
+     - ``H_TOTAL`` 900, ``H_SYNC`` 830 to 870, ``V_TOTAL`` 490,
+       ``V_SYNC`` 489 to 490
+     - ``so_vsync`` is high in line ``V_TOTAL - 1``, so the first cycle shows
+   * - ``+timing=hsync_first``
+     - ``H_TOTAL`` 808, ``H_SYNC`` 802 to 806, ``V_TOTAL`` 482,
+       ``V_SYNC`` 480 to 481, panel clock phase moved by 8.5 ns
+     - placed 802 cycles before the first ``so_hsync`` pulse, with every
+       output low before it
+
+Each run takes about 1.5 ms of simulated time and 2 to 4 s. The sign-off
+command runs the bench as an extra bench in its coverage and mutant checks,
+and ``make restart-bench`` runs it in four states on the RTL (in
+``make ci`` for both blocks). ``make restart-bench-before`` runs it with the
+timing generator of commit ``f69c7e7``, whose output pipeline kept the stopped
+frame's last cycles: 9 of the 16 cases of each run fail at four and at two
+slices, those with writes accepted 2 to 5 cycles apart, for example::
+
+    MISMATCH case 0 at 122474.243 ns (panel cycle 4078): so_de 1 so_hsync 0 so_vsync 0 so_data 13961 1 panel cycles after the outputs went low (panel cycle 4077) and 5 after the clearing write, before the new frame's first cycle: the stopped frame is shown again
 
 Segment protocol cases
 ----------------------
@@ -650,6 +703,10 @@ reading and fails when the design differs:
   from the first edge after the port falls until the first edge after it
   rises. Outputs are then judged from the second edge after the fall, and the
   512 cycles of the directory clear count from the first edge after the rise.
+- A write to ``CTRL`` counts from the ``clk_axi`` edge that accepts its
+  address and data, not from its response, in the restart bench's six- and
+  ten-cycle limits. A sync range ends at most at its total, so
+  ``V_SYNC_END`` may equal ``V_TOTAL``.
 
 What is not checked
 -------------------
@@ -673,6 +730,12 @@ What is not checked
   passes.
 - The link table order other than at the line starts of the link table case,
   because the requests themselves are not seen at the SRAM.
+- Scanout restarts with the clearing write in blanking or in line 0, with
+  the address and data of a write on different cycles, and restarts from a
+  source vertical sync or a panel reset within a few cycles of a stop. The
+  restart bench ties ``cap_vsync`` and ``cap_psr`` low, and its gaps of two
+  to eight cycles meet the panel clock at phases that its drift gives, not
+  at chosen ones.
 
 Known weaknesses
 ----------------

@@ -542,6 +542,56 @@ gcell edges over the adjusted capacity after global routing.
      - .
      - .
      - .
+   * - Locked bench rtl_bench23 on the fixed timing generator, four and two slices (signoff --only design,bench; record Scanout restart)
+     - engine, output stages cleared while stopped
+     - RTL
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+   * - Four-slice build23a, rebuild from 310eeda (link table clock 11 ps after its read registers; second ECO stopped on stale global route markers)
+     - engine, 52,269 cells
+     - GDS
+     - +0.44
+     - 0
+     - +0.13
+     - 0
+     - 0
+     - 1.173
+     - 63.1 %
+   * - Four-slice build23b, link table's leaf buffer on its read gate's clock (clk_axi insertion 3.002 ns, over 3.0)
+     - engine, 52,269 cells
+     - GDS
+     - +0.45
+     - 0
+     - +0.11
+     - 0
+     - 0
+     - 1.173
+     - 63.1 %
+   * - Four-slice build23 of 5deabc3, AXI root delay stopped at 2.85 ns, ECO route without stale markers (both ECOs, own checks, views views23)
+     - engine, 52,269 cells, both ECOs
+     - GDS, ECOs, views
+     - +0.323
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 1.173
+     - 63.1 %
+   * - Sign-off full23 and eco23, make signoff-both with --record (both SIGNOFF PASS, 48 minutes)
+     - engine, base and after both ECOs
+     - sign-off
+     - +0.433
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 1.173
+     - 63.1 %
 
 For the arrangements, WNS is the worst core setup after the clock tree on
 estimated wires; the other clock groups of each are in the record. The worst

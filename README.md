@@ -21,7 +21,7 @@ pass, and is not signed off yet.
 ## Main after release 2.0
 
 Main holds release 2.0's four-slice block, rebuilt from corrected RTL, and
-the two-slice derivative `psr_engine_s2` at its RTL freeze. The latest
+the two-slice derivative `psr_engine_s2` past its RTL freeze. The latest
 release is still 2.0 (commit `ff015ed`); the next, 2.1, will add the signed-off
 derivative.
 
@@ -49,6 +49,23 @@ derivative.
   constraints). The SDC files of every layout are now committed in `views/`
   with the LEF and Liberty views, and the sign-off compares them with the
   ones that `make views` writes.
+- A scanout restart no longer shows the stopped frame. With `SO_EN` set
+  again 2 to 5 AXI4-Lite cycles after it was cleared, the panel outputs
+  showed three more cycles of the stopped line after one low cycle, because
+  the timing generator's output stages were not cleared while it was
+  stopped; they now are (`310eeda`). The restart bench
+  `tests/bench/restart_tb.sv` checks the rule at 16 restarts in each of
+  two runs: it fails 9 of 16 cases of each run on the previous timing
+  generator (`make restart-bench-before`) and passes on the fixed one, at
+  four and two slices. The sign-off runs it as an extra bench, and `make
+  ci` runs it in four states for both blocks.
+- Both four-slice layouts were closed again from the fixed RTL (`build23`,
+  `full23`, `eco23`: `SIGNOFF PASS`, record renewed, views `views23`). The
+  rebuilt clock tree came out three levels deeper, so the flow now moves an
+  SRAM's own leaf buffer onto its read gate's clock where the pin itself
+  can't move, stops the AXI tree's root delay before 2.85 ns, and drops the
+  base's stale global route markers before an ECO routes (run record
+  Scanout restart).
 - The derivative has its own design file (`design_s2.json`, define
   `PSR_SLICES=2`), sign-off configuration and build folder, and every make
   target runs on it with `make BLOCK=psr_engine_s2`.
@@ -57,8 +74,9 @@ derivative.
   clean clone of `89054c4` with an empty HOME in 61 minutes (`ci22`: 35
   steps passed, the derivative's clock check a listed miss).
 
-RTL freeze of the derivative: the RTL is frozen as it stands in `rtl/` at commit
-`715a579`, unchanged since.
+RTL freeze of the derivative: the RTL was frozen at commit `715a579`, and has
+changed since only by the scanout restart fix of `310eeda`, which the
+derivative takes as well.
 Its die at 64% utilization of the chosen floorplan is 2,880.96 x 1,901.34 um
 (5.478 mm2, 1.52:1), measured on the first full pass `s2pass1` (64.9%), and
 its workload run lasts 7,760,431 ns (`workload_ns` of the power check,
@@ -121,42 +139,41 @@ commit without it).
 
 ## Targets and results
 
-Four slices. Figures come from the working build `build21` of main (`make
+Four slices. Figures come from the working build `build23` of main (`make
 final eco2 paths checks check-cases spares-bad xcheck probes probes-bad
 scan-sim equiv equiv-layout eco-checks eco-count eco-scan-sim eco-equiv
-eco-timing views`) and from its whole sign-off, `full21` for the base and
-`eco21` for the layout after both ECOs (`make signoff-both
-SIGNOFF_RECORD=--record`, 65 minutes). The rebuild `build22` and its sign-off
-`full22` and `eco22` (40 minutes) gave the same figures. Release 2.0's figures (`build20`,
-`rel20`) are beside them in the run record Two-slice derivative, first part.
+eco-timing views`) and from its whole sign-off, `full23` for the base and
+`eco23` for the layout after both ECOs (`make signoff-both
+SIGNOFF_RECORD=--record`, 48 minutes). The figures before the scanout restart
+fix (`build22`, `full22`) are beside them in the run record Scanout restart.
 
 | Target | Specification | Base layout | After both ECOs | Source |
 |---|---|---|---|---|
-| Core clock, setup | 95 MHz (10.526 ns), 3% uncertainty, slow corner with 5% OCV | +0.417 ns worst setup slack, both modes, all corners | +0.417 ns | `full21`, `eco21` |
-| Hold | 50 ps uncertainty, all corners | +0.129 ns worst hold slack | +0.129 ns | `full21`, `eco21` |
-| Gate enables | timed to each gate's clock pin | +1.645 ns worst (`clk_core`), +7.265 ns (`clk_axi`), +23.836 ns (`clk_panel`), flow timing | the same | `build21`: `make paths` |
-| Core insertion delay, skew | at most 3.0 ns, 0.6 ns | 2.490 ns, 0.545 ns (slow); 1.009 ns, 0.221 ns (fast); both modes; `clk_axi` 2.504 ns | the same tree, the same figures | `build21`: `make checks`, `eco-checks` |
-| Clock-path slew | 0.20 ns in both modes' SDCs | 0.175 ns worst, slow corner, with its capacitance factor | 0.175 ns | `build21`: `make checks`, `eco-checks` |
-| SRAM clock against its read registers | not later | every SRAM earlier | the same | `build21`: `make checks` |
-| Capture and descriptor ports | 5.8 ns; 6.85 ns after the first ECO | met | met at 6.85 ns | `full21`, `eco21` |
-| Other port budgets | AXI 45%, scanout 40% of their periods | met | met, scanout on the east edge | `full21`, `eco21` |
-| Power on the sustained workload | at most 38.0 mW, typical corner, whole run | 25.34 mW (estimate) | 25.34 mW (estimate) | `full21`, `eco21` goals |
-| Utilization | 64% +- 2 of the core less the macros | 63.0% | 63.0% | `build21`: `make checks` |
-| Die | at most 6.25 mm2, about 3:2 | 3,160 x 1,977 um, 6.247 mm2, 1.60:1 | the same outline | `full21` goals |
-| Cells | about 90,000 (estimate) | 52,380 synthesized, 72,080 placed with spares, tree, repair and diodes, decaps and fill aside | | `build21` synthesized; `full21` placed |
-| Clock gates | registers of eight bits or more that load together | 290 (4 slice gates), 8,842 of 9,478 flip-flops behind a gate | the same | `build21`: `make check-gates` |
-| Spare cells | about 1% of the cell area, within stated distances of the control units | 995 cells, all tied, on ungated leaves and their chains | the same | `build21`: `make checks` |
-| Decaps | row space less room for later cells | 10,655 cells | each of the base's in place | `build21`: `make checks`, `eco-checks` |
-| ECO changes | at most 3,000 instances each; tree, SRAMs, outline, other pins frozen | | first ECO 0 cells, second 21 port buffers | `build21`: `make eco-count`; `eco21` frozen |
-| Merge throughput | merge cycles x slices at most 2,520 | 623 x 4 = 2,492 | the same RTL | bench `workload`, `full21` |
-| Scanout latency | at most 8 core cycles | 8 | the same RTL | bench `latency`, `full21` |
-| Static IR drop | 3% per rail | 0.33% worst rail (estimate) | 0.33% (estimate) | `full21`, `eco21` |
-| DRC, LVS, antennas, routing | clean | clean | clean | `full21`, `eco21` |
+| Core clock, setup | 95 MHz (10.526 ns), 3% uncertainty, slow corner with 5% OCV | +0.433 ns worst setup slack, both modes, all corners | +0.433 ns | `full23`, `eco23` |
+| Hold | 50 ps uncertainty, all corners | +0.124 ns worst hold slack | +0.124 ns | `full23`, `eco23` |
+| Gate enables | timed to each gate's clock pin | +0.948 ns worst (`clk_core`), +7.103 ns (`clk_axi`), +24.067 ns (`clk_panel`), flow timing | the same | `build23`: `make paths` |
+| Core insertion delay, skew | at most 3.0 ns, 0.6 ns | 2.792 ns, 0.399 ns (slow); 1.121 ns, 0.179 ns (fast); both modes; `clk_axi` 2.754 ns | the same tree, the same figures | `build23`: `make checks`, `eco-checks` |
+| Clock-path slew | 0.20 ns in both modes' SDCs | 0.167 ns worst, slow corner, with its capacitance factor | 0.167 ns | `build23`: `make checks`, `eco-checks` |
+| SRAM clock against its read registers | not later | every SRAM earlier | the same | `build23`: `make checks` |
+| Capture and descriptor ports | 5.8 ns; 6.85 ns after the first ECO | met | met at 6.85 ns | `full23`, `eco23` |
+| Other port budgets | AXI 45%, scanout 40% of their periods | met | met, scanout on the east edge | `full23`, `eco23` |
+| Power on the sustained workload | at most 38.0 mW, typical corner, whole run | 25.97 mW (estimate) | 25.97 mW (estimate) | `full23`, `eco23` goals |
+| Utilization | 64% +- 2 of the core less the macros | 63.1% | 63.1% | `build23`: `make checks` |
+| Die | at most 6.25 mm2, about 3:2 | 3,160 x 1,977 um, 6.247 mm2, 1.60:1 | the same outline | `full23` goals |
+| Cells | about 90,000 (estimate) | 52,269 synthesized, 72,147 placed with spares, tree, repair and diodes, decaps and fill aside | | `build23` synthesized and placed |
+| Clock gates | registers of eight bits or more that load together | 290 (4 slice gates), 8,842 of 9,478 flip-flops behind a gate | the same | `build23`: `make check-gates` |
+| Spare cells | about 1% of the cell area, within stated distances of the control units | 995 cells, all tied, on ungated leaves and their chains | the same | `build23`: `make checks` |
+| Decaps | row space less room for later cells | 11,105 cells | each of the base's in place | `build23`: `make checks`, `eco-checks` |
+| ECO changes | at most 3,000 instances each; tree, SRAMs, outline, other pins frozen | | first ECO 0 cells, second 21 port buffers | `build23`: `make eco-count`; `eco23` frozen |
+| Merge throughput | merge cycles x slices at most 2,520 | 623 x 4 = 2,492 | the same RTL | bench `workload`, `full23` |
+| Scanout latency | at most 8 core cycles | 8 | the same RTL | bench `latency`, `full23` |
+| Static IR drop | 3% per rail | 0.28% worst rail (estimate) | 0.28% (estimate) | `full23`, `eco23` |
+| DRC, LVS, antennas, routing | clean | clean | clean | `full23`, `eco23` |
 
 The IR-drop and power figures rest on the SRAMs' typical and abstract views
-and are estimates. A bank read limits setup on both layouts: the SRAM's data
-comes about 9.5 ns after its clock at the slow corner, into its read
-register. The slow and fast corners are timed with the extracted capacitance
+and are estimates. On both layouts setup is limited by a path into a bank's
+inputs, from a scanout decoder's segment register to bank 0's memory enable,
+which the bank's clock shortens by coming ahead of its read registers. The slow and fast corners are timed with the extracted capacitance
 times 1.12 and 0.88, in sign-off as in the flow, its own checks and the
 hand-off models.
 
@@ -184,21 +201,24 @@ give:
 ## Status
 
 Four slices, closed: both layouts, as above, `SIGNOFF PASS` in both modes at
-every corner (`full21`, `eco21`). The project's own checks pass on each:
+every corner (`full23`, `eco23`). The project's own checks pass on each:
 scan shift through all 16 chains, the four-state reset check, utilization,
 floorplan and scan targets, insertion delay, skew and clock-path slew in both
 modes at both corners, the SRAM clocks against their read registers, the
 clock gate count, the spare and decap check, and equivalence of each netlist
 with the RTL. Each own check is seen to fail on its bad input (`make
 check-cases`, `spares-bad`, `xcheck-bad`, `scan-sim-bad`, `equiv-bad`,
-`probes-bad`, `eco-count-bad`, `eco-equiv-bad`).
+`probes-bad`, `eco-count-bad`, `eco-equiv-bad`), and the restart bench fails
+on the timing generator before its fix (`restart-bench-before`).
 
 Four slices, open:
 
-- Margins of the clock tree: insertion 2.490 ns against 3.0 ns and skew
-  0.545 ns against 0.6 ns (own check, slow corner).
-- Spare reach: the farthest registers of the allocator (328 um), scanout
-  control (287 um) and timing generator (358 um) lie beyond the 230 um a
+- Margins of the clock tree: insertion 2.792 ns against 3.0 ns on
+  `clk_core` and 2.754 ns on `clk_axi`, skew 0.399 ns against 0.6 ns (own
+  check, slow corner). The tree is three levels deeper than release 2.0's,
+  because the top of the tree feeds slice 3's gate late.
+- Spare reach: the farthest registers of the allocator (289 um), scanout
+  control (261 um) and timing generator (356 um) lie beyond the 230 um a
   spare gate drives alone; a fix there goes through a cluster's buffer
   (specification, Spare cells).
 - Mutants: six sign-off mutants survive (26 of 30 caught, the bar, and 18 of
@@ -206,7 +226,9 @@ Four slices, open:
   the sign-off command's mutant run does not use, catches the arbiter ones
   (Verification of the PSR frame engine, Known weaknesses).
 - Estimates: power and IR drop, as above. Density rules were not run, and the
-  block ships without fill. Clock-path slew is judged by the project's clock
+  block ships without fill. The kit's extra DRC rules last passed on release
+  2.0's layouts; on the layouts of `build23` they are given in the run record
+  Scanout restart. Clock-path slew is judged by the project's clock
   check alone.
 
 Two slices, at RTL freeze and not signed off. Open, with each miss in
@@ -227,7 +249,7 @@ Two slices, at RTL freeze and not signed off. Open, with each miss in
 - No sign-off figures are recorded for the derivative yet.
 
 Line and branch coverage of the RTL meet the 90% bar at both slice counts
-(99.2% and 98.2% at four, `full21`; 98.4% and 97.2% at two, `rtl_cov2`), and
+(99.2% and 98.2% at four, `full23`; 98.4% and 97.2% at two, `rtl_cov2`), and
 later RTL changes need a reason from a report, a review or a failing test.
 
 ## Using the repository
@@ -251,6 +273,7 @@ block with `make BLOCK=psr_engine_s2 TARGET`, which builds into
 | `make xcheck` | four-state simulation of the synthesized netlist: no control output unknown after reset |
 | `make bench` | the testbench on the RTL, through the sign-off command |
 | `make probes` | the probe test: slice clock gates, link-table rotation, bank arbiter rotation, bank reads past a stream's end, the fetch invariant |
+| `make restart-bench`, `make restart-bench-before` | the scanout restart bench on the RTL in four states, and on the timing generator of `f69c7e7`, where it must fail |
 | `make model` | the Murphi models of the segment protocol (outside CI, a few minutes) |
 | `make ci` | the landing checks, as `.ci/run` calls them |
 | `make views` | the hand-off views of both layouts: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC of each mode, at the capture budget that the layout is signed off at |
@@ -289,6 +312,7 @@ flow step, their versions and their options are described in
   gating and the release runs of 2.0, `runs/release_1.2.rst` revision 2 in
   metal and the release runs of 1.2, `runs/release_1.1.rst` the spare and decap work and the release runs
   of 1.1, `runs/release_1.0.rst` those of 1.0,
-  `runs/ecos.rst` the ECOs, `runs/eco_view_budget.rst` the budget in the ECO
+  `runs/ecos.rst` the ECOs, `runs/scanout_restart.rst` the scanout restart fix
+  and both four-slice layouts closed again with it, `runs/eco_view_budget.rst` the budget in the ECO
   layout's hand-off SDC, and `runs/floorplan_64.rst` the closure at the
   64% outline.
