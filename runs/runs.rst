@@ -592,6 +592,26 @@ gcell edges over the adjusted capacity after global routing.
      - 0
      - 1.173
      - 63.1 %
+   * - Two-slice second full pass s2pass2 of 5deabc3 (middle channel, 64%, routed with overflow)
+     - engine at two slices, 182 gates
+     - GDS
+     - -2.724
+     - .
+     - +0.105
+     - 123
+     - 126
+     - 0.718
+     - 65.1 %
+   * - Sign-off s2sign2 of the second full pass (SIGNOFF FAIL before the pending rows were renewed: antenna, clocks, rebuilt; open: mutants, routing, drc, lvs, slack, electrical, record)
+     - engine at two slices, 182 gates
+     - sign-off
+     - -3.050
+     - .
+     - +0.004
+     - .
+     - 1 DRC, 12 LVS shorts
+     - 0.718
+     - 65.1 %
 
 For the arrangements, WNS is the worst core setup after the clock tree on
 estimated wires; the other clock groups of each are in the record. The worst

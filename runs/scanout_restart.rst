@@ -160,9 +160,53 @@ branch coverage are 99.2% and 98.2%. The views of both layouts were written
 again (``views23``); their pins and outline are unchanged and only the
 antenna figures of the LEF and the timing models differ.
 
+Two-slice block
+---------------
+
+The derivative takes the same RTL. Its second full pass ``s2pass2`` (6 threads,
+about 55 minutes to GDS beside the four-slice sign-off, most of it in
+detailed routing) and sign-off ``s2sign2`` changed with the
+placement that the new netlist gave, as an unclosed layout at 64% does:
+
+.. list-table:: Two-slice block, first and second full pass
+   :header-rows: 1
+
+   * - Figure
+     - ``s2pass1``, ``s2sign1``
+     - ``s2pass2``, ``s2sign2``
+   * - Cells synthesized
+     - 29,442
+     - 29,400
+   * - Router violations left
+     - 242
+     - 126
+   * - Setup, sign-off (slow)
+     - -0.808 ns
+     - -3.050 ns, slice 1's encoder write segment to bank 3's data inputs
+   * - ``clk_core`` insertion, skew, clock-path slew (own check)
+     - 3.082, 0.913, 0.750 ns
+     - 3.015, 0.795, 0.648 ns
+   * - Farthest register from a spare gate
+     - 206 um
+     - 270 um, in scanout control's packer
+   * - DRC, LVS, antennas (sign-off)
+     - 5 spacing faults, 26 shorts, clean
+     - 1 spacing fault, 12 shorts, 5 nets
+   * - Power, IR drop (estimates)
+     - 17.6 mW, 0.64%
+     - 17.4 mW, 0.62%
+
+The sign-off's clock check now passes there, so its pending row is gone, and
+the antenna faults and the spare-reach miss are new rows. Mutants stay at 25
+of 30 with the same survivors, and the workload run keeps its length of
+7,760,431 ns. The layout is not closed; that remains the derivative's own
+work.
+
 Not run or still open
 ---------------------
 
-- The kit's extra DRC rules on the new layouts: see the table of runs.
-- The two-slice block takes the same RTL and was built again (``s2pass2``);
-  it is not closed, and its misses stand in ``signoff/pending``.
+- The kit's extra DRC rules on the layouts of ``build23`` (``drc_extra23``,
+  ``drc_extra_eco23``): see the table of runs.
+- The clock tree is deeper than release 2.0's, with 0.21 ns of insertion
+  margin on ``clk_core``; the top of the tree still feeds slice 3's gate
+  late, and the flow does not yet steer that.

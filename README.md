@@ -11,12 +11,12 @@ Two layouts are delivered: the base layout, and the layout after the two
 ECOs of the specification (capture and descriptor budget raised to 6.85 ns;
 scanout bus moved to the east edge). The integration notes say which to take.
 A second level, `psr_engine_s2`, is the same block at two slices for a
-lower-cost timing controller; it has reached its RTL freeze and a first full
-pass, and is not signed off yet.
+lower-cost timing controller; it has reached its RTL freeze and a second
+full pass, and is not signed off yet.
 
-| Base layout | After both ECOs | Two slices, first full pass |
+| Base layout | After both ECOs | Two slices, second full pass |
 |---|---|---|
-| ![Layout of psr_engine](runs/psr_engine_layout.png) | ![Layout of psr_engine after both ECOs](runs/psr_engine_eco_layout.png) | ![First full pass of psr_engine_s2](runs/psr_engine_s2_layout.png) |
+| ![Layout of psr_engine](runs/psr_engine_layout.png) | ![Layout of psr_engine after both ECOs](runs/psr_engine_eco_layout.png) | ![Second full pass of psr_engine_s2](runs/psr_engine_s2_layout.png) |
 
 ## Main after release 2.0
 
@@ -178,25 +178,26 @@ times 1.12 and 0.88, in sign-off as in the flow, its own checks and the
 hand-off models.
 
 Two slices. The derivative's targets are those of the four-slice block after
-both ECOs, with power at most 25.0 mW. Its first full pass `s2pass1` (`make
-BLOCK=psr_engine_s2 final checks`, 8 threads) and its sign-off run `s2sign1`
-give:
+both ECOs, with power at most 25.0 mW. Its second full pass `s2pass2` on the
+fixed RTL (`make BLOCK=psr_engine_s2 final checks`, 6 threads) and its
+sign-off run `s2sign2` give the figures below. The first full pass
+(`s2pass1`, `s2sign1`) is in the run record Two-slice derivative, first part.
 
-| Target | Specification | Two slices, first full pass | Source |
+| Target | Specification | Two slices, second full pass | Source |
 |---|---|---|---|
-| Core clock, setup | 95 MHz, as for four slices | -0.808 ns worst setup slack (slow corner); -0.463 ns flow timing, in the merge decoder's fetch | `s2sign1`; `s2pass1`: `make paths` |
-| Hold | 50 ps uncertainty, all corners | +0.073 ns | `s2sign1` |
-| Capture and descriptor ports | 6.85 ns in and out from the start | met | `s2sign1` |
-| Core insertion delay, skew, clock-path slew | at most 3.0 ns, 0.6 ns, 0.20 ns | 3.082 ns, 0.913 ns, 0.750 ns (slow): missed | `s2pass1`: `make checks` |
-| Power on the sustained workload | at most 25.0 mW, typical corner, whole run | 17.6 mW (estimate) | `s2sign1` |
-| Utilization | 64% +- 2 | 64.9% | `s2pass1`: `make checks` |
+| Core clock, setup | 95 MHz, as for four slices | -3.050 ns worst setup slack (slow corner); -2.724 ns flow timing, from slice 1's encoder write segment to bank 3's data inputs | `s2sign2`; `s2pass2`: `make paths` |
+| Hold | 50 ps uncertainty, all corners | +0.004 ns | `s2sign2` |
+| Capture and descriptor ports | 6.85 ns in and out from the start | met | `s2sign2` |
+| Core insertion delay, skew, clock-path slew | at most 3.0 ns, 0.6 ns, 0.20 ns | 3.015 ns, 0.795 ns, 0.648 ns (slow): missed | `s2pass2`: `make checks` |
+| Power on the sustained workload | at most 25.0 mW, typical corner, whole run | 17.4 mW (estimate) | `s2sign2` |
+| Utilization | 64% +- 2 | 65.1% | `s2pass2`: `make checks` |
 | Die | about 3:2, at 64% | 2,880.96 x 1,901.34 um, 5.478 mm2, 1.52:1 | `s2pass1` |
-| Cells | at most 70,000 synthesized | 29,442 synthesized, 5,757 flip-flops, 182 clock gates | `synth21`; `s2pass1`: `make check-gates` |
-| Merge throughput | merge cycles x slices at most 2,520 | 1,216 x 2 = 2,432 | bench `workload`, `rtl_bench2` |
-| Scanout latency | at most 8 core cycles | 8 | bench `latency`, `rtl_bench2` |
-| Spare cells | every control register within 230 um of a spare gate | 36 clusters, farthest register 206 um | `s2pass1`: `make checks` |
-| Static IR drop | 3% per rail | 0.64% worst rail (estimate) | `s2sign1` |
-| Routing, DRC, LVS | clean | 242 router violations left; 5 DRC spacing faults and 26 LVS shorts | `s2pass1`, `s2sign1` |
+| Cells | at most 70,000 synthesized | 29,400 synthesized, 5,757 flip-flops, 182 clock gates | `s2pass2` |
+| Merge throughput | merge cycles x slices at most 2,520 | 1,216 x 2 = 2,432 | bench `workload`, `s2sign2` |
+| Scanout latency | at most 8 core cycles | 8 | bench `latency`, `s2sign2` |
+| Spare cells | every control register within 230 um of a spare gate | 36 clusters, farthest register 270 um: missed | `s2pass2`: `make checks` |
+| Static IR drop | 3% per rail | 0.62% worst rail (estimate) | `s2sign2` |
+| Routing, DRC, LVS, antennas | clean | 126 router violations left; 1 DRC spacing fault, 12 LVS shorts and 5 antenna faults | `s2pass2`, `s2sign2` |
 
 ## Status
 
@@ -231,19 +232,23 @@ Four slices, open:
   Scanout restart. Clock-path slew is judged by the project's clock
   check alone.
 
-Two slices, at RTL freeze and not signed off. Open, with each miss in
+Two slices, past RTL freeze and not signed off. Open, with each miss in
 `signoff/pending`:
 
-- Routing at 64%: the first full pass leaves about 4,600 gcell edges over
-  capacity at global routing and 242 router violations in the band and at
-  the channels' mouths, which give the sign-off's routing, DRC (five spacing
-  faults) and LVS (26 shorts) misses (`s2pass1`, `s2sign1`). The outline
-  stays at 64%, which takes precedence over routing margin; the closing work
-  must make it route (specification, Two-slice floorplan).
-- Timing and the tree on that layout: setup -0.808 ns in the merge decoder's
-  fetch, the clock tree over its limits (insertion 3.08 ns, skew 0.91 ns,
-  clock-path slew 0.75 ns, bank5's clock after its read registers), 180 pins
-  over the data slew limit and capture buffer 1's read data over its load.
+- Routing at 64%: the second full pass ends global routing with 123 gcell
+  edges over capacity and detailed routing with 126 violations in the band
+  and at the channels' mouths, which give the sign-off's routing, DRC (one
+  spacing fault), LVS (12 shorts) and antenna (5 nets) misses (`s2pass2`,
+  `s2sign2`). The first pass, on the RTL before the scanout restart fix,
+  left 242 router violations. The outline stays at 64%, which takes
+  precedence over routing margin; the closing work must make it route
+  (specification, Two-slice floorplan).
+- Timing and the tree on that layout: setup -3.050 ns from slice 1's encoder
+  write segment to bank 3's data inputs, the clock tree over its limits
+  (insertion 3.015 ns, skew 0.795 ns, clock-path slew 0.648 ns), 99 pins over
+  the data slew limit and 6 over the load limit.
+- Spare reach: a register of scanout control's packer 270 um from a spare
+  gate, and 813 decaps in the middle channel against 960 planned.
 - Mutants: 25 of 30 caught at two slices, one under the bar. The new
   survivor shows at no port; the probe test catches it.
 - No sign-off figures are recorded for the derivative yet.
