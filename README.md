@@ -173,9 +173,9 @@ fix (`build22`, `full22`) are beside them in the run record Scanout restart.
 The IR-drop and power figures rest on the SRAMs' typical and abstract views
 and are estimates. On both layouts setup is limited by a path into a bank's
 inputs, from a scanout decoder's segment register to bank 0's memory enable,
-which the bank's clock shortens by coming ahead of its read registers. The slow and fast corners are timed with the extracted capacitance
-times 1.12 and 0.88, in sign-off as in the flow, its own checks and the
-hand-off models.
+which the bank's clock shortens by coming ahead of its read registers. The
+slow and fast corners are timed with the extracted capacitance times 1.12 and
+0.88, in sign-off as in the flow, its own checks and the hand-off models.
 
 Two slices. The derivative's targets are those of the four-slice block after
 both ECOs, with power at most 25.0 mW. Its second full pass `s2pass2` on the
