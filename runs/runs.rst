@@ -612,6 +612,16 @@ gcell edges over the adjusted capacity after global routing.
      - 1 DRC, 12 LVS shorts
      - 0.718
      - 65.1 %
+   * - Landing checks ci23, .ci/run in a clean clone of 3cf2315 with an empty HOME (36 passed, 0 failed, the two-slice clock and spare checks listed misses, 100 minutes; DEFs equal to build23 and s2pass2)
+     - both blocks
+     - GDS, own checks, sign-off groups
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
 
 For the arrangements, WNS is the worst core setup after the clock tree on
 estimated wires; the other clock groups of each are in the record. The worst

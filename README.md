@@ -71,8 +71,11 @@ derivative.
   target runs on it with `make BLOCK=psr_engine_s2`.
 - The landing checks (`make ci`) build and check both blocks, with the
   function checks of the two blocks side by side: `.ci/run` passed in a
-  clean clone of `89054c4` with an empty HOME in 61 minutes (`ci22`: 35
-  steps passed, the derivative's clock check a listed miss).
+  clean clone of `3cf2315` with an empty HOME in 100 minutes (`ci23`: 36
+  steps passed, the derivative's clock and spare checks listed misses). Its
+  DEFs of both four-slice layouts and of the derivative equal those of
+  `build23` and `s2pass2`. The derivative's detailed routing takes most of
+  that time.
 
 RTL freeze of the derivative: the RTL was frozen at commit `715a579`, and has
 changed since only by the scanout restart fix of `310eeda`, which the
@@ -266,7 +269,7 @@ block with `make BLOCK=psr_engine_s2 TARGET`, which builds into
 
 | Command | What it does |
 |---|---|
-| `make final` | synthesis, floorplan, scan insertion, placement, clock tree, routing and GDS into `build/psr_engine/` (about 3 minutes on 8 threads; the two-slice block about 15, most of it in detailed routing) |
+| `make final` | synthesis, floorplan, scan insertion, placement, clock tree, routing and GDS into `build/psr_engine/` (about 3 minutes on 8 threads; the two-slice block about 50, most of it in detailed routing) |
 | `make synth-units` | the standard cells, flip-flops and area of each unit, from a synthesis that keeps the units |
 | `make groute STAGE=cts`, `make picture STAGE=place` | global routing of a saved stage with the routing settings, for floorplan trials, and a picture of a stage; `TRIAL=NAME` builds the block's `floorplan_NAME.tcl` into a folder of its own |
 | `make eco1`, `make eco2` | the two ECOs on the routed base, each into its own database in `build/psr_engine/eco/` |
