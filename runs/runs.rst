@@ -612,6 +612,16 @@ gcell edges over the adjusted capacity after global routing.
      - 1 DRC, 12 LVS shorts
      - 0.718
      - 65.1 %
+   * - Extra DRC drc_extra23 and drc_extra_eco23 of build23, signoff --only drc with the kit's extra rules (PASS, 110 minutes each)
+     - engine, base and after both ECOs
+     - DRC
+     - .
+     - .
+     - .
+     - .
+     - 0
+     - .
+     - .
    * - Landing checks ci23, .ci/run in a clean clone of 3cf2315 with an empty HOME (36 passed, 0 failed, the two-slice clock and spare checks listed misses, 100 minutes; DEFs equal to build23 and s2pass2)
      - both blocks
      - GDS, own checks, sign-off groups

@@ -155,6 +155,9 @@ figures to ``runs/signoff.csv``::
   SIGNOFF PASS psr_engine: 30 passed; not applicable: frozen, levels, faults, record
   SIGNOFF PASS psr_engine_eco: 31 passed; not applicable: levels, faults, record
 
+The kit's extra DRC rules pass on both layouts (``signoff run
+signoff/psr_engine_drc_extra.toml --only drc``, ``drc_extra23`` and
+``drc_extra_eco23``, 110 minutes each, 0 errors of the maximum rule set).
 Mutants stay at 26 of 30 and 18 of 20 with the same six survivors. Line and
 branch coverage are 99.2% and 98.2%. The views of both layouts were written
 again (``views23``); their pins and outline are unchanged and only the
@@ -205,8 +208,7 @@ work.
 Not run or still open
 ---------------------
 
-- The kit's extra DRC rules on the layouts of ``build23`` (``drc_extra23``,
-  ``drc_extra_eco23``): see the table of runs.
+- Density rules, as before.
 - The clock tree is deeper than release 2.0's, with 0.21 ns of insertion
   margin on ``clk_core``; the top of the tree still feeds slice 3's gate
   late, and the flow does not yet steer that.

@@ -230,9 +230,8 @@ Four slices, open:
   the sign-off command's mutant run does not use, catches the arbiter ones
   (Verification of the PSR frame engine, Known weaknesses).
 - Estimates: power and IR drop, as above. Density rules were not run, and the
-  block ships without fill. The kit's extra DRC rules last passed on release
-  2.0's layouts; on the layouts of `build23` they are given in the run record
-  Scanout restart. Clock-path slew is judged by the project's clock
+  block ships without fill. The kit's extra DRC rules pass on both layouts
+  of `build23` (`drc_extra23`, `drc_extra_eco23`, 110 minutes each). Clock-path slew is judged by the project's clock
   check alone.
 
 Two slices, past RTL freeze and not signed off. Open, with each miss in
