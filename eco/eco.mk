@@ -113,3 +113,21 @@ eco-layout-signoff: $(ECO_DIR)/eco2.gds
 
 eco-signoff: $(ECO_DIR)/eco2.gds
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/eco_full
+
+# A layout built from the RTL of an earlier freeze: the block's patch gives that RTL back on
+# a copy, and the block's ECO brings the layout to the present RTL
+FROZEN_DIR := $(BUILD_DIR)/frozen
+FROZEN_RTL_FILES = $(patsubst $(RTL_DIR)/%,$(FROZEN_DIR)/rtl/%,$(RTL_FILES))
+
+$(FROZEN_DIR)/synth.v: $(RTL_FILES) $(FROZEN_PATCH) $(SDC_FILE) $(SYNTH_SCRIPT) tools/synth_setup.tcl $(BLOCK_DIR)/block.mk
+	rm -rf $(FROZEN_DIR)
+	mkdir -p $(FROZEN_DIR)/rtl
+	cp $(RTL_FILES) $(FROZEN_DIR)/rtl/
+	patch -s -d $(FROZEN_DIR)/rtl -p2 < $(FROZEN_PATCH)
+	BUILD_DIR=$(FROZEN_DIR) RTL_FILES="$(FROZEN_RTL_FILES)" $(SYNTH_RUN) > $(FROZEN_DIR)/synth.log 2>&1 \
+	  || (tail -20 $(FROZEN_DIR)/synth.log; exit 1)
+	@grep -E "FLOW-040|PROOF-001" $(FROZEN_DIR)/synth.log || true
+
+# Scanout restart fix of the two-slice block, on its routed database
+$(ECO_DIR)/restart.odb: $(BUILD_DIR)/route.odb eco/restart.tcl $(ECO_SCRIPTS) | $(ECO_DIR)
+	$(call run_eco,$<,restart)

@@ -15,7 +15,7 @@ apply_route_settings eco
 
 # Extract the routed wires and read them at both corners, each with its capacitance factor
 proc extract_wires {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options
   write_spef $spef
   read_corner_spef $spef slow -corner slow
   read_corner_spef $spef fast -corner fast
@@ -134,16 +134,37 @@ proc route_changes {before pin_nets} {
     puts "eco: [$markers getMarkerCount] global route markers of the start dropped"
     odb::dbMarkerCategory_destroy $markers
   }
-  global_route -end_incremental -congestion_report_file $congestion_report
+  global_route -end_incremental -congestion_report_file $congestion_report {*}$::global_route_options
   if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
-    error "eco: global routing left edges over their adjusted capacity, see $congestion_report"
+    if {"-allow_congestion" ni $::global_route_options} {
+      error "eco: global routing left edges over their adjusted capacity, see $congestion_report"
+    }
+    puts "eco: global routing left edges over their adjusted capacity, see $congestion_report; the block's settings route on"
   }
+
+  # Route in detail, then repair and route the antennas that the new wires break, for up to
+  # three rounds
   set drc_report $::eco_out.drc.rpt
   detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer Metal5
-  if {[file exists $drc_report] && [file size $drc_report] > 0} {
-    error "eco: the router left violations, see $drc_report"
+  for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    repair_antennas sg13g2_antennanp -ratio_margin 30
+    detailed_placement
+    detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer Metal5
   }
-  puts "eco: routed with no violation"
+
+  # A block that routes with violations may leave no more than its start had
+  set violations [router_violations $drc_report]
+  if {$::extract_with_faults} {
+    set start [router_violations $::build/route_drc.rpt]
+    if {$violations > $start} {
+      error "eco: the router left $violations violations against the start's $start, see $drc_report"
+    }
+    puts "eco: routed with $violations violations, the start had $start"
+  } elseif {$violations > 0} {
+    error "eco: the router left violations, see $drc_report"
+  } else {
+    puts "eco: routed with no violation"
+  }
 
   # Fill the rows again with plain fill, around the decaps, and check the result
   filler_placement $::fill_cells
@@ -153,6 +174,17 @@ proc route_changes {before pin_nets} {
   if {$antennas > 0} {
     error "eco: $antennas antenna violations"
   }
+}
+
+# Violations in a report of the router; a missing report holds none
+proc router_violations {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
 }
 
 # Write the database, its DEF, netlist and constraints, then the extracted wires, which

@@ -1,7 +1,7 @@
 # Final views
 
 source flow/setup.tcl
-load_design route
+load_design $::env(FINAL_FROM)
 set ::clock_tree_built 1
 read_constraints
 

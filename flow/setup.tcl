@@ -22,7 +22,7 @@ proc load_design {previous} {
     foreach lef $::env(MACRO_LEFS) {
       read_lef $lef
     }
-    read_verilog $::build/synth.v
+    read_verilog $::env(LAYOUT_NETLIST)
     link_design $::design
   } else {
     read_db $::build/$previous.odb
