@@ -19,6 +19,12 @@ BUILD_NAME ?= $(BLOCK)$(if $(TRIAL),_$(TRIAL))
 BUILD_DIR := build/$(BUILD_NAME)
 export FLOORPLAN_FILE := $(BLOCK_DIR)/floorplan$(if $(TRIAL),_$(TRIAL)).tcl
 include $(BLOCK_DIR)/block.mk
+
+# Netlist that the layout is built from, and the stage that the final layout starts from. A
+# block that takes a late RTL change by ECO on its routed database sets both.
+LAYOUT_NETLIST ?= $(BUILD_DIR)/synth.v
+FINAL_FROM ?= route
+export LAYOUT_NETLIST FINAL_FROM
 BLOCK_FILES := $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/clocks.tcl $(BLOCK_DIR)/spares.tcl $(BLOCK_DIR)/routing.tcl
 
 include tools/tools.mk
@@ -77,7 +83,7 @@ synth-units: | $(BUILD_DIR)
 	$(SYNTH_UNITS_RUN) > $(BUILD_DIR)/synth_units.log 2>&1 || (tail -20 $(BUILD_DIR)/synth_units.log; exit 1)
 	python3 scripts/unit_area.py $(BUILD_DIR)/synth_units.log
 
-$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v flow/setup.tcl flow/corner_rc.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl \
+$(BUILD_DIR)/floorplan.odb: $(LAYOUT_NETLIST) flow/setup.tcl flow/corner_rc.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl \
   $(FLOORPLAN_FILE) $(BLOCK_DIR)/pins.tcl $(BLOCK_FILES) $(SDC_FILE)
 	$(PNR_RUN) -log $(BUILD_DIR)/floorplan.log flow/floorplan.tcl > /dev/null
 
@@ -90,7 +96,7 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl flow/clock_gates.tcl $
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl flow/decaps.tcl flow/clock_gates.tcl $(BLOCK_FILES)
 	$(PNR_RUN) -log $(BUILD_DIR)/route.log flow/route.tcl > /dev/null
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/route.odb flow/final.tcl flow/merge_gds.py flow/picture.tcl
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/$(FINAL_FROM).odb flow/final.tcl flow/merge_gds.py flow/picture.tcl
 	$(PNR_RUN) -log $(BUILD_DIR)/final.log flow/final.tcl > /dev/null
 	$(KLAYOUT) -zz -r flow/merge_gds.py -rd in_def=$(BUILD_DIR)/final.def -rd out_gds=$@ -rd tech_file=$(LAYER_MAP) \
 	  -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd gds_files="$(CELL_GDS) $(MACRO_GDS)" \
@@ -235,7 +241,7 @@ clean-flow:
 	rm -rf $(BUILD_DIR)
 
 # Segment protocol models, outside CI
-.PHONY: model bench early layout-signoff xcheck xcheck-bad signoff ci ci-function ci-function-both full-signoff signoff-both
+.PHONY: model bench early layout-signoff xcheck xcheck-bad signoff ci ci-steps ci-function ci-function-both full-signoff signoff-both
 
 model:
 	$(MAKE) -C model
@@ -251,7 +257,7 @@ bench:
 early: $(BUILD_DIR)/place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD_DIR)/place.def --out $(SIGNOFF_OUT)/early
 
-layout-signoff: $(BUILD_DIR)/final.gds
+layout-signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/synth.v
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) \
 	  --only placement,macros,grid,routing,antenna,timing --out $(SIGNOFF_OUT)/layout
 
@@ -353,10 +359,13 @@ restart-bench-before:
 	@echo "restart-bench-before: failed as expected"
 
 # Landing checks: the flow at full size, own checks and the sign-off groups that CI runs, on
-# the four-slice block with its ECOs and then on the two-slice block (steps named s2:STEP)
+# the four-slice block with its ECOs and on the two-slice block (steps named s2:STEP). The two
+# blocks run side by side, since the two-slice block's detailed routing leaves most cores
+# free, and the second block's steps write build/ci_s2.log, which follows the first's.
 CI_STEPS ?= final checks check-cases spares-bad xcheck xcheck-bad probes probes-bad restart-bench scan-sim scan-sim-bad equiv \
   equiv-layout ci-function-both early layout-signoff eco2 eco-checks eco-count eco-count-bad eco-scan-sim \
-  eco-equiv eco-layout-signoff s2:final s2:check-utilization s2:check-floorplan s2:check-clocks s2:check-spares \
+  eco-equiv eco-layout-signoff
+CI_S2_STEPS ?= s2:final s2:check-utilization s2:check-floorplan s2:check-clocks s2:check-spares \
   s2:check-gates s2:spares-bad s2:xcheck s2:probes s2:restart-bench s2:scan-sim s2:equiv s2:equiv-layout s2:early \
   s2:layout-signoff
 
@@ -387,7 +396,7 @@ SIGNOFF_STEPS ?= clean-flow final checks check-cases spares-bad xcheck xcheck-ba
   s2:check-utilization s2:check-floorplan s2:check-clocks s2:check-spares s2:check-gates s2:spares-bad s2:xcheck \
   s2:probes s2:restart-bench s2:scan-sim s2:equiv s2:equiv-layout s2:power-sources s2:views s2:full-signoff
 
-full-signoff: $(BUILD_DIR)/final.gds
+full-signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/synth.v
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/full
 
 # Both whole sign-off runs side by side, each on half the cores. SIGNOFF_RECORD=--record
@@ -426,7 +435,16 @@ signoff:
 	$(call run_steps,signoff,$(SIGNOFF_STEPS))
 
 ci:
-	$(call run_steps,ci,$(CI_STEPS))
+	@mkdir -p build
+	@$(MAKE) --no-print-directory ci-steps STEPS="$(CI_S2_STEPS)" > build/ci_s2.log 2>&1 & \
+	two=$$!; \
+	$(MAKE) --no-print-directory ci-steps STEPS="$(CI_STEPS)"; \
+	four=$$?; wait $$two; two=$$?; \
+	echo "ci: two-slice block, from build/ci_s2.log"; cat build/ci_s2.log; \
+	test $$four -eq 0 && test $$two -eq 0
+
+ci-steps:
+	$(call run_steps,ci,$(STEPS))
 
 # Pin positions of a layout, written to the block's pins.tcl, which the floorplan places as they
 # are: make pin-positions PIN_LAYOUT=DEF PIN_SOURCE="..." on the layout of a release
