@@ -11,6 +11,12 @@ synth = "build/psr_engine_s2/synth.v"
 def = "build/psr_engine_s2/final.def"
 gds = "build/psr_engine_s2/final.gds"
 
+# The layout is routed from the RTL of the derivative's freeze, and the scanout restart fix
+# goes in by ECO on that routed database, which keeps its ports, pins, outline and clock tree
+[frozen]
+start = "build/psr_engine_s2/route.def"
+keep = ["ports", "clock_tree", "pins", "outline"]
+
 # Modes
 [[mode]]
 name = "func"
