@@ -359,15 +359,15 @@ restart-bench-before:
 	@echo "restart-bench-before: failed as expected"
 
 # Landing checks: the flow at full size, own checks and the sign-off groups that CI runs, on
-# the four-slice block with its ECOs and on the two-slice block (steps named s2:STEP). The two
-# blocks run side by side, since the two-slice block's detailed routing leaves most cores
-# free, and the second block's steps write build/ci_s2.log, which follows the first's.
-CI_STEPS ?= final checks check-cases spares-bad xcheck xcheck-bad probes probes-bad restart-bench scan-sim scan-sim-bad equiv \
-  equiv-layout ci-function-both early layout-signoff eco2 eco-checks eco-count eco-count-bad eco-scan-sim \
-  eco-equiv eco-layout-signoff
+# the four-slice block with its ECOs and on the two-slice block (steps named s2:STEP). The
+# two-slice layout and its checks run beside the rest, since its detailed routing leaves
+# most cores free; that chain writes build/ci_s2.log, which follows the first's. The
+# two-slice checks that need no layout run in the first chain.
+CI_STEPS ?= final checks check-cases spares-bad xcheck xcheck-bad probes probes-bad restart-bench s2:xcheck s2:probes \
+  s2:restart-bench scan-sim scan-sim-bad equiv equiv-layout ci-function-both early layout-signoff eco2 eco-checks \
+  eco-count eco-count-bad eco-scan-sim eco-equiv eco-layout-signoff
 CI_S2_STEPS ?= s2:final s2:check-utilization s2:check-floorplan s2:check-clocks s2:check-spares \
-  s2:check-gates s2:spares-bad s2:xcheck s2:probes s2:restart-bench s2:scan-sim s2:equiv s2:equiv-layout s2:early \
-  s2:layout-signoff
+  s2:check-gates s2:spares-bad s2:scan-sim s2:equiv s2:equiv-layout s2:early s2:layout-signoff
 
 ci-function:
 	$(MAKE) bench FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS)
