@@ -152,15 +152,21 @@ proc route_changes {before pin_nets} {
     detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer Metal5
   }
 
-  # A block that routes with violations may leave no more than its start had
-  set violations [router_violations $drc_report]
+  # A block that routes with violations may leave no more of any kind than its start had.
+  # Route again from the wires left where it does, for up to two more calls.
   if {$::extract_with_faults} {
     set start [router_violations $::build/route_drc.rpt]
-    if {$violations > $start} {
-      error "eco: the router left $violations violations against the start's $start, see $drc_report"
+    for {set call 1} {$call <= 2 && [more_violations $drc_report $start] ne ""} {incr call} {
+      puts "eco: [more_violations $drc_report $start] left, routing again"
+      detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer Metal5
     }
-    puts "eco: routed with $violations violations, the start had $start"
-  } elseif {$violations > 0} {
+    set more [more_violations $drc_report $start]
+    if {$more ne ""} {
+      error "eco: the router left $more, see $drc_report"
+    }
+    puts "eco: routed with [dict get [router_violations $drc_report] total] violations\
+      ([router_violations $drc_report]), the start had [dict get $start total] ($start)"
+  } elseif {[dict get [router_violations $drc_report] total] > 0} {
     error "eco: the router left violations, see $drc_report"
   } else {
     puts "eco: routed with no violation"
@@ -176,15 +182,31 @@ proc route_changes {before pin_nets} {
   }
 }
 
-# Violations in a report of the router; a missing report holds none
+# Violations in a report of the router, in all and by kind; a missing report holds none
 proc router_violations {report} {
+  set counts [dict create total 0]
   if {![file exists $report]} {
-    return 0
+    return $counts
   }
   set file [open $report]
-  set count [regexp -all -line {^violation type:} [read $file]]
+  foreach {line kind} [regexp -all -inline -line {^violation type: (.*)$} [read $file]] {
+    dict incr counts [string trim $kind]
+    dict incr counts total
+  }
   close $file
-  return $count
+  return $counts
+}
+
+# What a router report holds beyond the counts of a start, in all or of one kind
+proc more_violations {report start} {
+  set more {}
+  dict for {kind count} [router_violations $report] {
+    set least [expr {[dict exists $start $kind] ? [dict get $start $kind] : 0}]
+    if {$count > $least} {
+      lappend more "$count $kind against $least"
+    }
+  }
+  join $more ", "
 }
 
 # Write the database, its DEF, netlist and constraints, then the extracted wires, which
