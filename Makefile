@@ -241,7 +241,7 @@ clean-flow:
 	rm -rf $(BUILD_DIR)
 
 # Segment protocol models, outside CI
-.PHONY: model bench early layout-signoff xcheck xcheck-bad signoff ci ci-steps ci-function ci-function-both full-signoff signoff-both
+.PHONY: model bench early layout-signoff xcheck xcheck-bad signoff ci ci-steps ci-s2 ci-function ci-function-both full-signoff signoff-both
 
 model:
 	$(MAKE) -C model
@@ -362,12 +362,14 @@ restart-bench-before:
 # the four-slice block with its ECOs and on the two-slice block (steps named s2:STEP). The
 # two-slice layout and its checks run beside the rest, since its detailed routing leaves
 # most cores free; that chain writes build/ci_s2.log, which follows the first's. The
-# two-slice checks that need no layout run in the first chain.
+# two-slice checks that need no layout run in the first chain, and those of its layout
+# run beside its sign-off groups.
 CI_STEPS ?= final checks check-cases spares-bad xcheck xcheck-bad probes probes-bad restart-bench s2:xcheck s2:probes \
   s2:restart-bench scan-sim scan-sim-bad equiv equiv-layout ci-function-both early layout-signoff eco2 eco-checks \
   eco-count eco-count-bad eco-scan-sim eco-equiv eco-layout-signoff
-CI_S2_STEPS ?= s2:final s2:check-utilization s2:check-floorplan s2:check-clocks s2:check-spares \
-  s2:check-gates s2:spares-bad s2:scan-sim s2:equiv s2:equiv-layout s2:early s2:layout-signoff
+CI_S2_STEPS ?= s2:check-utilization s2:check-floorplan s2:check-clocks s2:check-spares s2:check-gates s2:spares-bad \
+  s2:scan-sim s2:equiv s2:equiv-layout
+CI_S2_SIGNOFF_STEPS ?= s2:early s2:layout-signoff
 
 ci-function:
 	$(MAKE) bench FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS)
@@ -436,7 +438,7 @@ signoff:
 
 ci:
 	@mkdir -p build
-	@$(MAKE) --no-print-directory ci-steps STEPS="$(CI_S2_STEPS)" > build/ci_s2.log 2>&1 & \
+	@$(MAKE) --no-print-directory ci-s2 > build/ci_s2.log 2>&1 & \
 	two=$$!; \
 	$(MAKE) --no-print-directory ci-steps STEPS="$(CI_STEPS)"; \
 	four=$$?; wait $$two; two=$$?; \
@@ -445,6 +447,15 @@ ci:
 
 ci-steps:
 	$(call run_steps,ci,$(STEPS))
+
+# The two-slice chain: its layout, then its sign-off groups beside its own checks
+ci-s2:
+	@$(MAKE) --no-print-directory ci-steps STEPS="s2:final" || exit 1; \
+	$(MAKE) --no-print-directory ci-steps STEPS="$(CI_S2_SIGNOFF_STEPS)" > build/ci_s2_signoff.log 2>&1 & \
+	signoff=$$!; \
+	$(MAKE) --no-print-directory ci-steps STEPS="$(CI_S2_STEPS)"; \
+	checks=$$?; wait $$signoff; signoff=$$?; cat build/ci_s2_signoff.log; \
+	test $$checks -eq 0 && test $$signoff -eq 0
 
 # Pin positions of a layout, written to the block's pins.tcl, which the floorplan places as they
 # are: make pin-positions PIN_LAYOUT=DEF PIN_SOURCE="..." on the layout of a release
