@@ -80,8 +80,9 @@ timing still fits within two fifths of a frame.
      - south, x = 1,440.48 um
    * - Sign-off
      - passed
-     - not yet: the two-slice layout is a first full pass, and its views
-       are not for a top level
+     - not yet: the two-slice layout, its freeze's routed database with the
+       scanout restart fix added by ECO, still misses routing, timing and
+       clock targets, and its views are not for a top level
 
 The two-slice pins, grid and feed points are given by its own LEF and its
 sign-off configuration's power sources (``make BLOCK=psr_engine_s2

@@ -1232,6 +1232,39 @@ registers, the same rule places the bus on another floorplan.
 The layer, the pitch, the order and the port buffer are set in one place at
 the top of the second ECO's script.
 
+Scanout restart fix in the two-slice layout
+```````````````````````````````````````````
+
+The two-slice layout is placed and routed from the RTL of its freeze, in
+which the timing generator's output stages were not yet cleared while it is
+stopped (specification, Scanout). The fix then goes into the routed database
+by a functional ECO, so that the layout keeps the placement, clock tree and
+routing that its freeze gave. The band of that layout routes with overflow
+(see Two-slice floorplan), and a layout built afresh from a netlist that
+differs in a few panel-domain cells places the slices and the crossbar
+differently and may route worse.
+
+``eco/restart_frozen.patch`` gives back the timing generator of the freeze on
+a copy of ``rtl/``, and the flow synthesizes and lays out that copy.
+``eco/restart.tcl`` then works on the routed database:
+
+1. It puts an ``sg13g2_and2_1`` beside each of the 19 stage registers
+   (``de_pipe``, ``hsync_pipe``, ``vsync_pipe``, ``shown_pipe`` and
+   ``read_pipe``), between the register's data and its D pin, with the
+   ``running`` register as the second input.
+2. It repairs slew, load and fanout, then setup and hold, on the extracted
+   wires of the routed database, with the clock network held. A driver that
+   detailed routing gave a longer wire than global routing planned is sized
+   up or buffered here.
+3. It legalizes the new and resized cells, with every other cell locked,
+   routes the nets that they touch, and repairs antennas for up to three
+   rounds. The ECO fails if the router leaves more violations than the start
+   had, or if an antenna fault remains.
+
+The result is compared with the synthesized present RTL, and it keeps the
+start's ports, pins, outline and clock tree, which the sign-off command's
+frozen-item check compares with the routed database of the freeze.
+
 Revision 2 in metal
 ```````````````````
 

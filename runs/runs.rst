@@ -632,6 +632,86 @@ gcell edges over the adjusted capacity after global routing.
      - .
      - .
      - .
+   * - Two-slice trial s2a, repair of slew, load and setup on global routes and on extracted wires (record Two-slice layout with the restart ECO; stopped in detailed routing at 1,176 violations after 18 minutes)
+     - engine at two slices, fixed RTL
+     - detailed routing
+     - -0.002 (global routes)
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+   * - Two-slice trial s2b, middle channel held to 50% placement density (stopped: uniform density 0.74, decap gaps for 1,634 cells at the clock tree against 6,843)
+     - engine at two slices, fixed RTL
+     - clock tree
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+   * - Two-slice s2f, RTL of the freeze on the present flow (route DEF equal to the first full pass)
+     - engine at two slices, 29,442 cells
+     - routing
+     - .
+     - .
+     - .
+     - .
+     - 242
+     - .
+     - .
+   * - Restart ECO s2t on the first pass's routed database, hold to 0.1 ns (7 spacing faults against the start's 4; sign-off s2sign3: 7 DRC faults)
+     - freeze and restart ECO, 307 cells changed
+     - ECO
+     - -0.069
+     - .
+     - +0.136
+     - .
+     - 199
+     - .
+     - .
+   * - Restart ECO s2v, hold only where an end misses (refused: 389 router violations, 40 dead ends)
+     - freeze and restart ECO, 137 cells changed
+     - ECO, failed
+     - .
+     - .
+     - .
+     - .
+     - 389
+     - .
+     - .
+   * - One more detailed route s2r on the result of s2t
+     - freeze and restart ECO
+     - routing
+     - .
+     - .
+     - .
+     - .
+     - 158
+     - .
+     - .
+   * - Two-slice s2pass3, freeze with the restart ECO and its extra route (own checks; sign-off of the same flow without held clock nets: s2sign4, equal figures)
+     - freeze and restart ECO, 307 cells changed
+     - GDS, views
+     - -0.068
+     - .
+     - +0.136
+     - .
+     - 170
+     - 0.718
+     - 65.1 %
+   * - Sign-off s2sign5 of s2pass3 (SIGNOFF FAIL: clocks, whose row came after the run started; open: mutants, routing, drc, lvs, slack, electrical, record)
+     - freeze and restart ECO
+     - sign-off
+     - -0.321
+     - .
+     - +0.128
+     - .
+     - 4 DRC, 17 LVS shorts
+     - 0.718
+     - 65.1 %
 
 For the arrangements, WNS is the worst core setup after the clock tree on
 estimated wires; the other clock groups of each are in the record. The worst

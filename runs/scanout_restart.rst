@@ -203,7 +203,8 @@ The sign-off's clock check now passes there, so its pending row is gone, and
 the antenna faults and the spare-reach miss are new rows. Mutants stay at 25
 of 30 with the same survivors, and the workload run keeps its length of
 7,760,431 ns. The layout is not closed; that remains the derivative's own
-work.
+work. The record Two-slice layout with the restart ECO replaces this layout
+with the first pass's routed database and the fix added by ECO.
 
 Not run or still open
 ---------------------

@@ -11,12 +11,13 @@ Two layouts are delivered: the base layout, and the layout after the two
 ECOs of the specification (capture and descriptor budget raised to 6.85 ns;
 scanout bus moved to the east edge). The integration notes say which to take.
 A second level, `psr_engine_s2`, is the same block at two slices for a
-lower-cost timing controller; it has reached its RTL freeze and a second
-full pass, and is not signed off yet.
+lower-cost timing controller; its layout is the routed database of its RTL
+freeze with the scanout restart fix added by ECO, and it is not signed off
+yet.
 
-| Base layout | After both ECOs | Two slices, second full pass |
+| Base layout | After both ECOs | Two slices, with the restart ECO |
 |---|---|---|
-| ![Layout of psr_engine](runs/psr_engine_layout.png) | ![Layout of psr_engine after both ECOs](runs/psr_engine_eco_layout.png) | ![Second full pass of psr_engine_s2](runs/psr_engine_s2_layout.png) |
+| ![Layout of psr_engine](runs/psr_engine_layout.png) | ![Layout of psr_engine after both ECOs](runs/psr_engine_eco_layout.png) | ![Layout of psr_engine_s2 with the restart ECO](runs/psr_engine_s2_layout.png) |
 
 ## Main after release 2.0
 
@@ -59,6 +60,16 @@ derivative.
   generator (`make restart-bench-before`) and passes on the fixed one, at
   four and two slices. The sign-off runs it as an extra bench, and `make
   ci` runs it in four states for both blocks.
+- The two-slice layout takes that fix by ECO. The flow places and routes the
+  derivative from the RTL of its freeze (`eco/restart_frozen.patch` gives
+  back the timing generator before the fix, on a copy), and
+  `eco/restart.tcl` gates the 19 stage registers' data with the running
+  flag on the routed database, repairs slew, load, setup and hold on its
+  extracted wires and routes the changes, leaving no more router violations
+  of any kind than the start had. The sign-off compares the result with the
+  synthesized present RTL and keeps the start's ports, pins, outline and
+  clock tree (specification, Scanout restart fix in the two-slice layout;
+  run record Two-slice layout with the restart ECO).
 - Both four-slice layouts were closed again from the fixed RTL (`build23`,
   `full23`, `eco23`: `SIGNOFF PASS`, record renewed, views `views23`). The
   rebuilt clock tree came out three levels deeper, so the flow now moves an
@@ -79,7 +90,7 @@ derivative.
 
 RTL freeze of the derivative: the RTL was frozen at commit `715a579`, and has
 changed since only by the scanout restart fix of `310eeda`, which the
-derivative takes as well.
+derivative's layout takes by ECO.
 Its die at 64% utilization of the chosen floorplan is 2,880.96 x 1,901.34 um
 (5.478 mm2, 1.52:1), measured on the first full pass `s2pass1` (64.9%), and
 its workload run lasts 7,760,431 ns (`workload_ns` of the power check,
@@ -181,26 +192,32 @@ slow and fast corners are timed with the extracted capacitance times 1.12 and
 0.88, in sign-off as in the flow, its own checks and the hand-off models.
 
 Two slices. The derivative's targets are those of the four-slice block after
-both ECOs, with power at most 25.0 mW. Its second full pass `s2pass2` on the
-fixed RTL (`make BLOCK=psr_engine_s2 final checks`, 6 threads) and its
-sign-off run `s2sign2` give the figures below. The first full pass
-(`s2pass1`, `s2sign1`) is in the run record Two-slice derivative, first part.
+both ECOs, with power at most 25.0 mW. Its layout `s2pass3`, the routed
+database of its freeze with the restart ECO (`make BLOCK=psr_engine_s2 final
+checks paths`, 8 threads), and its sign-off run `s2sign5` give the figures
+below. The first full pass (`s2pass1`, `s2sign1`) and the layout built afresh
+on the fixed RTL (`s2pass2`, `s2sign2`) are beside them in the run record
+Two-slice layout with the restart ECO; no figure of the first pass is worse
+here, except the sign-off's port-register skew (0.567 ns against 0.559 ns)
+and the margins of some met figures (Status).
 
-| Target | Specification | Two slices, second full pass | Source |
+| Target | Specification | Two slices, freeze with the restart ECO | Source |
 |---|---|---|---|
-| Core clock, setup | 95 MHz, as for four slices | -3.050 ns worst setup slack (slow corner); -2.724 ns flow timing, from slice 1's encoder write segment to bank 3's data inputs | `s2sign2`; `s2pass2`: `make paths` |
-| Hold | 50 ps uncertainty, all corners | +0.004 ns | `s2sign2` |
-| Capture and descriptor ports | 6.85 ns in and out from the start | met | `s2sign2` |
-| Core insertion delay, skew, clock-path slew | at most 3.0 ns, 0.6 ns, 0.20 ns | 3.015 ns, 0.795 ns, 0.648 ns (slow): missed | `s2pass2`: `make checks` |
-| Power on the sustained workload | at most 25.0 mW, typical corner, whole run | 17.4 mW (estimate) | `s2sign2` |
-| Utilization | 64% +- 2 | 65.1% | `s2pass2`: `make checks` |
+| Core clock, setup | 95 MHz, as for four slices | -0.321 ns worst setup slack (slow corner, 21 endpoints), from slice 1's merge decoder fetch to its capture reader's address; -0.068 ns flow timing | `s2sign5`; `s2pass3`: `make paths` |
+| Hold | 50 ps uncertainty, all corners | +0.128 ns | `s2sign5` |
+| Capture and descriptor ports | 6.85 ns in and out from the start | met | `s2sign5` |
+| Core insertion delay, skew, clock-path slew | at most 3.0 ns, 0.6 ns, 0.20 ns | 3.079 ns, 0.906 ns, 0.736 ns on 14 pins (slow): missed | `s2pass3`: `make checks` |
+| Port register skew, clock slew at the typical corner | 0.5 ns from the mean arrival, 150 ps | 0.567 ns (a spare flip-flop on a port path), 163 ps at two pins: missed | `s2sign5` |
+| Data slew and load | the library's limits | 42 pins over the 1.263 ns slew limit (worst 1.69 ns), no pin over its load limit | `s2sign5` |
+| Power on the sustained workload | at most 25.0 mW, typical corner, whole run | 17.6 mW (estimate) | `s2sign5` |
+| Utilization | 64% +- 2 | 65.1% | `s2pass3`: `make checks` |
 | Die | about 3:2, at 64% | 2,880.96 x 1,901.34 um, 5.478 mm2, 1.52:1 | `s2pass1` |
-| Cells | at most 70,000 synthesized | 29,400 synthesized, 5,757 flip-flops, 182 clock gates | `s2pass2` |
-| Merge throughput | merge cycles x slices at most 2,520 | 1,216 x 2 = 2,432 | bench `workload`, `s2sign2` |
-| Scanout latency | at most 8 core cycles | 8 | bench `latency`, `s2sign2` |
-| Spare cells | every control register within 230 um of a spare gate | 36 clusters, farthest register 270 um: missed | `s2pass2`: `make checks` |
-| Static IR drop | 3% per rail | 0.62% worst rail (estimate) | `s2sign2` |
-| Routing, DRC, LVS, antennas | clean | 126 router violations left; 1 DRC spacing fault, 12 LVS shorts and 5 antenna faults | `s2pass2`, `s2sign2` |
+| Cells | at most 70,000 synthesized | 29,400 synthesized from the present RTL, 5,757 flip-flops, 182 clock gates; the layout holds the freeze's 29,442 and 307 cells that the ECO added or resized | `s2pass3` |
+| Merge throughput | merge cycles x slices at most 2,520 | 1,216 x 2 = 2,432 | bench `workload`, `s2sign5` |
+| Scanout latency | at most 8 core cycles | 8 | bench `latency`, `s2sign5` |
+| Spare cells and decaps | every control register within 230 um of a spare gate | 36 clusters, farthest register 206 um; decaps as planned in every region | `s2pass3`: `make checks` |
+| Static IR drop | 3% per rail | 0.66% worst rail (estimate) | `s2sign5` |
+| Routing, DRC, LVS, antennas | clean | 170 router violations left; 4 DRC spacing faults (M5.b) and 17 LVS shorts; antennas clean | `s2pass3`, `s2sign5` |
 
 ## Status
 
@@ -237,20 +254,27 @@ Four slices, open:
 Two slices, past RTL freeze and not signed off. Open, with each miss in
 `signoff/pending`:
 
-- Routing at 64%: the second full pass ends global routing with 123 gcell
-  edges over capacity and detailed routing with 126 violations in the band
-  and at the channels' mouths, which give the sign-off's routing, DRC (one
-  spacing fault), LVS (12 shorts) and antenna (5 nets) misses (`s2pass2`,
-  `s2sign2`). The first pass, on the RTL before the scanout restart fix,
-  left 242 router violations. The outline stays at 64%, which takes
+- Routing at 64%: the band and the middle channel stay over capacity in
+  global routing, and detailed routing leaves 170 violations there (166
+  shorts, 4 spacing faults), which give the sign-off's routing, DRC and LVS
+  misses (`s2pass3`, `s2sign5`). The outline stays at 64%, which takes
   precedence over routing margin; the closing work must make it route
   (specification, Two-slice floorplan).
-- Timing and the tree on that layout: setup -3.050 ns from slice 1's encoder
-  write segment to bank 3's data inputs, the clock tree over its limits
-  (insertion 3.015 ns, skew 0.795 ns, clock-path slew 0.648 ns), 99 pins over
-  the data slew limit and 6 over the load limit.
-- Spare reach: a register of scanout control's packer 270 um from a spare
-  gate, and 813 decaps in the middle channel against 960 planned.
+- Timing and the tree on that layout: setup -0.321 ns in slice 1's merge
+  decoder fetch, the clock tree over its limits (insertion 3.079 ns, skew
+  0.906 ns, clock-path slew 0.736 ns, bank5's clock 0.079 ns after its read
+  registers), a spare flip-flop's port path 0.567 ns from the mean clock
+  arrival, and 42 pins over the data slew limit.
+- The restart ECO's detailed routing depends on elapsed time (the router's
+  rest rule), so a rebuild can route its changes differently; each build is
+  held to the freeze's router violations by kind. The freeze's own layout
+  rebuilds exactly.
+- Against the first full pass, the port-register skew is 8 ps worse (0.567
+  against 0.559 ns; the ECO's route moved wires of 30 clock nets, the core
+  clock's root net among them). Some met figures lost a little margin: gate
+  enables of `clk_core` +0.745 ns against +0.786 ns and inputs +0.214 ns
+  against +0.219 ns (`make paths`), and the IR drop estimate 0.66% against
+  0.64%, with the 220 cells that the ECO added.
 - Mutants: 25 of 30 caught at two slices, one under the bar. The new
   survivor shows at no port; the probe test catches it.
 - No sign-off figures are recorded for the derivative yet.
@@ -268,7 +292,7 @@ block with `make BLOCK=psr_engine_s2 TARGET`, which builds into
 
 | Command | What it does |
 |---|---|
-| `make final` | synthesis, floorplan, scan insertion, placement, clock tree, routing and GDS into `build/psr_engine/` (about 3 minutes on 8 threads; the two-slice block about 50, most of it in detailed routing) |
+| `make final` | synthesis, floorplan, scan insertion, placement, clock tree, routing and GDS into `build/psr_engine/` (about 3 minutes on 8 threads; the two-slice block about 45, most of it in the detailed routing of its freeze's layout and of the restart ECO) |
 | `make synth-units` | the standard cells, flip-flops and area of each unit, from a synthesis that keeps the units |
 | `make groute STAGE=cts`, `make picture STAGE=place` | global routing of a saved stage with the routing settings, for floorplan trials, and a picture of a stage; `TRIAL=NAME` builds the block's `floorplan_NAME.tcl` into a folder of its own |
 | `make eco1`, `make eco2` | the two ECOs on the routed base, each into its own database in `build/psr_engine/eco/` |
@@ -315,7 +339,8 @@ flow step, their versions and their options are described in
 - `runs/`: the table of runs and the record of each run that decided
   something; `runs/two_slice_derivative.rst` holds the two-slice RTL fix,
   the four-slice layouts closed again, the derivative's floorplan trials and
-  its first full pass, `runs/release_2.0.rst` holds the power of release 1.2, the clock
+  its first full pass, `runs/two_slice_restart_eco.rst` the two-slice layout
+  with the restart ECO, `runs/release_2.0.rst` holds the power of release 1.2, the clock
   gating and the release runs of 2.0, `runs/release_1.2.rst` revision 2 in
   metal and the release runs of 1.2, `runs/release_1.1.rst` the spare and decap work and the release runs
   of 1.1, `runs/release_1.0.rst` those of 1.0,
