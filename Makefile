@@ -371,6 +371,11 @@ CI_S2_STEPS ?= s2:check-utilization s2:check-floorplan s2:check-clocks s2:check-
   s2:scan-sim s2:equiv s2:equiv-layout
 CI_S2_SIGNOFF_STEPS ?= s2:early s2:layout-signoff
 
+# The two-slice chain is the longer one, so the first chain runs at a lower priority and
+# gives its sign-off runs fewer cores. Sign-off results do not depend on either.
+CI_FOUR_NICE ?= 5
+CI_FOUR_CORES ?= 5
+
 ci-function:
 	$(MAKE) bench FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS)
 
@@ -440,7 +445,8 @@ ci:
 	@mkdir -p build
 	@$(MAKE) --no-print-directory ci-s2 > build/ci_s2.log 2>&1 & \
 	two=$$!; \
-	$(MAKE) --no-print-directory ci-steps STEPS="$(CI_STEPS)"; \
+	nice -n $(CI_FOUR_NICE) $(MAKE) --no-print-directory ci-steps STEPS="$(CI_STEPS)" \
+	  SIGNOFF_CORES=$(CI_FOUR_CORES) CI_FUNCTION_CORES=$(CI_FOUR_CORES); \
 	four=$$?; wait $$two; two=$$?; \
 	echo "ci: two-slice block, from build/ci_s2.log"; cat build/ci_s2.log; \
 	test $$four -eq 0 && test $$two -eq 0
