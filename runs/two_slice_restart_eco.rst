@@ -73,8 +73,10 @@ present RTL and keeps the start's ports, pins, outline and clock tree
 The router's rest rule counts elapsed time (``DRT-9976``: "9 start(s) in a row
 left 1248 violations or more, and the router rests ... -droute_time_limit
 gives over 388 s" in one run, 392 s in the next), so the ECO's route is not
-repeatable: ``s2t`` ended its first call after 331 s at 199 violations,
-``s2pass3`` after 196 s at 1,326. The rule above holds every outcome to the
+always repeatable: ``s2t`` and the first build from the committed ECO ended
+their first call after 331 s at 199 violations, while ``s2pass3``, the build
+before it (``s2sign4``) and the landing run ``ci25`` ended it after about
+190 s at 1,326 and came out equal. The rule above holds every outcome to the
 start's counts.
 
 Result
@@ -169,6 +171,17 @@ it. Gate enables of ``clk_core`` went from +0.786 to +0.745 ns and the inputs
 from +0.219 to +0.214 ns (``make paths``), and the IR drop estimate from 0.64%
 to 0.66% with the added cells. The sign-off's own rows for these stand in the
 pending list where the target is missed.
+
+Landing checks
+--------------
+
+``.ci/run`` in a clean clone of ``35783c6`` with an empty HOME (``ci25``)
+passed in 51 minutes: 37 steps, the derivative's own clock check a listed
+miss. Its DEFs equal those of ``build23`` and ``s2pass3``, the freeze's route
+and the ECO's result included. A first try with both chains at full cores
+(``ci24``) was set for about 64 minutes, since the two-slice chain (about 53
+minutes alone) shared the cores with the four-slice sign-off runs, and was
+stopped; the four-slice chain now runs at nice 5 with 5 sign-off cores.
 
 The four-slice layouts do not change: ``make final eco2`` on the present flow
 gave DEFs of the base and of both ECOs equal to those of ``build23``.

@@ -80,13 +80,13 @@ derivative.
 - The derivative has its own design file (`design_s2.json`, define
   `PSR_SLICES=2`), sign-off configuration and build folder, and every make
   target runs on it with `make BLOCK=psr_engine_s2`.
-- The landing checks (`make ci`) build and check both blocks, with the
-  function checks of the two blocks side by side: `.ci/run` passed in a
-  clean clone of `3cf2315` with an empty HOME in 100 minutes (`ci23`: 36
-  steps passed, the derivative's clock and spare checks listed misses). Its
-  DEFs of both four-slice layouts and of the derivative equal those of
-  `build23` and `s2pass2`. The derivative's detailed routing takes most of
-  that time.
+- The landing checks (`make ci`) build and check both blocks in two chains
+  side by side, the four-slice one at a lower priority: `.ci/run` passed in
+  a clean clone of `35783c6` with an empty HOME in 51 minutes (`ci25`: 37
+  steps passed, the derivative's clock check a listed miss). Its DEFs of both
+  four-slice layouts and of the derivative, the freeze's route and the
+  restart ECO included, equal those of `build23` and `s2pass3`. The
+  derivative's chain, with its two detailed routes, takes most of that time.
 
 RTL freeze of the derivative: the RTL was frozen at commit `715a579`, and has
 changed since only by the scanout restart fix of `310eeda`, which the
@@ -266,9 +266,9 @@ Two slices, past RTL freeze and not signed off. Open, with each miss in
   registers), a spare flip-flop's port path 0.567 ns from the mean clock
   arrival, and 42 pins over the data slew limit.
 - The restart ECO's detailed routing depends on elapsed time (the router's
-  rest rule), so a rebuild can route its changes differently; each build is
-  held to the freeze's router violations by kind. The freeze's own layout
-  rebuilds exactly.
+  rest rule), so a rebuild can route its changes differently: one of five
+  runs of it took another course, and each build is held to the freeze's
+  router violations by kind. The freeze's own layout rebuilds exactly.
 - Against the first full pass, the port-register skew is 8 ps worse (0.567
   against 0.559 ns; the ECO's route moved wires of 30 clock nets, the core
   clock's root net among them). Some met figures lost a little margin: gate
