@@ -331,8 +331,9 @@ Views
    * - ``psr_engine.v``
      - final netlist
    * - ``psr_engine.spef``
-     - extracted parasitics, nominal: the slow corner takes its capacitance
-       times 1.12 and the fast corner times 0.88
+     - extracted parasitics, nominal, with the technology LEF's via
+       resistance (20 ohms a cut on Via1 to Via4): the slow corner takes its
+       capacitance times 1.12 and the fast corner times 0.88
    * - ``psr_engine_func.sdc``, ``psr_engine_shift.sdc``
      - constraints of each mode as the layout was timed
 

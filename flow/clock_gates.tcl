@@ -145,21 +145,31 @@ proc clock_tree_nets {} {
 
 # Strengthen the drivers of clock nets whose worst sink slew, with the slow corner's 12%
 # more capacitance, passes the limit: a tree buffer takes the next size, and a gate gets a
-# strong buffer at its output, since the kit has one gate size only
+# strong buffer at its output, since the kit has one gate size only. On extracted wires,
+# read at the slow corner as they are, a net that the largest buffer already drives gets a
+# buffer halfway to its worst sink, which it then drives. The global routes' estimate reads
+# such nets up to 0.15 ns slower than extraction does, and splitting them there put extra
+# buffers into the core tree that cost 0.27 ns of insertion and 0.28 ns of skew.
 set clock_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-proc repair_clock_slew {limit} {
-  set scale [dict get $::corner_cap_scale slow]
+set clock_split_count 0
+proc repair_clock_slew {limit {extracted 0}} {
+  set scale [expr {$extracted ? 1.0 : [dict get $::corner_cap_scale slow]}]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set resized 0
   set buffered 0
+  set split 0
   foreach item [clock_tree_nets] {
     lassign $item net driver
     set worst 0.0
+    set worst_pin ""
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
-      set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
       if {$slew ne "" && $slew > $worst} {
         set worst $slew
+        set worst_pin $pin
+        set worst_iterm $iterm
       }
     }
     # Slew grows about in step with the load
@@ -173,14 +183,30 @@ proc repair_clock_slew {limit} {
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     } else {
       set next [lindex $::clock_buffer_sizes [expr {[lsearch -exact $::clock_buffer_sizes $master] + 1}]]
-      if {$next eq ""} continue
-      replace_cell [get_cells [$driver getName]] $next
-      incr resized
+      if {$next ne ""} {
+        replace_cell [get_cells [$driver getName]] $next
+        incr resized
+        continue
+      }
+      if {!$extracted} continue
+      lassign [$driver getLocation] x y
+      lassign [[$worst_iterm getInst] getLocation] load_x load_y
+      incr ::clock_split_count
+      incr split
+      insert_buffer -load_pins $worst_pin -buffer_cell sg13g2_buf_8 \
+        -buffer_name clkbuf_split_$::clock_split_count -net_name clknet_split_$::clock_split_count \
+        -location [list [expr {($x + $load_x) / 2.0 / $dbu}] [expr {($y + $load_y) / 2.0 / $dbu}]]
+      set buffer [[lindex [lmap item [[$worst_iterm getNet] getITerms] {
+        if {![$item isOutputSignal]} continue
+        set item
+      }] 0] getInst]
+      puts [format "clock slew: %s drives %s at %.3f ns, now through %s" \
+              [$driver getName] [get_full_name $worst_pin] [expr {$worst * $scale}] [$buffer getName]]
     }
   }
-  puts [format "clock slew: %d tree buffers sized up, %d gates buffered, limit %.3f ns with the slow corner's capacitance" \
-          $resized $buffered $limit]
-  expr {$resized + $buffered}
+  puts [format "clock slew: %d tree buffers sized up, %d gates buffered, %d nets split, limit %.3f ns with the slow corner's capacitance" \
+          $resized $buffered $split $limit]
+  expr {$resized + $buffered + $split}
 }
 
 # Delay each spare flip-flop that arrives early, by buffers in front of its clock pin. The

@@ -23,3 +23,37 @@ proc read_corner_spef {spef corner args} {
   read_spef {*}$args $copy
   file delete $copy
 }
+
+# Give every via layer the resistance of the kit's technology LEF again. The platform's wire
+# values set Via1 to Via4 at 2 ohms a cut against the LEF's 20, and sign-off extracts with
+# the LEF's, so a clock net with many vias read 0.06 ns less slew in the flow than there.
+proc use_kit_via_resistance {} {
+  set channel [open $::env(TECH_LEF)]
+  set layer ""
+  set cut 0
+  set values {}
+  foreach line [split [read $channel] "\n"] {
+    regsub {#.*$} $line "" line
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+(\S+)\s*;} $line -> ohms]} {
+      dict set values $layer $ohms
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+    }
+  }
+  close $channel
+  if {![dict size $values]} {
+    error "corner_rc: no via resistance found in $::env(TECH_LEF)"
+  }
+  dict for {name ohms} $values {
+    set layer [[ord::get_db_tech] findLayer $name]
+    if {$layer eq "NULL"} {
+      error "corner_rc: the database has no layer $name of $::env(TECH_LEF)"
+    }
+    $layer setResistance $ohms
+  }
+}

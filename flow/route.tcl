@@ -82,6 +82,12 @@ read_corner_spef $build/route_repair.spef slow -corner slow
 read_corner_spef $build/route_repair.spef fast -corner fast
 global_route -start_incremental
 delay_early_spares clk_core 0.4
+
+# Split the clock nets that the largest buffer drives past 0.19 ns on the extracted wires,
+# 10 ps inside the clock-path limit for what the last routes change
+if {$split_slow_clock_nets} {
+  repair_clock_slew 0.19 1
+}
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental

@@ -40,6 +40,9 @@ proc save_design {stage} {
 proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
   source $::env(RC_SETTINGS)
+  if {$::kit_via_resistance} {
+    use_kit_via_resistance
+  }
 }
 
 # Take the routing stage's layers and capacities, for an ECO or a trial

@@ -9,6 +9,7 @@ puts "timing: $stage, capture and descriptor budget $capture_budget_ns ns"
 
 # Extract a routed stage, estimate the others
 if {$stage in {route final}} {
+  use_kit_via_resistance
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options
   write_spef $build/$stage.spef

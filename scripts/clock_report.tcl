@@ -16,11 +16,12 @@ source scripts/check_common.tcl
 set block [open_layout]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+source flow/corner_rc.tcl
 if {[info exists ::env(SPEF)] && [file exists $::env(SPEF)]} {
-  source flow/corner_rc.tcl
   read_corner_spef $::env(SPEF) $corner
 } else {
   source $::env(RC_SETTINGS)
+  use_kit_via_resistance
   estimate_parasitics -placement
 }
 puts "check: corner $corner"

@@ -4,3 +4,8 @@ source $::env(BLOCK_DIR)/clocks.tcl
 
 # Extract only a layout without opens or shorts
 set extract_with_faults 0
+
+# Build with the kit's via resistance, and split the clock nets that are still too slow on
+# the extracted wires
+set kit_via_resistance 1
+set split_slow_clock_nets 1
