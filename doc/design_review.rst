@@ -26,7 +26,8 @@ found in the flow are in the sixth table. The plan for the two-slice
 derivative was read by one reader with no part in it, against the requirements,
 the plan, the released project, the draft limits of the derivative and a run of
 the locked bench at two slices, and its five findings, with the faults found in
-the floorplan trials and the first full pass, are in the last table.
+the floorplan trials and the first full pass and one found later in the flow's
+wire values, are in the last table.
 
 .. list-table:: Findings on the plan
    :header-rows: 1
@@ -521,4 +522,19 @@ the floorplan trials and the first full pass, are in the last table.
        closing work must make the 64% outline route.
      - Floorplan trials and first full pass in the run record; pending
        items of the two-slice sign-off
+   * - Vias at a tenth of their resistance: the platform's wire settings give
+       Via1 to Via4 2 ohms a cut against the technology LEF's 20, so the
+       flow's extraction and its own clock check read the input of the panel
+       clock's leaf buffer on both four-slice layouts at 0.156 ns, where
+       extraction with the LEF's values gives 0.217 ns, over the 0.20 ns
+       clock-path limit. Its driver was already the largest buffer.
+     - medium
+     - The four-slice block is built with the LEF's values, and a clock net
+       that the largest buffer drives past 0.19 ns after detailed routing
+       gets a buffer halfway to its slowest sink. The final extraction, own
+       checks and views take the LEF's values on both blocks. The two-slice
+       layout keeps the platform's values while it is built, as its freeze
+       was, until it is closed again.
+     - ``make check-clocks`` on both blocks; run record Clock-path slew on
+       the kit's via resistance
 

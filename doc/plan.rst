@@ -87,7 +87,10 @@ Modes are ``func`` and ``shift``. In ``func`` the inputs ``scan_en`` and
 Slew is limited to 0.20 ns on the clock trees and to 1.263 ns on every other
 net, at every corner and in both modes. The clock limit applies to every pin
 of a tree: buffer inputs and outputs, clock gates and the clock pins of
-flip-flops and SRAMs. Typical slews are about two thirds of the slow ones, so
+flip-flops and SRAMs. It is measured at every such pin on the extracted wires
+of the final layout, with the kit's via resistance of 20 ohms a cut on Via1
+to Via4 (the platform's wire settings give 2 ohms, which read a long clock
+net 0.06 ns too fast). Typical slews are about two thirds of the slow ones, so
 a tree that meets 0.20 ns at the slow corner keeps its clock pins under the
 150 ps allowed at the typical corner. The data limit is the library's last
 table point below its 2.5 ns ceiling, about an eighth of the core period, so
@@ -611,7 +614,12 @@ Physical
    passes 0.17 ns with the slow corner's capacitance gets a larger driver,
    or a buffer after its gate, since the kit has one gate size; a buffer
    halfway along the core clock's run from its pin to the root drives the
-   root; and a spare flip-flop that the tree left early gets delay buffers
+   root. After detailed routing, a clock net that the largest buffer drives
+   past 0.19 ns on the extracted wires gets a buffer halfway to its slowest
+   sink, which then drives that sink. This is done on extracted wires only,
+   because the global routes' estimate reads such nets up to 0.15 ns slower
+   and would split branches of the core tree that need no buffer. A spare
+   flip-flop that the tree left early gets delay buffers
    in front of its clock pin, so that the skew stays within 0.6 ns.
 
 Sizes and budgets
@@ -1264,6 +1272,13 @@ a copy of ``rtl/``, and the flow synthesizes and lays out that copy.
 The result is compared with the synthesized present RTL, and it keeps the
 start's ports, pins, outline and clock tree, which the sign-off command's
 frozen-item check compares with the routed database of the freeze.
+
+The freeze's layout and this ECO are built on the platform's via resistance
+of 2 ohms a cut on Via1 to Via4, as the freeze was, and do not split slow
+clock nets after routing. With the technology LEF's 20 ohms, the ECO's setup
+repair adds 866 buffers and resizes a flip-flop on the frozen tree, and the
+ECO stops. The final extraction, the own checks and the views of this layout
+take the LEF's values, like those of the four-slice block.
 
 Revision 2 in metal
 ```````````````````

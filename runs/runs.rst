@@ -722,6 +722,56 @@ gcell edges over the adjusted capacity after global routing.
      - .
      - .
      - .
+   * - Four-slice trial of the kit's via resistance with clock nets split on the global routes' estimate (record Clock-path slew on the kit's via resistance; 12 nets split, clk_core insertion 3.142 ns and skew 0.685 ns, over; not kept)
+     - engine, 52,269 cells
+     - GDS
+     - .
+     - .
+     - .
+     - 0
+     - 0
+     - .
+     - .
+   * - Four-slice build26 of 5c1ff1d, kit's via resistance, panel clock net split after extraction (both ECOs, own checks, views)
+     - engine, 52,269 cells, both ECOs
+     - GDS, ECOs, views
+     - +0.44
+     - 0
+     - +0.12
+     - 0
+     - 0
+     - 1.174
+     - 63.2 %
+   * - Sign-off full26a and eco26a of build26, make signoff-both (every check passed but rebuilt, whose views were written after the run started; rebuilt26 then passed 6 of 6 on each)
+     - engine, base and after both ECOs
+     - sign-off
+     - +0.437
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 1.174
+     - 63.2 %
+   * - Two-slice s2pass4 of 5c1ff1d, the layout of s2pass3 built again (freeze route 242 violations, ECO 307 cells and 170 violations); final extraction, own checks and flow timing on the kit's via resistance
+     - freeze and restart ECO, 307 cells changed
+     - GDS, views
+     - -0.58
+     - -5.27
+     - +0.13
+     - .
+     - 170
+     - 0.718
+     - 65.1 %
+   * - Sign-off s2sign6 of s2pass4 (SIGNOFF FAIL: size, equiv and gatesim ran before the synthesized netlist was built and passed in s2sign6b and s2sign6c; open: mutants, routing, drc, lvs, slack, clocks, electrical, record; figures equal to s2sign5)
+     - freeze and restart ECO
+     - sign-off
+     - -0.320
+     - .
+     - +0.128
+     - .
+     - 4 DRC, 17 LVS shorts
+     - 0.718
+     - 65.1 %
 
 For the arrangements, WNS is the worst core setup after the clock tree on
 estimated wires; the other clock groups of each are in the record. The worst

@@ -77,6 +77,18 @@ derivative.
   can't move, stops the AXI tree's root delay before 2.85 ns, and drops the
   base's stale global route markers before an ECO routes (run record
   Scanout restart).
+- Clock-path slew is now measured, and the four-slice block built, with the
+  kit's via resistance. The flow took the platform's wire settings, which
+  give Via1 to Via4 2 ohms a cut against the technology LEF's 20, so its own
+  clock check read the input of the panel clock's leaf buffer
+  `clkbuf_leaf_0_clk_panel` at 0.156 ns where the sign-off's extraction gives
+  0.217 ns, over the SDCs' 0.20 ns, on both four-slice layouts and in both
+  modes. The flow now restores the LEF's values, and after detailed routing
+  gives a clock net that the largest buffer still drives past 0.19 ns a
+  buffer halfway to its slowest sink. Both layouts were closed again
+  (`build26`, `full26`, `eco26`; worst clock-path slew 0.186 ns; run record
+  Clock-path slew on the kit's via resistance). The two-slice layout is still
+  built on the platform's values (Status).
 - The derivative has its own design file (`design_s2.json`, define
   `PSR_SLICES=2`), sign-off configuration and build folder, and every make
   target runs on it with `make BLOCK=psr_engine_s2`.
@@ -153,49 +165,50 @@ commit without it).
 
 ## Targets and results
 
-Four slices. Figures come from the working build `build23` of main (`make
+Four slices. Figures come from the working build `build26` of main (`make
 final eco2 paths checks check-cases spares-bad xcheck probes probes-bad
 scan-sim equiv equiv-layout eco-checks eco-count eco-scan-sim eco-equiv
-eco-timing views`) and from its whole sign-off, `full23` for the base and
-`eco23` for the layout after both ECOs (`make signoff-both
-SIGNOFF_RECORD=--record`, 48 minutes). The figures before the scanout restart
-fix (`build22`, `full22`) are beside them in the run record Scanout restart.
+eco-timing views`) and from its whole sign-off, `full26` for the base and
+`eco26` for the layout after both ECOs (`make signoff-both`). The figures
+before the via resistance fix (`build23`, `full23`) are beside them in the
+run record Clock-path slew on the kit's via resistance.
 
 | Target | Specification | Base layout | After both ECOs | Source |
 |---|---|---|---|---|
-| Core clock, setup | 95 MHz (10.526 ns), 3% uncertainty, slow corner with 5% OCV | +0.433 ns worst setup slack, both modes, all corners | +0.433 ns | `full23`, `eco23` |
-| Hold | 50 ps uncertainty, all corners | +0.124 ns worst hold slack | +0.124 ns | `full23`, `eco23` |
-| Gate enables | timed to each gate's clock pin | +0.948 ns worst (`clk_core`), +7.103 ns (`clk_axi`), +24.067 ns (`clk_panel`), flow timing | the same | `build23`: `make paths` |
-| Core insertion delay, skew | at most 3.0 ns, 0.6 ns | 2.792 ns, 0.399 ns (slow); 1.121 ns, 0.179 ns (fast); both modes; `clk_axi` 2.754 ns | the same tree, the same figures | `build23`: `make checks`, `eco-checks` |
-| Clock-path slew | 0.20 ns in both modes' SDCs | 0.167 ns worst, slow corner, with its capacitance factor | 0.167 ns | `build23`: `make checks`, `eco-checks` |
-| SRAM clock against its read registers | not later | every SRAM earlier | the same | `build23`: `make checks` |
-| Capture and descriptor ports | 5.8 ns; 6.85 ns after the first ECO | met | met at 6.85 ns | `full23`, `eco23` |
-| Other port budgets | AXI 45%, scanout 40% of their periods | met | met, scanout on the east edge | `full23`, `eco23` |
-| Power on the sustained workload | at most 38.0 mW, typical corner, whole run | 25.97 mW (estimate) | 25.97 mW (estimate) | `full23`, `eco23` goals |
-| Utilization | 64% +- 2 of the core less the macros | 63.1% | 63.1% | `build23`: `make checks` |
-| Die | at most 6.25 mm2, about 3:2 | 3,160 x 1,977 um, 6.247 mm2, 1.60:1 | the same outline | `full23` goals |
-| Cells | about 90,000 (estimate) | 52,269 synthesized, 72,147 placed with spares, tree, repair and diodes, decaps and fill aside | | `build23` synthesized and placed |
-| Clock gates | registers of eight bits or more that load together | 290 (4 slice gates), 8,842 of 9,478 flip-flops behind a gate | the same | `build23`: `make check-gates` |
-| Spare cells | about 1% of the cell area, within stated distances of the control units | 995 cells, all tied, on ungated leaves and their chains | the same | `build23`: `make checks` |
-| Decaps | row space less room for later cells | 11,105 cells | each of the base's in place | `build23`: `make checks`, `eco-checks` |
-| ECO changes | at most 3,000 instances each; tree, SRAMs, outline, other pins frozen | | first ECO 0 cells, second 21 port buffers | `build23`: `make eco-count`; `eco23` frozen |
-| Merge throughput | merge cycles x slices at most 2,520 | 623 x 4 = 2,492 | the same RTL | bench `workload`, `full23` |
-| Scanout latency | at most 8 core cycles | 8 | the same RTL | bench `latency`, `full23` |
-| Static IR drop | 3% per rail | 0.28% worst rail (estimate) | 0.28% (estimate) | `full23`, `eco23` |
-| DRC, LVS, antennas, routing | clean | clean | clean | `full23`, `eco23` |
+| Core clock, setup | 95 MHz (10.526 ns), 3% uncertainty, slow corner with 5% OCV | +0.437 ns worst setup slack, both modes, all corners | +0.437 ns | `full26`, `eco26` |
+| Hold | 50 ps uncertainty, all corners | +0.122 ns worst hold slack | +0.122 ns | `full26`, `eco26` |
+| Gate enables | timed to each gate's clock pin | +0.919 ns worst (`clk_core`), +6.956 ns (`clk_axi`), +24.059 ns (`clk_panel`), flow timing | the same | `build26`: `make paths` |
+| Core insertion delay, skew | at most 3.0 ns, 0.6 ns | 2.869 ns, 0.410 ns (slow); 1.189 ns, 0.189 ns (fast); both modes; `clk_axi` 2.777 ns | the same tree, the same figures | `build26`: `make checks`, `eco-checks` |
+| Clock-path slew | 0.20 ns in both modes' SDCs | 0.186 ns worst, slow corner, with its capacitance factor and the kit's via resistance | 0.186 ns | `build26`: `make checks`, `eco-checks` |
+| SRAM clock against its read registers | not later | every SRAM earlier | the same | `build26`: `make checks` |
+| Capture and descriptor ports | 5.8 ns; 6.85 ns after the first ECO | met | met at 6.85 ns | `full26`, `eco26` |
+| Other port budgets | AXI 45%, scanout 40% of their periods | met | met, scanout on the east edge | `full26`, `eco26` |
+| Power on the sustained workload | at most 38.0 mW, typical corner, whole run | 26.00 mW (estimate) | 26.00 mW (estimate) | `full26`, `eco26` goals |
+| Utilization | 64% +- 2 of the core less the macros | 63.2% | 63.2% | `build26`: `make checks` |
+| Die | at most 6.25 mm2, about 3:2 | 3,160 x 1,977 um, 6.247 mm2, 1.60:1 | the same outline | `full26` goals |
+| Cells | about 90,000 (estimate) | 52,269 synthesized, 71,727 placed with spares, tree, repair and diodes, decaps and fill aside | | `build26` synthesized and placed |
+| Clock gates | registers of eight bits or more that load together | 290 (4 slice gates), 8,842 of 9,478 flip-flops behind a gate | the same | `build26`: `make check-gates` |
+| Spare cells | about 1% of the cell area, within stated distances of the control units | 995 cells, all tied, on ungated leaves and their chains | the same | `build26`: `make checks` |
+| Decaps | row space less room for later cells | 11,013 cells | each of the base's in place | `build26`: `make checks`, `eco-checks` |
+| ECO changes | at most 3,000 instances each; tree, SRAMs, outline, other pins frozen | | first ECO 0 cells, second 21 port buffers | `build26`: `make eco-count`; `eco26` frozen |
+| Merge throughput | merge cycles x slices at most 2,520 | 623 x 4 = 2,492 | the same RTL | bench `workload`, `full26` |
+| Scanout latency | at most 8 core cycles | 8 | the same RTL | bench `latency`, `full26` |
+| Static IR drop | 3% per rail | 0.28% worst rail (estimate) | 0.28% (estimate) | `full26`, `eco26` |
+| DRC, LVS, antennas, routing | clean | clean | clean | `full26`, `eco26` |
 
 The IR-drop and power figures rest on the SRAMs' typical and abstract views
-and are estimates. On both layouts setup is limited by a path into a bank's
-inputs, from a scanout decoder's segment register to bank 0's memory enable,
-which the bank's clock shortens by coming ahead of its read registers. The
+and are estimates. On both layouts setup is limited by bank 5's read data
+into its read registers, the SRAM read path of the specification's budget. The
 slow and fast corners are timed with the extracted capacitance times 1.12 and
-0.88, in sign-off as in the flow, its own checks and the hand-off models.
+0.88, and every via with the technology LEF's resistance, in sign-off as in
+the flow, its own checks and the hand-off models.
 
 Two slices. The derivative's targets are those of the four-slice block after
-both ECOs, with power at most 25.0 mW. Its layout `s2pass3`, the routed
-database of its freeze with the restart ECO (`make BLOCK=psr_engine_s2 final
-checks paths`, 8 threads), and its sign-off run `s2sign5` give the figures
-below. The first full pass (`s2pass1`, `s2sign1`) and the layout built afresh
+both ECOs, with power at most 25.0 mW. Its layout, the routed database of
+its freeze with the restart ECO, built as `s2pass4` (`make BLOCK=psr_engine_s2
+final checks paths`, 8 threads; the same layout as `s2pass3`, with its own
+checks and flow timing now on the kit's via resistance), and its sign-off run
+`s2sign6` give the figures below. The first full pass (`s2pass1`, `s2sign1`) and the layout built afresh
 on the fixed RTL (`s2pass2`, `s2sign2`) are beside them in the run record
 Two-slice layout with the restart ECO; no figure of the first pass is worse
 here, except the sign-off's port-register skew (0.567 ns against 0.559 ns)
@@ -203,10 +216,10 @@ and the margins of some met figures (Status).
 
 | Target | Specification | Two slices, freeze with the restart ECO | Source |
 |---|---|---|---|
-| Core clock, setup | 95 MHz, as for four slices | -0.321 ns worst setup slack (slow corner, 21 endpoints), from slice 1's merge decoder fetch to its capture reader's address; -0.068 ns flow timing | `s2sign5`; `s2pass3`: `make paths` |
+| Core clock, setup | 95 MHz, as for four slices | -0.321 ns worst setup slack (slow corner, 21 endpoints), from slice 1's merge decoder fetch to its capture reader's address; flow timing -0.434 ns between registers, -0.58 ns worst | `s2sign6`; `s2pass4`: `make paths`, final report |
 | Hold | 50 ps uncertainty, all corners | +0.128 ns | `s2sign5` |
 | Capture and descriptor ports | 6.85 ns in and out from the start | met | `s2sign5` |
-| Core insertion delay, skew, clock-path slew | at most 3.0 ns, 0.6 ns, 0.20 ns | 3.079 ns, 0.906 ns, 0.736 ns on 14 pins (slow): missed | `s2pass3`: `make checks` |
+| Core insertion delay, skew, clock-path slew | at most 3.0 ns, 0.6 ns, 0.20 ns | 3.168 ns, 0.944 ns, 0.782 ns on 23 pins (slow): missed | `s2pass4`: `make checks` |
 | Port register skew, clock slew at the typical corner | 0.5 ns from the mean arrival, 150 ps | 0.567 ns (a spare flip-flop on a port path), 163 ps at two pins: missed | `s2sign5` |
 | Data slew and load | the library's limits | 42 pins over the 1.263 ns slew limit (worst 1.69 ns), no pin over its load limit | `s2sign5` |
 | Power on the sustained workload | at most 25.0 mW, typical corner, whole run | 17.6 mW (estimate) | `s2sign5` |
@@ -222,7 +235,7 @@ and the margins of some met figures (Status).
 ## Status
 
 Four slices, closed: both layouts, as above, `SIGNOFF PASS` in both modes at
-every corner (`full23`, `eco23`). The project's own checks pass on each:
+every corner (`full26`, `eco26`). The project's own checks pass on each:
 scan shift through all 16 chains, the four-state reset check, utilization,
 floorplan and scan targets, insertion delay, skew and clock-path slew in both
 modes at both corners, the SRAM clocks against their read registers, the
@@ -234,8 +247,8 @@ on the timing generator before its fix (`restart-bench-before`).
 
 Four slices, open:
 
-- Margins of the clock tree: insertion 2.792 ns against 3.0 ns on
-  `clk_core` and 2.754 ns on `clk_axi`, skew 0.399 ns against 0.6 ns (own
+- Margins of the clock tree: insertion 2.869 ns against 3.0 ns on
+  `clk_core` and 2.777 ns on `clk_axi`, skew 0.410 ns against 0.6 ns (own
   check, slow corner). The tree is three levels deeper than release 2.0's,
   because the top of the tree feeds slice 3's gate late.
 - Spare reach: the farthest registers of the allocator (289 um), scanout
@@ -261,8 +274,8 @@ Two slices, past RTL freeze and not signed off. Open, with each miss in
   precedence over routing margin; the closing work must make it route
   (specification, Two-slice floorplan).
 - Timing and the tree on that layout: setup -0.321 ns in slice 1's merge
-  decoder fetch, the clock tree over its limits (insertion 3.079 ns, skew
-  0.906 ns, clock-path slew 0.736 ns, bank5's clock 0.079 ns after its read
+  decoder fetch, the clock tree over its limits (insertion 3.168 ns, skew
+  0.944 ns, clock-path slew 0.782 ns, bank5's clock 0.091 ns after its read
   registers), a spare flip-flop's port path 0.567 ns from the mean clock
   arrival, and 42 pins over the data slew limit.
 - The restart ECO's detailed routing depends on elapsed time (the router's
@@ -271,10 +284,16 @@ Two slices, past RTL freeze and not signed off. Open, with each miss in
   router violations by kind. The freeze's own layout rebuilds exactly.
 - Against the first full pass, the port-register skew is 8 ps worse (0.567
   against 0.559 ns; the ECO's route moved wires of 30 clock nets, the core
-  clock's root net among them). Some met figures lost a little margin: gate
-  enables of `clk_core` +0.745 ns against +0.786 ns and inputs +0.214 ns
-  against +0.219 ns (`make paths`), and the IR drop estimate 0.66% against
-  0.64%, with the 220 cells that the ECO added.
+  clock's root net among them). The IR drop estimate is 0.66% against 0.64%,
+  with the 220 cells that the ECO added.
+- The layout is still built on the platform's via resistance, a tenth of the
+  kit's, because it is the freeze's routed database: taken while building,
+  the kit's values make the restart ECO's setup repair add 866 buffers and
+  resize a flip-flop on the frozen tree, which the ECO stops on. Its closing
+  must build on the kit's values, as the four-slice block does. Read on them,
+  the flow's timing gives the `clk_core` gate enables +0.195 ns and the
+  inputs +0.012 ns (`s2pass4`, `make paths`), against +0.745 ns and
+  +0.214 ns on the platform's values.
 - Mutants: 25 of 30 caught at two slices, one under the bar. The new
   survivor shows at no port; the probe test catches it.
 - No sign-off figures are recorded for the derivative yet.
@@ -346,5 +365,6 @@ flow step, their versions and their options are described in
   of 1.1, `runs/release_1.0.rst` those of 1.0,
   `runs/ecos.rst` the ECOs, `runs/scanout_restart.rst` the scanout restart fix
   and both four-slice layouts closed again with it, `runs/eco_view_budget.rst` the budget in the ECO
-  layout's hand-off SDC, and `runs/floorplan_64.rst` the closure at the
+  layout's hand-off SDC, `runs/clock_slew_vias.rst` the clock-path slew on
+  the kit's via resistance, and `runs/floorplan_64.rst` the closure at the
   64% outline.
