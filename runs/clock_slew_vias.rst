@@ -62,14 +62,27 @@ stops on. Its final extraction, own checks and views take the LEF's values.
 Runs
 ----
 
-``build26`` rebuilt both four-slice layouts and their views on 8 threads,
-and ``full26`` and ``eco26`` signed them off (``make signoff-both``, 4
-cores each, 40 minutes). Both end with every check passed but ``rebuilt``,
-which found no views because they were written after the run started. Run
-again with the views in place (``rebuilt26``), it passes 6 of 6 on each
-layout. The record check passes 19 of 19 on each against the figures of
-``full23`` and ``eco23``. The floorplan and placement are those of
-``build23``. The tree changed from the start of routing.
+``build26`` rebuilt both four-slice layouts and their views on 8 threads.
+A first sign-off of it (``full26a``, ``eco26a``, ``make signoff-both``, 4
+cores each, about 50 minutes) passed every check but ``rebuilt``, which found
+no views because they were written after the run started. With the views in
+place, ``full26`` and ``eco26`` (the same command, 68 minutes beside the
+two-slice sign-off) end ``SIGNOFF PASS`` on both layouts, with the same
+figures. The record check passes 19 of 19 on each against the figures of
+``full23`` and ``eco23``.
+
+.. code-block:: text
+
+   full26:
+   PASS  electrical   19 of 19 items passed, 852 s
+           pass slew/func/slow_1p08V_125C: 0 pins over; worst rebuffer15088/A 1.072 ns (at most 1.263)
+   PASS  clocks       22 of 22 items passed, 1290 s
+   SIGNOFF PASS psr_engine: 31 passed; not applicable: frozen, levels, faults
+   eco26:
+   SIGNOFF PASS psr_engine_eco: 32 passed; not applicable: levels, faults
+
+The floorplan and placement are those of ``build23``. The tree changed from
+the start of routing.
 
 .. list-table::
    :header-rows: 1

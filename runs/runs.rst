@@ -752,6 +752,16 @@ gcell edges over the adjusted capacity after global routing.
      - 0
      - 1.174
      - 63.2 %
+   * - Sign-off full26 and eco26 of build26 with its views in place, make signoff-both (both SIGNOFF PASS, figures of full26a, 68 minutes)
+     - engine, base and after both ECOs
+     - sign-off
+     - +0.437
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 1.174
+     - 63.2 %
    * - Two-slice s2pass4 of 5c1ff1d, the layout of s2pass3 built again (freeze route 242 violations, ECO 307 cells and 170 violations); final extraction, own checks and flow timing on the kit's via resistance
      - freeze and restart ECO, 307 cells changed
      - GDS, views
