@@ -147,9 +147,9 @@ proc clock_tree_nets {} {
 # more capacitance, passes the limit: a tree buffer takes the next size, and a gate gets a
 # strong buffer at its output, since the kit has one gate size only. On extracted wires,
 # read at the slow corner as they are, a net that the largest buffer already drives gets a
-# buffer halfway to its worst sink, which it then drives. The global routes' estimate reads
-# such nets up to 0.15 ns slower than extraction does, and splitting them there put extra
-# buffers into the core tree that cost 0.27 ns of insertion and 0.28 ns of skew.
+# buffer halfway to its worst sink, which it then drives. Splitting waits for extraction,
+# because the global routes' estimate reads such nets up to 0.15 ns slower and would put
+# buffers into core-tree branches that need none, at about 0.27 ns of insertion and skew.
 set clock_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_split_count 0
 proc repair_clock_slew {limit {extracted 0}} {

@@ -25,8 +25,8 @@ proc read_corner_spef {spef corner args} {
 }
 
 # Give every via layer the resistance of the kit's technology LEF again. The platform's wire
-# values set Via1 to Via4 at 2 ohms a cut against the LEF's 20, and sign-off extracts with
-# the LEF's, so a clock net with many vias read 0.06 ns less slew in the flow than there.
+# settings give Via1 to Via4 2 ohms a cut against the LEF's 20, and sign-off extracts with
+# the LEF's values; with the platform's, a long clock net reads about 0.06 ns less slew.
 proc use_kit_via_resistance {} {
   set channel [open $::env(TECH_LEF)]
   set layer ""

@@ -77,18 +77,15 @@ derivative.
   can't move, stops the AXI tree's root delay before 2.85 ns, and drops the
   base's stale global route markers before an ECO routes (run record
   Scanout restart).
-- Clock-path slew is now measured, and the four-slice block built, with the
-  kit's via resistance. The flow took the platform's wire settings, which
-  give Via1 to Via4 2 ohms a cut against the technology LEF's 20, so its own
-  clock check read the input of the panel clock's leaf buffer
-  `clkbuf_leaf_0_clk_panel` at 0.156 ns where the sign-off's extraction gives
-  0.217 ns, over the SDCs' 0.20 ns, on both four-slice layouts and in both
-  modes. The flow now restores the LEF's values, and after detailed routing
-  gives a clock net that the largest buffer still drives past 0.19 ns a
-  buffer halfway to its slowest sink. Both layouts were closed again
-  (`build26`, `full26`, `eco26`; worst clock-path slew 0.186 ns; run record
-  Clock-path slew on the kit's via resistance). The two-slice layout is still
-  built on the platform's values (Status).
+- Clock-path slew is measured, and the four-slice block built, with the
+  technology LEF's via resistance (20 ohms a cut on Via1 to Via4), as the
+  sign-off's extraction uses it; the platform's wire settings give a tenth
+  of it. After detailed routing, a clock net that the largest buffer drives
+  past 0.19 ns gets a buffer halfway to its slowest sink. Both four-slice
+  layouts are closed on this flow (`build26`, `full26`, `eco26`; worst
+  clock-path slew 0.186 ns; run record Clock-path slew on the kit's via
+  resistance). The two-slice layout is still built on the platform's values
+  (Status).
 - The derivative has its own design file (`design_s2.json`, define
   `PSR_SLICES=2`), sign-off configuration and build folder, and every make
   target runs on it with `make BLOCK=psr_engine_s2`.
