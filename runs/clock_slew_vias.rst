@@ -166,5 +166,10 @@ the own clock check and the flow's timing now read. Its sign-off
      - -0.321 ns, +0.128 ns, 0.567 ns, 17.646 mW (``s2sign5``)
      - -0.320 ns, +0.128 ns, 0.567 ns, 17.646 mW (``s2sign6``)
 
+The landing checks ``ci26`` (``.ci/run`` in a clean clone of ``befbc59``
+with an empty HOME, 43 minutes) passed 37 steps, with the two-slice clock
+check a listed miss, and built DEFs of all five layouts equal to those of
+``build26`` and ``s2pass4``.
+
 Not run here: the kit's extra DRC rules and density on the rebuilt
 four-slice layouts, and a clean-clone ``make signoff``.

@@ -782,6 +782,16 @@ gcell edges over the adjusted capacity after global routing.
      - 4 DRC, 17 LVS shorts
      - 0.718
      - 65.1 %
+   * - Landing checks ci26, .ci/run in a clean clone of befbc59 with an empty HOME (37 passed, 0 failed, the two-slice clock check a listed miss, 43 minutes; DEFs equal to build26 and s2pass4)
+     - both blocks
+     - GDS, own checks, sign-off groups
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
 
 For the arrangements, WNS is the worst core setup after the clock tree on
 estimated wires; the other clock groups of each are in the record. The worst

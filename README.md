@@ -91,11 +91,12 @@ derivative.
   target runs on it with `make BLOCK=psr_engine_s2`.
 - The landing checks (`make ci`) build and check both blocks in two chains
   side by side, the four-slice one at a lower priority: `.ci/run` passed in
-  a clean clone of `35783c6` with an empty HOME in 51 minutes (`ci25`: 37
+  a clean clone of `befbc59` with an empty HOME in 43 minutes (`ci26`: 37
   steps passed, the derivative's clock check a listed miss). Its DEFs of both
   four-slice layouts and of the derivative, the freeze's route and the
-  restart ECO included, equal those of `build23` and `s2pass3`. The
+  restart ECO included, equal those of `build26` and `s2pass4`. The
   derivative's chain, with its two detailed routes, takes most of that time.
+  Later commits change only documents, run records, pictures and comments.
 
 RTL freeze of the derivative: the RTL was frozen at commit `715a579`, and has
 changed since only by the scanout restart fix of `310eeda`, which the
