@@ -235,6 +235,12 @@ check-cases: | $(BUILD_DIR)
 	$(call expect_failure,clock gates without a test enable and without loads,FAIL u_held_gate/SCE is not on scan_en,\
 	  DESIGN=gate_unscanned LAYOUT=tests/cases/gate_unscanned.v $(PNR_RUN) scripts/clock_gate_report.tcl)
 	@grep -q 'FAIL u_idle_gate clocks no register' $(BUILD_DIR)/check_case.log
+	$(call expect_failure,clock wires of an ECO that routed two clock nets again,\
+	  FAIL 2 clock nets with other wires or connections,\
+	  tclsh scripts/eco_clock_wires.tcl tests/cases/clock_wires_start.def tests/cases/clock_wires_moved.def)
+	@grep -q 'clknet_leaf_4__000777_, clknet_leaf_7__000767_)' $(BUILD_DIR)/check_case.log
+	@grep -q 'FAIL 1 clock nets missing from the ECO (_000740_)' $(BUILD_DIR)/check_case.log
+	@grep -q 'FAIL 1 clock nets added by the ECO (_000740_eco)' $(BUILD_DIR)/check_case.log
 	@echo "check-cases: each check failed on its bad input"
 
 clean-flow:
@@ -366,9 +372,9 @@ restart-bench-before:
 # run beside its sign-off groups.
 CI_STEPS ?= final checks check-cases spares-bad xcheck xcheck-bad probes probes-bad restart-bench s2:xcheck s2:probes \
   s2:restart-bench scan-sim scan-sim-bad equiv equiv-layout ci-function-both early layout-signoff eco2 eco-checks \
-  eco-count eco-count-bad eco-scan-sim eco-equiv eco-layout-signoff
-CI_S2_STEPS ?= s2:check-utilization s2:check-floorplan s2:check-clocks s2:check-spares s2:check-gates s2:spares-bad \
-  s2:scan-sim s2:equiv s2:equiv-layout
+  eco-clock-wires eco-count eco-count-bad eco-scan-sim eco-equiv eco-layout-signoff
+CI_S2_STEPS ?= s2:eco-clock-wires s2:check-utilization s2:check-floorplan s2:check-clocks s2:check-spares \
+  s2:check-gates s2:spares-bad s2:scan-sim s2:equiv s2:equiv-layout
 CI_S2_SIGNOFF_STEPS ?= s2:early s2:layout-signoff
 
 # The two-slice chain is the longer one, so the first chain runs at a lower priority and
@@ -398,10 +404,11 @@ ci-function-both:
 # every sign-off check of the base and of the layout after both ECOs, then the same for the
 # two-slice block
 SIGNOFF_STEPS ?= clean-flow final checks check-cases spares-bad xcheck xcheck-bad probes probes-bad restart-bench \
-  restart-bench-before scan-sim scan-sim-bad equiv equiv-layout equiv-bad power-sources eco2 eco-checks eco-count \
-  eco-count-bad eco-scan-sim eco-equiv eco-equiv-bad eco-timing views signoff-both s2:clean-flow s2:final \
-  s2:check-utilization s2:check-floorplan s2:check-clocks s2:check-spares s2:check-gates s2:spares-bad s2:xcheck \
-  s2:probes s2:restart-bench s2:scan-sim s2:equiv s2:equiv-layout s2:power-sources s2:views s2:full-signoff
+  restart-bench-before scan-sim scan-sim-bad equiv equiv-layout equiv-bad power-sources eco2 eco-checks eco-clock-wires \
+  eco-count eco-count-bad eco-scan-sim eco-equiv eco-equiv-bad eco-timing views signoff-both s2:clean-flow s2:final \
+  s2:eco-clock-wires s2:check-utilization s2:check-floorplan s2:check-clocks s2:check-spares s2:check-gates \
+  s2:spares-bad s2:xcheck s2:probes s2:restart-bench s2:scan-sim s2:equiv s2:equiv-layout s2:power-sources s2:views \
+  s2:full-signoff
 
 full-signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/synth.v
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/full

@@ -7,7 +7,7 @@ ECO_SCRIPTS := eco/eco_common.tcl flow/setup.tcl flow/corner_rc.tcl flow/spares.
 ECO_SIGNOFF_CONFIG := signoff/psr_engine_eco.toml
 ECO_LAYOUT_CHECKS ?= placement,macros,grid,routing,antenna,timing,frozen
 
-.PHONY: eco1 eco2 eco-checks eco-count eco-count-bad eco-timing eco-scan-sim eco-equiv eco-equiv-bad eco-layout-signoff eco-signoff
+.PHONY: eco1 eco2 eco-checks eco-clock-wires eco-count eco-count-bad eco-timing eco-scan-sim eco-equiv eco-equiv-bad eco-layout-signoff eco-signoff
 
 eco1: $(ECO_DIR)/eco1.gds
 eco2: $(ECO_DIR)/eco2.gds
@@ -44,6 +44,17 @@ eco-count: $(ECO_DIR)/eco2.odb
 	tclsh scripts/eco_changes.tcl $(BUILD_DIR)/final.def $(ECO_DIR)/eco1.def $(ECO_CHANGE_LIMIT)
 	@echo "eco-count: eco2 against eco1"
 	tclsh scripts/eco_changes.tcl $(ECO_DIR)/eco1.def $(ECO_DIR)/eco2.def $(ECO_CHANGE_LIMIT)
+
+# Clock wires of each ECO against its start: every clock net keeps its connections and wires.
+# A block lists its pairs of DEF files under its build folder, start first.
+ECO_LAST ?= eco2
+ECO_WIRE_PAIRS ?= final.def:eco/eco1.def eco/eco1.def:eco/eco2.def
+
+eco-clock-wires: $(ECO_DIR)/$(ECO_LAST).odb
+	@for pair in $(ECO_WIRE_PAIRS); do \
+	  echo "eco-clock-wires: $${pair#*:} against $${pair%%:*}"; \
+	  tclsh scripts/eco_clock_wires.tcl $(BUILD_DIR)/$${pair%%:*} $(BUILD_DIR)/$${pair#*:} || exit 1; \
+	done
 
 # The count must fail on 3,001 changed cells
 eco-count-bad: | $(ECO_DIR)

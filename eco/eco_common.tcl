@@ -77,6 +77,93 @@ proc release_all {} {
   hold_spares
 }
 
+# Turn every routed clock net into a special net whose wires are fixed shapes, and keep its
+# own wire aside. The router rips up and routes again wires near the cells that it places,
+# clock nets among them, whatever their wire type or don't-touch says, but it never moves a
+# special net's shapes. The cells on those nets are locked, so that the antenna repair's
+# legalization moves none of them. Returns what release_clock_wires needs.
+proc hold_clock_wires {} {
+  set held {}
+  set locked {}
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [set wire [$net getWire]] eq "NULL"} continue
+    set special [odb::dbSWire_create $net FIXED]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $special $via $x $y NONE
+      } else {
+        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+    $wire detach
+    $net setSpecial
+    lappend held [list $net $wire $special]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  puts "eco: [llength $held] clock nets held as they are routed, [llength $locked] cells on them locked"
+  return [list $held $locked]
+}
+
+# Give each held clock net its own wire back, and unlock its cells
+proc release_clock_wires {holds} {
+  lassign $holds held locked
+  foreach item $held {
+    lassign $item net wire special
+    odb::dbSWire_destroy $special
+    $net clearSpecial
+    $wire attach $net
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Keep new cells off the clock nets' Metal1. A cell placed over a clock wire there would short
+# it, and the clock wires stay where they are, so each Metal1 shape of a clock net, grown by
+# a spacing's margin, is a placement blockage while the changes are legalized.
+proc block_clock_metal1 {} {
+  set block [ord::get_db_block]
+  set margin [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
+  set blockages {}
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [set wire [$net getWire]] eq "NULL"} continue
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [$via getBottomLayer]
+      } else {
+        set layer [$shape getTechLayer]
+      }
+      if {[$layer getName] ne "Metal1"} continue
+      lappend blockages [odb::dbBlockage_create $block [expr {[$shape xMin] - $margin}] \
+                           [expr {[$shape yMin] - $margin}] [expr {[$shape xMax] + $margin}] \
+                           [expr {[$shape yMax] + $margin}]]
+    }
+  }
+  puts "eco: [llength $blockages] placement blockages over the clock nets' Metal1"
+  return $blockages
+}
+
 # Legalize the changed cells among the others and route the nets that they or the moved
 # pins touch. Every other cell is locked, so that only new and resized cells move.
 proc route_changes {before pin_nets} {
@@ -86,6 +173,7 @@ proc route_changes {before pin_nets} {
   foreach inst $changed {
     dict set moving $inst 1
   }
+  set blockages [block_clock_metal1]
   set held {}
   foreach inst [$block getInsts] {
     if {![dict exists $moving $inst] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -145,6 +233,7 @@ proc route_changes {before pin_nets} {
   # Route in detail, then repair and route the antennas that the new wires break, for up to
   # three rounds
   set drc_report $::eco_out.drc.rpt
+  set clock_wires [hold_clock_wires]
   detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer Metal5
   for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     repair_antennas sg13g2_antennanp -ratio_margin 30
@@ -170,6 +259,11 @@ proc route_changes {before pin_nets} {
     error "eco: the router left violations, see $drc_report"
   } else {
     puts "eco: routed with no violation"
+  }
+
+  release_clock_wires $clock_wires
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
   }
 
   # Fill the rows again with plain fill, around the decaps, and check the result

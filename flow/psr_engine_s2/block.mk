@@ -14,3 +14,5 @@ POWER_SOURCES := signoff/psr_engine_s2_power.toml
 FROZEN_PATCH := eco/restart_frozen.patch
 LAYOUT_NETLIST = $(BUILD_DIR)/frozen/synth.v
 FINAL_FROM := eco/restart
+ECO_LAST := restart
+ECO_WIRE_PAIRS := route.def:eco/restart.def
