@@ -373,7 +373,7 @@ restart-bench-before:
 CI_STEPS ?= final checks check-cases spares-bad xcheck xcheck-bad probes probes-bad restart-bench s2:xcheck s2:probes \
   s2:restart-bench scan-sim scan-sim-bad equiv equiv-layout ci-function-both early layout-signoff eco2 eco-checks \
   eco-clock-wires eco-count eco-count-bad eco-scan-sim eco-equiv eco-layout-signoff
-CI_S2_STEPS ?= s2:eco-clock-wires s2:check-utilization s2:check-floorplan s2:check-clocks s2:check-spares \
+CI_S2_STEPS ?= s2:eco-clock-wires s2:eco-count s2:check-utilization s2:check-floorplan s2:check-clocks s2:check-spares \
   s2:check-gates s2:spares-bad s2:scan-sim s2:equiv s2:equiv-layout
 CI_S2_SIGNOFF_STEPS ?= s2:early s2:layout-signoff
 
@@ -406,9 +406,9 @@ ci-function-both:
 SIGNOFF_STEPS ?= clean-flow final checks check-cases spares-bad xcheck xcheck-bad probes probes-bad restart-bench \
   restart-bench-before scan-sim scan-sim-bad equiv equiv-layout equiv-bad power-sources eco2 eco-checks eco-clock-wires \
   eco-count eco-count-bad eco-scan-sim eco-equiv eco-equiv-bad eco-timing views signoff-both s2:clean-flow s2:final \
-  s2:eco-clock-wires s2:check-utilization s2:check-floorplan s2:check-clocks s2:check-spares s2:check-gates \
-  s2:spares-bad s2:xcheck s2:probes s2:restart-bench s2:scan-sim s2:equiv s2:equiv-layout s2:power-sources s2:views \
-  s2:full-signoff
+  s2:eco-clock-wires s2:eco-count s2:check-utilization s2:check-floorplan s2:check-clocks s2:check-spares \
+  s2:check-gates s2:spares-bad s2:xcheck s2:probes s2:restart-bench s2:scan-sim s2:equiv s2:equiv-layout \
+  s2:power-sources s2:views s2:full-signoff
 
 full-signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/synth.v
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/full

@@ -1182,6 +1182,17 @@ clock leaf and an existing scan chain, and neither ECO adds one. Each ECO
 netlist must be proved equivalent to the frozen RTL, and to the netlist of its
 start, since neither ECO changes the function.
 
+The clock nets keep their wires as well. The router rips up and routes again
+wires near the cells that it places, whatever their wire type or don't-touch
+setting, so an ECO holds them in two steps. While it legalizes its cells,
+every Metal1 and Metal2 shape of a clock net, grown by 0.3 um, is a placement
+blockage, so no new or resized cell lands on a clock wire or has its pins
+under one, and every cell of the start stays locked. While it routes, every
+clock net is a special net whose wires are fixed shapes, and its cells are
+locked. Each net gets its own wire back before the rows are filled again. ``make eco-clock-wires`` compares
+every clock net of each ECO's DEF with its start's, connections and wires,
+and fails on any difference.
+
 First ECO
    The capture and descriptor budget (``cap_*`` and ``dsc_*``, inputs and
    outputs) rises from 5.8 ns to 6.85 ns, 65% of the 10.526 ns core period,
@@ -1265,8 +1276,8 @@ a copy of ``rtl/``, and the flow synthesizes and lays out that copy.
    detailed routing gave a longer wire than global routing planned is sized
    up or buffered here.
 3. It legalizes the new and resized cells, with every other cell locked,
-   routes the nets that they touch, and repairs antennas for up to three
-   rounds. The ECO fails if the router leaves more violations than the start
+   routes the nets that they touch with the clock nets' wires held, and
+   repairs antennas for up to three rounds. The ECO fails if the router leaves more violations than the start
    had, or if an antenna fault remains.
 
 The result is compared with the synthesized present RTL, and it keeps the

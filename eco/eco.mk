@@ -38,20 +38,21 @@ $(ECO_DIR)/%.gds: $(ECO_DIR)/%.odb flow/merge_gds.py
 	  -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd gds_files="$(CELL_GDS) $(MACRO_GDS)" \
 	  > $(ECO_DIR)/$*_merge.log 2>&1 || (tail $(ECO_DIR)/$*_merge.log; exit 1)
 
-# Cells added, resized or moved by each ECO against its start
-eco-count: $(ECO_DIR)/eco2.odb
-	@echo "eco-count: eco1 against the base"
-	tclsh scripts/eco_changes.tcl $(BUILD_DIR)/final.def $(ECO_DIR)/eco1.def $(ECO_CHANGE_LIMIT)
-	@echo "eco-count: eco2 against eco1"
-	tclsh scripts/eco_changes.tcl $(ECO_DIR)/eco1.def $(ECO_DIR)/eco2.def $(ECO_CHANGE_LIMIT)
-
-# Clock wires of each ECO against its start: every clock net keeps its connections and wires.
-# A block lists its pairs of DEF files under its build folder, start first.
+# Each ECO against its start: a block lists the pairs of DEF files under its build folder,
+# start first
 ECO_LAST ?= eco2
-ECO_WIRE_PAIRS ?= final.def:eco/eco1.def eco/eco1.def:eco/eco2.def
+ECO_PAIRS ?= final.def:eco/eco1.def eco/eco1.def:eco/eco2.def
 
+# Cells added, resized or moved by each ECO
+eco-count: $(ECO_DIR)/$(ECO_LAST).odb
+	@for pair in $(ECO_PAIRS); do \
+	  echo "eco-count: $${pair#*:} against $${pair%%:*}"; \
+	  tclsh scripts/eco_changes.tcl $(BUILD_DIR)/$${pair%%:*} $(BUILD_DIR)/$${pair#*:} $(ECO_CHANGE_LIMIT) || exit 1; \
+	done
+
+# Clock wires of each ECO: every clock net keeps its connections and wires
 eco-clock-wires: $(ECO_DIR)/$(ECO_LAST).odb
-	@for pair in $(ECO_WIRE_PAIRS); do \
+	@for pair in $(ECO_PAIRS); do \
 	  echo "eco-clock-wires: $${pair#*:} against $${pair%%:*}"; \
 	  tclsh scripts/eco_clock_wires.tcl $(BUILD_DIR)/$${pair%%:*} $(BUILD_DIR)/$${pair#*:} || exit 1; \
 	done

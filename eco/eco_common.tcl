@@ -77,32 +77,113 @@ proc release_all {} {
   hold_spares
 }
 
-# Turn every routed clock net into a special net whose wires are fixed shapes, and keep its
-# own wire aside. The router rips up and routes again wires near the cells that it places,
-# clock nets among them, whatever their wire type or don't-touch says, but it never moves a
-# special net's shapes. The cells on those nets are locked, so that the antenna repair's
-# legalization moves none of them. Returns what release_clock_wires needs.
-proc hold_clock_wires {} {
-  set held {}
-  set locked {}
-  set shapes [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
+# Routed clock nets, whose wires an ECO holds while it routes. A block may leave the nets of
+# a non-default rule (the tree's upper levels) to the router instead, which then routes them
+# first and moves them last: held as special nets they would lose their rule's spacing.
+proc clock_nets {} {
+  set nets {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || [set wire [$net getWire]] eq "NULL"} continue
-    set special [odb::dbSWire_create $net FIXED]
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-      if {[$shape isVia]} {
-        lassign [$shape getViaXY] x y
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {!$::eco_hold_rule_nets && [$net getNonDefaultRule] ne "NULL"} continue
+    lappend nets $net
+  }
+  return $nets
+}
+
+# Routed clock nets of a non-default rule that an ECO does not hold
+proc free_rule_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL" && !$::eco_hold_rule_nets} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# Each shape of a net's wire: its layer, or its via's bottom layer, and its box
+proc wire_shapes {net} {
+  set shapes {}
+  set walk [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $walk begin [$net getWire]
+  while {[$walk next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lappend shapes [list via $via [$shape getViaXY] [$via getBottomLayer] \
+                        [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+    } else {
+      lappend shapes [list segment [$shape getTechLayer] {} [$shape getTechLayer] \
+                        [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+    }
+  }
+  return $shapes
+}
+
+# Keep new and resized cells off and from under the clock wires on Metal1 and Metal2. A cell
+# placed over such a wire would short it, and one under it could find its pins walled in,
+# since the wire stays where it is. So each of those shapes of a clock net, grown by a
+# spacing's margin, is a placement blockage while the changes are legalized. A shape inside
+# one of the net's own cells needs none, since no cell can be placed there.
+proc block_low_wires {nets} {
+  set block [ord::get_db_block]
+  set margin [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
+  set blockages {}
+  foreach net $nets {
+    set cells {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach shape [wire_shapes $net] {
+      lassign $shape kind object place layer box
+      if {[$layer getName] ni {Metal1 Metal2}} continue
+      lassign $box x1 y1 x2 y2
+      set x1 [expr {$x1 - $margin}]
+      set y1 [expr {$y1 - $margin}]
+      set x2 [expr {$x2 + $margin}]
+      set y2 [expr {$y2 + $margin}]
+      set inside 0
+      foreach cell $cells {
+        lassign $cell cx1 cy1 cx2 cy2
+        if {$x1 >= $cx1 && $y1 >= $cy1 && $x2 <= $cx2 && $y2 <= $cy2} {
+          set inside 1
+          break
         }
-        odb::dbSBox_create $special $via $x $y NONE
-      } else {
-        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      if {!$inside} {
+        lappend blockages [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
       }
     }
+  }
+  puts "eco: [llength $blockages] placement blockages over the clock nets' Metal1 and Metal2"
+  return $blockages
+}
+
+# Turn each clock net into a special net whose wires are fixed shapes, and keep its own wire
+# aside. The router rips up and routes again wires near the cells that it places, clock nets
+# among them, whatever their wire type or don't-touch says, but it never moves a special
+# net's shapes. It holds other wires to the layer's own spacing from them, though, so on
+# Metal2 and above each wire of a net with a non-default rule is widened on both sides by
+# the rule's spacing less the layer's, which keeps the coupling along it as the start had. The cells on those nets are locked, so that the antenna repair's
+# legalization moves none of them. Returns what release_wires needs.
+proc hold_wires {nets} {
+  set held {}
+  set locked {}
+  foreach net $nets {
+    set special [odb::dbSWire_create $net FIXED]
+    foreach shape [wire_shapes $net] {
+      lassign $shape kind object place layer box
+      if {$kind eq "via"} {
+        odb::dbSBox_create $special $object {*}$place NONE
+      } else {
+        odb::dbSBox_create $special $object {*}$box NONE
+      }
+    }
+    set wire [$net getWire]
     $wire detach
     $net setSpecial
     lappend held [list $net $wire $special]
@@ -119,7 +200,7 @@ proc hold_clock_wires {} {
 }
 
 # Give each held clock net its own wire back, and unlock its cells
-proc release_clock_wires {holds} {
+proc release_wires {holds} {
   lassign $holds held locked
   foreach item $held {
     lassign $item net wire special
@@ -132,36 +213,20 @@ proc release_clock_wires {holds} {
   }
 }
 
-# Keep new cells off the clock nets' Metal1. A cell placed over a clock wire there would short
-# it, and the clock wires stay where they are, so each Metal1 shape of a clock net, grown by
-# a spacing's margin, is a placement blockage while the changes are legalized.
-proc block_clock_metal1 {} {
-  set block [ord::get_db_block]
-  set margin [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
-  set blockages {}
-  set shapes [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [set wire [$net getWire]] eq "NULL"} continue
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set layer [$via getBottomLayer]
-      } else {
-        set layer [$shape getTechLayer]
-      }
-      if {[$layer getName] ne "Metal1"} continue
-      lappend blockages [odb::dbBlockage_create $block [expr {[$shape xMin] - $margin}] \
-                           [expr {[$shape yMin] - $margin}] [expr {[$shape xMax] + $margin}] \
-                           [expr {[$shape yMax] + $margin}]]
+# Legalize the given cells with every other placed cell locked, so that the placement
+# blockages move no cell of the start
+proc legalize_only {moving} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $moving $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  puts "eco: [llength $blockages] placement blockages over the clock nets' Metal1"
-  return $blockages
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # Legalize the changed cells among the others and route the nets that they or the moved
@@ -173,18 +238,9 @@ proc route_changes {before pin_nets} {
   foreach inst $changed {
     dict set moving $inst 1
   }
-  set blockages [block_clock_metal1]
-  set held {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $moving $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
+  set held_nets [clock_nets]
+  set blockages [block_low_wires $held_nets]
+  legalize_only $moving
 
   # Take the old wires off the touched nets
   set nets {}
@@ -231,14 +287,35 @@ proc route_changes {before pin_nets} {
   }
 
   # Route in detail, then repair and route the antennas that the new wires break, for up to
-  # three rounds
+  # five rounds, each legalizing its new cells alone. The last two use diodes alone, since
+  # bridges route the nets' wires again.
   set drc_report $::eco_out.drc.rpt
-  set clock_wires [hold_clock_wires]
-  detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer Metal5
-  for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    repair_antennas sg13g2_antennanp -ratio_margin 30
-    detailed_placement
-    detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer Metal5
+  set holds [hold_wires $held_nets]
+  set route_options $::eco_route_options
+  set free [free_rule_nets]
+  if {[llength $free]} {
+    puts "eco: [llength $free] clock nets of a non-default rule routed first and moved last"
+    lappend route_options -first_nets $free
+  }
+  detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer Metal5 {*}$route_options
+  for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
+    set present {}
+    foreach inst [$block getInsts] {
+      dict set present $inst 1
+    }
+    if {$round <= 3} {
+      repair_antennas sg13g2_antennanp -ratio_margin 30
+    } else {
+      repair_antennas sg13g2_antennanp -ratio_margin 30 -diode_only
+    }
+    set diodes {}
+    foreach inst [$block getInsts] {
+      if {![dict exists $present $inst]} {
+        dict set diodes $inst 1
+      }
+    }
+    legalize_only $diodes
+    detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer Metal5 {*}$route_options
   }
 
   # A block that routes with violations may leave no more of any kind than its start had.
@@ -247,7 +324,7 @@ proc route_changes {before pin_nets} {
     set start [router_violations $::build/route_drc.rpt]
     for {set call 1} {$call <= 2 && [more_violations $drc_report $start] ne ""} {incr call} {
       puts "eco: [more_violations $drc_report $start] left, routing again"
-      detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer Metal5
+      detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer Metal5 {*}$route_options
     }
     set more [more_violations $drc_report $start]
     if {$more ne ""} {
@@ -261,7 +338,7 @@ proc route_changes {before pin_nets} {
     puts "eco: routed with no violation"
   }
 
-  release_clock_wires $clock_wires
+  release_wires $holds
   foreach blockage $blockages {
     odb::dbBlockage_destroy $blockage
   }

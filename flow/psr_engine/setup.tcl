@@ -9,3 +9,9 @@ set extract_with_faults 0
 # the extracted wires
 set kit_via_resistance 1
 set split_slow_clock_nets 1
+
+# Detailed routing options of an ECO
+set eco_route_options {}
+
+# Hold the clock nets of a non-default rule too while an ECO routes
+set eco_hold_rule_nets 1

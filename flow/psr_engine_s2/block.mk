@@ -15,4 +15,4 @@ FROZEN_PATCH := eco/restart_frozen.patch
 LAYOUT_NETLIST = $(BUILD_DIR)/frozen/synth.v
 FINAL_FROM := eco/restart
 ECO_LAST := restart
-ECO_WIRE_PAIRS := route.def:eco/restart.def
+ECO_PAIRS := route.def:eco/restart.def

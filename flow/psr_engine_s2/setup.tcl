@@ -13,3 +13,9 @@ set extract_with_faults 1
 # Its final parasitics, own checks and views take the kit's values all the same.
 set kit_via_resistance 0
 set split_slow_clock_nets 0
+
+# Detailed routing options of an ECO
+set eco_route_options {-or_seed 1}
+
+# Hold the clock nets of a non-default rule too while an ECO routes
+set eco_hold_rule_nets 0
