@@ -1276,13 +1276,21 @@ a copy of ``rtl/``, and the flow synthesizes and lays out that copy.
    detailed routing gave a longer wire than global routing planned is sized
    up or buffered here.
 3. It legalizes the new and resized cells, with every other cell locked,
-   routes the nets that they touch with the clock nets' wires held, and
-   repairs antennas for up to three rounds. The ECO fails if the router leaves more violations than the start
+   routes the nets that they touch, and repairs antennas for up to three
+   rounds. The ECO fails if the router leaves more violations than the start
    had, or if an antenna fault remains.
 
 The result is compared with the synthesized present RTL, and it keeps the
-start's ports, pins, outline and clock tree, which the sign-off command's
-frozen-item check compares with the routed database of the freeze.
+start's ports, pins, outline and the clock tree's cells and connections, which
+the sign-off command's frozen-item check compares with the routed database of
+the freeze. It does not yet keep the clock nets' wires, against the rule
+above. Held, they leave the router the layer's own spacing beside the tree's
+upper nets, whose non-default rule asks for about twice that, and the ECO's
+589 nets through the crowded band then raise ``clk_core``'s insertion delay
+from 3.157 ns to 3.373 ns. So this ECO routes as before, and the router moves
+the wires of some clock nets. ``make BLOCK=psr_engine_s2 eco-clock-wires``
+lists them, and the miss stands in the pending list until the band routes
+with room.
 
 The freeze's layout and this ECO are built on the platform's via resistance
 of 2 ohms a cut on Via1 to Via4, as the freeze was, and do not split slow

@@ -77,28 +77,18 @@ proc release_all {} {
   hold_spares
 }
 
-# Routed clock nets, whose wires an ECO holds while it routes. A block may leave the nets of
-# a non-default rule (the tree's upper levels) to the router instead, which then routes them
-# first and moves them last: held as special nets they would lose their rule's spacing.
+# Routed clock nets, whose wires an ECO holds while it routes, on a block that holds them
 proc clock_nets {} {
   set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-    if {!$::eco_hold_rule_nets && [$net getNonDefaultRule] ne "NULL"} continue
-    lappend nets $net
+  if {!$::eco_hold_clock_wires} {
+    return $nets
   }
-  return $nets
-}
-
-# Routed clock nets of a non-default rule that an ECO does not hold
-proc free_rule_nets {} {
-  set names {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL" && !$::eco_hold_rule_nets} {
-      lappend names [$net getName]
+    if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend nets $net
     }
   }
-  return $names
+  return $nets
 }
 
 # Each shape of a net's wire: its layer, or its via's bottom layer, and its box
@@ -129,6 +119,9 @@ proc wire_shapes {net} {
 # spacing's margin, is a placement blockage while the changes are legalized. A shape inside
 # one of the net's own cells needs none, since no cell can be placed there.
 proc block_low_wires {nets} {
+  if {![llength $nets]} {
+    return {}
+  }
   set block [ord::get_db_block]
   set margin [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
   set blockages {}
@@ -173,6 +166,9 @@ proc block_low_wires {nets} {
 proc hold_wires {nets} {
   set held {}
   set locked {}
+  if {![llength $nets]} {
+    return [list $held $locked]
+  }
   foreach net $nets {
     set special [odb::dbSWire_create $net FIXED]
     foreach shape [wire_shapes $net] {
@@ -287,18 +283,16 @@ proc route_changes {before pin_nets} {
   }
 
   # Route in detail, then repair and route the antennas that the new wires break, for up to
-  # five rounds, each legalizing its new cells alone. The last two use diodes alone, since
-  # bridges route the nets' wires again.
+  # three rounds. With the clock wires held, two more rounds with diodes alone follow, since
+  # the router leaves antennas alone while it is far from closing and bridges route the
+  # nets' wires again, and each round legalizes its new cells alone, so that the blockages
+  # move no cell of the start.
   set drc_report $::eco_out.drc.rpt
   set holds [hold_wires $held_nets]
   set route_options $::eco_route_options
-  set free [free_rule_nets]
-  if {[llength $free]} {
-    puts "eco: [llength $free] clock nets of a non-default rule routed first and moved last"
-    lappend route_options -first_nets $free
-  }
   detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer Metal5 {*}$route_options
-  for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
+  set rounds [expr {$::eco_hold_clock_wires ? 5 : 3}]
+  for {set round 1} {$round <= $rounds && [check_antennas]} {incr round} {
     set present {}
     foreach inst [$block getInsts] {
       dict set present $inst 1
@@ -314,7 +308,11 @@ proc route_changes {before pin_nets} {
         dict set diodes $inst 1
       }
     }
-    legalize_only $diodes
+    if {$::eco_hold_clock_wires} {
+      legalize_only $diodes
+    } else {
+      detailed_placement
+    }
     detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer Metal5 {*}$route_options
   }
 

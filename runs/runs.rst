@@ -792,6 +792,36 @@ gcell edges over the adjusted capacity after global routing.
      - .
      - .
      - .
+   * - Four-slice build27 of 5a834db: base as build26 (views and picture equal), second ECO with the clock wires held (21 port buffers, every clock net as the first ECO's)
+     - base and both ECOs
+     - GDS, own checks, views
+     - +0.441
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 1.175
+     - 63.2 %
+   * - Sign-off eco27 of the second ECO with blockages on Metal1 alone (SIGNOFF PASS, 32 passed, record 19 of 19)
+     - layout after both ECOs
+     - sign-off
+     - +0.437
+     - .
+     - +0.122
+     - .
+     - 0
+     - 1.175
+     - 63.2 %
+   * - Sign-off eco28 of build27's second ECO, blockages on Metal1 and Metal2 (SIGNOFF PASS, 32 passed, record 19 of 19)
+     - layout after both ECOs
+     - sign-off
+     - +0.437
+     - .
+     - +0.122
+     - .
+     - 0
+     - 1.175
+     - 63.2 %
 
 For the arrangements, WNS is the worst core setup after the clock tree on
 estimated wires; the other clock groups of each are in the record. The worst

@@ -10,8 +10,6 @@ set extract_with_faults 0
 set kit_via_resistance 1
 set split_slow_clock_nets 1
 
-# Detailed routing options of an ECO
+# An ECO holds the clock nets' wires while it routes
+set eco_hold_clock_wires 1
 set eco_route_options {}
-
-# Hold the clock nets of a non-default rule too while an ECO routes
-set eco_hold_rule_nets 1

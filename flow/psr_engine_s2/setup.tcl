@@ -14,8 +14,9 @@ set extract_with_faults 1
 set kit_via_resistance 0
 set split_slow_clock_nets 0
 
-# Detailed routing options of an ECO
-set eco_route_options {-or_seed 1}
-
-# Hold the clock nets of a non-default rule too while an ECO routes
-set eco_hold_rule_nets 0
+# The restart ECO routes 589 nets through the crowded band. With the clock wires held, the
+# router keeps only the layer's spacing from the tree's upper nets, whose rule asks for about
+# twice that, and their coupling raises clk_core's insertion delay from 3.157 to 3.373 ns, so
+# the ECO routes as before and moves some clock wires, until the band is routed anew
+set eco_hold_clock_wires 0
+set eco_route_options {}

@@ -86,6 +86,14 @@ derivative.
   clock-path slew 0.186 ns; run record Clock-path slew on the kit's via
   resistance). The two-slice layout is still built on the platform's values
   (Status).
+- Every ECO keeps the wires of its start's clock nets. While it legalizes,
+  no new or resized cell may land on or under a clock wire on Metal1 or
+  Metal2, and every cell of the start stays in place; while it routes, the
+  clock nets are fixed shapes to the router. `make eco-clock-wires` compares
+  every clock net of each ECO with its start. The four-slice second ECO
+  had moved two clock leaf nets near the east edge; built again
+  (`build27`), it keeps all 3,203 and signs off (`eco28`; run record Clock
+  wires held through the ECOs). The two-slice restart ECO does not hold them yet (Status).
 - The derivative has its own design file (`design_s2.json`, define
   `PSR_SLICES=2`), sign-off configuration and build folder, and every make
   target runs on it with `make BLOCK=psr_engine_s2`.
@@ -167,32 +175,36 @@ Four slices. Figures come from the working build `build26` of main (`make
 final eco2 paths checks check-cases spares-bad xcheck probes probes-bad
 scan-sim equiv equiv-layout eco-checks eco-count eco-scan-sim eco-equiv
 eco-timing views`) and from its whole sign-off, `full26` for the base and
-`eco26` for the layout after both ECOs (`make signoff-both`). The figures
+`eco26` for the layout after both ECOs (`make signoff-both`). The layout
+after both ECOs was built again with its clock wires held (`build27`: `make
+final eco2 eco-checks eco-clock-wires eco-count eco-timing eco-scan-sim
+eco-equiv views`) and signed off as `eco28`; its base is unchanged, with
+views and picture equal to the committed ones. The figures
 before the via resistance fix (`build23`, `full23`) are beside them in the
 run record Clock-path slew on the kit's via resistance.
 
 | Target | Specification | Base layout | After both ECOs | Source |
 |---|---|---|---|---|
-| Core clock, setup | 95 MHz (10.526 ns), 3% uncertainty, slow corner with 5% OCV | +0.437 ns worst setup slack, both modes, all corners | +0.437 ns | `full26`, `eco26` |
-| Hold | 50 ps uncertainty, all corners | +0.122 ns worst hold slack | +0.122 ns | `full26`, `eco26` |
+| Core clock, setup | 95 MHz (10.526 ns), 3% uncertainty, slow corner with 5% OCV | +0.437 ns worst setup slack, both modes, all corners | +0.437 ns | `full26`, `eco28` |
+| Hold | 50 ps uncertainty, all corners | +0.122 ns worst hold slack | +0.122 ns | `full26`, `eco28` |
 | Gate enables | timed to each gate's clock pin | +0.919 ns worst (`clk_core`), +6.956 ns (`clk_axi`), +24.059 ns (`clk_panel`), flow timing | the same | `build26`: `make paths` |
-| Core insertion delay, skew | at most 3.0 ns, 0.6 ns | 2.869 ns, 0.410 ns (slow); 1.189 ns, 0.189 ns (fast); both modes; `clk_axi` 2.777 ns | the same tree, the same figures | `build26`: `make checks`, `eco-checks` |
-| Clock-path slew | 0.20 ns in both modes' SDCs | 0.186 ns worst, slow corner, with its capacitance factor and the kit's via resistance | 0.186 ns | `build26`: `make checks`, `eco-checks` |
+| Core insertion delay, skew | at most 3.0 ns, 0.6 ns | 2.869 ns, 0.410 ns (slow); 1.189 ns, 0.189 ns (fast); both modes; `clk_axi` 2.777 ns | the same tree, the same figures | `build26`: `make checks`; `build27`: `eco-checks` |
+| Clock-path slew | 0.20 ns in both modes' SDCs | 0.186 ns worst, slow corner, with its capacitance factor and the kit's via resistance | 0.186 ns | `build26`: `make checks`; `build27`: `eco-checks` |
 | SRAM clock against its read registers | not later | every SRAM earlier | the same | `build26`: `make checks` |
-| Capture and descriptor ports | 5.8 ns; 6.85 ns after the first ECO | met | met at 6.85 ns | `full26`, `eco26` |
-| Other port budgets | AXI 45%, scanout 40% of their periods | met | met, scanout on the east edge | `full26`, `eco26` |
-| Power on the sustained workload | at most 38.0 mW, typical corner, whole run | 26.00 mW (estimate) | 26.00 mW (estimate) | `full26`, `eco26` goals |
+| Capture and descriptor ports | 5.8 ns; 6.85 ns after the first ECO | met | met at 6.85 ns | `full26`, `eco28` |
+| Other port budgets | AXI 45%, scanout 40% of their periods | met | met, scanout on the east edge | `full26`, `eco28` |
+| Power on the sustained workload | at most 38.0 mW, typical corner, whole run | 26.00 mW (estimate) | 26.01 mW (estimate) | `full26`, `eco28` goals |
 | Utilization | 64% +- 2 of the core less the macros | 63.2% | 63.2% | `build26`: `make checks` |
 | Die | at most 6.25 mm2, about 3:2 | 3,160 x 1,977 um, 6.247 mm2, 1.60:1 | the same outline | `full26` goals |
 | Cells | about 90,000 (estimate) | 52,269 synthesized, 71,727 placed with spares, tree, repair and diodes, decaps and fill aside | | `build26` synthesized and placed |
 | Clock gates | registers of eight bits or more that load together | 290 (4 slice gates), 8,842 of 9,478 flip-flops behind a gate | the same | `build26`: `make check-gates` |
 | Spare cells | about 1% of the cell area, within stated distances of the control units | 995 cells, all tied, on ungated leaves and their chains | the same | `build26`: `make checks` |
-| Decaps | row space less room for later cells | 11,013 cells | each of the base's in place | `build26`: `make checks`, `eco-checks` |
-| ECO changes | at most 3,000 instances each; tree, SRAMs, outline, other pins frozen | | first ECO 0 cells, second 21 port buffers | `build26`: `make eco-count`; `eco26` frozen |
+| Decaps | row space less room for later cells | 11,013 cells | each of the base's in place | `build26`: `make checks`; `build27`: `eco-checks` |
+| ECO changes | at most 3,000 instances each; tree, SRAMs, outline, other pins frozen | | first ECO 0 cells, second 21 port buffers; every clock net's wires as the start's | `build27`: `make eco-count`, `eco-clock-wires`; `eco28` frozen |
 | Merge throughput | merge cycles x slices at most 2,520 | 623 x 4 = 2,492 | the same RTL | bench `workload`, `full26` |
 | Scanout latency | at most 8 core cycles | 8 | the same RTL | bench `latency`, `full26` |
-| Static IR drop | 3% per rail | 0.28% worst rail (estimate) | 0.28% (estimate) | `full26`, `eco26` |
-| DRC, LVS, antennas, routing | clean | clean | clean | `full26`, `eco26` |
+| Static IR drop | 3% per rail | 0.28% worst rail (estimate) | 0.28% (estimate) | `full26`, `eco28` |
+| DRC, LVS, antennas, routing | clean | clean | clean | `full26`, `eco28` |
 
 The IR-drop and power figures rest on the SRAMs' typical and abstract views
 and are estimates. On both layouts setup is limited by bank 5's read data
@@ -209,8 +221,8 @@ checks and flow timing now on the kit's via resistance), and its sign-off run
 `s2sign6` give the figures below. The first full pass (`s2pass1`, `s2sign1`) and the layout built afresh
 on the fixed RTL (`s2pass2`, `s2sign2`) are beside them in the run record
 Two-slice layout with the restart ECO; no figure of the first pass is worse
-here, except the sign-off's port-register skew (0.567 ns against 0.559 ns)
-and the margins of some met figures (Status).
+here, except four figures of the core clock's tree, whose wires the ECO
+moves, and the margins of some met figures (Status).
 
 | Target | Specification | Two slices, freeze with the restart ECO | Source |
 |---|---|---|---|
@@ -233,12 +245,13 @@ and the margins of some met figures (Status).
 ## Status
 
 Four slices, closed: both layouts, as above, `SIGNOFF PASS` in both modes at
-every corner (`full26`, `eco26`). The project's own checks pass on each:
+every corner (`full26`, `eco28`). The project's own checks pass on each:
 scan shift through all 16 chains, the four-state reset check, utilization,
 floorplan and scan targets, insertion delay, skew and clock-path slew in both
 modes at both corners, the SRAM clocks against their read registers, the
-clock gate count, the spare and decap check, and equivalence of each netlist
-with the RTL. Each own check is seen to fail on its bad input (`make
+clock gate count, the spare and decap check, the clock wires of each ECO
+against its start, and equivalence of each netlist with the RTL. Each own
+check is seen to fail on its bad input (`make
 check-cases`, `spares-bad`, `xcheck-bad`, `scan-sim-bad`, `equiv-bad`,
 `probes-bad`, `eco-count-bad`, `eco-equiv-bad`), and the restart bench fails
 on the timing generator before its fix (`restart-bench-before`).
@@ -280,9 +293,17 @@ Two slices, past RTL freeze and not signed off. Open, with each miss in
   rest rule), so a rebuild can route its changes differently: one of five
   runs of it took another course, and each build is held to the freeze's
   router violations by kind. The freeze's own layout rebuilds exactly.
-- Against the first full pass, the port-register skew is 8 ps worse (0.567
-  against 0.559 ns; the ECO's route moved wires of 30 clock nets, the core
-  clock's root net among them). The IR drop estimate is 0.66% against 0.64%,
+- The restart ECO moves the wires of 29 clock nets, the core clock's root
+  net among them, against the specification's rule that an ECO keeps the
+  clock tree (`make BLOCK=psr_engine_s2 eco-clock-wires`, a listed miss).
+  Against the freeze's own layout, on the same extraction, four clock
+  figures are worse: the port-register skew (0.567 against 0.559 ns), bank
+  5's clock after its read registers (0.091 against 0.075 ns), `clk_core`
+  insertion and skew (3.168 and 0.944 against 3.157 and 0.940 ns). Holding
+  the clock wires as on the four-slice block makes them worse there
+  (insertion 3.373 ns), because the router then keeps only the layer's
+  spacing from the tree's upper nets, whose rule asks for about twice that
+  (run record Clock wires held through the ECOs). The IR drop estimate is 0.66% against 0.64%,
   with the 220 cells that the ECO added.
 - The layout is still built on the platform's via resistance, a tenth of the
   kit's, because it is the freeze's routed database: taken while building,
@@ -313,7 +334,7 @@ block with `make BLOCK=psr_engine_s2 TARGET`, which builds into
 | `make synth-units` | the standard cells, flip-flops and area of each unit, from a synthesis that keeps the units |
 | `make groute STAGE=cts`, `make picture STAGE=place` | global routing of a saved stage with the routing settings, for floorplan trials, and a picture of a stage; `TRIAL=NAME` builds the block's `floorplan_NAME.tcl` into a folder of its own |
 | `make eco1`, `make eco2` | the two ECOs on the routed base, each into its own database in `build/psr_engine/eco/` |
-| `make eco-count`, `eco-equiv`, `eco-checks`, `eco-scan-sim`, `eco-timing` | the ECOs' instance count, equivalence, layout checks, scan shift and timing |
+| `make eco-count`, `eco-clock-wires`, `eco-equiv`, `eco-checks`, `eco-scan-sim`, `eco-timing` | the ECOs' instance count, clock wires against each ECO's start, equivalence, layout checks, scan shift and timing |
 | `make paths` | the worst setup and hold path of each clock group, and of the gate enables of each clock, on the final layout |
 | `make checks` | the project's own utilization, floorplan, scan, clock, spare, decap and clock gate checks of the layout |
 | `make power-report POWER_RUN=build/signoff/full` | power of a sign-off run by group, unit and register group, with each group's load rate and the share of cycles in which the gated clocks stop |
@@ -364,5 +385,6 @@ flow step, their versions and their options are described in
   `runs/ecos.rst` the ECOs, `runs/scanout_restart.rst` the scanout restart fix
   and both four-slice layouts closed again with it, `runs/eco_view_budget.rst` the budget in the ECO
   layout's hand-off SDC, `runs/clock_slew_vias.rst` the clock-path slew on
-  the kit's via resistance, and `runs/floorplan_64.rst` the closure at the
+  the kit's via resistance, `runs/eco_clock_wires.rst` the clock wires held
+  through the ECOs, and `runs/floorplan_64.rst` the closure at the
   64% outline.
