@@ -57,6 +57,26 @@ proc verdict {name} {
   exit 0
 }
 
+# Statements of one section of a DEF file, after the count that its header declares
+proc def_section {def_file section check} {
+  if {![file readable $def_file]} {
+    fail "$check, no DEF at $def_file"
+    verdict $check
+  }
+  puts "check: reading $def_file"
+  set file [open $def_file r]
+  set text [read $file]
+  close $file
+  if {![regexp -indices "\n$section\\s+(\\d+)\\s*;" $text header count_range] ||
+      [set end [string first "\nEND $section" $text [lindex $header 1]]] < 0} {
+    fail "$check, $def_file has no $section section"
+    verdict $check
+  }
+  set expected [string range $text {*}$count_range]
+  set statements [lrange [split [string range $text [lindex $header 1]+1 $end] ";"] 0 end-1]
+  return [list $expected $statements]
+}
+
 # Cells by kind
 proc is_scan_flop {inst} {
   string match sg13g2_sdfrbp* [[$inst getMaster] getName]

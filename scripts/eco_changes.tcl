@@ -15,26 +15,11 @@ if {$limit eq "" || ![string is integer -strict $limit]} {
 
 # Cell and place of each component but fill
 proc read_components {def_file} {
-  if {![file readable $def_file]} {
-    fail "eco changes, no DEF at $def_file"
-    verdict "eco changes"
-  }
-  puts "check: reading $def_file"
-  set file [open $def_file r]
-  set text [read $file]
-  close $file
-  if {![regexp -indices {\nCOMPONENTS\s+(\d+)\s*;} $text header count_range] ||
-      [set end [string first "\nEND COMPONENTS" $text [lindex $header 1]]] < 0} {
-    fail "eco changes, $def_file has no COMPONENTS section"
-    verdict "eco changes"
-  }
-  set expected [string range $text {*}$count_range]
-  set section [string range $text [lindex $header 1]+1 $end]
-  unset text
+  lassign [def_section $def_file COMPONENTS "eco changes"] expected statements
 
   set components {}
   set fill 0
-  foreach statement [lrange [split $section ";"] 0 end-1] {
+  foreach statement $statements {
     if {![regexp {^\s*-\s+(\S+)\s+(\S+)(.*)$} $statement -> name master rest]} {
       fail "eco changes, unread component in $def_file: [string range [string trim $statement] 0 80]"
       verdict "eco changes"

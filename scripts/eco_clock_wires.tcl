@@ -15,26 +15,11 @@ if {$eco_file eq "" || [llength $argv] != 2} {
 
 # Text of each clock net, with its white space made even
 proc read_clock_nets {def_file} {
-  if {![file readable $def_file]} {
-    fail "clock wires, no DEF at $def_file"
-    verdict "clock wires"
-  }
-  puts "check: reading $def_file"
-  set file [open $def_file r]
-  set text [read $file]
-  close $file
-  if {![regexp -indices {\nNETS\s+(\d+)\s*;} $text header count_range] ||
-      [set end [string first "\nEND NETS" $text [lindex $header 1]]] < 0} {
-    fail "clock wires, $def_file has no NETS section"
-    verdict "clock wires"
-  }
-  set expected [string range $text {*}$count_range]
-  set section [string range $text [lindex $header 1]+1 $end]
-  unset text
+  lassign [def_section $def_file NETS "clock wires"] expected statements
 
   set nets {}
   set count 0
-  foreach statement [lrange [split $section ";"] 0 end-1] {
+  foreach statement $statements {
     if {![regexp {^\s*-\s+(\S+)\s(.*)$} $statement -> name rest]} {
       fail "clock wires, unread net in $def_file: [string range [string trim $statement] 0 80]"
       verdict "clock wires"
