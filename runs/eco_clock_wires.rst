@@ -2,7 +2,7 @@ Clock wires held through the ECOs
 =================================
 
 Every ECO must keep the clock tree of its start, its wires included. The
-two-slice restart ECO routed 29 clock nets of the core clock again, the root
+two-slice restart ECO routed 30 nets of the core clock's tree again, the root
 net ``clknet_0_clk_core`` among them, and four clock figures of the two-slice
 layout ended worse than on the freeze's own layout. The four-slice second ECO
 routed two leaf nets of the core clock again near the east edge. This record
@@ -173,3 +173,25 @@ The two-slice ECO therefore routes as it did before (``eco_hold_clock_wires``
 0), and its clock nets' wires still move. ``make BLOCK=psr_engine_s2
 eco-clock-wires`` fails on it and stands in the pending list. Holding them
 needs a band that routes with room, which is the two-slice closure.
+
+``s2pass5`` built the two-slice block with this code on 8 threads
+(``make BLOCK=psr_engine_s2 final views-s2 eco-clock-wires eco-count``):
+its router ended at 170 violations (166 shorts, 4 spacing faults) as on
+``s2pass4``, with 307 cells changed and flow setup -0.068 ns, and its LEF,
+Liberty and SDC views equal the committed ones, so the layout is that of
+``s2pass4`` and its sign-off figures (``s2sign6``) stand.
+
+.. code-block:: text
+
+   check: FAIL 30 clock nets with other wires or connections (clknet_0__00767_,
+     clknet_0__00780_, clknet_0__00781_, clknet_0_clk_core, clknet_2_0_0__00766_, ...)
+   check: pass eco changes, 307 cells added, resized or moved of 49769, within 3000
+
+Not run or still open
+---------------------
+
+- The two-slice layout keeps the four clock figures above worse than on the
+  freeze's own layout, and its ECO moves 30 clock nets; both stand in the
+  pending list.
+- No new sign-off of the two-slice layout, whose layout did not change.
+- No clean-clone ``make signoff``; the landing checks ran in a clean clone.

@@ -293,7 +293,7 @@ Two slices, past RTL freeze and not signed off. Open, with each miss in
   rest rule), so a rebuild can route its changes differently: one of five
   runs of it took another course, and each build is held to the freeze's
   router violations by kind. The freeze's own layout rebuilds exactly.
-- The restart ECO moves the wires of 29 clock nets, the core clock's root
+- The restart ECO moves the wires of 30 clock nets, the core clock's root
   net among them, against the specification's rule that an ECO keeps the
   clock tree (`make BLOCK=psr_engine_s2 eco-clock-wires`, a listed miss).
   Against the freeze's own layout, on the same extraction, four clock
