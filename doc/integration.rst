@@ -39,7 +39,7 @@ as on release 1.0, in place of 31.50 to 81.90 um on releases 1.1 and 1.2.
 The ECO layout is the base with the two ECOs of the specification (section
 ECOs) applied. Its outline, SRAMs, clock tree and every pin other than the 21
 scanout outputs are the base's, which the sign-off command's frozen-item check
-compares. Both have the same die, 3,160 x 1,977 um, with the core inset by
+compares, and so are the clock nets' wires (``make eco-clock-wires``). Both have the same die, 3,160 x 1,977 um, with the core inset by
 about 20 um on each side.
 
 Four slices or two

@@ -822,6 +822,26 @@ gcell edges over the adjusted capacity after global routing.
      - 0
      - 1.175
      - 63.2 %
+   * - Two-slice restart ECO with the clock wires held, best trial (blockages on Metal1 and Metal2, seed 1, five antenna rounds): every clock net as the freeze's, clk_core insertion 3.373 ns and skew 1.050 ns; not kept
+     - freeze and restart ECO, 307 cells changed
+     - GDS
+     - -0.066
+     - .
+     - +0.136
+     - .
+     - 173
+     - .
+     - .
+   * - Two-slice s2pass5 of d3d6767, the ECO routing as before: equal to s2pass4 (views equal, 170 router violations), 30 clock nets moved
+     - freeze and restart ECO, 307 cells changed
+     - GDS, views
+     - -0.068
+     - .
+     - +0.136
+     - .
+     - 170
+     - 0.718
+     - 65.1 %
 
 For the arrangements, WNS is the worst core setup after the clock tree on
 estimated wires; the other clock groups of each are in the record. The worst
