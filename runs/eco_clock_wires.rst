@@ -113,6 +113,18 @@ before, 16 of them at other sites, and it routes with no violation.
      - ``SIGNOFF PASS``
      - ``SIGNOFF PASS``, 32 passed, record 19 of 19
 
+Lines of ``eco28`` (``signoff run signoff/psr_engine_eco.toml -j 6``):
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 525 s
+   PASS  slack        30 of 30 items passed, 788 s
+   PASS  clocks       22 of 22 items passed, 1068 s
+   PASS  lvs          14 of 14 items passed, 1502 s
+   PASS  routing      6 of 6 items passed, 1636 s
+   PASS  drc          3 of 3 items passed, 1893 s
+   SIGNOFF PASS psr_engine_eco: 32 passed; not applicable: levels, faults
+
 ``eco27`` signed off the first version of the fix, with blockages on Metal1
 alone (``SIGNOFF PASS``, the same figures); the layout of ``eco28`` replaced
 it when the blockages took in Metal2 for the two-slice block.
