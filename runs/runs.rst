@@ -842,6 +842,16 @@ gcell edges over the adjusted capacity after global routing.
      - 170
      - 0.718
      - 65.1 %
+   * - Landing checks ci27, .ci/run in a clean clone of 0c3471a with an empty HOME (39 passed, 0 failed, the two-slice clock check and clock wire check listed misses, 48 minutes; DEFs equal to build27 and s2pass5)
+     - both blocks
+     - GDS, own checks, sign-off groups
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
 
 For the arrangements, WNS is the worst core setup after the clock tree on
 estimated wires; the other clock groups of each are in the record. The worst

@@ -104,7 +104,11 @@ derivative.
   four-slice layouts and of the derivative, the freeze's route and the
   restart ECO included, equal those of `build26` and `s2pass4`. The
   derivative's chain, with its two detailed routes, takes most of that time.
-  Later commits change only documents, run records, pictures and comments.
+  `.ci/run` passed again in a clean clone of `0c3471a` with the clock wire
+  checks (`ci27`, 48 minutes: 39 steps passed, the derivative's clock check
+  and clock wire check listed misses), with DEFs equal to `build27` and
+  `s2pass5`. Later commits share a DEF reader between two check scripts
+  (same reports on the layouts and bad inputs) and change documents.
 
 RTL freeze of the derivative: the RTL was frozen at commit `715a579`, and has
 changed since only by the scanout restart fix of `310eeda`, which the
